@@ -1,0 +1,175 @@
+========================
+Medaka-PGC design review
+========================
+
+This table keeps the faults that the review of the plan found, each with its
+failing case, and the fix that the specification now carries. Rows R1 to R11
+come from the first review, and rows S1 to S3 from a second review of the
+revised plan. The last column names the bench run or check that must show the
+fix, and its result is recorded in ``runs/`` once it has been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - R1
+     - high
+     - A fire for now + 12 is on time for the envelope but late for the
+       carrier, which then reaches the mixer after the envelope, so the first
+       samples play under the previous pulse's carrier. A passed or
+       out-of-order start, or a counter jump between a pulse's releases, splits
+       a pulse the same way.
+     - ``fire_unit`` clamps the start once for all three parts (earliest
+       on-time start, at least 4 cycles after the previous start) and sets
+       STATUS.late. A count-changing sync load empties the queues and ends the
+       pulse in play. An equal load does nothing.
+     - ``+test=leads`` (start minus now from -100 to ``LEAD_CARRIER`` + 5,
+       fires out of order) and ``+test=sync`` (loads of ±1, ±8, ±20 and 2^31
+       with entries queued), both against the model, with the alignment
+       assertion at the top.
+   * - R2
+     - high
+     - The DDR flops have no reset and feed back through their XORs, so every
+       lane stays unknown in a four-state simulation. In silicon the output
+       registers would be clock-gated from reset to the first pulse, so the
+       zero forced at rounding never reaches the lanes.
+     - The DDR flops and the output stage reset synchronously from a
+       registered core reset and are never gated. The forwarded clocks stop
+       low in reset and restart with a full high phase.
+     - The four-state reset simulation on all 32 DAC pins with no fire,
+       ``+test=reset_core`` on the netlist from a random start (lanes 0 until
+       the first pulse and between pulses), and no forwarded-clock phase under
+       470 ps.
+   * - R3
+     - high
+     - The register that feeds a DDR cell holds pair k+1 by the falling edge,
+       so the fall flop sends the odd sample of pair k+1 and that of pair k is
+       never sent.
+     - A hold flop per lane takes the odd sample with the rise flop, and the
+       fall flop takes it from there (47 flops per group).
+     - ``+test=ramp``, a ramp envelope at 2 samples per cycle checked sample
+       by sample against the model.
+   * - R4
+     - high
+     - The pclk side sees a falling ``core_rst_n`` two edges late, so a write
+       can complete OKAY and then be flushed. ``presetn`` alone clears only the
+       write pointer, and the core reads stale entries and applies an old write
+       after newer ones.
+     - A synchronizer per reset pin in each domain. Either reset empties the
+       FIFO on both sides and holds both pointers at zero until both domains
+       are out of reset, APB answers PSLVERR while the core side is in reset,
+       and lost writes set STATUS.lost. The 40 ns minimum length is derived
+       from the pointer clearing and crossing.
+     - ``+test=reset_core``, ``+test=reset_apb`` and ``+test=reset_both``:
+       each reset alone and together at the minimum length, across a ``pclk``
+       period in 100 ps steps and in each cycle of a FIFO transfer, with every
+       OKAY write scored against the memory as seen at the DAC pins.
+   * - R5
+     - medium
+     - SDFH and SDFL have no reset pin and DFFASRHQNx1 has no scan input, so an
+       asynchronously reset pointer, credit or ready flop falls outside every
+       chain.
+     - Synchronous reset everywhere except the eight reset synchronizer
+       flops.
+     - The trial synthesis report of non-scan flops, and the scan shift
+       simulation comparing chain lengths with the flop count.
+   * - R6
+     - medium
+     - A gate entry is held for about 20 cycles when the fire comes just in
+       time for the carrier, so at 4-cycle spacing a shallow queue drops
+       ``fire_ready`` and the fires are moved late.
+     - The specification derives the floor from the leads. The credit is held
+       21 cycles from acceptance (push pipeline and release cycle included),
+       which needs 6 entries plus one reserved for the edge that the ready
+       register cannot see, so the floor is 7, not 6. ``QUEUE_DEPTH`` is
+       chosen from 7 to 16, 8 for now.
+     - ``+test=workload`` at the chosen depth with each fire at the last
+       on-time cycle (2.0 samples per cycle, STATUS.late clear), and the same
+       run built with ``QUEUE_DEPTH`` = 6, which must show STATUS.late.
+   * - R7
+     - medium
+     - ``fire_ready`` and the fire inputs are registered, so with 7 of 8
+       entries used and ``fire_valid`` held high, fires are accepted at two
+       edges in a row and two pushes go into one entry.
+     - ``fire_ready`` also counts the fire that may be accepted at the edge
+       at which it is loaded.
+     - ``+test=queue_full`` (valid held high into a nearly full queue at two
+       depths) and the assertion against a push into a full queue.
+   * - R8
+     - medium
+     - A head due in cycle d pops in d+1. The head advances only at the end of
+       d+1, so the compare in d+1 still sees it and pops again in d+2,
+       releasing the next entry early or underflowing.
+     - The release cycle does not compare, so releases of one queue are at
+       least 2 cycles apart.
+     - ``+test=queue_full`` with bursts at exactly 4-cycle spacing (model case
+       ``queue_spacing``), and the release-spacing assertion in every queue.
+   * - R9
+     - high
+     - Four bank columns and two 15 um channels are 96.9 um wide and 168 um
+       tall. With the pulse table and a channel west of them the block reaches
+       112 um of the 145 um core and leaves 16 um for the mixer, carrier and
+       DDR fences.
+     - The bank block sits flush with the north edge from 15 to 111.9 um, the
+       table macros in the 50 um south band, the control in a 15 um west strip
+       and the datapath east and south.
+     - Placement density and congestion maps of the east region on the first
+       floorplan, its picture, and the floorplan check in CI.
+   * - R10
+     - medium
+     - Chain 0 holds only the ``pclk`` flops (about 250) and each core chain
+       370 or more, so eight chains cannot be balanced within 5%.
+     - Chains 1 to 7 are balanced among themselves. Chain 0 is as long as the
+       ``pclk`` domain.
+     - Chain lengths after scan insertion, in the floorplan and scan check in
+       CI.
+   * - R11
+     - not taken
+     - A reading of the locked limits in which the port entries before the
+       last one leave some ports without a driver or load.
+     - None. The sign-off command binds each key to the first matching entry
+       that has that key, so the last entry gives the driver and load of every
+       port in both modes.
+     - The early sign-off run's constraint check reports the driver and load
+       of every port.
+   * - S1
+     - high
+     - Nothing retires the previous start, so the spacing clamp compares with
+       a stale one. After 3e9 idle cycles a fire for count + 100 is moved by
+       1.29 s, and after a sync from 1,000,000 back to 0 a fire for 1,000
+       plays at 1,000,004.
+     - A valid flag on the previous start, cleared by the core reset, by a
+       count-changing load and at the end of every cycle in which
+       count - 2 + ``MIN_LEAD`` >= previous start + 4. The spacing clamp
+       applies only while it is set.
+     - ``+test=apb``: a fire, the flag left to clear, then a fire for
+       now + 2^31 - 10, which must set no late bit and play nothing in the
+       window (the old rule moves it to the previous start + 4).
+       ``+test=sync``: a backward load followed by a fire.
+   * - S2
+     - high
+     - A fire accepted two edges before a count-changing load is pushed after
+       the queues were emptied and plays at a start from the old time base,
+       misaligned with the new one.
+     - A count-changing load also discards every fire accepted before it and
+       not yet pushed and returns its credits. A fire accepted at the load's
+       sampling edge belongs to the new time.
+     - ``+test=sync`` with loads at each edge between a fire's acceptance and
+       its push, against the model.
+   * - S3
+     - high
+     - A reset synchronizer asserts asynchronously, and its output drove
+       synchronous resets, enables and PSLVERR directly, so in a running
+       domain a pointer or credit flop could be caught mid-transition and
+       ``pslverr`` could change inside a transfer.
+     - Two plain flops on the receiving clock behind each synchronizer, and
+       only their output is used. The two extra edges of assertion delay are
+       part of the 40 ns derivation.
+     - ``+test=reset_core``, ``+test=reset_apb`` and ``+test=reset_both`` at
+       random phases of both clocks, the sign-off clock-domain crossing check,
+       and the four-state reset simulation.

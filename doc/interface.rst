@@ -1,0 +1,562 @@
+====================
+Medaka-PGC interface
+====================
+
+This page specifies what is seen at the ports and registers of
+``medaka_pgc``. It is written so that the testbench and the reference model can
+be built from it alone. The design itself is explained in the specification.
+
+We number ``core_clk`` rising edges. count(e) is the value that the time
+counter holds in the cycle that starts at edge e, and "cycle c" is the time
+between edges c and c+1. A signal "sampled at edge e" is its value just before
+that edge. An internal reset "is seen at edge e" when the registers sample it
+asserted at that edge.
+
+Ports
+=====
+
+The module header lists the ports in this order. Every input is driven by
+``BUFx4_ASAP7_75t_R`` and every output sees 10 fF. Input and output delays count
+from the mean clock arrival at the registers, except for the DAC lanes, which
+count against their forwarded clock at the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 16 48
+
+   * - port
+     - dir
+     - width
+     - clock
+     - timing at the port
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - 1.0 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - active low, minimum low time in the specification, section Resets
+   * - ``fire_valid``
+     - in
+     - 1
+     - core_clk
+     - 400 ps input delay
+   * - ``fire_index``
+     - in
+     - 7
+     - core_clk
+     - 400 ps input delay
+   * - ``fire_time``
+     - in
+     - 32
+     - core_clk
+     - 400 ps input delay
+   * - ``fire_ready``
+     - out
+     - 1
+     - core_clk
+     - 400 ps output delay, register output
+   * - ``sync_load``
+     - in
+     - 1
+     - core_clk
+     - 550 ps input delay
+   * - ``sync_time``
+     - in
+     - 32
+     - core_clk
+     - 550 ps input delay
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - 100 MHz
+   * - ``presetn``
+     - in
+     - 1
+     - asynchronous
+     - active low, same minimum as ``core_rst_n``
+   * - ``psel``, ``penable``, ``pwrite``
+     - in
+     - 1 each
+     - pclk
+     - 4 ns input delay
+   * - ``paddr``
+     - in
+     - 16
+     - pclk
+     - 4 ns input delay, byte address
+   * - ``pwdata``
+     - in
+     - 32
+     - pclk
+     - 4 ns input delay
+   * - ``prdata``
+     - out
+     - 32
+     - pclk
+     - 4 ns output delay, register output
+   * - ``pready``
+     - out
+     - 1
+     - pclk
+     - 4 ns output delay
+   * - ``pslverr``
+     - out
+     - 1
+     - pclk
+     - 4 ns output delay, register output
+   * - ``scan_en``
+     - in
+     - 1
+     - static in func
+     - 20% of the period in shift. Test enable of every clock gate
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - 1 bypasses the four reset synchronizers
+   * - ``scan_in``
+     - in
+     - 8
+     - shift: chain 0 pclk, 1 to 7 core_clk
+     - 20% of the period. Unused in the RTL
+   * - ``scan_out``
+     - out
+     - 8
+     - as ``scan_in``
+     - 20% of the period. Tied to 0 in the RTL
+   * - ``dac_i_data``
+     - out
+     - 14
+     - fwd_i
+     - ±30 ps of the forwarded edge at the pin, both edges
+   * - ``dac_i_mark``
+     - out
+     - 1
+     - fwd_i
+     - as ``dac_i_data``
+   * - ``dac_i_clk``
+     - out
+     - 1
+     -
+     - forwarded clock, 47 to 53% duty cycle at the pin
+   * - ``dac_q_data``
+     - out
+     - 14
+     - fwd_q
+     - as ``dac_i_data``
+   * - ``dac_q_mark``
+     - out
+     - 1
+     - fwd_q
+     - as ``dac_i_data``
+   * - ``dac_q_clk``
+     - out
+     - 1
+     -
+     - as ``dac_i_clk``
+
+APB
+===
+
+Transfers
+---------
+
+The slave is APB3 without PSTRB and PPROT. A transfer has a setup phase
+(``psel`` = 1, ``penable`` = 0) of one ``pclk`` cycle and an access phase
+(``psel`` = 1, ``penable`` = 1) that lasts until ``pready`` = 1. ``prdata`` and
+``pslverr`` are registers, loaded at the ``pclk`` edge that ends the setup
+phase.
+
+* A read completes with ``pready`` = 1 in the first access cycle.
+* A write that completes with PSLVERR does so in the first access cycle and has
+  no effect.
+* Any other write is posted into the four-entry write FIFO. ``pready`` is 0 in
+  every access cycle in which the FIFO is full, as seen from ``pclk``, and the
+  write completes and is posted in the first access cycle with ``pready`` = 1.
+* A write still waiting when ``apb_rst`` or ``apb_core_rst`` is asserted
+  completes with ``pslverr`` = 1 in that access cycle and has no effect.
+
+The FIFO is full from ``pclk``'s view until the core's read pointer has crossed
+back, so after four quick writes the fifth waits for at least the time that the
+core needs to apply the first one plus the pointer crossing.
+
+PSLVERR
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - access
+     - read
+     - write
+   * - any, while ``apb_rst`` or ``apb_core_rst`` is asserted
+     - PSLVERR
+     - PSLVERR
+   * - ``paddr[1:0]`` not 0
+     - PSLVERR
+     - PSLVERR
+   * - envelope or pulse table window
+     - PSLVERR (write-only)
+     - posted
+   * - ID, CONFIG
+     - OKAY
+     - PSLVERR
+   * - STATUS
+     - OKAY
+     - posted
+   * - any other address
+     - PSLVERR
+     - PSLVERR
+
+A transfer that completes with PSLVERR sets STATUS.error unless ``apb_rst`` is
+asserted. ``prdata`` is 0 for every read that completes with PSLVERR, with one
+exception: a read of ID, STATUS or CONFIG while only ``apb_core_rst`` is
+asserted returns the register's value, so that software can see
+STATUS.core_reset.
+
+Address map
+-----------
+
+Addresses are bytes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - address
+     - content
+   * - 0x0000 to 0x7FFF
+     - envelope memory, write-only. Sample s (0 to 8191) at 4 * s
+   * - 0x8000 to 0x87FF
+     - pulse table, write-only. Word i (0 to 3) of descriptor n (0 to 127) at
+       0x8000 + 16 * n + 4 * i
+   * - 0xC000
+     - ID, read-only
+   * - 0xC004
+     - STATUS, read, write 1 to clear
+   * - 0xC008
+     - CONFIG, read-only
+   * - anything else
+     - PSLVERR
+
+Registers
+---------
+
+ID (0xC000) reads 0x4D50_4743, "MPGC" in ASCII.
+
+STATUS (0xC004). Bits 31:7 read 0. Writing 1 to bit 1, 2, 3, 4 or 5 clears
+that sticky bit, and writing 0, or writing bits 0, 6 and 31:7, has no effect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 14 36 30
+
+   * - bit
+     - name
+     - kind
+     - set when
+     - reset by
+   * - 0
+     - ``write_idle``
+     - live
+     - the write FIFO is empty as seen from ``pclk``, which means that every
+       posted write has been applied
+     - reads 1 after reset
+   * - 1
+     - ``late``
+     - sticky, core
+     - a fire's start was moved by the clamp
+     - ``core_rst``
+   * - 2
+     - ``sync_jump``
+     - sticky, core
+     - a sync load changed the count
+     - ``core_rst``
+   * - 3
+     - ``sync_same``
+     - sticky, core
+     - a sync load equalled the running count
+     - ``core_rst``
+   * - 4
+     - ``lost``
+     - sticky, pclk
+     - a core-side reset reached the pclk side while ``write_idle`` was 0 or a
+       write was being posted in that cycle. Because ``write_idle`` lags the
+       core, it can also be set for a write that had just been applied
+     - ``apb_rst``
+   * - 5
+     - ``error``
+     - sticky, pclk
+     - a transfer completed with PSLVERR while ``apb_rst`` was not asserted
+     - ``apb_rst``
+   * - 6
+     - ``core_reset``
+     - live
+     - ``apb_core_rst`` is asserted
+     -
+
+The core bits (1 to 3) and ``core_reset`` reach ``pclk`` through two-flop
+synchronizers, one per bit, and ``write_idle`` through the synchronized read
+pointer. A read whose setup phase ends 40 ns or more after the core event shows
+it.
+
+A STATUS write goes through the FIFO like a memory write. Bits 4 and 5 are
+cleared at the ``pclk`` edge at which the write completes. Bits 1 to 3 are
+cleared when ``write_port`` takes the entry, after every earlier write has been
+applied. A set event in the same cycle as the clear of its bit wins, and the bit
+stays set. The cleared core bits cross through their own synchronizers, which
+can lag the read pointer by one ``pclk`` cycle, so the read that first shows
+``write_idle`` = 1 may still show an old core bit, and the read after it shows
+the cleared value.
+
+CONFIG (0xC008) holds the build parameters. The other bits read 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - bits
+     - field
+     - value
+   * - 4:0
+     - ``QUEUE_DEPTH``
+     - the queue depth, 8 in the trial build
+   * - 12:8
+     - ``LEAD_ENV``
+     - 9
+   * - 20:16
+     - ``LEAD_CARRIER``
+     - 19
+   * - 28:24
+     - ``LEAD_GATE``
+     - 4
+
+At depth 8, CONFIG reads 0x0413_0908.
+
+Memory windows
+==============
+
+Both memory windows are write-only. ``write_port`` applies the writes in the
+core domain, one FIFO entry at a time and in APB order, through staging
+registers, so that every macro write is a whole 64-bit envelope word or a whole
+128-bit descriptor. The staging registers are cleared by a reset of either
+domain.
+
+Envelope. Sample s is written at 4 * s with data {Q[31:16], I[15:0]}, both
+signed Q1.15. A write to an even sample is held in the even staging register.
+A write to an odd sample s commits the word {odd data, held even data} to word
+w = s >> 1 (bank ``w[3:0]``, row ``w[11:4]``). The held value is that of the
+last even-sample write, whatever its address. For example, writes to 0x0028
+(sample 10) and then 0x0034 (sample 13) commit {sample 13, sample 10} to word 6.
+Software normally writes sample 2w and then 2w+1.
+
+Pulse table. Words 0, 1 and 2 of a descriptor are held in three staging
+registers, each holding the last write to that word index, whatever its
+descriptor number. A write to word 3 of descriptor n commits all 128 bits
+{word 3, held word 2, held word 1, held word 0} to row n of both table macros
+in one cycle. The descriptor layout is in the specification, section Descriptor
+layout.
+
+A commit waits while its macro is read (section `Where requests meet`_). The
+FIFO's read pointer advances when the head entry is finished: a held word or a
+STATUS write in the cycle that ``write_port`` takes it, a commit in the cycle
+its write goes to the macro. Hence ``write_idle`` = 1 means that every posted
+write is in the memories. Software must see ``write_idle`` = 1 before it fires
+a descriptor that it has just rewritten or whose envelope it has just rewritten.
+
+Fire
+====
+
+A fire is accepted at edge a when ``fire_valid`` = 1 and ``fire_ready`` = 1 are
+sampled at edge a. The inputs are registered at that edge, and ``now`` is
+count(a). If edge a also samples a sync load, ``now`` is ``sync_time``. While
+``fire_ready`` is 0 the inputs are ignored and the sequencer may change them.
+
+``fire_ready`` is a register. Its value in cycle c+1, which decides acceptance
+at edge c+2, is 1 exactly when ``core_rst`` is not asserted in cycle c and, for
+each of the three queues,
+
+::
+
+   used(c) + pending(c) + fire_ready(c) + 1 <= QUEUE_DEPTH
+
+where ``used(c)`` counts the queue's entries in cycle c (an entry counts until
+the end of its release cycle), ``pending(c)`` counts the fires accepted at
+edges up to c that are neither pushed nor discarded, and ``fire_ready(c)`` is
+the register's value in cycle c. The counts are those of cycle c, before a
+flush at edge c+1. So a push never goes into a full queue.
+
+The accepted fire reads the pulse table in cycle a, is clamped in cycle a+2 and
+pushed into the three queues at edge a+4. Its start s is fixed by the clamp
+(specification, section Fire, clamp and due times). The start is registered at
+edge a+3, and a moved start sets STATUS.late then. If no count-changing sync
+intervenes, pair 0 leaves the pins at edge a + (s - now). For example, a fire
+accepted at edge 100 with count(100) = 5000 and ``fire_time`` = 5040 plays its
+first pair from edge 140.
+
+Sync
+====
+
+``sync_load`` and ``sync_time`` are sampled and registered at edge e. A load is
+ignored when edge e sees ``core_rst``. After a load sampled at edge e,
+count(e + k) = ``sync_time`` + k for every k >= 1.
+
+If ``sync_time`` equals count(e), nothing changes and STATUS.sync_same is set.
+Otherwise STATUS.sync_jump is set, and the following happens at edge e+1 (the
+load edge):
+
+* The three queues are emptied.
+* Every fire accepted at an edge before e and not yet pushed is discarded, and
+  its credits return.
+* The pulse in play ends on all three paths. Pairs launched at edges e+1 and
+  e+2 are unchanged, and the lanes and markers are 0 from the pair launched at
+  edge e+3.
+* The previous-start flag of the clamp is cleared.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - fire accepted at
+     - outcome when edge e samples a count-changing load
+   * - e-4 or earlier
+     - already pushed. Its entries are emptied with the queues, and a pulse
+       already playing is cut as above
+   * - e-3
+     - discarded before its push. Its STATUS.late, if moved, was set at edge e
+       and stays set
+   * - e-2, e-1
+     - discarded. They never set STATUS.late
+   * - e
+     - belongs to the new time. ``now`` = ``sync_time``, and it is clamped
+       with the previous-start flag already cleared
+   * - e+1 and later
+     - normal, with ``now`` in the new time (count(e+1) = ``sync_time`` + 1)
+
+A load in each of two consecutive edges is judged each against the count that
+it sees. For example, loads of 5000 at edges 10 and 11 give count(11) = 5001,
+so the second load changes the count and flushes again.
+
+DAC port
+========
+
+A pulse with start s and length L plays pairs k = 0 to L-1. Pair k is launched
+at the edge E with count(E) = s + k: its even sample and the markers are on the
+pins from E, and its odd sample from the falling edge after E. The I lanes carry
+the 14-bit two's complement I value of each sample, the Q lanes the Q value.
+Outside a pulse, every lane and marker is 0. ``dac_x_mark`` is 1 for the whole
+pair while a pulse with ``mark_x`` = 1 plays, whatever ``enable_x`` is.
+
+The forwarded clock of each group is high after the rising edge of ``core_clk``
+and low after the falling edge, launched by the same cells as its lanes. The
+lanes change with both edges of it (edge-aligned) and switch within ±30 ps of
+the forwarded edge at the pin, on rising and falling edges, at SS and FF. The
+receiver must provide its own sampling delay. The duty cycle at the pin is 47
+to 53%.
+
+In reset every lane and marker is 0 and both clocks are low (section `Resets at
+the ports`_).
+
+Resets at the ports
+===================
+
+Let A be the first edge at which the core registers see ``core_rst`` (the
+second or third ``core_clk`` edge after ``core_rst_n`` falls) and B the first
+edge at which they no longer see it (the fifth or sixth edge after
+``core_rst_n`` rises).
+
+* ``fire_ready`` is 0 from cycle A. A fire accepted at edge A or earlier that
+  has not played is dropped, and the pulse in play stops.
+* The pair launched at edge A still carries its even sample. From the falling
+  edge after A to edge A+1 the lanes and markers are undefined, and each
+  forwarded clock either falls normally or stays high until A+1. From edge A+1
+  every lane and marker is 0 and the clocks are low. So the DAC must ignore the
+  lanes from the time ``core_rst_n`` falls, and no clock phase is ever short.
+* Sync loads sampled at edges A to B-1 are ignored.
+* count(B-1) = 0 and count(B) = 1. A sync sampled at edge B takes effect.
+* ``fire_ready`` is 1 from cycle B, so the first fire can be accepted at edge
+  B+1.
+* The forwarded clocks' first rising edge is launched at edge B+1 and their
+  first high phase is a full one. The lanes stay 0 until a pulse plays.
+
+On the APB side, ``apb_core_rst`` is seen from the second or third ``pclk`` edge
+after ``core_rst_n`` falls to the fifth or sixth edge after it rises, and
+``apb_rst`` likewise for ``presetn``. A transfer whose setup phase ends at an
+edge that sees either reset completes with PSLVERR. The posted writes still in
+the FIFO when either reset comes are lost, and STATUS.lost records a loss caused
+by ``core_rst_n``. ``presetn`` alone leaves the core running, so pulses and
+fires go on and only the write path is emptied.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - requests
+     - outcome
+   * - a fire and a table commit for the same descriptor
+     - The fire reads in its acceptance cycle a and a commit never shares a
+       cycle with a read. The fire sees every commit made before cycle a and
+       none after, and always a whole descriptor, old or new, never half. Which
+       one is free unless software waits for ``write_idle`` = 1 after the write
+       to word 3 before firing
+   * - a fire and staged, uncommitted table words
+     - The fire reads the old descriptor. Staging never changes the table
+   * - a table commit and fires at consecutive edges
+     - The commit waits until a cycle without a table read. The run of
+       back-to-back fires ends once the queues fill
+   * - an envelope read and a bank commit
+     - The read wins and the commit waits one cycle or more (at most two). A
+       read of word w in cycle c returns w as left by the commits of the cycles
+       before c. If both address the same word in the same cycle, the read
+       returns the old word
+   * - two writes to one word or descriptor
+     - Applied in APB order, the last one wins
+   * - interleaved writes to words 0 to 2 of two descriptors
+     - Each staging register keeps the last write to its word index, and the
+       word 3 write commits those values to its own descriptor
+   * - APB and a core reset
+     - Transfers complete with PSLVERR and no effect and set STATUS.error.
+       Posted writes still in the FIFO are lost and set STATUS.lost
+   * - APB and ``presetn``
+     - Transfers complete with PSLVERR, ``prdata`` 0, no effect, and
+       STATUS.error stays 0
+   * - a sync load and queued pulses
+     - A count-changing load empties the queues and cuts the pulse in play
+       (section `Sync`_). An equal load changes nothing
+   * - a sync load and fire acceptances at nearby edges
+     - As the table in section `Sync`_
+   * - a fire whose start has passed or is too close
+     - Its start is moved to now + 23 and STATUS.late is set. For example, with
+       now = 1000 a fire for 990 or 1010 plays at 1023. A fire 2^31 or more
+       cycles ahead counts as passed
+   * - fires out of start order
+     - A start less than 4 cycles after the previous start, including one
+       before it, is moved to the previous start + 4 and sets STATUS.late. For
+       example, a fire at now = 1000 for 1100 then one at now = 1001 for 1050:
+       the second plays at 1104
+   * - a release while a pulse plays
+     - The new pulse takes over on all three paths at its pair 0, and the old
+       one is cut there. In the example above, pairs 0 to 3 of the first pulse
+       play at 1100 to 1103. A pulse of length 0 cuts the playing pulse and
+       plays nothing
+   * - a STATUS write and a sticky event
+     - The event wins. A bit set in the same cycle as its clear stays set
+   * - a fire long after the last one
+     - The previous-start flag clears 17 cycles before the previous start
+       plays, so a fire after any idle time, however long, is only moved if it
+       is late. For example, after 3e9 idle cycles a fire for count + 100 plays
+       at count + 100 with STATUS.late clear
+   * - a fire after a backward sync
+     - A count-changing load clears the flag. After a load from 1,000,000 to 0,
+       a fire for 1,000 plays at 1,000
+   * - a sync load at edge B, the first edge out of core reset
+     - It takes effect

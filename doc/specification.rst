@@ -1,0 +1,994 @@
+========================
+Medaka-PGC specification
+========================
+
+The design
+==========
+
+Medaka-PGC is one channel of the pulse generator of a qubit control chip.
+Software loads pulse descriptors and complex envelopes over APB. The channel
+sequencer then fires a descriptor for an absolute start time, and at that time
+the channel plays the pulse into its I/Q DAC pair: the stored envelope
+multiplied by a carrier, gated, rounded to 14 bits and sent on double-data-rate
+lanes with one forwarded clock per group. Two complex samples leave in every
+1 ns core cycle (2 GS/s), also across back-to-back pulses whose starts are 4
+cycles apart. The block is flat, in ASAP7, with 18 SRAM macros and about 50,000
+placed instances. The chip carries sixteen of these channels, so every square
+micron counts sixteen times.
+
+Data flow
+---------
+
+::
+
+   APB (pclk) --> apb_slave --> write_fifo --> write_port --+--> pulse_table (2 macros)
+                                                           +--> envelope banks (16 macros)
+
+   fire --> fire_unit (table read, clamp, due times) --+--> envelope queue --> envelope_reader --+
+                                                       |                                        v
+                                                       +--> carrier queue --> carrier ------> mixer
+                                                       |                                        |
+                                                       +--> gate queue ---------------> output_stage
+                                                                                               |
+   sync --> time_base (count) --> due compare of the three queues                           ddr_out
+                                                                                               |
+                                                                                 DAC I and Q groups
+
+Posted APB writes cross into the core domain through a four-entry FIFO, and
+``write_port`` applies them to the memories in APB order. A fire reads its
+descriptor from the pulse table, and ``fire_unit`` fixes the start time once
+for the whole pulse and pushes its three parts into the envelope, carrier and
+gate queues, each with a due time of the start less that path's lead. A queue
+releases its head when the time counter reaches the due time. The leads are
+chosen so that the envelope pair, the carrier pair and the gate flags of pair 0
+meet at the output stage in the same cycle, and the first pair leaves the pins
+at the edge where the counter equals the start.
+
+For pair ``k`` of a pulse, the envelope path reads word ``env_start + k`` (two
+samples). The carrier path advances a phase accumulator by two frequency steps
+a cycle, rotates the amplitude by the even sample's phase in a pipelined CORDIC,
+and multiplies the result by the descriptor's step phasor to get the odd
+sample's carrier. The mixer multiplies each envelope sample by its carrier, and
+the output stage gates, rounds and saturates the products to 14 bits.
+
+Units
+-----
+
+Every unit is one module in ``rtl/``. The stage counts are exported as
+parameters and the leads are computed from them (section `Pipeline and leads`_).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - unit
+     - clock
+     - function
+   * - ``apb_slave``
+     - pclk
+     - decode, ID, STATUS and CONFIG reads, PSLVERR, write side of the FIFO
+   * - ``write_fifo``
+     - pclk to core_clk
+     - four entries of {word address, data}, Gray pointers through ``sync_2ff``
+   * - ``write_port``
+     - core_clk
+     - staging registers, whole-word commits to the table and the banks,
+       core sticky status bits
+   * - ``fire_unit``
+     - core_clk
+     - fire handshake with credits, table read, clamp, due times, push
+   * - ``pulse_table``
+     - core_clk
+     - two ``fakeram7_128x64`` behind ``sram_table``
+   * - ``timed_queue``
+     - core_clk
+     - three instances (envelope, carrier, gate) with the registered due compare
+   * - ``time_base``
+     - core_clk
+     - 32-bit wrapped counter, loaded by the sync
+   * - ``envelope_reader``
+     - core_clk
+     - word address per cycle, sixteen ``fakeram_256x64`` behind
+       ``sram_env_bank``, two mux levels
+   * - ``carrier``, ``cordic``
+     - gated core_clk
+     - phase accumulator, CORDIC, step multiply
+   * - ``mixer``
+     - gated core_clk
+     - two ``complex_multiplier`` instances (envelope times carrier)
+   * - ``output_stage``
+     - core_clk
+     - gate state, rounding, saturation, markers
+   * - ``ddr_out``
+     - core_clk, both edges
+     - one instance per DAC group, sixteen XOR DDR cells
+
+SRAMs, clock gates (``clock_gate``), synchronizers (``sync_2ff``) and reset
+synchronizers (``reset_sync``) are used only through their wrappers. There is no
+latch in the design.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 14 18 24
+
+   * - clock
+     - source
+     - period
+     - uncertainty (hold / setup)
+     - domain
+   * - ``core_clk``
+     - chip PLL, pin ``core_clk``
+     - 1.0 ns
+     - 10 / 30 ps
+     - everything but the APB side
+   * - ``pclk``
+     - pin ``pclk``, asynchronous to ``core_clk``
+     - 10 ns
+     - 10 / 300 ps
+     - ``apb_slave``, FIFO write side
+   * - ``fwd_i``, ``fwd_q``
+     - generated on ``dac_i_clk`` and ``dac_q_clk`` from ``core_clk``
+     - 1.0 ns
+     - 10 / 10 ps
+     - reference of the DAC lanes
+
+The forwarded clocks carry the same PLL edge as their lanes, so their jitter
+cancels and only 10 ps of uncertainty is applied each way. Every crossing
+between ``core_clk`` and ``pclk`` goes through ``sync_2ff`` (single bits and
+Gray pointers) or through the FIFO entries, which are read only after the
+synchronized write pointer shows them.
+
+There are two modes. In ``func`` the clocks above are active. In ``shift``,
+``core_clk`` and ``pclk`` both run at 100 MHz from the tester, ``scan_en`` is
+1, ``scan_mode`` is 1, and the forwarded clocks are not created, so the DAC
+ports are timed against ``core_clk``.
+
+Resets
+======
+
+Registers reset synchronously, because the kit's scan flops have no reset pin.
+The only asynchronous flops are the eight in four ``reset_sync`` instances,
+which assert at once and release on the receiving clock. Behind each
+synchronizer stand two plain scan flops (``reset_stage``) on the receiving
+clock, and only their output drives synchronous resets, enables and PSLVERR.
+The first of them can go metastable on the asynchronous assertion and the
+second resolves it, so inside a domain a reset asserts and releases on that
+domain's own edges. With ``scan_mode`` = 1 the synchronizers pass the raw pins
+through and the tester owns both resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 16 48
+
+   * - synchronizer
+     - clock
+     - pin
+     - internal reset (active high)
+   * - ``u_core_own_rst``
+     - core_clk
+     - ``core_rst_n``
+     - ``core_rst``, for all core logic
+   * - ``u_core_apb_rst``
+     - core_clk
+     - ``presetn``
+     - ``core_fifo_rst`` = ``core_rst`` or this copy, for the FIFO read side
+       and the ``write_port`` staging
+   * - ``u_apb_own_rst``
+     - pclk
+     - ``presetn``
+     - ``apb_rst``, for all pclk logic
+   * - ``u_apb_core_rst``
+     - pclk
+     - ``core_rst_n``
+     - ``apb_core_rst``. The FIFO write side resets on ``apb_rst`` or
+       ``apb_core_rst``
+
+Counting the two synchronizer flops and the two stage flops, a domain's
+registers first see a reset at the second or third edge of their clock after
+the pin falls, and leave reset at the fifth or sixth edge after the pin rises.
+The exact port behaviour is given in the interface specification, section
+Resets at the ports.
+
+What each reset does
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 26 24
+
+   * - state
+     - ``core_rst_n`` alone
+     - ``presetn`` alone
+     - both
+   * - time counter, fire pipeline, queues, previous-start flag, gate state,
+       sticky late, sync_jump and sync_same bits
+     - reset (count 0), ``fire_ready`` 0, sync ignored
+     - kept, pulses keep playing
+     - reset
+   * - DAC lanes and markers, forwarded clocks
+     - 0, clocks low
+     - unaffected
+     - 0, clocks low
+   * - write FIFO (both sides), ``write_port`` staging and pending commit
+     - emptied, posted writes lost, STATUS.lost set
+     - emptied, posted writes lost
+     - emptied
+   * - pclk registers (STATUS.lost and error)
+     - kept, APB answers PSLVERR while the pclk copy is asserted
+     - cleared, APB answers PSLVERR
+     - cleared
+   * - envelope and table memories
+     - kept
+     - kept
+     - kept
+
+A reset of either domain empties the write FIFO on both sides and holds both
+pointers at zero until both domains are out of reset. The datapath registers
+carry no reset, because the gate state and the DDR cells force every lane to
+zero until a pulse plays.
+
+Minimum length
+--------------
+
+Each reset pin must stay low for at least 40 ns (four ``pclk`` cycles), and both
+clocks must run while it is low, because every register but the synchronizers
+resets on a clock edge. The pins may be asserted and released in any order and
+at any phase of either clock.
+
+The FIFO sets the length. When one reset comes, the side that leaves reset
+first must not look at the other side's pointer before that pointer has been
+cleared and has crossed over. Take ``core_rst_n`` low for a time L. The pclk
+side clears its write pointer at the latest 40 ns after the pin falls: up to
+10 ns to the first ``pclk`` edge, one more edge if the first stage flop goes
+metastable, one edge for the second stage flop and the edge that clears the
+pointer. The zero pointer then needs two ``core_clk`` edges (2 ns) through its
+synchronizer. The core side leaves reset at the fifth edge after the pin rises
+at the earliest, so more than 4 ns after the rise. Hence L + 4 ns must be at
+least 42 ns, that is L of at least 38 ns. The same sum holds for ``presetn``
+alone, where the core copy leaves reset first. 40 ns is the next whole number of
+``pclk`` cycles and leaves 2 ns of margin.
+
+Everything else clears in less time. The core side clears its read pointer
+within 3 ns of the pin falling and that zero reaches the pclk side in two
+``pclk`` edges, long before the pclk side leaves reset. The fire pipeline,
+queues and gate state clear at the first edge in reset, and the DDR cells one
+edge later through their registered copy of the reset. The status synchronizers
+carry the cleared sticky bits across in two ``pclk`` edges.
+
+Memories
+========
+
+The envelope memory holds 4,096 words of two complex samples (8,192 samples).
+Word ``w`` is in bank ``w[3:0]`` at row ``w[11:4]``, with the even sample in
+bits 31:0 and the odd sample in bits 63:32. Each sample is {Q[15:0], I[15:0]},
+both signed Q1.15. Consecutive words fall in consecutive banks, so a pulse reads
+each bank once every 16 cycles. The pulse table holds descriptor ``n`` at row
+``n`` of both macros, bits 63:0 in ``u_table_lo`` and bits 127:64 in
+``u_table_hi``.
+
+Both memories are single ported, and a read always wins. A commit waits in
+``write_port`` for a cycle in which its macro (one bank, or both table macros)
+is not read and writes in that cycle. Only one bank is read per cycle and
+envelope releases are at least 2 cycles apart, so a bank commit waits at most 2
+cycles. A table commit waits only while fires are accepted at consecutive edges,
+and the credits end such a run once the queues fill. Writes are never dropped
+except by a reset and are applied in APB order. The memories have no reset and
+their content is undefined at power-up.
+
+The macro model used in simulation writes ``mem[addr] <= wd_in`` on a clock
+edge with ``ce_in`` and ``we_in``, loads ``rd_out <= mem[addr]`` on an edge with
+``ce_in`` and no ``we_in``, and holds ``rd_out`` without ``ce_in``. Our design
+never uses ``rd_out`` after a write cycle. The APB windows, the staging rules
+and the races between reads and writes are in the interface specification,
+sections Memory windows and Where requests meet.
+
+Descriptor layout
+=================
+
+A descriptor is 128 bits, written as four APB words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 16 62
+
+   * - bits
+     - word
+     - field
+     - format
+   * - 31:0
+     - 0
+     - ``freq``
+     - phase step per sample, unsigned, 2^32 is one turn
+   * - 47:32
+     - 1
+     - ``step_i``
+     - real part of the step phasor, signed Q1.15
+   * - 63:48
+     - 1
+     - ``step_q``
+     - imaginary part of the step phasor, signed Q1.15
+   * - 79:64
+     - 2
+     - ``amplitude``
+     - unsigned, 16 bits
+   * - 95:80
+     - 2
+     - ``phase``
+     - start phase, unsigned, 2^16 is one turn
+   * - 107:96
+     - 3
+     - ``env_start``
+     - envelope word address, 0 to 4095, wraps modulo 4096
+   * - 119:108
+     - 3
+     - ``env_length``
+     - length in words (cycles, sample pairs), 0 to 4095. 0 plays nothing
+   * - 120
+     - 3
+     - ``enable_i``
+     - the I lanes carry samples (else 0)
+   * - 121
+     - 3
+     - ``enable_q``
+     - the Q lanes carry samples
+   * - 122
+     - 3
+     - ``mark_i``
+     - ``dac_i_mark`` is 1 while the pulse plays
+   * - 123
+     - 3
+     - ``mark_q``
+     - ``dac_q_mark`` is 1 while the pulse plays
+   * - 127:124
+     - 3
+     - reserved
+     - stored, ignored
+
+Software writes ``step = round(32767 * exp(j * 2 * pi * freq / 2^32))``. The
+block does not check it. For example, a 100 MHz carrier at 2 GS/s has ``freq``
+= 0x0CCC_CCCD and ``step`` = (31163, 10126).
+
+Time base and sync
+==================
+
+``count`` is a 32-bit wrapped counter that advances by one at every
+``core_clk`` edge. We write count(e) for the value it holds in the cycle that
+starts at edge e. A chip-wide sync loads it. The sync inputs are registered,
+and a load sampled at edge e behaves as if count(e) had been ``sync_time``. A
+load equal to the running count changes nothing. A load that changes the count
+empties the three queues, discards the fires accepted before it and not yet
+pushed, and ends the pulse in play on all three paths, because a jump of the
+counter between a pulse's releases would otherwise split it across its paths.
+It also clears the previous-start flag of the clamp. The cycle relations are in
+the interface specification, section Sync.
+
+Fire, clamp and due times
+=========================
+
+A fire accepted at edge a has ``now`` = count(a). ``fire_unit`` fixes the start
+once for all three parts, in wrapped 32-bit arithmetic. Below, ``x >= y`` means
+signed(x - y) >= 0, and ``MIN_LEAD`` is 23.
+
+::
+
+   on_time  = signed(fire_time - now) >= MIN_LEAD
+   earliest = now + MIN_LEAD
+   s1       = on_time ? fire_time : earliest
+   s2       = (prev_valid && !(s1 >= prev + 4)) ? prev + 4 : s1
+   late     = (s2 != fire_time)            sets STATUS.late
+   prev <= s2, prev_valid <= 1
+
+So a start is moved to the earliest time at which the carrier can still be on
+time, and to at least 4 cycles after the previous start. The pulse then plays
+whole at the moved time. For example, with now = 1000, a fire for 1010 is moved
+to 1023, and if the previous start is 1021 it is moved on to 1025.
+
+The previous start is only a valid reference while a new start could still
+come within 4 cycles of it. ``prev_valid`` is cleared by ``core_rst``, by a
+count-changing sync load, and at the end of every cycle c in which
+``count(c) - 2 + MIN_LEAD >= prev + 4``. The left side is the ``earliest`` of a
+fire in the clamp stage in cycle c (accepted at edge c-2), and every later fire
+has a later ``earliest``, so none of them could be moved by the spacing rule
+anyway. The clamp stage forms this value in every cycle, also when it holds no
+fire, and a fire clamped in the same cycle sets the flag again. In practice the
+flag clears 17 cycles before the previous pulse starts. Without it, a fire for
+count + 100 after an idle time of 3e9 cycles would be compared against a start
+that had wrapped round and be moved by 1.29 s. Note that using count(c) + 23
+instead would clear the flag one cycle too early for a fire accepted at edge
+c-1.
+
+The three due times are ``start - LEAD_x`` for x in envelope, carrier and gate.
+
+Pipeline and leads
+==================
+
+The fire pipeline takes 4 edges from acceptance to push. The fire is accepted
+and its inputs registered at edge a, the table is read in cycle a, the
+descriptor and time are registered at edge a+2, the clamp is registered at a+3
+and the due times at a+4, where the entries are pushed.
+
+Each queue compares its head with the counter in every cycle (a 32-bit wrapped
+subtract, its sign and the pop enable, registered). The head is due in cycle c
+when signed(count(c) - due) >= 0, the pop register is set at edge c+1, and the
+cycle in which it is high is the release. The head's payload is presented to
+the path during the release and the head advances at its end. The release cycle
+does not compare, so releases of one queue are at least 2 cycles apart. An
+entry pushed after its due time releases after its first compare.
+
+The table below follows pair 0 of a pulse with start s. Each row is an edge,
+named by the count of the cycle that it starts. Pair k follows k cycles later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 34 24
+
+   * - count
+     - envelope path
+     - carrier path
+     - gate path
+   * - s-19
+     -
+     - head due (compare cycle)
+     -
+   * - s-18
+     -
+     - release
+     -
+   * - s-17
+     -
+     - accumulator loaded (``phase << 16``), amplitude, freq, step
+     -
+   * - s-16
+     -
+     - quadrant pre-rotation registered
+     -
+   * - s-15 to s-8
+     -
+     - CORDIC, eight stages of two iterations
+     -
+   * - s-9
+     - head due (compare cycle)
+     -
+     -
+   * - s-8
+     - release, start word to the bank pins
+     - ``c_even`` registered (last CORDIC stage)
+     -
+   * - s-7
+     - SRAM captures the address, data out
+     - step multiply stage 1
+     -
+   * - s-6
+     - first mux level registered (per channel, 8 banks)
+     - step multiply stage 2
+     -
+   * - s-5
+     - second mux level registered, envelope at the mixer input
+     - ``c_odd`` registered, carrier at the mixer input
+     -
+   * - s-4
+     - mixer stage 1
+     -
+     - head due (compare cycle)
+   * - s-3
+     - mixer stage 2
+     -
+     - release
+   * - s-2
+     - mixer stage 3, exact complex sums
+     -
+     - gate state loaded (length, flags)
+   * - s-1
+     - output stage registered (gating, rounding, saturation, markers)
+     -
+     -
+   * - s
+     - DDR rising flops: even sample and markers at the pins. The odd sample
+       follows at the falling edge
+     -
+     -
+
+The stage counts give the leads:
+
+* ``ENV_READ_STAGES`` = 3 (SRAM capture, first mux, second mux),
+  ``MIXER_STAGES`` = 3, ``OUTPUT_STAGES`` = 1 and ``DDR_STAGES`` = 1. The
+  envelope latency, from the release cycle to the edge that launches the first
+  sample, is their sum, 8 cycles, against the requirements' limit of 9 (section
+  Fixed latencies).
+* ``LEAD_ENV`` = 8 + 1 = 9, where the 1 is the registered compare.
+* ``CARRIER_STAGES`` = 13: the accumulator, the pre-rotation and eight CORDIC
+  stages (``CORDIC_STAGES`` = 10) and three step multiply stages. The envelope
+  reaches the mixer input 3 stages after its release, so the carrier is released
+  13 - 3 = 10 cycles earlier, and ``LEAD_CARRIER`` = 9 + 10 = 19.
+* The gate state loads one edge after its release and must line up with the
+  mixer sums, 3 + 3 = 6 edges after the envelope release. So the gate is
+  released 5 cycles after the envelope, and ``LEAD_GATE`` = 9 - 5 = 4.
+* ``MIN_LEAD`` = ``LEAD_CARRIER`` + 4 = 23. A carrier entry is visible from cycle
+  a+4, where count is now + 4, and it is compared in time when s - 19 >= now + 4.
+
+Each path thus carries its accumulated delay as a number, in the way that
+Clash.Explicit.Signal.Delayed annotates every signal with its delay (the
+``DSignal`` type and ``delayed``). The top computes ``LEAD_ENV`` as
+``ENV_READ_STAGES + MIXER_STAGES + OUTPUT_STAGES + DDR_STAGES + 1``,
+``LEAD_CARRIER`` as ``LEAD_ENV + CARRIER_STAGES - ENV_READ_STAGES`` and
+``LEAD_GATE`` as ``LEAD_ENV - 5``, and an assertion checks that the three parts
+of every pulse meet at the output stage in the same cycle.
+
+A release on a path while that path still plays an earlier pulse ends the
+earlier pulse there, and the new one takes over at its own cycle. Since all
+three paths switch at the new pulse's pair 0, the cut is clean. A pulse with
+``env_length`` = 0 reads nothing and keeps the gate inactive, so it ends a
+pulse in play at its start and plays nothing itself.
+
+Arithmetic
+==========
+
+Every step is bit exact, and the reference model follows it.
+
+Carrier phase
+-------------
+
+At the carrier release the accumulator is loaded with ``phase << 16`` and then
+advances by ``2 * freq`` (mod 2^32) at every edge. The value in the k-th cycle
+after the load is the even sample's phase of pair k, and the odd sample's
+carrier is that of the even sample turned by one more step.
+
+CORDIC
+------
+
+The CORDIC runs in rotation mode on the amplitude A (unsigned 16 bits) and the
+phase p (32 bits). x and y are 19-bit signed, z is 20-bit signed in units of
+2^-20 turn, and ``>>>`` is an arithmetic shift.
+
+::
+
+   q = p[31:30]
+   (x0, y0) = (A, 0), (0, A), (-A, 0), (0, -A)    for q = 0, 1, 2, 3
+   z0 = p[29:12], zero extended
+   for i = 0 .. 15:
+       if z >= 0:  x' = x - (y >>> i),  y' = y + (x >>> i),  z' = z - ATAN[i]
+       else:       x' = x + (y >>> i),  y' = y - (x >>> i),  z' = z + ATAN[i]
+   c_even = (x16 >>> 2, y16 >>> 2), as 16-bit signed
+
+   ATAN = 131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304,
+          652, 326, 163, 81, 41, 20, 10, 5
+
+``ATAN[i]`` is round(2^20 * atan(2^-i) / (2 * pi)). The table sums to 0.277
+turn, more than the quarter turn that the pre-rotation leaves. The gain is
+K = 1.646760 (the product of sqrt(1 + 2^-2i) for i = 0 to 15), so the carrier
+magnitude is K * A / 4, at most 26,981, which fits 16 bits. Dropping the low
+12 bits of the phase limits the resolution to 2^-20 turn.
+
+Step multiply
+-------------
+
+With exact products, ``re = ce_i * s_i - ce_q * s_q`` and
+``im = ce_i * s_q + ce_q * s_i``, and ``c_odd = (re >>> 15, im >>> 15)`` taken
+modulo 2^16 as 16-bit signed. A unit step phasor never overflows.
+
+Mixer and output stage
+----------------------
+
+The even envelope sample e is mixed with ``c_even`` and the odd one with
+``c_odd``: ``m_i = e_i * c_i - e_q * c_q`` and ``m_q = e_i * c_q + e_q * c_i``,
+exact in 33 bits. The output stage rounds half up with
+``r = (m + 2^16) >>> 17`` and saturates r to [-8192, 8191], 14-bit two's
+complement. For example, m = 3 * 2^16 gives 2 and m = -3 * 2^16 gives -1. A
+lane carries ``enable_x ? r : 0`` while the gate is active and 0 otherwise, and
+``dac_x_mark`` is ``active && mark_x`` for both samples of the pair.
+
+With full amplitude (A = 65535) and an envelope of 32767 on I only, a lane
+peaks at 6,745 codes. Saturation needs an envelope magnitude above about 39,800,
+which only both components together can reach.
+
+Multipliers
+-----------
+
+``complex_multiplier`` holds four real 16x16 multipliers in three stages: two
+16x8 partial products each (stage 1), their sum (stage 2) and the complex sum
+(stage 3). It is used once in ``carrier`` and twice in ``mixer``, twelve
+multipliers in all.
+
+The DAC port
+============
+
+Each lane is a ``ddr_out`` cell of three flops and an XOR, after the
+double-data-rate output register of Clash.Explicit.DDR (``ddrOut``), built so
+that only one input of the XOR changes at each edge. A rise flop R and a hold
+flop H load on the rising edge, a fall flop F on the falling edge.
+
+::
+
+   rising edge:   R <= even ^ F,   H <= odd
+   falling edge:  F <= H ^ R
+   pin = R ^ F
+
+The pin shows the even sample after the rising edge and the odd sample after
+the falling edge, without glitches. The hold flop is needed because the
+register that feeds the cell already holds the next pair by the falling edge.
+The forwarded clock is the same cell with even = 1 and odd = 0 and no hold flop
+(F <= R), so lanes and clock share cells, loads and corners. A group has 15
+data-like lanes (14 data, one marker) and the clock, 47 flops.
+
+The DDR flops reset synchronously (R and H on the rising edge, F on the falling
+edge) from a registered copy of ``core_rst`` inside ``ddr_out``, and are never
+clock-gated. In reset every lane is 0 and the clocks are low, and after reset
+the clock starts with a full high phase, never with a phase under 470 ps.
+
+Each group's cells, XORs and output buffers sit in a fence at its pins on their
+own leaf buffers (section `Clock tree`_). ``fwd_i`` is a generated clock on
+``dac_i_clk`` with ``-source`` at ``core_clk`` and edges {1 2 3}, and likewise
+``fwd_q``. The lanes have output delays of -30 ps (max) and +30 ps (min) on
+both edges of their forwarded clock, with a setup multicycle of 0 and a hold
+multicycle of -1 from rising to rising and falling to falling edges. The budget
+of this window is in section `Timing budgets at SS`_. The duty cycle of the
+forwarded clock at the pin must stay within 47 to 53%. It follows the tree's
+duty cycle at the fence plus the rise and fall mismatch of one cell.
+
+Queue depth
+===========
+
+An entry of the gate queue is held longest, so it sets the depth. A fire's
+credit is taken at acceptance and returned when its gate entry leaves the
+queue. Take a fire accepted at edge a just in time, with start = now + 23. It
+is pushed at a+4, its gate entry is compared in the cycle with count = start -
+LEAD_GATE = now + 19 and released in the next cycle (count = start - LEAD_GATE
++ 1, cycle a+20), and the entry is freed at edge a+21. The credit is thus held
+for 21 cycles.
+
+With starts 4 cycles apart, ceil(21 / 4) = 6 fires hold a credit at each
+acceptance edge, the one being accepted included. ``fire_ready`` is a register
+fed from registered inputs, so it cannot see a fire accepted at the edge at
+which it is itself loaded, and it keeps one more entry in reserve for that
+edge. The floor is therefore 6 + 1 = 7 entries. At depth 6 a just-in-time
+train at 4-cycle spacing finds ``fire_ready`` low at every fire's edge (the
+exact rule is in the interface specification, section Fire), so each fire is
+accepted one cycle late and moved by the clamp. At depth 7 none is. The
+envelope queue needs ceil(16 / 4) + 1 = 5 and the carrier queue
+ceil(6 / 4) + 1 = 3 by the same count.
+
+Each unit of depth costs 232 flops (envelope 32 + 24 bits, carrier 32 + 96,
+gate 32 + 16) in every channel. ``QUEUE_DEPTH`` is 8 (trial value). The final
+value is set by sizing after trial synthesis, within 7 to 16. The RTL accepts 6
+to 16.
+
+Clock gating and scan
+=====================
+
+Clock gates are ``ICGx1`` cells through the ``clock_gate`` wrapper, with their
+test enable on ``scan_en``. They gate each queue entry (enable: its push), each
+write FIFO entry (its write), the ``write_port`` staging registers (their load),
+and the carrier and mixer datapath. The datapath gate is enabled while any queue
+is not empty, a fire is in flight or the gate is active, and for 31 cycles after
+(a counter reloaded to 31 whenever one of these holds). The longest gated path
+runs 16 cycles from a carrier release to the mixer sums, so 31 leaves margin.
+The time counter, the queue heads' compare, the gate path, the output stage,
+``ddr_out`` and the fire control are never gated.
+
+Every flop but the eight in the reset synchronizers is a scan flop (``SDFH``,
+or ``SDFL`` for the falling-edge DDR flops). There are eight chains. Chain 0
+holds the ``pclk`` domain (about 250 flops) and is as long as that domain.
+Chains 1 to 7 hold the ``core_clk`` domain and are balanced within 5% of each
+other. The 32 falling-edge flops stand at the head of their chain, so that each
+holds its own bit in shift. No chain ends on a synchronizer's first stage.
+``scan_in`` and ``scan_out`` are in the RTL with the outputs tied to 0, and the
+flow stitches the chains.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The core is 145 x 218 um, 1.5:1 with the long edges east and west. It is
+derived from the area, with utilization taken as all instance area (macros
+included) over the core area:
+
+* Macros: 16 banks of 16.72 x 42.0 um (11,235.8 um²) and two table macros of
+  16.72 x 21.6 um (722.3 um²), 11,958 um² in all.
+* Cells: about 5,500 um², an estimate of 50,000 instances at about 0.11 um²
+  each. It is replaced by the trial synthesis's figure before the outline is
+  fixed at RTL freeze.
+* (11,958 + 5,500) / 0.56 = 31,175 um². With height = 1.5 x width, the width is
+  144.2 um and the height 216.2 um, rounded up to 145 x 218 um (31,610 um²,
+  55.2%), snapped to the site (0.054 um) and row (0.27 um) grid by the flow.
+
+The cells alone fill 28% of the 19,652 um² that the macros leave, which is the
+density that placement sees on average.
+
+Placement
+---------
+
+The bank block is four columns of four banks with two 15 um channels, 4 x 16.72
++ 2 x 15 = 96.9 um wide and 4 x 42.0 = 168 um tall. It is too wide to sit in the
+middle of the height and still leave room east of it, so it is placed flush with
+the north edge of the core, from 15 um to 111.9 um in x. That leaves a 15 um
+control strip to the west, 33.1 um of width to the east and a 50 um band along
+the south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 14 38
+
+   * - object
+     - x (um)
+     - y (um)
+     - notes
+   * - bank column 0 (banks 0 to 3)
+     - 15.0 to 31.72
+     - 50 to 218
+     - MY, pins east
+   * - channel A
+     - 31.72 to 46.72
+     - 50 to 218
+     - address registers and first mux level of banks 0 to 7
+   * - bank column 1 (banks 4 to 7)
+     - 46.72 to 63.44
+     - 50 to 218
+     - R0, pins west
+   * - bank column 2 (banks 8 to 11)
+     - 63.44 to 80.16
+     - 50 to 218
+     - MY, abuts column 1 back to back
+   * - channel B
+     - 80.16 to 95.16
+     - 50 to 218
+     - as channel A, banks 8 to 15
+   * - bank column 3 (banks 12 to 15)
+     - 95.16 to 111.88
+     - 50 to 218
+     - R0, pins west
+   * - ``u_table_lo``
+     - 15.0 to 31.72
+     - 0 to 21.6
+     - MY, pins east
+   * - table channel
+     - 31.72 to 46.72
+     - 0 to 21.6
+     - table read registers of ``fire_unit``
+   * - ``u_table_hi``
+     - 46.72 to 63.44
+     - 0 to 21.6
+     - R0, pins west
+   * - control strip
+     - 0 to 15
+     - 0 to 218
+     - APB, FIFO and ``write_port`` north, ``time_base``, ``fire_unit`` and
+       queues in the middle and south
+   * - east region
+     - 111.9 to 145
+     - 50 to 218
+     - second mux level, mixer, output stage, DDR fences
+   * - south band
+     - 63.4 to 145 (and above the table)
+     - 0 to 50
+     - carrier (accumulator, CORDIC, step multiply), mixer
+
+Banks in a column are in index order from north to south. Both table macros sit
+under the bank block's west end with their pins facing the table channel, the
+same pairing as the banks, and the channel opens north into the band. Macros
+sit on the placement grid in R0 or MY only, so their M4 pins keep their
+direction, and carry a 0.5 um halo, which leaves 14 um of rows in each channel.
+Channels are at least 15 um wide because rows under 14 um beside a macro get no
+tap cells.
+
+::
+
+   y=218 +----+--------+-----+--------+--------+-----+--------+---------+
+         |    | col 0  |  A  | col 1  | col 2  |  B  | col 3  | mux 2,  |
+         | C  | b0-3   |     | b4-7   | b8-11  |     | b12-15 | mixer,  |
+         | O  | MY  -> |     | <- R0  | MY  -> |     | <- R0  | output  |
+         | N  |        |     |        |        |     |        |  [DDR I]| dac_i pins
+         | T  |        |     |        |        |     |        |  [DDR Q]| dac_q pins
+         | R  |        |     |        |        |     |        |         |
+   y=50  | O  +--------+-----+--------+--------+-----+--------+         |
+         | L  |                 carrier, CORDIC, step multiply, mixer   |
+   y=21.6|    +--------+-----+--------+                                 |
+         |    | tbl lo |  T  | tbl hi |                                 |
+   y=0   +----+--------+-----+--------+---------------------------------+
+        x=0  15      31.7  46.7     63.4                     111.9     145
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 38
+
+   * - edge
+     - pins
+     - placement
+   * - west
+     - ``core_clk``
+     - mid-height (y = 109 um), M4
+   * - west
+     - APB: ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``,
+       ``paddr``, ``pwdata``, ``prdata``, ``pready``, ``pslverr`` (87 pins)
+     - north of ``core_clk``, from about y = 115 um, 1 um pitch, M4
+   * - west
+     - ``core_rst_n``, fire and sync (75 pins)
+     - south of ``core_clk``, down to about y = 25 um, 1 um pitch, M4
+   * - east
+     - ``dac_i_mark``, ``dac_i_data[13:7]``, ``dac_i_clk``, ``dac_i_data[6:0]``
+       (north to south)
+     - centred at y = 129 um, 1 um pitch, M4
+   * - east
+     - the Q group in the same order
+     - centred at y = 89 um, 1 um pitch, M4
+   * - south
+     - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out`` (18 pins)
+     - west end, x below 20 um, M5
+   * - north
+     - none
+     -
+
+A DAC group's pins are contiguous and in bit order with the forwarded clock in
+the middle, so the lanes' pin wires match. Each group's fence is about 8 um wide
+and 16 um tall at its pins. It holds the 47 DDR flops, the reset copy, 16 XORs,
+16 output buffers and the leaf buffers.
+
+Power grid
+==========
+
+Cells have M1 and M2 rails (0.018 um) on every row. Straps run on M5 (0.12 um,
+a VDD/VSS pair every 5.4 um, also over the macros to reach their M4 pins), M6
+(0.288 um, every 10.8 um) and M7 (0.288 um, every 21.6 um). M8 and M9 carry a
+mesh of 1.2 um straps, a pair every 25 um, and no signal. The grid is fed only
+at the chip's bump sites on M9, at a 50 um pitch with VDD and VSS alternating,
+so the block sees about six sites per rail.
+
+The static drop limit is 3% per rail, split with the chip because drops in a
+hierarchy add. We design the block's grid to its share of it, 14 mV
+(integration notes, section IR drop). The stated case draws 10.0 mW in the
+macros: 2.5 mW for the bank being read, 15 x 0.3 mW = 4.5 mW for the idle banks
+and 2 x 1.5 mW = 3.0 mW for the table macros. The sign-off run takes every bank
+at 2.5 mW (43 mW in the macros), which bounds the stated case from above. For
+the cells we plan with 25 mW, an estimate until the workload's activity is
+available, so each rail carries about 50 mA, about 8 mA a bump site.
+
+Two local figures show that the pitches are not the limit:
+
+* The bank being read takes 3.6 mA from three M5 VDD straps over it (3.86 ohm/um
+  at 0.12 um). Between M6 crossings 10.8 um apart each strap segment carries
+  0.31 mA, and the drop along it is 0.31 mA x 41.7 ohm / 8 = 1.6 mV.
+* Cells at the planned 1.8 uA/um² load each VDD rail with about 1 uA/um. With
+  M1 and M2 in parallel (27.9 ohm/um) and M5 straps every 5.4 um, the rail drop is
+  about 0.1 mV.
+
+The rest of the 14 mV is for the strap stacks, vias and the M8/M9 mesh, and the
+project's own analysis of the stated case checks the total.
+
+Clock tree
+==========
+
+The ``core_clk`` pin sits mid-height on the west edge. The tree is built with
+low-Vt buffers and clock wires on M5 to M7. The SRAM clock pins are on the
+register tree, not on a macro tree of their own, so SRAM and register clocks
+are balanced together. Its aim is 300 ps of insertion and 60 ps of skew at SS
+over every sink, SRAM clock pins included, against the specification's limits
+of 350 ps and 80 ps.
+
+The farthest sinks are about 254 um of Manhattan distance from the pin (the
+north-east corner). Covering that with a trunk and two branch levels, then the
+clock gate level and two leaf levels, gives about seven stages of about 40 ps at
+SS, plus about 20 ps of wire, which is where the 300 ps aim comes from. The 20
+ps between the skew aim and the limit absorbs the difference between the tree
+builder's estimate and extracted timing.
+
+Each DDR fence has its own one or two leaf buffers, fed from a common branch so
+that both groups see the same tree. Inside the fence the forwarded clock's cell
+and the lane cells share those leaves, and the timer's reconvergence credit
+then only derates the leaf wires, flops, XORs and buffers.
+
+Timing budgets at SS
+====================
+
+Budgets are at SS (0.63 V, 100 C) with 5% OCV. The common terms per
+``core_clk`` path are about 45 ps clock to output, 25 ps setup, 30 ps
+uncertainty and 40 ps local skew, 140 ps in all. SRAM figures rest on a
+typical-only macro view and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - path
+     - budget
+     - total of 1,000 ps
+   * - SRAM read (cycle s-7)
+     - 240 ps clock to output (218 ps plus the 10% derate of a typical-only
+       view), 150 ps for up to 84 um of wire from the bank to the channel and
+       the 8:1 first mux, 25 setup, 30 uncertainty, 40 skew
+     - about 485 ps
+   * - bank address (release cycle)
+     - head payload mux 70, address select 40, up to 170 um of buffered wire to
+       the bank pins 200, SRAM setup 50, plus 45 clock to output, 30
+       uncertainty and 40 skew
+     - about 475 ps
+   * - second mux level
+     - channel register to the east region (about 80 um) and the 2:1 mux 150,
+       plus the common terms
+     - about 290 ps
+   * - due compare
+     - head due mux 70, 32-bit wrapped subtract to its sign 220, pop enable 30,
+       plus the common terms
+     - about 460 ps
+   * - multiplier stage 1
+     - two 16x8 partial products and compression 450, plus the common terms
+     - about 590 ps
+   * - multiplier stages 2 and 3
+     - the 24-bit sum of the halves, then the 33-bit complex sum, each about
+       250, plus the common terms
+     - about 390 ps
+   * - CORDIC stage
+     - two dependent iterations, each a 20-bit add on z and 19-bit add or
+       subtract on x and y with its select, 2 x 220, plus the common terms
+     - about 580 ps
+   * - output stage
+     - rounding increment and saturation 200, plus the common terms
+     - about 340 ps
+   * - output register to DDR fence
+     - up to 150 um of buffered wire 150, the input XOR of R 30, plus the
+       common terms
+     - about 320 ps
+   * - DDR half-cycle paths
+     - R and H to F, and F to R, inside the fence: clock to output 45, XOR 30,
+       setup 25, uncertainty 30, skew 10
+     - about 140 of 500 ps
+   * - fire and sync inputs
+     - 400 ps (fire) and 550 ps (sync) outside, then registered at the pins:
+       545 ps and 395 ps are left for the input wire after uncertainty and setup
+     - within budget
+   * - ``fire_ready`` output
+     - 400 ps outside, 570 ps left for clock to output, wire and output buffer
+     - within budget
+   * - APB
+     - 4 ns in and out of a 10 ns period with 300 ps uncertainty, 5.7 ns for
+       decode and the read mux
+     - within budget
+
+The DAC window is ±30 ps of the forwarded edge at the pin, on both edges and at
+SS and FF. The 10 ps of uncertainty each way leaves ±20 ps that the timer
+checks. The path that is not common to the lane and its forwarded clock (leaf
+wire, flop, XOR, output buffer and pin wire) is about 100 ps at SS, and 5% OCV
+on it, late on the lane and early on the clock, costs about 10 ps. That leaves
+10 ps for real mismatch: 4 ps of leaf skew inside the fence, 3 ps between the
+cells' rise and fall arcs and 3 ps of pin wire mismatch. The raw offsets are
+reported against ±30 ps in the per-lane offset table (integration notes).
+
+SLVT cells are held to 32% of the cell count, LVT is free and RVT is the
+default.
+
+Verification figures
+====================
+
+The testbench prints two figures from the sustained workload
+(``+test=workload``), and the locked limits hold them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 22 42
+
+   * - figure
+     - limit
+     - specification value
+   * - ``samples_per_cycle``
+     - at least 2.0
+     - 2.0 over the active part of the workload
+   * - ``envelope_latency_cycles``
+     - at most 9
+     - 8 (release to the first sample at the pins)
+
+The resets of section `What each reset does`_ are tested by ``+test=reset_core``
+(``core_rst_n`` alone), ``+test=reset_apb`` (``presetn`` alone) and
+``+test=reset_both``, each at the minimum length, in mid-traffic, from a random
+start, in each cycle of a FIFO transfer, and with an access in the first cycle
+after the reset ends. The other runs are ``ramp``, ``leads``, ``sync``,
+``queue_full``, ``apb`` and ``random``. The project's own scripts cover the scan
+shift through every chain, the four-state reset simulation, the per-lane offset
+table and window at SS and FF, the forwarded clocks' duty cycle, ``core_clk``
+skew and insertion over all sinks, utilization, outline and pin sides, the SLVT
+share and the static drop in the stated case.
