@@ -1,0 +1,15 @@
+# Tool commands, included by the top-level Makefile
+
+# Synthesis
+SYNTH_CMD = gatesyn tools/synth.tcl
+
+# Floorplan, placement and routing (OpenROAD command set)
+PNR_CMD = laypnr -no_init -no_splash -exit -threads $(THREADS)
+PNR_LOG = -log
+
+# Pictures of a layout, from DEF (the PNR database does not open there)
+VIEW_CMD = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS)
+VIEW_LOG = -log
+
+# Folder of the sign-off SDC helper that the constraints source
+export SDC_HELPER_DIR ?= /opt/signoff
