@@ -6,7 +6,7 @@
 // as double-data-rate lanes with a forwarded clock per DAC group.
 
 module medaka_pgc #(
-    parameter int QUEUE_DEPTH = 8
+    parameter int QUEUE_DEPTH = 16
 ) (
     input  logic        core_clk,
     input  logic        core_rst_n,
