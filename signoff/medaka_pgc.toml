@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/medaka_pgc/synth/medaka_pgc.v"
-def = "build/medaka_pgc/route/final.def"
+def = "build/medaka_pgc/final/medaka_pgc.def"
 gds = "build/medaka_pgc/final/medaka_pgc.gds"
 
 [[macro]]
@@ -21,3 +21,48 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# Clock domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_write_fifo.write_gray*"]
+reason = "Gray write pointer of the APB write FIFO, into core_clk through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_write_fifo.read_gray*"]
+reason = "Gray read pointer of the APB write FIFO, into pclk through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_write_fifo.gen_entry*"]
+reason = "FIFO entries are written on pclk and read on core_clk only once the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_write_port.late*", "u_write_port.sync_jump*", "u_write_port.sync_same*"]
+reason = "sticky status bits of the core domain, levels read by APB through one two-flop synchronizer each"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into a reset synchronizer in both clock domains"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "presetn"]
+modes = ["shift"]
+reason = "in shift mode scan_mode routes the reset pins past the synchronizers, so the tester drives both resets directly"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after placement; the RTL leaves scan_in unread and ties scan_out low"
+
+# DAC flops
+[[timing.offset]]
+name = ["u_ddr_i.rise_q*", "u_ddr_i.fall_q*", "u_ddr_i.clock_*", "u_ddr_q.rise_q*", "u_ddr_q.fall_q*", "u_ddr_q.clock_*"]
+reason = "the DAC lanes are timed against their forwarded clock at the pins, so these flops follow their own clock lane and not the mean arrival of core_clk"
