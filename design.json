@@ -38,7 +38,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=ramp", "+test=leads", "+test=sync", "+test=random", "+test=reset_core", "+test=reset_apb", "+test=reset_both", "+test=queue_full", "+test=apb"]
   },
   "spec": "doc/specification.rst",
   "model": "model/pgc_model.py",
