@@ -88,21 +88,27 @@ module write_port (
   end
 
   // Staging registers
+  // A reset of either domain clears the held words, so that a commit after
+  // the reset never picks up a half of a word written before it.
   clock_gate u_even_gate (
     .clk     (clk),
-    .enable  (load_even),
+    .enable  (load_even || rst),
     .scan_en (scan_en),
     .gclk    (even_clk)
   );
 
   always_ff @(posedge even_clk) begin
-    even_sample <= head_data;
+    if (rst) begin
+      even_sample <= '0;
+    end else begin
+      even_sample <= head_data;
+    end
   end
 
   for (genvar word = 0; word < 3; word++) begin : gen_table_word
     clock_gate u_word_gate (
       .clk     (clk),
-      .enable  (load_word[word]),
+      .enable  (load_word[word] || rst),
       .scan_en (scan_en),
       .gclk    (word_clk[word])
     );
@@ -110,7 +116,11 @@ module write_port (
     logic [31:0] value;
 
     always_ff @(posedge word_clk[word]) begin
-      value <= head_data;
+      if (rst) begin
+        value <= '0;
+      end else begin
+        value <= head_data;
+      end
     end
 
     assign table_word[word] = value;
