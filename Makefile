@@ -9,6 +9,7 @@ export THREADS ?= 8
 
 include flow/config.mk
 include tools/tools.mk
+include checks/checks.mk
 
 export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export FUNC_SDC ?= constraints/func.sdc
@@ -21,7 +22,7 @@ FLOW_COMMON := flow/common.tcl flow/config.mk tools/tools.mk
 .PHONY: all synth floorplan pdn scan global-place place ci-flow check-placed picture FORCE
 .DELETE_ON_ERROR:
 
-all: place picture
+all: layout picture
 
 # Content stamps
 # A stage depends on the hash of its inputs, and the hash file is rewritten
@@ -93,3 +94,94 @@ $(B)/place/placed.png: $(B)/place/$(DESIGN).odb flow/picture.tcl
 	  $(VIEW_CMD) $(VIEW_LOG) $(B)/place/picture.log flow/picture.tcl
 
 FORCE:
+
+# Clock tree, routing, ECO and fill
+# These stages also write timing reports of their database at SS and FF,
+# each from a session of one corner.
+include flow/backend.mk
+include tools/gds.mk
+BACKEND := flow/corners.tcl flow/backend.mk
+
+define closure_stage
+$(B)/$(1)/inputs.sha256: $(2) flow/$(1).tcl $(BACKEND) $(CONSTRAINTS) $(FLOW_COMMON) flow/corner_timing.tcl FORCE
+	$$(call stamp,$$(STAGE_SETTINGS))
+
+$(B)/$(1)/$(DESIGN).odb: $(B)/$(1)/inputs.sha256
+	@mkdir -p $(B)/$(1)
+	$$(PNR_CMD) $$(PNR_LOG) $(B)/$(1)/$(1).log flow/$(1).tcl > /dev/null 2>&1 || \
+	  { tail -30 $(B)/$(1)/$(1).log; exit 1; }
+	@for corner in ss ff; do \
+	  TIMING_STAGE=$(1) TIMING_CORNER=$$$$corner $$(PNR_CMD) $$(PNR_LOG) $(B)/$(1)/timing_$$$$corner.log \
+	    flow/corner_timing.tcl > /dev/null 2>&1 || { tail -30 $(B)/$(1)/timing_$$$$corner.log; exit 1; }; \
+	  echo "$(1) at $$$$corner:"; cat $(B)/$(1)/timing_$$$$corner.rpt; \
+	done
+endef
+
+$(eval $(call closure_stage,cts,$(B)/place/$(DESIGN).odb))
+$(eval $(call closure_stage,route,$(B)/cts/$(DESIGN).odb))
+$(eval $(call closure_stage,eco,$(B)/route/$(DESIGN).odb))
+$(eval $(call closure_stage,final,$(B)/eco/$(DESIGN).odb))
+
+.PHONY: cts route eco final gds layout routed-picture
+cts: $(B)/cts/$(DESIGN).odb
+route: $(B)/route/$(DESIGN).odb
+eco: $(B)/eco/$(DESIGN).odb
+final: $(B)/final/$(DESIGN).odb
+
+# GDS
+# Cell layouts from the kit's GDS, SRAMs as their LEF views, which is how
+# the kit ships them.
+gds: $(B)/final/$(DESIGN).gds
+
+$(B)/final/$(DESIGN).gds: $(B)/final/$(DESIGN).odb flow/merge_gds.py
+	$(GDS_CMD) flow/merge_gds.py $(B)/final/$(DESIGN).def $@ > $(B)/final/gds.log 2>&1 || \
+	  { tail -20 $(B)/final/gds.log; exit 1; }
+
+layout: gds routed-picture
+
+# Picture of the routed layout
+routed-picture: $(B)/final/routed.png
+
+$(B)/final/routed.png: $(B)/final/$(DESIGN).odb flow/routed_picture.tcl
+	PICTURE_DEF=$(B)/final/$(DESIGN).def PICTURE_FILE=$@ \
+	  $(VIEW_CMD) $(VIEW_LOG) $(B)/final/picture.log flow/routed_picture.tcl
+
+# Landing checks
+# .ci/run calls these in order. The bench runs with mutants, and the flow
+# stops after global placement, whose netlist is proved equal to the RTL.
+.PHONY: model-test cases bench ci-bench ci-check ci-equiv ci-early
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+model-test:
+	python3 model/test_model.py
+
+cases:
+	python3 model/gen_cases.py
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci_bench
+
+ci-check: check-placed
+
+$(B)/global_place/$(DESIGN).v: $(B)/global_place/$(DESIGN).odb flow/write_netlist.tcl
+	NETLIST_STAGE=global_place $(PNR_CMD) $(PNR_LOG) $(B)/global_place/netlist.log flow/write_netlist.tcl > /dev/null 2>&1 || \
+	  { tail -20 $(B)/global_place/netlist.log; exit 1; }
+
+ci-equiv: $(B)/global_place/$(DESIGN).v
+	$(MAKE) equiv EQUIV_NETLIST=$(B)/global_place/$(DESIGN).v EQUIV_DIR=$(B)/equiv_global_place
+
+ci-early: $(B)/global_place/$(DESIGN).odb
+	signoff run $(SIGNOFF_CONFIG) --early $(B)/global_place/$(DESIGN).def --out build/signoff/early
+
+# Sign-off
+# The whole sign-off run on the final layout, then the project's own checks
+# of what the command does not measure. Both run even if the first fails.
+.PHONY: signoff
+signoff: layout picture
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

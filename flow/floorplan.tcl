@@ -97,14 +97,27 @@ proc macros_of {master_name} {
 set bank_master [[ord::get_db] findMaster fakeram_256x64]
 set bank_width [ord::dbu_to_microns [$bank_master getWidth]]
 set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
-set bank_pitch [snap_up $bank_height $row_height]
 set channel $::env(BANK_CHANNEL)
+
+# The banks' pins are on M4, so their edges must lie on the M4 track grid
+# as well as on the rows, or the router finds no access to them.
+proc gcd {a b} {
+  while {$b != 0} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  return $a
+}
+set m4_pitch [lindex [[$block findTrackGrid [$tech findLayer M4]] getGridPatternY 0] 2]
+set row_dbu [$site getHeight]
+set bank_grid [ord::dbu_to_microns [expr {$row_dbu / [gcd $row_dbu $m4_pitch] * $m4_pitch}]]
+set bank_pitch [snap_up $bank_height $bank_grid]
 
 set column_x(0) [grid_x [expr {$core_left + $::env(BANK_BLOCK_WEST)}]]
 set column_x(1) [grid_x [expr {$column_x(0) + $bank_width + $channel}]]
-set column_x(2) [grid_x [expr {$column_x(1) + $bank_width}]]
+set m4_spacing [ord::dbu_to_microns [[$tech findLayer M4] getSpacing]]
+set column_x(2) [grid_x [expr {$column_x(1) + $bank_width + $m4_spacing}]]
 set column_x(3) [grid_x [expr {$column_x(2) + $bank_width + $channel}]]
-set block_top [grid_y_down [expr {$core_top - $bank_height}]]
+set block_top [expr {$core_bottom + [snap_down [expr {$core_top - $bank_height - $core_bottom}] $bank_grid]}]
 
 set banks [macros_of fakeram_256x64]
 if {[llength $banks] != 16} {
@@ -145,9 +158,10 @@ foreach inst [concat $banks $tables] {
 }
 
 # Back-to-back columns
-# The two middle columns turn their backs on each other. The sliver left by
-# the site grid between them gets a hard blockage, so that no cell lands
-# where it has no pin access.
+# The two middle columns turn their backs on each other, at least one M4
+# spacing apart so that the SRAMs' own M4 shapes keep their distance. The
+# sliver left by the site grid between them gets a hard blockage, so that
+# no cell lands where it has no pin access.
 set seam_left [expr {$column_x(1) + $bank_width - $::env(MACRO_HALO_X)}]
 set seam_right [expr {$column_x(2) + $::env(MACRO_HALO_X)}]
 odb::dbBlockage_create $block \

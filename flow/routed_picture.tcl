@@ -1,0 +1,18 @@
+# Picture of the routed layout from its DEF
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $::env(MACROS) {
+  read_lef $platform/lef/$macro.lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Signal and clock wires over the cells, without the supply mesh or fill
+save_image -resolution 0.1 \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {{Instances/Physical/Fill cell} false} \
+  $::env(PICTURE_FILE)
