@@ -1,0 +1,118 @@
+# Outline, utilization, pin sides and SLVT share of the latest layout
+
+source flow/common.tcl
+
+read_views
+if {[info exists ::env(CHECK_DB)] && $::env(CHECK_DB) ne ""} {
+  set database $::env(CHECK_DB)
+} else {
+  foreach stage {final route cts place} {
+    set database $build/$stage/$design.odb
+    if {[file exists $database]} {
+      break
+    }
+  }
+}
+read_db $database
+
+set failures {}
+set figures {}
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# Outline
+set width [ord::dbu_to_microns [$die dx]]
+set height [ord::dbu_to_microns [$die dy]]
+set aspect [expr {$height / $width}]
+lappend figures [format "outline %.2f x %.2f um (%.3f:1)" $width $height $aspect]
+if {abs($aspect - $::env(CORE_ASPECT)) > 0.01} {
+  lappend failures [format "outline is %.3f:1 with its long edges east and west, not %s:1" $aspect $::env(CORE_ASPECT)]
+}
+
+# Utilization
+# The share that fixed the outline counts the synthesized cells and the
+# macros. Cells added since (scan, buffers, clock tree, taps) are reported
+# in the placed share.
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+set macro_area 0.0
+set placed_area 0.0
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [master_area $master]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+    continue
+  }
+  set placed_area [expr {$placed_area + $area}]
+  if {[$master getType] ne "CORE_WELLTAP"} {
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+}
+set synth_area 0.0
+set netlist [open $::env(SYNTH_NETLIST)]
+foreach {line cell} [regexp -all -inline -line {^\s*(\w+_ASAP7_75t_\w+)\s} [read $netlist]] {
+  set synth_area [expr {$synth_area + [master_area [[ord::get_db] findMaster $cell]]}]
+}
+close $netlist
+set start_share [expr {100 * ($synth_area + $macro_area) / $core_area}]
+set placed_share [expr {100 * ($placed_area + $macro_area) / $core_area}]
+lappend figures [format "utilization %.1f%% at the start, %.1f%% placed" $start_share $placed_share]
+if {abs($start_share - 100 * $::env(CORE_UTILIZATION)) > 0.5} {
+  lappend failures [format "start utilization %.1f%%, not %.0f%%" $start_share [expr {100 * $::env(CORE_UTILIZATION)}]]
+}
+
+# SLVT share of the cells, taps, fill and macros aside
+set slvt_share [expr {100.0 * $slvt / $cells}]
+lappend figures [format "SLVT %.1f%% of %d cells" $slvt_share $cells]
+if {$slvt_share > $::env(CHECK_SLVT_PCT)} {
+  lappend failures [format "SLVT share %.1f%% over %s%%" $slvt_share $::env(CHECK_SLVT_PCT)]
+}
+
+# Pin sides
+proc pin_side {bterm} {
+  global die
+  set box [$bterm getBBox]
+  if {[$box xMin] <= [$die xMin]} { return west }
+  if {[$box xMax] >= [$die xMax]} { return east }
+  if {[$box yMin] <= [$die yMin]} { return south }
+  if {[$box yMax] >= [$die yMax]} { return north }
+  return inside
+}
+
+set pins 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  switch -glob -- $name {
+    dac_* { set side east }
+    scan_* { set side south }
+    default { set side west }
+  }
+  incr pins
+  if {[set found [pin_side $bterm]] ne $side} {
+    lappend failures "$name lies $found, not $side"
+  }
+}
+lappend figures "$pins pins on their sides"
+
+set summary "[join $figures {, }] ([file tail [file dirname $database]])"
+if {[llength $failures] > 0} {
+  foreach failure $failures {
+    puts "fail: $failure"
+  }
+  puts "CHECK floorplan FAIL $summary"
+  exit 1
+}
+puts "CHECK floorplan PASS $summary"
