@@ -122,7 +122,7 @@ $(eval $(call closure_stage,route,$(B)/cts/$(DESIGN).odb))
 $(eval $(call closure_stage,eco,$(B)/route/$(DESIGN).odb))
 $(eval $(call closure_stage,final,$(B)/eco/$(DESIGN).odb))
 
-.PHONY: cts route eco final gds layout routed-picture
+.PHONY: cts route eco final gds layout routed-picture readme-picture
 cts: $(B)/cts/$(DESIGN).odb
 route: $(B)/route/$(DESIGN).odb
 eco: $(B)/eco/$(DESIGN).odb
@@ -138,6 +138,12 @@ $(B)/final/$(DESIGN).gds: $(B)/final/$(DESIGN).odb flow/merge_gds.py
 	  { tail -20 $(B)/final/gds.log; exit 1; }
 
 layout: gds routed-picture
+
+# Small picture of the routed layout for the README, committed
+readme-picture: $(B)/final/$(DESIGN).odb flow/routed_picture.tcl
+	@mkdir -p doc/images
+	PICTURE_DEF=$(B)/final/$(DESIGN).def PICTURE_FILE=doc/images/layout.png PICTURE_RESOLUTION=0.4 \
+	  $(VIEW_CMD) $(VIEW_LOG) $(B)/final/readme_picture.log flow/routed_picture.tcl
 
 # Picture of the routed layout
 routed-picture: $(B)/final/routed.png

@@ -12,7 +12,11 @@ foreach macro $::env(MACROS) {
 read_def $::env(PICTURE_DEF)
 
 # Signal and clock wires over the cells, without the supply mesh or fill
-save_image -resolution 0.1 \
+set resolution 0.1
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {{Instances/Physical/Fill cell} false} \
   $::env(PICTURE_FILE)

@@ -1,0 +1,74 @@
+====
+Runs
+====
+
+One row per run that decided something. Slack is at SS in mode ``func`` unless a
+column says otherwise. Area is the core area and, in parentheses, the standard cell
+area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - ``trial_place`` (QUEUE_DEPTH 8)
+     - 2a45b9c
+     - detailed placement
+     - +36.9
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 27,445 (3,420 synthesized)
+   * - ``sizing`` (QUEUE_DEPTH 16)
+     - 2d9311f
+     - detailed placement
+     - +38.5
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 28,702 (3,866 synthesized)
+   * - ``bench_first``
+     - 7ad1a19
+     - RTL bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``first_route``
+     - 5ab6f54
+     - GDS and whole sign-off
+     - +15 core_clk, -61 DAC lanes
+     - -0.95 (DAC lanes)
+     - -50 DAC lanes at SS, -11 at FF; core_clk +38 SS, +11 FF
+     - 0
+     - 0
+     - 28,702 (5,116)
+
+Sizing
+======
+
+The requirements ask for the legal ``QUEUE_DEPTH`` that comes nearest 50,000 placed
+instances. The first synthesis, at a depth of 8, gave 21,949 cells and 28,984 placed
+instances (5,811 of them taps and end caps). At 16, the largest legal depth, synthesis gave
+25,102 cells and placement 32,833 instances (6,203 taps and end caps), so 16 is the value
+nearest the estimate. The design is about 35% smaller than the estimate, and that is
+reported as it is: the queues, the multipliers and the CORDIC are at full size and nothing
+was added to reach a count. After the clock tree, repair and the hold ECO the final layout
+of ``first_route`` holds 30,041 placed cells (sign-off figure, without fill and taps).
+
+Records
+=======
+
+- ``bench_first.rst``: the first bench run against the full RTL
+- ``first_route.rst``: the first pass through routing and the whole sign-off
