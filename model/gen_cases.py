@@ -526,8 +526,50 @@ def collide():
     case.check_status(idle_edge, STATUS_WRITE_IDLE)
     case.fire(idle_edge + 60, 1, lead=30)
     case.fire(idle_edge + 120, 2, lead=30)
-    case.finish(idle_edge + 200)
+    edge = bank_commits(case, idle_edge + 200)
+    case.finish(edge)
     return case
+
+
+def bank_commits(case, edge):
+    """Commits to every bank in the cycle the train reads that bank.
+
+    Pulses of 16 words every 17 cycles read word b of row 0 in bank b. The
+    writes are 40 edges apart, so the bank read when a commit lands moves by
+    6 (mod 17) from one write to the next. Slot n of block i writes bank
+    7j + i (mod 17), with j = n mod 17, so that each bank meets each of the
+    17 read phases once and a commit lands on its own bank's read whatever
+    the write latency. The commits go to rows 1 to 3, which the train never
+    reads, and a read that took a commit's data would show at the pins.
+    """
+    rng = random.Random(58)
+    case.envelope(32, random_samples(rng, 64))
+    case.descriptor(3, pulse(freq=0x07654321, amplitude=0x7FFF, phase=0x2222, env_start=16,
+                             env_length=48, mark_i=1, mark_q=1))
+
+    blocks = 17
+    spacing = APB_SPACING
+    train_end = edge + 80 + (blocks * 17 + 1) * spacing + 120
+    fire_edge = edge
+    while fire_edge < train_end:
+        case.fire(fire_edge, 0, lead=MIN_LEAD)
+        fire_edge += 17
+
+    write_edge = edge + 80
+    case.apb_write(write_edge, 4 * 2 * 16, pack_sample(random_samples(rng, 1)[0]))
+    for block in range(blocks):
+        for slot in range(17):
+            write_edge += spacing
+            bank = (7 * slot + block) % 17
+            if bank == 16:
+                continue
+            word = 16 * (1 + (block * 17 + slot) % 3) + bank
+            case.apb_write(write_edge, 4 * (2 * word + 1), pack_sample(random_samples(rng, 1)[0]))
+
+    idle_edge = fire_edge + 80
+    case.check_status(idle_edge, STATUS_WRITE_IDLE)
+    case.fire(idle_edge + 60, 3, lead=30)
+    return idle_edge + 160
 
 
 def after_reset():

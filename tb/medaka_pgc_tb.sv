@@ -77,6 +77,7 @@ module medaka_pgc_tb;
     bit verbose = 1'b0;
     bit keep_going = 1'b0;
     int queue_depth = 0;
+    logic [31:0] config_value = '0;
     int lead_env = 0;
     int lead_carrier = 0;
     int lead_gate = 0;
@@ -301,6 +302,32 @@ module medaka_pgc_tb;
         while (!result_done[request]) @(apb_done_event);
     endtask
 
+    // Every read, in every run: reserved bits, constants, and prdata of refused reads
+    task automatic check_read(input int request);
+        logic [15:0] addr;
+        logic [31:0] data;
+        addr = request_addr[request];
+        data = result_data[request];
+        case (addr)
+            ADDR_STATUS: begin
+                if (data[31:7] != 0) fail($sformatf("STATUS reads %h, bits 31:7 set", data));
+            end
+            ADDR_ID: begin
+                if (data != ID_VALUE && data != 0) fail($sformatf("ID reads %h", data));
+                if (!result_error[request] && data != ID_VALUE) fail($sformatf("ID reads %h with OKAY", data));
+            end
+            ADDR_CONFIG: begin
+                if (data & 32'hE0E0_E0E0) fail($sformatf("CONFIG reserved bits set: %h", data));
+                if (config_value != 0 && data != 0 && data != config_value)
+                    fail($sformatf("CONFIG reads %h, at power-on %h", data, config_value));
+            end
+            default: begin
+                if (!result_error[request]) fail($sformatf("read of %h completed OKAY", addr));
+                if (data != 0) fail($sformatf("refused read of %h returned %h", addr, data));
+            end
+        endcase
+    endtask
+
     task automatic apb_transfer(input int request);
         int waits;
         result_start[request] = $realtime - APB_DRIVE;
@@ -337,6 +364,7 @@ module medaka_pgc_tb;
         penable = 1'b0;
         result_done[request] = 1'b1;
         ->apb_done_event;
+        if (!request_write[request]) check_read(request);
         if (request_okay[request] && result_error[request])
             fail($sformatf("write of %h to %h completed with PSLVERR", request_data[request], request_addr[request]));
         if (request_check[request]) begin
@@ -480,6 +508,7 @@ module medaka_pgc_tb;
         read_ok(ADDR_ID, value);
         if (value != ID_VALUE) fail($sformatf("ID reads %h", value));
         read_ok(ADDR_CONFIG, value);
+        config_value = value;
         queue_depth = int'(value[4:0]);
         lead_env = int'(value[12:8]);
         lead_carrier = int'(value[20:16]);
@@ -487,7 +516,7 @@ module medaka_pgc_tb;
         $display("CONFIG %h: QUEUE_DEPTH %0d, LEAD_ENV %0d, LEAD_CARRIER %0d, LEAD_GATE %0d",
                  value, queue_depth, lead_env, lead_carrier, lead_gate);
         read_status(value);
-        if (value[6:0] != 7'b000_0001) fail($sformatf("STATUS after reset reads %h", value));
+        if (value != 32'h0000_0001) fail($sformatf("STATUS after reset reads %h", value));
     endtask
 
     // model cases
@@ -1010,6 +1039,83 @@ module medaka_pgc_tb;
         if (good_count < 2 * score_words) events_words_lost++;
     endtask
 
+    // STATUS reads back to back across a presetn pulse, starting one pclk cycle
+    // apart from one call to the next, so that some read has its setup phase in
+    // each of the first cycles out of reset.
+    task automatic status_across_apb_reset(input int skip);
+        int reads [$];
+        int okay_count;
+        bit seen_okay;
+        realtime asserted;
+        realtime released;
+        logic [31:0] data;
+
+        clear_status();
+        repeat (4) @(posedge pclk);
+        #(1.0);
+        for (int i = 0; i < 12; i++) reads.push_back(apb_post(1'b0, ADDR_STATUS, '0, $realtime + skip * PCLK_PERIOD));
+        reset_pulse(1'b0, 1'b1, asserted, released);
+        foreach (reads[i]) apb_wait(reads[i]);
+
+        okay_count = 0;
+        seen_okay = 1'b0;
+        foreach (reads[i]) begin
+            data = result_data[reads[i]];
+            if (result_error[reads[i]]) begin
+                if (data != 0) fail($sformatf("STATUS read %0d in APB reset returned %h", i, data));
+                if (seen_okay && result_start[reads[i]] > asserted + PCLK_PERIOD)
+                    fail($sformatf("STATUS read %0d refused after an OKAY one", i));
+            end else begin
+                if (result_start[reads[i]] > asserted + PCLK_PERIOD) begin
+                    seen_okay = 1'b1;
+                    okay_count++;
+                end
+                if (data != 32'h0000_0001)
+                    fail($sformatf("STATUS read %0d around an APB reset reads %h, expected 00000001", i, data));
+            end
+        end
+        if (okay_count < 2) fail($sformatf("only %0d STATUS reads OKAY after the APB reset", okay_count));
+    endtask
+
+    // A write waiting on a full FIFO when the core reset reaches pclk completes
+    // with PSLVERR and sets STATUS.error. core_clk stops so that nothing drains,
+    // and starts again once the write is answered, before the reset ends. The
+    // delay moves the reset over the access cycles of the waiting write.
+    task automatic waiting_write_in_core_reset(input int delay);
+        int stream [5];
+        int waited;
+        logic [31:0] status;
+
+        clear_status();
+        @(negedge core_clk);
+        core_clk_hold = 1'b1;
+        for (int i = 0; i < 5; i++) stream[i] = apb_post(1'b1, sample_addr(i / 2, i % 2 == 1), good_sample(i / 2, i % 2 == 1));
+        while (!result_started[stream[4]]) @(posedge pclk);
+        repeat (delay) @(posedge pclk);
+        #(0.5);
+        core_rst_n = 1'b0;
+        fwd_hold = 1'b1;
+        waited = 0;
+        while (!result_done[stream[4]] && waited < 10) begin
+            @(posedge pclk);
+            waited++;
+        end
+        core_clk_hold = 1'b0;
+        #(RESET_NS);
+        core_rst_n = 1'b1;
+        #(2.0 * period_ns);
+        fwd_hold = 1'b0;
+        #(120.0);
+
+        for (int i = 0; i < 5; i++) apb_wait(stream[i]);
+        if (!result_error[stream[4]] || result_waits[stream[4]] < delay)
+            fail($sformatf("write waiting %0d cycles at a core reset: PSLVERR %0d after %0d waits",
+                           delay, result_error[stream[4]], result_waits[stream[4]]));
+        read_status(status);
+        if (!status[ERROR] || !status[LOST] || status[CORE_RESET])
+            fail($sformatf("STATUS %h after a core reset met a waiting write (delay %0d)", status, delay));
+    endtask
+
     // runs
     task automatic run_workload();
         int first_fire;
@@ -1131,6 +1237,8 @@ module medaka_pgc_tb;
         read_status(status);
         if (status[LATE] || status[SYNC_JUMP] || status[SYNC_SAME]) fail($sformatf("STATUS %h after the reset with a sync", status));
 
+        for (int delay = 0; delay < 4; delay++) waiting_write_in_core_reset(delay);
+
         load_case("after_reset");
         apply_setup();
         clear_status();
@@ -1151,6 +1259,8 @@ module medaka_pgc_tb;
         reset_event(1'b0, 1'b1, 4.75, 3, 1'b1, "APB reset at 4.75 ns");
         reset_event(1'b0, 1'b1, 8.15, 4, 1'b1, "APB reset at 8.15 ns");
         reset_event(1'b0, 1'b1, 13.55, 1, 1'b1, "APB reset at 13.55 ns");
+        status_across_apb_reset(0);
+        status_across_apb_reset(1);
 
         load_case("after_reset");
         apply_setup();
