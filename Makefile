@@ -11,6 +11,7 @@ include flow/config.mk
 include tools/tools.mk
 include checks/checks.mk
 include tests/depth.mk
+include tools/eqcheck/eqcheck.mk
 
 export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export FUNC_SDC ?= constraints/func.sdc

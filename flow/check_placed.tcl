@@ -383,9 +383,31 @@ check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_outp
 set report [open $setup_report]
 set setup_text [read $report]
 close $report
-foreach line [split $setup_text \n] {
+# The asynchronous reset pins have no input delay on purpose: the SDC bounds
+# them with set_max_delay into their synchronizers. Any other port listed
+# under a warning fails.
+set async_inputs $::env(ASYNC_INPUTS)
+set warning ""
+set listed {}
+foreach line [concat [split $setup_text \n] [list "Warning: end"]] {
   if {[string match "Warning:*" $line]} {
-    fail "constraints: [string trim [string range $line 8 end]]"
+    if {$warning ne ""} {
+      set others {}
+      foreach port $listed {
+        if {$port ni $async_inputs} {
+          lappend others $port
+        }
+      }
+      if {[string match "*missing set_input_delay*" $warning] && [llength $others] == 0} {
+        pass "constraints: only the asynchronous inputs ($listed) have no input delay"
+      } else {
+        fail "constraints: [string trim [string range $warning 8 end]] [lrange $listed 0 9]"
+      }
+    }
+    set warning $line
+    set listed {}
+  } elseif {[string trim $line] ne ""} {
+    lappend listed [string trim $line]
   }
 }
 

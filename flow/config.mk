@@ -50,6 +50,9 @@ export PDN_M6_PITCH = 5.4
 export PDN_M7_PITCH = 10.8
 export PDN_TOP_PITCH = 21.6
 
+# Asynchronous inputs, bounded by set_max_delay rather than an input delay
+export ASYNC_INPUTS = core_rst_n presetn
+
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
