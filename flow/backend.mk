@@ -8,7 +8,20 @@ export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 export CTS_FENCE_BUFFER = BUFx12f_ASAP7_75t_L
 export CTS_SRAM_BUFFER = BUFx6f_ASAP7_75t_L
 export CTS_MAX_SKEW = 60
-export DAC_LANE_CELL = XOR2x2_ASAP7_75t_SL
+
+# DAC lanes
+# Rise and fall flops, gate and pin driver of every lane and forwarded
+# clock, chosen by their Liberty arcs at SS and FF. The gate is an XNOR,
+# so an inverter follows it.
+export DAC_RISE_FLOP = SDFHx4_ASAP7_75t_R
+export DAC_FALL_FLOP = SDFLx4_ASAP7_75t_R
+export DAC_LANE_CELL = XNOR2x2_ASAP7_75t_SL
+export DAC_INVERTER = INVx2_ASAP7_75t_SL
+export DAC_OUTPUT_CELL = BUFx6f_ASAP7_75t_SL
+export DAC_TAP_BUFFER = BUFx2_ASAP7_75t_R
+
+# Port buffers
+export PORT_BUFFER = BUFx4_ASAP7_75t_R
 
 # Timing repair margins (ps)
 export SETUP_MARGIN = 10

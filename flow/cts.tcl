@@ -16,13 +16,14 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# DAC lane outputs
-# Synthesis maps the XOR at each lane's pin to whatever cells it likes
-# (XNOR with an inverter, AO22 with two). Every lane and the forwarded
-# clock are rebuilt as one fast XOR of their rise and fall flops' QN, so
-# that they leave through the same cells. The XOR is non-unate, and each
-# edge at the pin comes through either transition of a flop, so its delay
-# counts twice in the window at the pins.
+# DAC lanes
+# Synthesis maps the XOR at each lane's pin to whatever cells it likes, so
+# every lane and the forwarded clock are rebuilt alike from their rise and
+# fall flops' QN: an XNOR (rise flop on A), an inverter and the pin's
+# buffer. The flops get the strongest scan flop, and every other load of
+# their QN (feedback logic and scan chain) moves behind a small tap buffer,
+# so that each QN sees the same two pins whatever the chain or the logic
+# does.
 proc flop_of {region name} {
   foreach inst [$region getRegionInsts] {
     if {[string first ".$name" [string map {\\ ""} [$inst getName]]] >= 0 && [[$inst getMaster] isSequential]} {
@@ -69,37 +70,176 @@ proc remove_dead_logic {region} {
   return $removed
 }
 
-set lane_master [$db findMaster $::env(DAC_LANE_CELL)]
+proc new_cell {master_name name region} {
+  global block db
+  set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+  $region addInst $inst
+  return $inst
+}
+
+# Moves every load of a flop's QN but the lane gate behind a tap buffer
+proc tap_output {flop lane_pin name region} {
+  global block
+  set net [[$flop findITerm QN] getNet]
+  set tap [new_cell $::env(DAC_TAP_BUFFER) $name $region]
+  set tap_net [odb::dbNet_create $block $name]
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal] || [$pin getInst] eq [$lane_pin getInst]} {
+      continue
+    }
+    $pin disconnect
+    $pin connect $tap_net
+  }
+  foreach port [$net getBTerms] {
+    $port disconnect
+    $port connect $tap_net
+  }
+  [$tap findITerm A] connect $net
+  [$tap findITerm Y] connect $tap_net
+  return $tap
+}
+
+proc place_at {inst x y orient} {
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+}
+
+set rows_at [dict create]
+foreach row [$block getRows] {
+  dict set rows_at [[$row getBBox] yMin] $row
+}
+set row_height [[lindex [$block getRows] 0] getBBox]
+set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+# East end of the free sites of a row inside a fence, before its end cap
+set well_taps {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(TAP_CELL)} {
+    lappend well_taps [$inst getBBox]
+  }
+}
+proc free_east {row x_low x_high} {
+  global well_taps
+  set y [[$row getBBox] yMin]
+  foreach box $well_taps {
+    if {[$box yMin] == $y && [$box xMax] > $x_low && [$box xMin] < $x_high} {
+      set x_high [$box xMin]
+    }
+  }
+  return $x_high
+}
+
 foreach group {i q} {
   set region [$block findRegion ddr_$group]
-  set rebuilt 0
+  set fence [lindex [$region getBoundaries] 0]
   set lanes [list dac_${group}_clk clock_rise_q clock_fall_q dac_${group}_mark {rise_q[14]} {fall_q[14]}]
   for {set bit 0} {$bit < 14} {incr bit} {
     lappend lanes "dac_${group}_data\[$bit\]" "rise_q\[$bit\]" "fall_q\[$bit\]"
   }
-  foreach {port rise_flop fall_flop} $lanes {
-    set net [[$block findBTerm $port] getNet]
-    set rise [[[flop_of $region $rise_flop] findITerm QN] getNet]
-    set fall [[[flop_of $region $fall_flop] findITerm QN] getNet]
-    set old [[$net getFirstOutput] getInst]
-    if {[$old getMaster] eq $lane_master} {
-      set inputs [lsort [list [[$old findITerm A] getNet] [[$old findITerm B] getNet]]]
-      if {$inputs eq [lsort [list $rise $fall]]} {
-        continue
-      }
-    }
-    set lane [odb::dbInst_create $block $lane_master u_ddr_$group.[string map {[ _ ] ""} $port]_out]
-    [$lane findITerm A] connect $fall
-    [$lane findITerm B] connect $rise
-    [$net getFirstOutput] disconnect
-    [$lane findITerm Y] connect $net
-    $lane setLocation {*}[$old getLocation]
-    $lane setPlacementStatus PLACED
-    $region addInst $lane
-    incr rebuilt
+
+  # Lane gates
+  set built {}
+  foreach {port rise_name fall_name} $lanes {
+    set name u_ddr_$group.[string map {[ _ ] ""} $port]
+    set rise [flop_of $region $rise_name]
+    set fall [flop_of $region $fall_name]
+    $rise swapMaster [$db findMaster $::env(DAC_RISE_FLOP)]
+    $fall swapMaster [$db findMaster $::env(DAC_FALL_FLOP)]
+    set gate [new_cell $::env(DAC_LANE_CELL) ${name}_lane $region]
+    set inverter [new_cell $::env(DAC_INVERTER) ${name}_inv $region]
+    set output [new_cell $::env(DAC_OUTPUT_CELL) ${name}_out $region]
+    set gate_net [odb::dbNet_create $block ${name}_lane]
+    set inverter_net [odb::dbNet_create $block ${name}_inv]
+    [$gate findITerm A] connect [[$rise findITerm QN] getNet]
+    [$gate findITerm B] connect [[$fall findITerm QN] getNet]
+    [$gate findITerm Y] connect $gate_net
+    [$inverter findITerm A] connect $gate_net
+    [$inverter findITerm Y] connect $inverter_net
+    [$output findITerm A] connect $inverter_net
+    set port_net [[$block findBTerm $port] getNet]
+    [$port_net getFirstOutput] disconnect
+    [$output findITerm Y] connect $port_net
+    lappend built [list $port $name $rise $fall $gate $inverter $output]
   }
-  puts "Fence ddr_$group: $rebuilt lanes rebuilt, [remove_dead_logic $region] cells removed"
+  set removed [remove_dead_logic $region]
+
+  # Tap buffers and placement
+  # Each lane sits on the two rows that meet at its pin's height, flush
+  # with the fence's east end: rise flop, gate and rise tap below, fall
+  # flop, inverter, pin buffer and fall tap above. Pins are four rows
+  # apart, so every lane has the same cells and wires to its pin, the
+  # clock lane included.
+  foreach lane $built {
+    lassign $lane port name rise fall gate inverter output
+    set rise_tap [tap_output $rise [$gate findITerm A] ${name}_rise_tap $region]
+    set fall_tap [tap_output $fall [$gate findITerm B] ${name}_fall_tap $region]
+
+    set pin_box [[$block findBTerm $port] getBBox]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set boundary [expr {[$fence yMin] + (($pin_y - [$fence yMin] + $row_height / 2) / $row_height) * $row_height}]
+    set lower [dict get $rows_at [expr {$boundary - $row_height}]]
+    set upper [dict get $rows_at $boundary]
+    set east [expr {min([free_east $lower [$fence xMin] [$fence xMax]], [free_east $upper [$fence xMin] [$fence xMax]])}]
+    set lower_width [expr {[[$rise getMaster] getWidth] + [[$gate getMaster] getWidth] + [[$rise_tap getMaster] getWidth]}]
+    set upper_width [expr {[[$fall getMaster] getWidth] + [[$inverter getMaster] getWidth] + [[$output getMaster] getWidth] + [[$fall_tap getMaster] getWidth]}]
+    set x [expr {(($east - max($lower_width, $upper_width)) / $site_width) * $site_width}]
+    if {$x < [$fence xMin]} {
+      error "lane $port does not fit in fence ddr_$group"
+    }
+    set y_low [expr {$boundary - $row_height}]
+    place_at $rise $x $y_low [$lower getOrient]
+    place_at $gate [expr {$x + [[$rise getMaster] getWidth]}] $y_low [$lower getOrient]
+    place_at $rise_tap [expr {$x + [[$rise getMaster] getWidth] + [[$gate getMaster] getWidth]}] $y_low [$lower getOrient]
+    place_at $fall $x $boundary [$upper getOrient]
+    set x_upper [expr {$x + [[$fall getMaster] getWidth]}]
+    foreach inst [list $inverter $output $fall_tap] {
+      place_at $inst $x_upper $boundary [$upper getOrient]
+      set x_upper [expr {$x_upper + [[$inst getMaster] getWidth]}]
+    }
+    if {[string match *_clk $port]} {
+      set lane_column($group) [list $x $y_low]
+    }
+  }
+  puts "Fence ddr_$group: [llength $built] lanes rebuilt, $removed cells removed"
 }
+
+# Port buffers
+# Every port that switches meets a buffer first: inputs after the pin and
+# outputs before it, the DAC lanes having theirs already. scan_mode is
+# constant under case analysis, which the port buffering skips, so it
+# gets its buffer by hand like the outputs.
+buffer_ports -inputs -buffer_cell $::env(PORT_BUFFER)
+
+proc port_point {port} {
+  global block
+  set box [[$block findBTerm $port] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 1000), [$core xMax] - 2000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 1000), [$core yMax] - 1000)}]
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+set buffered 0
+foreach port [concat [get_ports scan_mode] [get_ports -filter "direction == output"]] {
+  set name [get_full_name $port]
+  if {[string match dac_* $name]} {
+    continue
+  }
+  set net [[$block findBTerm $name] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets -of_objects $port] \
+    -location [port_point $name] -buffer_name [string map {[ _ ] ""} $name]_port
+  incr buffered
+}
+puts "Port buffers: $buffered by hand"
 
 # SRAM clock buffers
 # Left on the clock net, the SRAMs would get a macro tree of their own and
@@ -148,7 +288,8 @@ proc remove_if_unloaded {inst} {
 # Every clock pin of a DAC group moves to one leaf buffer inside its fence,
 # fed from the parent net of the leaves that served the group. Lanes and
 # forwarded clock then share their last buffer, so that only the leaf wire
-# separates them.
+# separates them. The buffer stands just west of the lane column, level
+# with the clock lane in its middle.
 foreach group {i q} {
   set region [$block findRegion ddr_$group]
   set pins {}
@@ -162,9 +303,8 @@ foreach group {i q} {
     }
   }
   set parent [lindex [lsort -stride 2 -index 1 -integer -decreasing $parents] 0]
-  set box [lindex [$region getBoundaries] 0]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign $lane_column($group) x y
+  set x [expr {$x - [[$db findMaster $::env(CTS_FENCE_BUFFER)] getWidth] - 10 * $site_width}]
   set buffer [add_clock_buffer ddr_${group}_clock_leaf $::env(CTS_FENCE_BUFFER) $parent $x $y]
   $region addInst $buffer
   set old_drivers {}

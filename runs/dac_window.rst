@@ -1,0 +1,116 @@
+DAC window
+==========
+
+The second pass through the clock tree, routing, hold ECO and fill, aimed at
+the DAC lanes' window against their forwarded clocks and at the port
+buffers. The timing figures are from a sign-off run of slack, electrical and
+clocks on the filled database, and the offset and duty figures from the
+project's own checks on that run's parasitics.
+
+Cause
+-----
+
+At SS the first route missed the window by 62 ps (setup) and 50 ps (hold).
+Both groups shared one leaf buffer per fence, and the timer credited the
+tree down to it (35 ps of reconvergence credit), so the whole miss lay in
+the flop, the lane XOR and the pin wire. The worst setup path of the first
+route, lane against forwarded clock on the falling edge::
+
+    lane   u_ddr_i.fall_q[10]/QN  fall 142.7 ps  6.64 fF  (SDFLx1)
+           dac_i_data_10_out/Y    rise  67.8 ps  10.99 fF (XOR2x2, pin load)
+    clock  u_ddr_i.clock_fall_q/QN rise  91.2 ps 2.54 fF  (SDFLx1)
+           dac_i_clk_out/Y        fall  42.7 ps
+
+Three things added up. Every QN also drove feedback logic and a scan
+input, and where the chain left the fence the QN carried a long wire, so the
+loads ran from 2.4 to 6.6 fF on the weak x1 flops. The I group's offset came
+from this too: ``clock_rise_q`` drove the scan input of a mixer register
+outside the fence (5.72 fF), which made the forwarded clock's rise about
+40 ps late against lanes at 2.4 fF, so every rise-edge lane of the group
+looked early. Second, the XOR drove the pin load directly, where its arcs
+for a rising and a falling input differ by up to 25 ps. Third, the lane
+cells lay scattered over the fence, so their pin wires differed.
+
+Fix
+---
+
+The clock tree stage now builds every lane and both forwarded clocks from
+the same cells, in one place:
+
+* rise and fall flops swapped to ``SDFHx4`` and ``SDFLx4``, the fastest and
+  most even rise and fall of QN among the scan flops at SS and FF,
+* every other load of a lane flop's QN (feedback logic, scan chain) moved
+  behind a ``BUFx2`` tap, so each QN drives exactly the lane gate and the
+  tap, the clock lanes included,
+* ``XNOR2x2`` (SLVT, rise flop on A), ``INVx2`` and ``BUFx6f`` at the pin.
+  This pairing was chosen by the Liberty arcs at SS and FF at the real slews
+  and loads. It beat an XOR with a buffer by 8 ps on the falling edge at SS,
+  because the XNOR's slow input arc falls on the flop's fast QN edge,
+* each lane placed and fixed on the two rows that meet at its pin's height,
+  flush with the fence's east end, so every lane has the same wires to its
+  pin, with the leaf buffer just west of the column, level with the clock
+  lane in the middle.
+
+The hold flop was not added to the clock lanes. With the taps, the D-side
+logic no longer loads the lane flops, so it would change nothing at the
+pins. The RTL is unchanged, since synthesis keeps register polarity and the
+kit's flops have QN only, so a kit XOR instantiated in RTL would sit behind
+two inverters.
+
+Every other switching port now meets a ``BUFx4`` (inputs by buffer_ports,
+``scan_mode`` and the outputs by insert_buffer).
+
+Results
+-------
+
+=================================== ===================== =====================
+Figure                              First route           This run
+=================================== ===================== =====================
+fwd_i setup / hold, SS              -62.3 / -50.5 ps      -18.2 / -17.0 ps
+fwd_q setup / hold, SS              -41.6 / -28.2 ps      -20.1 / -16.3 ps
+fwd setup / hold, TT (worst group)  -31.1 / -23.8 ps      -6.2 / -2.9 ps
+fwd setup / hold, FF (worst group)  -15.4 / -10.8 ps      +0.5 / +3.7 ps
+Lane offsets, worst of SS and FF    56 ps, 23 of 120 out  20.8 ps, none out
+dac_i_clk duty, SS                  47.0 to 47.9%         48.6 to 50.8%
+dac_q_clk duty, SS                  not recorded          48.7 to 50.9%
+Duty, FF (both clocks)              not recorded          49.7 to 50.7%
+Register setup / hold, SS           +15.2 / +29.3 ps      +16.9 / +31.7 ps
+Register hold, FF                   +7.7 ps               +5.1 ps
+clocks (tree, slew, port skew)      pass                  pass
+electrical (port_buffers)           fail, 90 ports        pass
+Router violations                   0                     0
+=================================== ===================== =====================
+
+The raw offsets are now -18 to +21 ps at SS and -7 to +9 ps at FF. The
+falling edge is the widest, -18 to +21 ps, and the rising edge -14 to +7
+ps.
+
+What is left
+------------
+
+The timed window still misses at SS by 20 ps (and at TT by 6 ps). The
+worst setup path now reads::
+
+    lane   fall_q[12]/CLK 734.3, QN fall 87.9, XNOR rise 31.0, INV 6.4, BUF 21.4  -> 882.1
+    clock  clock_fall_q/CLK 699.1, QN rise 64.8, XNOR rise 21.5, INV 4.9, BUF 18.8 -> 810.5
+
+After the 31.5 ps of reconvergence credit, 40 ps separate lane and clock
+against the 20 ps that the window leaves after uncertainty. The flop's two
+QN edges make 23 ps of it (15.5 ps in the Liberty arcs, the rest in the 5%
+derates), the XNOR's two input arcs 9.5 ps, inverter, buffer and pin wire
+4 ps and the leaf wire 3.7 ps. No flop, gate or driver of the kit brings
+this under 20 ps. The best pairing found in the Liberty arcs still needs 29
+ps on the falling edge at SS with ideal wires. Every edge at the pin
+reaches it through either edge of a flop's QN, and the timer cannot pair
+the lane's edge with the clock's, so the spread of those two edges and the
+derates on about 145 ps of unshared path stay in the window whatever the
+cells. A lane that is unate in the clock, such as a multiplexer selected by
+the forwarded clock's own leaf, would remove the flop edges from the
+window.
+
+The lane-offset and duty checks pick the parasitics of the last full
+sign-off run before their own extraction. Until that run is repeated on
+this layout, they need ``SIGNOFF_OUT=build/ddr_timing``, which is how the
+figures above were taken. The bench was not rerun, because the RTL did not
+change. Scan shift through the swapped flops and taps, and equivalence of
+the new netlist, were left to the next full sign-off run.
