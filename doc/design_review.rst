@@ -5,8 +5,11 @@ Medaka-PGC design review
 This table keeps the faults that the review of the plan found, each with its
 failing case, and the fix that the specification now carries. Rows R1 to R11
 come from the first review, and rows S1 to S3 from a second review of the
-revised plan. The last column names the bench run or check that must show the
-fix, and its result is recorded in ``runs/`` once it has been run.
+revised plan. The last column names the bench run or check that covers the
+fix and gives its outcome where it has run. Bench runs are named by their
+plusarg and the project's own checks by their make target (Own sign-off
+checks). The bench outcomes are from the latest run of the ten runs on the
+RTL, which all pass.
 
 .. list-table::
    :header-rows: 1
@@ -16,7 +19,7 @@ fix, and its result is recorded in ``runs/`` once it has been run.
      - severity
      - failing case
      - fix
-     - test or run
+     - test or run, outcome
    * - R1
      - high
      - A fire for now + 12 is on time for the envelope but late for the
@@ -28,32 +31,35 @@ fix, and its result is recorded in ``runs/`` once it has been run.
        on-time start, at least 4 cycles after the previous start) and sets
        STATUS.late. A count-changing sync load empties the queues and ends the
        pulse in play. An equal load does nothing.
-     - ``+test=leads`` (start minus now from -100 to ``LEAD_CARRIER`` + 5,
-       fires out of order) and ``+test=sync`` (loads of ±1, ±8, ±20 and 2^31
-       with entries queued), both against the model, with the alignment
-       assertion at the top.
+     - Fixed. ``+test=leads`` (start minus now from -100 to ``LEAD_CARRIER`` +
+       5, fires out of order) and ``+test=sync`` (loads of ±1, ±8, ±20 and
+       2^31 with entries queued), both against the model, with the alignment
+       assertions at the top. Pass.
    * - R2
      - high
      - The DDR flops have no reset and feed back through their XORs, so every
        lane stays unknown in a four-state simulation. In silicon the output
        registers would be clock-gated from reset to the first pulse, so the
        zero forced at rounding never reaches the lanes.
-     - The DDR flops and the output stage reset synchronously from a
-       registered core reset and are never gated. The forwarded clocks stop
+     - The DAC port and the output stage reset synchronously from registered
+       copies of the core reset and are never gated. The forwarded clocks stop
        low in reset and restart with a full high phase.
-     - The four-state reset simulation on all 32 DAC pins with no fire,
-       ``+test=reset_core`` on the netlist from a random start (lanes 0 until
-       the first pulse and between pulses), and no forwarded-clock phase under
-       470 ps.
+     - Fixed. ``make reset-xcheck`` (four states, all 32 DAC pins, no fire)
+       passes on the RTL and the synthesized netlist. ``+test=reset_core``
+       and ``+test=reset_both`` (lanes 0 in reset and until the first pulse,
+       no forwarded-clock phase under 470 ps) pass on the RTL. Open on the
+       netlists: the last gate-level runs used netlists older than the
+       staging-register fix and failed the reset runs (run record First
+       route).
    * - R3
      - high
      - The register that feeds a DDR cell holds pair k+1 by the falling edge,
        so the fall flop sends the odd sample of pair k+1 and that of pair k is
        never sent.
      - A hold flop per lane takes the odd sample with the rise flop, and the
-       fall flop takes it from there (47 flops per group).
-     - ``+test=ramp``, a ramp envelope at 2 samples per cycle checked sample
-       by sample against the model.
+       fall flop takes it from there.
+     - Fixed. ``+test=ramp``, a ramp envelope at 2 samples per cycle checked
+       sample by sample against the model. Pass.
    * - R4
      - high
      - The pclk side sees a falling ``core_rst_n`` two edges late, so a write
@@ -65,10 +71,12 @@ fix, and its result is recorded in ``runs/`` once it has been run.
        are out of reset, APB answers PSLVERR while the core side is in reset,
        and lost writes set STATUS.lost. The 40 ns minimum length is derived
        from the pointer clearing and crossing.
-     - ``+test=reset_core``, ``+test=reset_apb`` and ``+test=reset_both``:
-       each reset alone and together at the minimum length, across a ``pclk``
-       period in 100 ps steps and in each cycle of a FIFO transfer, with every
-       OKAY write scored against the memory as seen at the DAC pins.
+     - Fixed. ``+test=reset_core``, ``+test=reset_apb`` and
+       ``+test=reset_both``: each reset alone and together at the minimum
+       length, across a ``pclk`` period in 100 ps steps and in each cycle of a
+       FIFO transfer, with every OKAY write scored against the memory as seen
+       at the DAC pins. Pass since the staging registers clear on either reset
+       (run record Bench first run).
    * - R5
      - medium
      - SDFH and SDFL have no reset pin and DFFASRHQNx1 has no scan input, so an
@@ -76,21 +84,24 @@ fix, and its result is recorded in ``runs/`` once it has been run.
        chain.
      - Synchronous reset everywhere except the eight reset synchronizer
        flops.
-     - The trial synthesis report of non-scan flops, and the scan shift
-       simulation comparing chain lengths with the flop count.
+     - Fixed. The flow's floorplan and scan check traces every chain (246 +
+       7 x 703 flops) on the placed design. ``make scan-shift`` has run on the
+       layout of ``first_route``, and its verdict is not yet recorded in the
+       run records.
    * - R6
      - medium
      - A gate entry is held for about 20 cycles when the fire comes just in
        time for the carrier, so at 4-cycle spacing a shallow queue drops
        ``fire_ready`` and the fires are moved late.
-     - The specification derives the floor from the leads. The credit is held
-       21 cycles from acceptance (push pipeline and release cycle included),
-       which needs 6 entries plus one reserved for the edge that the ready
-       register cannot see, so the floor is 7, not 6. ``QUEUE_DEPTH`` is
-       chosen from 7 to 16, 8 for now.
-     - ``+test=workload`` at the chosen depth with each fire at the last
-       on-time cycle (2.0 samples per cycle, STATUS.late clear), and the same
-       run built with ``QUEUE_DEPTH`` = 6, which must show STATUS.late.
+     - The specification derives the floor from the leads and the credit
+       rule, which counts a head due within 3 cycles as free. A credit then
+       counts for 17 cycles, and the floor is 6 (specification, section Queue
+       depth). ``QUEUE_DEPTH`` is 16, the legal value nearest the instance
+       estimate.
+     - Fixed. ``+test=workload`` at depth 16 with each fire at the last
+       on-time cycle: 2.00 samples per cycle, STATUS.late clear, pass.
+       ``make depth-check``: the workload passes at depth 6 and finds
+       ``fire_ready`` low at depth 5, as it must.
    * - R7
      - medium
      - ``fire_ready`` and the fire inputs are registered, so with 7 of 8
@@ -98,8 +109,9 @@ fix, and its result is recorded in ``runs/`` once it has been run.
        edges in a row and two pushes go into one entry.
      - ``fire_ready`` also counts the fire that may be accepted at the edge
        at which it is loaded.
-     - ``+test=queue_full`` (valid held high into a nearly full queue at two
-       depths) and the assertion against a push into a full queue.
+     - Fixed. ``+test=queue_full`` (valid held high into a nearly full queue)
+       at depth 16 in the bench and at depth 7 in ``make depth-check``, with
+       the assertion against a push into a full queue. Pass at both.
    * - R8
      - medium
      - A head due in cycle d pops in d+1. The head advances only at the end of
@@ -107,8 +119,9 @@ fix, and its result is recorded in ``runs/`` once it has been run.
        releasing the next entry early or underflowing.
      - The release cycle does not compare, so releases of one queue are at
        least 2 cycles apart.
-     - ``+test=queue_full`` with bursts at exactly 4-cycle spacing (model case
-       ``queue_spacing``), and the release-spacing assertion in every queue.
+     - Fixed. ``+test=queue_full`` with bursts at exactly 4-cycle spacing
+       (model case ``queue_spacing``), and the release-spacing assertion in
+       every queue. Pass.
    * - R9
      - high
      - Four bank columns and two 15 um channels are 96.9 um wide and 168 um
@@ -118,16 +131,18 @@ fix, and its result is recorded in ``runs/`` once it has been run.
      - The bank block sits flush with the north edge from 15 to 111.9 um, the
        table macros in the 50 um south band, the control in a 15 um west strip
        and the datapath east and south.
-     - Placement density and congestion maps of the east region on the first
-       floorplan, its picture, and the floorplan check in CI.
+     - Fixed. The layout of run ``first_route`` routes with 0 global route
+       overflow, 0 router violations and 0 DRC errors, with both DAC fences
+       at their pins (run record First route). The east region's
+       density and congestion maps are not recorded.
    * - R10
      - medium
      - Chain 0 holds only the ``pclk`` flops (about 250) and each core chain
        370 or more, so eight chains cannot be balanced within 5%.
      - Chains 1 to 7 are balanced among themselves. Chain 0 is as long as the
        ``pclk`` domain.
-     - Chain lengths after scan insertion, in the floorplan and scan check in
-       CI.
+     - Fixed. The flow's floorplan and scan check in CI: chain 0 holds the
+       246 ``pclk`` flops and chains 1 to 7 hold 703 flops each. Pass.
    * - R11
      - not taken
      - A reading of the locked limits in which the port entries before the
@@ -135,8 +150,9 @@ fix, and its result is recorded in ``runs/`` once it has been run.
      - None. The sign-off command binds each key to the first matching entry
        that has that key, so the last entry gives the driver and load of every
        port in both modes.
-     - The early sign-off run's constraint check reports the driver and load
-       of every port.
+     - Not taken. The constraint check of the full sign-off run on
+       ``first_route`` finds the driver and load of every port in both modes.
+       Pass.
    * - S1
      - high
      - Nothing retires the previous start, so the spacing clamp compares with
@@ -145,12 +161,11 @@ fix, and its result is recorded in ``runs/`` once it has been run.
        plays at 1,000,004.
      - A valid flag on the previous start, cleared by the core reset, by a
        count-changing load and at the end of every cycle in which
-       count - 2 + ``MIN_LEAD`` >= previous start + 4. The spacing clamp
+       count + 21 >= previous start + 4. The spacing clamp
        applies only while it is set.
-     - ``+test=apb``: a fire, the flag left to clear, then a fire for
-       now + 2^31 - 10, which must set no late bit and play nothing in the
-       window (the old rule moves it to the previous start + 4).
-       ``+test=sync``: a backward load followed by a fire.
+     - Fixed. ``+test=apb`` and ``+test=leads`` (a fire for now + 2^31 - 10
+       after the flag has cleared sets no late bit and plays nothing),
+       ``+test=sync`` (a backward load followed by a fire). Pass.
    * - S2
      - high
      - A fire accepted two edges before a count-changing load is pushed after
@@ -159,8 +174,8 @@ fix, and its result is recorded in ``runs/`` once it has been run.
      - A count-changing load also discards every fire accepted before it and
        not yet pushed and returns its credits. A fire accepted at the load's
        sampling edge belongs to the new time.
-     - ``+test=sync`` with loads at each edge between a fire's acceptance and
-       its push, against the model.
+     - Fixed. ``+test=sync`` with loads at each edge between a fire's
+       acceptance and its push, against the model. Pass.
    * - S3
      - high
      - A reset synchronizer asserts asynchronously, and its output drove
@@ -170,6 +185,6 @@ fix, and its result is recorded in ``runs/`` once it has been run.
      - Two plain flops on the receiving clock behind each synchronizer, and
        only their output is used. The two extra edges of assertion delay are
        part of the 40 ns derivation.
-     - ``+test=reset_core``, ``+test=reset_apb`` and ``+test=reset_both`` at
-       random phases of both clocks, the sign-off clock-domain crossing check,
-       and the four-state reset simulation.
+     - Fixed. ``+test=reset_core``, ``+test=reset_apb`` and
+       ``+test=reset_both`` at many phases of both clocks, the crossing check
+       of the full sign-off run and ``make reset-xcheck``. Pass.

@@ -12,9 +12,9 @@ specification.
 Hand-off views
 ==============
 
-The Makefile builds every view from a clean checkout and the routed database.
-None of them has been produced yet, and this table will carry their status as
-they are.
+Every view is to be built by the Makefile from a clean checkout and the routed
+database. The block is not signed off, so no view is delivered yet. Only the
+merged layout exists, from run ``first_route``.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +30,7 @@ they are.
    * - timing models (Liberty)
      - SS (0.63 V, 100 C) and FF, with the port budgets of the interface
        specification and the clock insertion to the port registers
-     - not yet produced
+     - not yet delivered, the DAC window is still open
    * - netlist (Verilog)
      - the routed netlist with scan chains stitched
      - not yet produced
@@ -39,7 +39,7 @@ they are.
      - not yet produced
    * - layout (GDS)
      - the merged block layout
-     - not yet produced
+     - built by run ``first_route``, not delivered
    * - constraints (SDC)
      - one set per mode (``func`` and ``shift``), arranged by clock and
        interface, with the forwarded clocks and the DAC window
@@ -48,10 +48,12 @@ they are.
 Per-lane offset table
 =====================
 
-The table is not yet produced. The flow's offset script will write it from the
-final timing of the routed block and commit it as ``runs/lane_offsets.rst``,
-with its generator named in the file. For each group (I and Q), each of its 15
-lanes (data bits 0 to 13 and the marker), each corner (SS and FF) and each
+The table is not yet delivered, because the DAC lanes still miss their window
+at every corner on the first routed layout (run record First route). The
+project's ``lane-offsets`` check writes it from the final timing of the routed
+block, and it will be committed with the run records, with its generator named
+in the file, once the lanes meet the window. For each group (I and Q), each of
+its 15 lanes (data bits 0 to 13 and the marker), each corner (SS and FF) and each
 launch edge (rising and falling), it gives the earliest and latest arrival at
 the pin relative to the group's forwarded clock edge at its pin, in ps, and the
 margin left to ±30 ps. It also gives the forwarded clocks' duty cycle at the pin
@@ -62,17 +64,19 @@ offsets against the full ±30 ps.
 Envelope latency
 ================
 
-The envelope latency is 8 cycles by the specification (section Pipeline and
-leads), from the cycle in which the envelope queue releases a pulse to the
-edge that launches its first sample at the pins, against the requirements'
-limit of 9. The measured value is to be confirmed by the bench run
-``+test=workload``, which prints it as ``FIGURE envelope_latency_cycles``.
+The envelope latency measured in the testbench is 8 cycles (run
+``+test=workload``, printed as ``FIGURE envelope_latency_cycles``), against
+the specification's limit of 9. The bench counts from the release cycle that
+the specification defines for the first pulse (section Pipeline and leads) to
+the edge that puts its first sample on the pins.
 
 For the sequencer the latency that counts is the lead: the first pair of a
 pulse leaves the pins at the edge at which the channel's count equals the start
 time, and a fire is on time when it comes at least ``MIN_LEAD`` cycles before
 its start (specification, section Fire, clamp and due times). Starts must be at
-least 4 cycles apart.
+least 4 cycles apart. The queues are 16 entries deep (``QUEUE_DEPTH``, which
+CONFIG reports), so up to 16 fires can wait for their start before
+``fire_ready`` drops. Six are enough to sustain starts 4 cycles apart.
 
 Resets and sync
 ===============

@@ -286,9 +286,9 @@ that sticky bit, and writing 0, or writing bits 0, 6 and 31:7, has no effect.
    * - 4
      - ``lost``
      - sticky, pclk
-     - a core-side reset reached the pclk side while ``write_idle`` was 0 or a
-       write was being posted in that cycle. Because ``write_idle`` lags the
-       core, it can also be set for a write that had just been applied
+     - writes may have been lost: ``apb_core_rst`` was first seen while the
+       pclk side still counted a posted write as pending (``write_idle`` was 0
+       in the cycle before, or a write was posted in it)
      - ``apb_rst``
    * - 5
      - ``error``
@@ -300,6 +300,11 @@ that sticky bit, and writing 0, or writing bits 0, 6 and 31:7, has no effect.
      - live
      - ``apb_core_rst`` is asserted
      -
+
+The pclk copy of the FIFO's read pointer lags the core by up to 3 ``pclk``
+cycles (its Gray register and two synchronizer flops). So ``lost`` can also be
+set for a write that the core applied just before its reset, but it is never
+missed for a write that was lost.
 
 The core bits (1 to 3) and ``core_reset`` reach ``pclk`` through two-flop
 synchronizers, one per bit, and ``write_idle`` through the synchronized read
@@ -326,7 +331,7 @@ CONFIG (0xC008) holds the build parameters. The other bits read 0.
      - value
    * - 4:0
      - ``QUEUE_DEPTH``
-     - the queue depth, 8 in the trial build
+     - 16
    * - 12:8
      - ``LEAD_ENV``
      - 9
@@ -337,7 +342,7 @@ CONFIG (0xC008) holds the build parameters. The other bits read 0.
      - ``LEAD_GATE``
      - 4
 
-At depth 8, CONFIG reads 0x0413_0908.
+CONFIG reads 0x0413_0910.
 
 Memory windows
 ==============
@@ -384,16 +389,21 @@ each of the three queues,
 
 ::
 
-   used(c) + pending(c) + fire_ready(c) + 1 <= QUEUE_DEPTH
+   used(c) - leaving(c) + pending(c) + fire_ready(c) + 1 <= QUEUE_DEPTH
+   leaving(c) = used(c) != 0 && signed(count(c) - head_due(c)) >= -3
 
 where ``used(c)`` counts the queue's entries in cycle c (an entry counts until
-the end of its release cycle), ``pending(c)`` counts the fires accepted at
-edges up to c that are neither pushed nor discarded, and ``fire_ready(c)`` is
-the register's value in cycle c. The counts are those of cycle c, before a
-flush at edge c+1. So a push never goes into a full queue.
+the end of its release cycle), ``head_due(c)`` is the due time of the queue's
+head, ``pending(c)`` counts the fires accepted at edges c-3 to c that have not
+been discarded, and ``fire_ready(c)`` is the register's value in cycle c. The
+counts are those of cycle c, before a flush at edge c+1. A head counted as
+leaving is released by cycle c+4 and has left before the push of a fire
+accepted at edge c+2, which comes at edge c+6, so a push never goes into a full
+queue. The specification derives the depth from this rule (section Queue
+depth).
 
-The accepted fire reads the pulse table in cycle a, is clamped in cycle a+2 and
-pushed into the three queues at edge a+4. Its start s is fixed by the clamp
+The accepted fire reads the pulse table in cycle a+1, is clamped in cycle a+2
+and pushed into the three queues at edge a+4. Its start s is fixed by the clamp
 (specification, section Fire, clamp and due times). The start is registered at
 edge a+3, and a moved start sets STATUS.late then. If no count-changing sync
 intervenes, pair 0 leaves the pins at edge a + (s - now). For example, a fire
@@ -414,9 +424,8 @@ load edge):
 * The three queues are emptied.
 * Every fire accepted at an edge before e and not yet pushed is discarded, and
   its credits return.
-* The pulse in play ends on all three paths. Pairs launched at edges e+1 and
-  e+2 are unchanged, and the lanes and markers are 0 from the pair launched at
-  edge e+3.
+* The pulse in play ends. Pairs launched at edges e+1 and e+2 are unchanged,
+  and the lanes and markers are 0 from the pair launched at edge e+3.
 * The previous-start flag of the clamp is cleared.
 
 .. list-table::
@@ -473,11 +482,12 @@ edge at which they no longer see it (the fifth or sixth edge after
 
 * ``fire_ready`` is 0 from cycle A. A fire accepted at edge A or earlier that
   has not played is dropped, and the pulse in play stops.
-* The pair launched at edge A still carries its even sample. From the falling
-  edge after A to edge A+1 the lanes and markers are undefined, and each
-  forwarded clock either falls normally or stays high until A+1. From edge A+1
-  every lane and marker is 0 and the clocks are low. So the DAC must ignore the
-  lanes from the time ``core_rst_n`` falls, and no clock phase is ever short.
+* The pair launched at edge A is sent whole, even and odd sample. From edge A+1
+  to the falling edge after it the lanes and markers carry no sample, and each
+  forwarded clock either has one last full high phase or stays low. From the
+  falling edge after A+1 every lane and marker is 0 and the clocks are low. So
+  the DAC must ignore the lanes from the time ``core_rst_n`` falls, and no
+  clock phase is ever short.
 * Sync loads sampled at edges A to B-1 are ignored.
 * count(B-1) = 0 and count(B) = 1. A sync sampled at edge B takes effect.
 * ``fire_ready`` is 1 from cycle B, so the first fire can be accepted at edge
@@ -503,9 +513,9 @@ Where requests meet
    * - requests
      - outcome
    * - a fire and a table commit for the same descriptor
-     - The fire reads in its acceptance cycle a and a commit never shares a
-       cycle with a read. The fire sees every commit made before cycle a and
-       none after, and always a whole descriptor, old or new, never half. Which
+     - The fire reads in cycle a+1 after its acceptance at edge a, and a commit
+       never shares a cycle with a read. The fire sees every commit made before
+       cycle a+1 and none after, and always a whole descriptor, old or new, never half. Which
        one is free unless software waits for ``write_idle`` = 1 after the write
        to word 3 before firing
    * - a fire and staged, uncommitted table words

@@ -12,8 +12,8 @@ the channel plays the pulse into its I/Q DAC pair: the stored envelope
 multiplied by a carrier, gated, rounded to 14 bits and sent on double-data-rate
 lanes with one forwarded clock per group. Two complex samples leave in every
 1 ns core cycle (2 GS/s), also across back-to-back pulses whose starts are 4
-cycles apart. The block is flat, in ASAP7, with 18 SRAM macros and about 50,000
-placed instances. The chip carries sixteen of these channels, so every square
+cycles apart. The block is flat, in ASAP7, with 18 SRAM macros (the instance
+count is in section `Queue depth`_). The chip carries sixteen of these channels, so every square
 micron counts sixteen times.
 
 Data flow
@@ -101,7 +101,7 @@ parameters and the leads are computed from them (section `Pipeline and leads`_).
      - gate state, rounding, saturation, markers
    * - ``ddr_out``
      - core_clk, both edges
-     - one instance per DAC group, sixteen XOR DDR cells
+     - one instance per DAC group, 15 lanes and the forwarded clock
 
 SRAMs, clock gates (``clock_gate``), synchronizers (``sync_2ff``) and reset
 synchronizers (``reset_sync``) are used only through their wrappers. There is no
@@ -217,7 +217,8 @@ What each reset does
      - emptied, posted writes lost
      - emptied
    * - pclk registers (STATUS.lost and error)
-     - kept, APB answers PSLVERR while the pclk copy is asserted
+     - kept, APB answers PSLVERR while the pclk copy is asserted, and reads
+       of ID, STATUS and CONFIG still return their value
      - cleared, APB answers PSLVERR
      - cleared
    * - envelope and table memories
@@ -227,8 +228,8 @@ What each reset does
 
 A reset of either domain empties the write FIFO on both sides and holds both
 pointers at zero until both domains are out of reset. The datapath registers
-carry no reset, because the gate state and the DDR cells force every lane to
-zero until a pulse plays.
+carry no reset, because the gate state and the output registers force every
+lane to zero until a pulse plays.
 
 Minimum length
 --------------
@@ -254,8 +255,8 @@ alone, where the core copy leaves reset first. 40 ns is the next whole number of
 Everything else clears in less time. The core side clears its read pointer
 within 3 ns of the pin falling and that zero reaches the pclk side in two
 ``pclk`` edges, long before the pclk side leaves reset. The fire pipeline,
-queues and gate state clear at the first edge in reset, and the DDR cells one
-edge later through their registered copy of the reset. The status synchronizers
+queues and gate state clear at the first edge in reset. The DAC port clears
+over the next two edges (section `The DAC port`_). The status synchronizers
 carry the cleared sticky bits across in two ``pclk`` edges.
 
 Memories
@@ -269,9 +270,11 @@ each bank once every 16 cycles. The pulse table holds descriptor ``n`` at row
 ``n`` of both macros, bits 63:0 in ``u_table_lo`` and bits 127:64 in
 ``u_table_hi``.
 
-Both memories are single ported, and a read always wins. A commit waits in
-``write_port`` for a cycle in which its macro (one bank, or both table macros)
-is not read and writes in that cycle. Only one bank is read per cycle and
+Both memories are single ported, and a read always wins. An odd sample or a
+descriptor's word 3 is first loaded into a commit register in ``write_port``, so
+its write goes out one cycle after the entry is taken at the earliest. It then
+waits for a cycle in which its macro (one bank, or both table macros) is not
+read and writes in that cycle. Only one bank is read per cycle and
 envelope releases are at least 2 cycles apart, so a bank commit waits at most 2
 cycles. A table commit waits only while fires are accepted at consecutive edges,
 and the credits end such a run once the queues fill. Writes are never dropped
@@ -360,10 +363,15 @@ starts at edge e. A chip-wide sync loads it. The sync inputs are registered,
 and a load sampled at edge e behaves as if count(e) had been ``sync_time``. A
 load equal to the running count changes nothing. A load that changes the count
 empties the three queues, discards the fires accepted before it and not yet
-pushed, and ends the pulse in play on all three paths, because a jump of the
-counter between a pulse's releases would otherwise split it across its paths.
-It also clears the previous-start flag of the clamp. The cycle relations are in
-the interface specification, section Sync.
+pushed, and ends the pulse in play, because a jump of the counter between a
+pulse's releases would otherwise split it across its paths. It also clears the
+previous-start flag of the clamp. The pulse ends at the envelope reader and the
+gate. The carrier has no flush input and keeps running on its last pulse, which
+the inactive gate hides, until the next carrier release reloads it. If a queue
+releases in the cycle in which the flush is decided, the envelope reader still
+issues that cycle's bank read, but the flush wins for the gate and for the
+reader's state, so nothing of that pulse reaches the pins. The cycle relations
+are in the interface specification, section Sync.
 
 Fire, clamp and due times
 =========================
@@ -389,12 +397,12 @@ to 1023, and if the previous start is 1021 it is moved on to 1025.
 The previous start is only a valid reference while a new start could still
 come within 4 cycles of it. ``prev_valid`` is cleared by ``core_rst``, by a
 count-changing sync load, and at the end of every cycle c in which
-``count(c) - 2 + MIN_LEAD >= prev + 4``. The left side is the ``earliest`` of a
-fire in the clamp stage in cycle c (accepted at edge c-2), and every later fire
-has a later ``earliest``, so none of them could be moved by the spacing rule
-anyway. The clamp stage forms this value in every cycle, also when it holds no
-fire, and a fire clamped in the same cycle sets the flag again. In practice the
-flag clears 17 cycles before the previous pulse starts. Without it, a fire for
+``count(c) + 21 >= prev + 4``. The left side is the ``earliest`` of a fire in
+the clamp stage in cycle c (accepted at edge c-2, so ``now`` = count(c) - 2),
+and every later fire has a later ``earliest``, so none of them could be moved
+by the spacing rule anyway. The clamp stage forms this value in every cycle,
+also when it holds no fire, and a fire clamped in the same cycle sets the flag
+again. In practice the flag clears 17 cycles before the previous pulse starts. Without it, a fire for
 count + 100 after an idle time of 3e9 cycles would be compared against a start
 that had wrapped round and be moved by 1.29 s. Note that using count(c) + 23
 instead would clear the flag one cycle too early for a fire accepted at edge
@@ -406,9 +414,10 @@ Pipeline and leads
 ==================
 
 The fire pipeline takes 4 edges from acceptance to push. The fire is accepted
-and its inputs registered at edge a, the table is read in cycle a, the
-descriptor and time are registered at edge a+2, the clamp is registered at a+3
-and the due times at a+4, where the entries are pushed.
+and its inputs registered at edge a. The index is registered again at a+1 and
+the table read is issued in cycle a+1. The descriptor comes out of the macros in
+cycle a+2, where the clamp works. The start and the descriptor fields are
+registered at a+3, and the entries are pushed with their due times at a+4.
 
 Each queue compares its head with the counter in every cycle (a 32-bit wrapped
 subtract, its sign and the pop enable, registered). The head is due in cycle c
@@ -500,26 +509,30 @@ The stage counts give the leads:
   Fixed latencies).
 * ``LEAD_ENV`` = 8 + 1 = 9, where the 1 is the registered compare.
 * ``CARRIER_STAGES`` = 13: the accumulator, the pre-rotation and eight CORDIC
-  stages (``CORDIC_STAGES`` = 10) and three step multiply stages. The envelope
+  stages (``CORDIC_STAGES`` = 9) and three step multiply stages. The envelope
   reaches the mixer input 3 stages after its release, so the carrier is released
   13 - 3 = 10 cycles earlier, and ``LEAD_CARRIER`` = 9 + 10 = 19.
-* The gate state loads one edge after its release and must line up with the
-  mixer sums, 3 + 3 = 6 edges after the envelope release. So the gate is
-  released 5 cycles after the envelope, and ``LEAD_GATE`` = 9 - 5 = 4.
-* ``MIN_LEAD`` = ``LEAD_CARRIER`` + 4 = 23. A carrier entry is visible from cycle
+* The gate state loads one edge after its release (``GATE_LOAD_STAGES`` = 1)
+  and must line up with the mixer sums, 3 + 3 = 6 edges after the envelope
+  release. So the gate is released 5 cycles after the envelope, and
+  ``LEAD_GATE`` = 9 - 3 - 3 + 1 = 4.
+* ``MIN_LEAD`` = ``LEAD_CARRIER`` + ``FIRE_PUSH_STAGES`` = 19 + 4 = 23. A carrier entry is visible from cycle
   a+4, where count is now + 4, and it is compared in time when s - 19 >= now + 4.
 
 Each path thus carries its accumulated delay as a number, in the way that
 Clash.Explicit.Signal.Delayed annotates every signal with its delay (the
 ``DSignal`` type and ``delayed``). The top computes ``LEAD_ENV`` as
 ``ENV_READ_STAGES + MIXER_STAGES + OUTPUT_STAGES + DDR_STAGES + 1``,
-``LEAD_CARRIER`` as ``LEAD_ENV + CARRIER_STAGES - ENV_READ_STAGES`` and
-``LEAD_GATE`` as ``LEAD_ENV - 5``, and an assertion checks that the three parts
+``LEAD_CARRIER`` as ``LEAD_ENV + CARRIER_STAGES - ENV_READ_STAGES``,
+``LEAD_GATE`` as ``LEAD_ENV - ENV_READ_STAGES - MIXER_STAGES + GATE_LOAD_STAGES``
+and ``MIN_LEAD`` as ``LEAD_CARRIER + FIRE_PUSH_STAGES``, and assertions check that the three parts
 of every pulse meet at the output stage in the same cycle.
 
 A release on a path while that path still plays an earlier pulse ends the
 earlier pulse there, and the new one takes over at its own cycle. Since all
-three paths switch at the new pulse's pair 0, the cut is clean. A pulse with
+three paths switch at the new pulse's pair 0, the cut is clean. The step phasor
+travels through the CORDIC stages beside its pair, so the last pairs of a pulse
+cut short in this way still get their own pulse's step. A pulse with
 ``env_length`` = 0 reads nothing and keeps the gate inactive, so it ends a
 pulse in play at its start and plays nothing itself.
 
@@ -595,65 +608,75 @@ multipliers in all.
 The DAC port
 ============
 
-Each lane is a ``ddr_out`` cell of three flops and an XOR, after the
-double-data-rate output register of Clash.Explicit.DDR (``ddrOut``), built so
-that only one input of the XOR changes at each edge. A rise flop R and a hold
-flop H load on the rising edge, a fall flop F on the falling edge.
+Each DAC group is one ``ddr_out`` instance with 15 data-like lanes (14 data bits
+and the marker) and the forwarded clock. It is the double-data-rate output
+register of Clash.Explicit.DDR (``ddrOut``). The output stage hands it one pair
+per cycle, and each lane shows the even sample after the rising edge of
+``core_clk`` and the odd sample after the falling edge, without glitches. The
+odd half is captured together with the even half at the rising edge, because
+the output stage already holds the next pair by the falling edge. The forwarded
+clock is launched like a lane whose even half is 1 and odd half is 0, so lanes
+and clock share their cell types, loads and corners. The port is never
+clock-gated.
 
-::
+The port resets synchronously from its own registered copies of ``core_rst``.
+Its rising-edge side resets one edge after the rest of the core logic, and its
+falling-edge side one rising edge later again, so the forwarded clock either
+finishes its last period whole or stays low, and never shows a short phase.
+Every pin is 0 from the third rising edge after ``core_rst`` asserts, and the
+forwarded clocks are low. After reset the clock starts with a full high phase,
+never with a phase under 470 ps. The cycle relations are in the interface
+specification, section Resets at the ports.
 
-   rising edge:   R <= even ^ F,   H <= odd
-   falling edge:  F <= H ^ R
-   pin = R ^ F
-
-The pin shows the even sample after the rising edge and the odd sample after
-the falling edge, without glitches. The hold flop is needed because the
-register that feeds the cell already holds the next pair by the falling edge.
-The forwarded clock is the same cell with even = 1 and odd = 0 and no hold flop
-(F <= R), so lanes and clock share cells, loads and corners. A group has 15
-data-like lanes (14 data, one marker) and the clock, 47 flops.
-
-The DDR flops reset synchronously (R and H on the rising edge, F on the falling
-edge) from a registered copy of ``core_rst`` inside ``ddr_out``, and are never
-clock-gated. In reset every lane is 0 and the clocks are low, and after reset
-the clock starts with a full high phase, never with a phase under 470 ps.
-
-Each group's cells, XORs and output buffers sit in a fence at its pins on their
-own leaf buffers (section `Clock tree`_). ``fwd_i`` is a generated clock on
-``dac_i_clk`` with ``-source`` at ``core_clk`` and edges {1 2 3}, and likewise
+Each group's output register and output buffers sit in a fence at its pins on
+their own leaf buffers (section `Clock tree`_). ``fwd_i`` is a generated clock
+on ``dac_i_clk`` with ``-source`` at ``core_clk`` and edges {1 2 3}, and likewise
 ``fwd_q``. The lanes have output delays of -30 ps (max) and +30 ps (min) on
 both edges of their forwarded clock, with a setup multicycle of 0 and a hold
 multicycle of -1 from rising to rising and falling to falling edges. The budget
 of this window is in section `Timing budgets at SS`_. The duty cycle of the
 forwarded clock at the pin must stay within 47 to 53%. It follows the tree's
-duty cycle at the fence plus the rise and fall mismatch of one cell.
+duty cycle at the fence plus the rise and fall mismatch of the clock lane.
 
 Queue depth
 ===========
 
-An entry of the gate queue is held longest, so it sets the depth. A fire's
-credit is taken at acceptance and returned when its gate entry leaves the
-queue. Take a fire accepted at edge a just in time, with start = now + 23. It
-is pushed at a+4, its gate entry is compared in the cycle with count = start -
-LEAD_GATE = now + 19 and released in the next cycle (count = start - LEAD_GATE
-+ 1, cycle a+20), and the entry is freed at edge a+21. The credit is thus held
-for 21 cycles.
+A fire takes a credit in every queue at acceptance, and ``fire_ready`` for
+edge a is decided from the counts of cycle a-2 (the exact rule is in the
+interface specification, section Fire). The rule counts a queue head that is
+due within 3 cycles, signed(count - due) >= -3, as free already. Such a head is
+released by the fourth cycle and has left the queue before the push of any fire
+that ``fire_ready`` can still admit, which comes 6 edges after the decision. A
+window of 4 cycles would let that push land at the edge at which the head
+leaves, into a full queue.
 
-With starts 4 cycles apart, ceil(21 / 4) = 6 fires hold a credit at each
-acceptance edge, the one being accepted included. ``fire_ready`` is a register
-fed from registered inputs, so it cannot see a fire accepted at the edge at
-which it is itself loaded, and it keeps one more entry in reserve for that
-edge. The floor is therefore 6 + 1 = 7 entries. At depth 6 a just-in-time
-train at 4-cycle spacing finds ``fire_ready`` low at every fire's edge (the
-exact rule is in the interface specification, section Fire), so each fire is
-accepted one cycle late and moved by the clamp. At depth 7 none is. The
-envelope queue needs ceil(16 / 4) + 1 = 5 and the carrier queue
-ceil(6 / 4) + 1 = 3 by the same count.
+An entry of the gate queue is held longest, so it sets the depth. Take fires at
+4-cycle spacing, each just in time (accepted at edge a with start = now + 23).
+The gate entry is pushed at a+4 with due time start - ``LEAD_GATE`` = now + 19,
+compared in cycle a+19 and released in a+20, and it leaves the queue at edge
+a+21. It becomes the head at edge a+17, when the entry before it leaves, and is
+counted free from then on (count - due = -2). Its credit therefore counts in
+cycles a to a+16, 17 cycles.
+
+In cycle a-2, which decides the fire at edge a, the fires accepted at a-4, a-8,
+a-12 and a-16 still hold credits, and the one at a-20 has been free since cycle
+a-3. The rule adds one entry for a fire that may be accepted at edge a-1 (the
+register's current value, which it cannot see being used) and one for the fire
+at edge a. The floor is 4 + 2 = 6 entries. At depth 5 the same train finds
+``fire_ready`` low at some fires' edges, and those fires are accepted late and
+moved by the clamp. By the same count the envelope queue, whose credit counts
+for 12 cycles (a to a+11), needs 3 + 2 = 5 entries, and the carrier queue,
+whose entry is free as soon as it is pushed, needs 1 + 2 = 3.
 
 Each unit of depth costs 232 flops (envelope 32 + 24 bits, carrier 32 + 96,
-gate 32 + 16) in every channel. ``QUEUE_DEPTH`` is 8 (trial value). The final
-value is set by sizing after trial synthesis, within 7 to 16. The RTL accepts 6
-to 16.
+gate 32 + 16) in every channel. The requirements ask for the legal depth whose
+block comes nearest the estimate of about 50,000 placed instances. The first
+synthesis, at depth 8, gave 21,949 cells and 28,984 placed instances (5,811 of
+them taps and end caps, run ``trial_place``). At depth 16, the largest legal
+value, synthesis gave 25,102 cells and placement 32,833 instances (6,203 taps
+and end caps, run ``sizing``). Every legal depth stays below the estimate, so
+``QUEUE_DEPTH`` is 16, the nearest. The count is reported as it is, and nothing
+was added to the design to reach the estimate. The RTL accepts 6 to 16.
 
 Clock gating and scan
 =====================
@@ -669,10 +692,10 @@ The time counter, the queue heads' compare, the gate path, the output stage,
 ``ddr_out`` and the fire control are never gated.
 
 Every flop but the eight in the reset synchronizers is a scan flop (``SDFH``,
-or ``SDFL`` for the falling-edge DDR flops). There are eight chains. Chain 0
+or ``SDFL`` for the falling-edge flops of the DAC port). There are eight chains. Chain 0
 holds the ``pclk`` domain (about 250 flops) and is as long as that domain.
 Chains 1 to 7 hold the ``core_clk`` domain and are balanced within 5% of each
-other. The 32 falling-edge flops stand at the head of their chain, so that each
+other. The falling-edge flops stand at the head of their chains, so that each
 holds its own bit in shift. No chain ends on a synchronizer's first stage.
 ``scan_in`` and ``scan_out`` are in the RTL with the outputs tied to 0, and the
 flow stitches the chains.
@@ -827,8 +850,8 @@ Pins
 
 A DAC group's pins are contiguous and in bit order with the forwarded clock in
 the middle, so the lanes' pin wires match. Each group's fence is about 8 um wide
-and 16 um tall at its pins. It holds the 47 DDR flops, the reset copy, 16 XORs,
-16 output buffers and the leaf buffers.
+and 16 um tall at its pins. It holds the group's output register, its output
+buffers and its leaf buffers.
 
 Power grid
 ==========
@@ -879,9 +902,9 @@ ps between the skew aim and the limit absorbs the difference between the tree
 builder's estimate and extracted timing.
 
 Each DDR fence has its own one or two leaf buffers, fed from a common branch so
-that both groups see the same tree. Inside the fence the forwarded clock's cell
-and the lane cells share those leaves, and the timer's reconvergence credit
-then only derates the leaf wires, flops, XORs and buffers.
+that both groups see the same tree. Inside the fence the forwarded clock and
+the lanes share those leaves, so the timer's reconvergence credit leaves only
+the paths behind the leaves to be derated.
 
 Timing budgets at SS
 ====================
@@ -931,12 +954,12 @@ typical-only macro view and are estimates.
      - rounding increment and saturation 200, plus the common terms
      - about 340 ps
    * - output register to DDR fence
-     - up to 150 um of buffered wire 150, the input XOR of R 30, plus the
+     - up to 150 um of buffered wire 150, the lane's input logic 30, plus the
        common terms
      - about 320 ps
    * - DDR half-cycle paths
-     - R and H to F, and F to R, inside the fence: clock to output 45, XOR 30,
-       setup 25, uncertainty 30, skew 10
+     - between the rising-edge and falling-edge flops inside the fence: clock
+       to output 45, logic 30, setup 25, uncertainty 30, skew 10
      - about 140 of 500 ps
    * - fire and sync inputs
      - 400 ps (fire) and 550 ps (sync) outside, then registered at the pins:
@@ -953,42 +976,22 @@ typical-only macro view and are estimates.
 The DAC window is ±30 ps of the forwarded edge at the pin, on both edges and at
 SS and FF. The 10 ps of uncertainty each way leaves ±20 ps that the timer
 checks. The path that is not common to the lane and its forwarded clock (leaf
-wire, flop, XOR, output buffer and pin wire) is about 100 ps at SS, and 5% OCV
-on it, late on the lane and early on the clock, costs about 10 ps. That leaves
-10 ps for real mismatch: 4 ps of leaf skew inside the fence, 3 ps between the
-cells' rise and fall arcs and 3 ps of pin wire mismatch. The raw offsets are
-reported against ±30 ps in the per-lane offset table (integration notes).
+wire, launch flop, lane logic, output buffer and pin wire) is about 100 ps at
+SS, and 5% OCV on it, late on the lane and early on the clock, costs about
+10 ps. That leaves 10 ps for real mismatch: 4 ps of leaf skew inside the fence,
+3 ps between rising and falling transitions and 3 ps of pin wire mismatch. The
+raw offsets are reported against ±30 ps in the per-lane offset table
+(integration notes). The first routed layout misses this window at every
+corner, and the run record First route gives the figures.
 
 SLVT cells are held to 32% of the cell count, LVT is free and RVT is the
 default.
 
-Verification figures
-====================
+Verification
+============
 
-The testbench prints two figures from the sustained workload
-(``+test=workload``), and the locked limits hold them.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 36 22 42
-
-   * - figure
-     - limit
-     - specification value
-   * - ``samples_per_cycle``
-     - at least 2.0
-     - 2.0 over the active part of the workload
-   * - ``envelope_latency_cycles``
-     - at most 9
-     - 8 (release to the first sample at the pins)
-
-The resets of section `What each reset does`_ are tested by ``+test=reset_core``
-(``core_rst_n`` alone), ``+test=reset_apb`` (``presetn`` alone) and
-``+test=reset_both``, each at the minimum length, in mid-traffic, from a random
-start, in each cycle of a FIFO transfer, and with an access in the first cycle
-after the reset ends. The other runs are ``ramp``, ``leads``, ``sync``,
-``queue_full``, ``apb`` and ``random``. The project's own scripts cover the scan
-shift through every chain, the four-state reset simulation, the per-lane offset
-table and window at SS and FF, the forwarded clocks' duty cycle, ``core_clk``
-skew and insertion over all sinks, utilization, outline and pin sides, the SLVT
-share and the static drop in the stated case.
+The reference model, the testbench runs, the measured figures and what is not
+yet covered are described in the verification document (Medaka-PGC
+verification). The locked limits hold the two figures that the sustained
+workload measures, samples per cycle and envelope latency (section `Pipeline
+and leads`_).

@@ -1,0 +1,246 @@
+=========================
+Medaka-PGC verification
+=========================
+
+Medaka-PGC is checked against a bit-exact, cycle-level reference model of the
+channel as seen at its ports. The model turns each test case into the value of
+every DAC lane and marker at every edge, and a self-checking top-level
+testbench plays the same case into the RTL and compares the pins edge by edge.
+The testbench also carries its own checks of resets, APB and the queue
+handshake, which the model cannot predict cycle by cycle. The sign-off command
+runs the ten bench runs on the RTL (``make bench``), measures coverage and
+mutants, and runs the same bench on the synthesized and routed netlists.
+
+Reference model
+===============
+
+The model is written in Python from the specification and steps the time base,
+the fire unit with its clamp, the three queues, the envelope reader, the
+carrier, the mixer, the gate and the DAC port one edge at a time. Its own tests
+(``make model-test``, 18 tests, pass) compare the CORDIC, the step multiply and
+the rounding with floating point and run the clamp and short pulse sequences
+through fires and syncs.
+
+The case generator (``make cases``) writes eight cases, each as the setup
+writes, the timed fires, syncs and APB writes, and the expected pins. Because
+the arrival of a posted write in the core cannot be known exactly, every case
+is run in the model at write latencies from 12 to 60 core cycles and must give
+the same pins and checked status bits at all of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - case
+     - content
+   * - ``workload``
+     - 96 pulses of 4 words at 4-cycle spacing, each fired at its last on-time
+       edge, then two long pulses
+   * - ``ramp``
+     - a ramp envelope through descriptors of every flag and phasor kind,
+       lengths 0 to 20, address wrap, and a pulse cut short by a start 4 cycles
+       later
+   * - ``leads``
+     - fire leads from -100 to ``MIN_LEAD`` + 5 with the late bit per lead,
+       out-of-order starts, a release while a pulse plays, and a start
+       2^31 - 10 ahead after the previous-start flag has cleared
+   * - ``sync``
+     - loads of ±1, ±8, ±20, 2^31 and 0 with pulses queued and playing, loads
+       1 to 5 edges after a fire with a fire at the load's own edge, and
+       backward loads
+   * - ``random``
+     - random descriptors, envelope and fire times, some late and some out of
+       order, with four syncs
+   * - ``collide``
+     - table and bank commits landing on reads of the same macro, at every read
+       phase of a pulse train
+   * - ``after_reset``
+     - a short setup and three pulses, played before and after the resets
+   * - ``queue_spacing``
+     - bursts of six fires whose starts are exactly 4 cycles apart
+
+Bench runs
+==========
+
+Every run checks at every edge that no DAC pin is unknown, that both forwarded
+clocks agree, are high after each rising edge and low after each falling edge
+and never show a phase under 470 ps, that the markers hold for a whole pair,
+and that the pins are quiet and ``fire_ready`` is 0 in core reset. The RTL's
+assertions are active in every run: the three parts of a pulse meet at the
+output stage, no push goes into a full queue, releases of one queue are at least
+2 cycles apart and no carrier entry is pushed late.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - what it checks
+   * - ``+test=workload``
+     - case ``workload`` against the model, STATUS.late clear, and the two
+       figures below
+   * - ``+test=ramp``
+     - case ``ramp``, both samples of every pair in order
+   * - ``+test=leads``
+     - case ``leads``
+   * - ``+test=sync``
+     - case ``sync``
+   * - ``+test=random``
+     - case ``random``
+   * - ``+test=reset_core``
+     - ``core_rst_n`` alone at four offsets in mid-pulse and mid-write, every
+       OKAY write scored at the pins, STATUS.lost set and cleared, a sync during
+       reset ignored, the first fire after reset, a write waiting on a full
+       FIFO when the reset comes, then case ``after_reset``
+   * - ``+test=reset_apb``
+     - ``presetn`` alone at four offsets with a pulse playing through it,
+       STATUS reads back to back across the reset, then case ``after_reset``
+   * - ``+test=reset_both``
+     - both resets from a random state with an access in the first ``pclk``
+       cycle after them, then each reset alone and both together at 105
+       offsets (100 ps steps over a ``pclk`` period and five more over the
+       return of the read pointer), every OKAY write scored at the pins
+   * - ``+test=queue_full``
+     - ``fire_valid`` held high from an empty queue until exactly
+       ``QUEUE_DEPTH`` fires are taken, then four times as many, all played at
+       their start with STATUS.late clear, then case ``queue_spacing``
+   * - ``+test=apb``
+     - ID and CONFIG, PSLVERR for 15 bad reads and 7 bad writes, STATUS.error,
+       misaligned writes without effect, a full FIFO with ``core_clk``
+       stopped, ``write_idle`` with a write pending, each core sticky bit set
+       and cleared alone, a fire for now + 2^31 - 10 after the flag has
+       cleared, then case ``collide``
+
+All ten runs pass on the RTL in the latest run of the sign-off command's bench
+and mutant checks, in about 2.2 s of simulation together. Every reset run
+holds its resets for the minimum length of 40 ns.
+
+Results
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 20 28
+
+   * - figure
+     - measured
+     - limit
+     - source
+   * - ``samples_per_cycle``
+     - 2.00
+     - at least 2.0
+     - ``+test=workload``
+   * - ``envelope_latency_cycles``
+     - 8
+     - at most 9
+     - ``+test=workload``
+   * - line coverage
+     - 99.7% (395 of 396)
+     - at least 90%
+     - sign-off coverage check
+   * - branch coverage
+     - 98.8% (160 of 162)
+     - at least 90%
+     - sign-off coverage check
+   * - mutants caught, all draw
+     - 26 of 30
+     - at least 85%
+     - sign-off mutant check
+   * - mutants caught, control draw
+     - 18 of 20
+     -
+     - sign-off mutant check
+
+The samples per cycle count both lanes' samples over the cycles from the first
+to the last marker of the pulse train. The envelope latency is counted from the
+release cycle that the specification defines for the first pulse (count =
+start - ``LEAD_ENV`` + 1) to the edge that puts its first sample on the pins.
+The bench takes the release cycle from that rule and does not probe the queue.
+
+The coverage check ran before the last additions to the ``apb`` and reset runs,
+which add stimulus only. Its line and branches not reached are the default arm
+of the CORDIC angle table, whose last entry is never needed because the angle
+is not kept after the last stage, and the ``scan_mode`` arm of the reset
+synchronizer, because the bench never sets scan mode.
+
+The mutant check set aside 20 drawn mutants by its own rule (changes to a RAM's
+idle pins, unused reads, word order or scan mode) and drew others in their
+place. Six mutants survive, and no output of the block can see any of them:
+
+* The hold counter of the datapath activity (survivors 4 and 25 of the all
+  draw, 97 and 106 of the control draw) and the datapath clock gate's enable
+  stuck at 1 (survivor 16). They change only edges of the gated clock in cycles
+  in which nothing is active. Every edge that loads a value that reaches the
+  output is already enabled without the counter. For a carrier release in cycle
+  rc the carrier queue is not empty up to rc, the gate queue from the push to
+  rc+15, and the gate is active from rc+16 to rc+15+L for a pulse of length L,
+  and the output stage takes the mixer sums only while the gate is active.
+* ``!rst`` stuck at 1 in the time base's flush (survivor 12). The registered
+  sync load is itself cleared by the reset, so the flush differs only in the
+  first cycle of a reset. Every consumer of the flush also takes the reset in
+  that cycle, and a push dropped there would go into a queue that the same
+  reset empties.
+
+Queue depth check
+=================
+
+The bench runs at the design's depth of 16. ``make depth-check`` builds the
+testbench at other depths through the simulator and runs in the landing checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - run
+     - depth
+     - outcome
+   * - ``+test=workload``
+     - 6
+     - pass, 2.00 samples per cycle, STATUS.late clear
+   * - ``+test=workload``
+     - 5
+     - ``fire_ready`` low at a fire's edge and 1.69 samples per cycle, as the
+       floor requires
+   * - ``+test=queue_full``
+     - 7
+     - pass, 28 fires taken and all played at their start
+
+The second depth of ``queue_full`` is 7, not the floor, because the
+``queue_spacing`` case holds seven entries in its burst of fires two edges
+apart.
+
+Own checks
+==========
+
+The project's own sign-off checks (``make own-checks``, described in Own
+sign-off checks) cover what the sign-off command does not measure: the
+four-state reset simulation (``reset-xcheck``), the scan shift through every
+chain, the per-lane offsets and the forwarded clocks' duty cycle, ``core_clk``
+skew and insertion over every sink, the floorplan targets, the static drop in
+the stated case, and the clock slew limit, which does not apply because the
+constraints set no clock-path transition limit. They ran on the layout of run
+``first_route``, and their figures are in the table of targets of the README,
+section Status, where the DAC lane window misses its limit. ``reset-xcheck``
+passes on the RTL and the synthesized netlist.
+
+Not covered
+===========
+
+* Metastability itself is not simulated. The synchronizers are plain flops in
+  simulation, and the bench places ``pclk`` so that its edges never meet a
+  ``core_clk`` edge.
+* The bench runs at the design's one depth. Other depths are covered only by
+  the three runs of the depth check.
+* Scan capture mode is not simulated. The scan shift check covers shift only,
+  and no bench run sets ``scan_mode`` or ``scan_en``.
+* The bench on the netlists was last run on netlists older than the
+  staging-register fix, and the three reset runs failed there as they did on
+  the RTL before it (run record First route). It has not been rerun since.
+* Simulation is zero-delay. The DAC window, the duty cycle and every other
+  timing target rest on static timing only.
+* The SRAMs are simulated with the project's own behavioural models, and their
+  timing rests on a typical-only view, so SRAM timing figures are estimates.
+* An idle time of 3e9 cycles is not simulated. A fire for now + 2^31 - 10 after
+  the previous-start flag has cleared stands in for it.
+* The model and the RTL are both written from the specification, so a fault in
+  the specification itself is not found by comparing them.
