@@ -62,5 +62,6 @@ the project's sign-off.
 - `doc/specification.rst`: the specification, with the floorplan and clocking
 - `doc/interface.rst`: ports, registers and the outcome of colliding requests
 - `doc/design_review.rst`: the review table
+- `doc/verification.rst`: bench runs, figures, coverage, mutants and what is not covered
 - `doc/integration.rst`: notes for chip integration
 - `runs/`: the table of runs and a record of each run that decided something
