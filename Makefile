@@ -141,6 +141,8 @@ $(B)/final/$(DESIGN).gds: $(B)/final/$(DESIGN).odb flow/merge_gds.py
 
 layout: gds routed-picture
 
+include flow/handoff.mk
+
 # Small picture of the routed layout for the README, committed
 readme-picture: $(B)/final/$(DESIGN).odb flow/routed_picture.tcl
 	@mkdir -p doc/images
