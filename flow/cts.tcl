@@ -82,7 +82,7 @@ proc tap_output {flop lane_pin name region} {
   global block
   set net [[$flop findITerm QN] getNet]
   set tap [new_cell $::env(DAC_TAP_BUFFER) $name $region]
-  set tap_net [odb::dbNet_create $block $name]
+  set tap_net [odb::dbNet_create $block ${name}_net]
   foreach pin [$net getITerms] {
     if {[$pin isOutputSignal] || [$pin getInst] eq [$lane_pin getInst]} {
       continue
@@ -150,8 +150,8 @@ foreach group {i q} {
     set gate [new_cell $::env(DAC_LANE_CELL) ${name}_lane $region]
     set inverter [new_cell $::env(DAC_INVERTER) ${name}_inv $region]
     set output [new_cell $::env(DAC_OUTPUT_CELL) ${name}_out $region]
-    set gate_net [odb::dbNet_create $block ${name}_lane]
-    set inverter_net [odb::dbNet_create $block ${name}_inv]
+    set gate_net [odb::dbNet_create $block ${name}_lane_net]
+    set inverter_net [odb::dbNet_create $block ${name}_inv_net]
     [$gate findITerm A] connect [[$rise findITerm QN] getNet]
     [$gate findITerm B] connect [[$fall findITerm QN] getNet]
     [$gate findITerm Y] connect $gate_net
@@ -255,7 +255,7 @@ foreach sram [get_cells -filter "is_macro"] {
   set x [expr {$pin_x < $macro_x ? $pin_x - $gap - 1.0 : $pin_x + $gap}]
   set name [string map {. _ \\ "" [ "" ] ""} [get_full_name $sram]]
   insert_buffer -buffer_cell $::env(CTS_SRAM_BUFFER) -load_pins [get_pins -of_objects $sram -filter "name == clk"] \
-    -location [list $x $pin_y] -buffer_name ${name}_clock -net_name ${name}_clock
+    -location [list $x $pin_y] -buffer_name ${name}_clock -net_name ${name}_clock_net
 }
 detailed_placement
 
