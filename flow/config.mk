@@ -14,13 +14,14 @@ export DONT_USE_CELLS = *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_ASAP7_75t_* D
   SDF*_ASAP7_75t_* ICG*_ASAP7_75t_* DHL*_ASAP7_75t_* DLL*_ASAP7_75t_*
 
 # Floorplan
-# The outline is derived from the synthesized area until RTL freeze. Setting
-# CORE_WIDTH and CORE_HEIGHT (um) then holds it.
+# The outline was derived from the synthesized area at 56% until RTL freeze,
+# and is held from then on: the frozen netlist gave a core of 137.754 x
+# 208.440 um in a die of 142.074 x 212.760 um.
 export CORE_UTILIZATION = 0.56
 export CORE_ASPECT = 1.5
 export CORE_MARGIN = 2.16
-export CORE_WIDTH ?=
-export CORE_HEIGHT ?=
+export CORE_WIDTH ?= 137.754
+export CORE_HEIGHT ?= 208.440
 
 # Macros
 export BANK_BLOCK_WEST = 15
