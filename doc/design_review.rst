@@ -126,11 +126,12 @@ RTL, which all pass.
      - high
      - Four bank columns and two 15 um channels are 96.9 um wide and 168 um
        tall. With the pulse table and a channel west of them the block reaches
-       112 um of the 145 um core and leaves 16 um for the mixer, carrier and
-       DDR fences.
-     - The bank block sits flush with the north edge from 15 to 111.9 um, the
-       table macros in the 50 um south band, the control in a 15 um west strip
-       and the datapath east and south.
+       112 um of the 145 um core planned then and leaves 16 um for the mixer,
+       carrier and DDR fences.
+     - The bank block sits against the north edge of the core from 15 to
+       112 um, the table macros in the south band below it, the control in a
+       15 um west strip and the datapath east and south (specification,
+       section Placement).
      - Fixed. The layout of run ``first_route`` routes with 0 global route
        overflow, 0 router violations and 0 DRC errors, with both DAC fences
        at their pins (run record First route). The east region's

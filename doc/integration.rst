@@ -2,8 +2,8 @@
 Medaka-PGC integration notes
 ==============================
 
-Medaka-PGC is one channel of the pulse generator, a flat ASAP7 block of 145 x
-218 um that the chip places sixteen times, each beside its I/Q DAC pair. These
+Medaka-PGC is one channel of the pulse generator, a flat ASAP7 block of 142.074
+x 212.760 um that the chip places sixteen times, each beside its I/Q DAC pair. These
 notes list what chip integration gets from the block and what the chip must
 provide to it. The ports and their behaviour are in the interface
 specification, and the sizes, budgets and their derivations in the
@@ -12,54 +12,53 @@ specification.
 Hand-off views
 ==============
 
-Every view is to be built by the Makefile from a clean checkout and the routed
-database. The block is not signed off, so no view is delivered yet. Only the
-merged layout exists, from run ``first_route``.
+``make handoff`` writes every view from the final routed database into
+``build/medaka_pgc/handoff/``. It then reads each view back and checks it
+against the layout's DEF: the abstract's size and pins, an arc to every output
+in both timing models with SS slower than FF, every port in the netlist and in
+both SPEF files, no fill or tap cell in the netlist, and an SDC that needs no
+other file and resolves on the netlist. The result goes to ``check.rpt`` in the
+same directory. The views describe the block as built, but the block is not
+signed off, because the DAC window at SS is still open (specification,
+section Timing budgets at SS).
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 56 20
+   :widths: 24 76
 
    * - view
      - content
-     - status
    * - abstract (LEF)
-     - outline, pins on M4 (east and west) and M5 (south), routing
-       obstructions on M1 to M7, VDD and VSS pins on the M9 straps
-     - not yet produced
+     - outline, pins on M4 (east and west) and M5 (south), VDD and VSS pins on
+       the M9 straps, and obstructions over the whole outline on M1 to M9
    * - timing models (Liberty)
-     - SS (0.63 V, 100 C) and FF, with the port budgets of the interface
-       specification and the clock insertion to the port registers
-     - not yet delivered, the DAC window is still open
+     - SS (0.63 V, 100 C) and FF (0.77 V, 0 C), each written in a session with
+       only its own corner loaded and the constraints read without the input
+       driving cell, so that the cell is not counted into every arc
    * - netlist (Verilog)
-     - the routed netlist with scan chains stitched
-     - not yet produced
+     - the routed netlist with scan chains stitched, without fill and tap
+       cells
    * - parasitics (SPEF)
-     - extracted at SS and FF
-     - not yet produced
-   * - layout (GDS)
-     - the merged block layout
-     - built by run ``first_route``, not delivered
+     - SS and FF, extracted with the one RC rule set that serves both corners
    * - constraints (SDC)
-     - one set per mode (``func`` and ``shift``), arranged by clock and
-       interface, with the forwarded clocks and the DAC window
-     - not yet produced
+     - mode ``func`` in one self-contained file, with the forwarded clocks and
+       the DAC window. The ``shift`` constraints are not part of the hand-off.
+   * - layout (GDS)
+     - a copy of the merged block layout
 
 Per-lane offset table
 =====================
 
-The table is not yet delivered, because the DAC lanes still miss their window
-at every corner on the first routed layout (run record First route). The
-project's ``lane-offsets`` check writes it from the final timing of the routed
-block, and it will be committed with the run records, with its generator named
-in the file, once the lanes meet the window. For each group (I and Q), each of
-its 15 lanes (data bits 0 to 13 and the marker), each corner (SS and FF) and each
-launch edge (rising and falling), it gives the earliest and latest arrival at
-the pin relative to the group's forwarded clock edge at its pin, in ps, and the
-margin left to ±30 ps. It also gives the forwarded clocks' duty cycle at the pin
-for each group and corner. The timer checks the lanes against ±20 ps (the
-window less 10 ps of uncertainty each way), and the table reports the raw
-offsets against the full ±30 ps.
+``make lane-offsets`` writes the table to
+``build/owncheck/lane_offsets/lane_offsets.rst`` from the final timing of the
+routed block. For each group (I and Q), each of its 15 lanes (data bits 0 to 13
+and the marker), each corner (SS and FF) and each launch edge (rising and
+falling), it gives the earliest and latest arrival at the pin relative to the
+group's forwarded clock edge at its pin, in ps, without derates or
+uncertainty, and whether the lane is inside ±30 ps. The forwarded clocks' duty
+cycle is not in the table, and ``make clock-duty`` checks it at the pins. In
+run ``dac_window`` every lane was inside ±30 ps at both corners, but the table
+is not delivered with the hand-off views while the timed window at SS is open.
 
 Envelope latency
 ================
@@ -119,9 +118,9 @@ x origin is on the bump grid.
 Tiling
 ======
 
-The outline is 145 x 218 um (31,610 um²), with the long edges east and west, so
-sixteen channels stack north-south in a column of about 3.56 mm with their DAC
-pairs along the east side.
+The outline is 142.074 x 212.760 um (30,228 um²), with the long edges east and
+west, so sixteen channels stack north-south in a column of about 3.48 mm with
+their DAC pairs along the east side.
 
 .. list-table::
    :header-rows: 1
@@ -130,8 +129,9 @@ pairs along the east side.
    * - edge
      - pins
    * - east
-     - the I group centred 20 um above mid-height and the Q group 20 um below,
-       each contiguous in bit order with the forwarded clock in the middle
+     - the I group around 30 um above mid-height and the Q group around 30 um
+       below, each contiguous in bit order with the forwarded clock in the
+       middle
    * - west
      - ``core_clk`` at mid-height, APB north of it, ``core_rst_n``, fire and
        sync south of it
@@ -142,5 +142,5 @@ pairs along the east side.
 
 Tiles are placed in R0 only, so that every channel has the same pin order and
 the same grid alignment. A gap of at least 5 um between tiles carries the scan
-nets from each tile's south edge to the west, which puts the column at 16 x 218
-+ 15 x 5 = 3,563 um. The M8 and M9 straps continue across the gaps.
+nets from each tile's south edge to the west, which puts the column at
+16 x 212.76 + 15 x 5 = 3,479 um. The M8 and M9 straps continue across the gaps.

@@ -628,10 +628,39 @@ forwarded clocks are low. After reset the clock starts with a full high phase,
 never with a phase under 470 ps. The cycle relations are in the interface
 specification, section Resets at the ports.
 
-Each group's output register and output buffers sit in a fence at its pins on
-their own leaf buffers (section `Clock tree`_). ``fwd_i`` is a generated clock
-on ``dac_i_clk`` with ``-source`` at ``core_clk`` and edges {1 2 3}, and likewise
-``fwd_q``. The lanes have output delays of -30 ps (max) and +30 ps (min) on
+Each group's ``ddr_out`` instance sits in a fence at its pins on a leaf
+buffer of its own (section `Clock tree`_). After the clock tree, the flow
+rebuilds every lane and both forwarded clocks alike, because the window can
+only be met when each lane sees the same cells, loads and wires as its clock:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - part of a lane
+     - as built
+   * - rise and fall flops
+     - ``SDFHx4`` and ``SDFLx4``
+   * - QN loads
+     - the lane gate and one ``BUFx2`` tap, which carries every other load
+       (feedback logic and scan chain)
+   * - lane gate
+     - ``XNOR2x2`` (SLVT) with the rise flop on A, then ``INVx2``
+   * - pin driver
+     - ``BUFx6f``
+   * - placement
+     - the two rows that meet at the pin's height, flush with the fence's
+       east edge
+   * - clock
+     - the fence's leaf buffer, level with the clock lane
+
+The lane gate is built by the flow rather than in the RTL. Synthesis keeps
+register polarity and the kit's flops have QN only, so a gate instantiated in
+the RTL would sit behind two inverters. Timing repair leaves the lane cells and
+their nets alone.
+
+``fwd_i`` is a generated clock on ``dac_i_clk`` with ``-source`` at
+``core_clk`` and edges {1 2 3}, and likewise ``fwd_q``. The lanes have output delays of -30 ps (max) and +30 ps (min) on
 both edges of their forwarded clock, with a setup multicycle of 0 and a hold
 multicycle of -1 from rising to rising and falling to falling edges. The budget
 of this window is in section `Timing budgets at SS`_. The duty cycle of the
@@ -706,116 +735,143 @@ Floorplan
 Outline
 -------
 
-The core is 145 x 218 um, 1.5:1 with the long edges east and west. It is
-derived from the area, with utilization taken as all instance area (macros
-included) over the core area:
+The die is 142.074 x 212.760 um (30,228 um²), 1.5:1 with the long edges east
+and west, and holds a core of 137.754 x 208.440 um inside a 2.16 um margin.
+The outline was derived from the synthesized netlist at RTL freeze (commit
+eba687d) and is held by the flow from then on. Utilization is taken as all
+instance area (macros included) over the core area, and the target is 56%:
 
 * Macros: 16 banks of 16.72 x 42.0 um (11,235.8 um²) and two table macros of
-  16.72 x 21.6 um (722.3 um²), 11,958 um² in all.
-* Cells: about 5,500 um², an estimate of 50,000 instances at about 0.11 um²
-  each. It is replaced by the trial synthesis's figure before the outline is
-  fixed at RTL freeze.
-* (11,958 + 5,500) / 0.56 = 31,175 um². With height = 1.5 x width, the width is
-  144.2 um and the height 216.2 um, rounded up to 145 x 218 um (31,610 um²,
-  55.2%), snapped to the site (0.054 um) and row (0.27 um) grid by the flow.
+  16.72 x 21.6 um (722.3 um²), 11,958.1 um² in all.
+* Cells: 4,137.1 um² of standard cells at ``QUEUE_DEPTH`` 16, as the floorplan
+  step counts them from the cell footprints. Synthesis reports 15,832.7 um² in
+  all, of which the macros take 11,695.5 um² by their Liberty area.
+* Core area: (4,137.1 + 11,958.1) / 0.56 = 28,741.4 um².
+* Width: a 1.5:1 die with margin m = 2.16 um needs a core height of 1.5 w + m,
+  so w (1.5 w + m) = 28,741.4 and w = (-2.16 + sqrt(4.67 + 6 x 28,741.4)) / 3
+  = 137.705 um, snapped up to the 0.054 um site, 137.754 um (2,551 sites).
+* Height: 28,741.4 / 137.754 = 208.643 um, snapped down to the 0.27 um row,
+  208.440 um (772 rows). That gives 56.1% utilization.
+* Die: the core plus 2 x 2.16 um each way, 142.074 x 212.760 um.
 
-The cells alone fill 28% of the 19,652 um² that the macros leave, which is the
-density that placement sees on average.
+The first plan took about 5,500 um² of cells from the estimate of 50,000
+instances at 0.11 um² and came to a core of 145 x 218 um. The synthesized
+cells take a quarter less, which the outline above follows. The cells alone
+fill 25% of the
+16,755 um² that the macros leave, which is the density that placement sees on
+average.
 
 Placement
 ---------
 
-The bank block is four columns of four banks with two 15 um channels, 4 x 16.72
-+ 2 x 15 = 96.9 um wide and 4 x 42.0 = 168 um tall. It is too wide to sit in the
-middle of the height and still leave room east of it, so it is placed flush with
-the north edge of the core, from 15 um to 111.9 um in x. That leaves a 15 um
-control strip to the west, 33.1 um of width to the east and a 50 um band along
-the south edge.
+Coordinates in this section are from the core's south-west corner. The bank
+block is four columns of four banks with two 15 um channels, 97.0 um wide and
+171.6 um tall. Banks sit on a 2.16 um grid, the least common multiple of the
+0.27 um row and the 0.048 um M4 track pitch, so that their M4 pins land on
+tracks. This puts the banks of a column 43.2 um apart. The block is too wide to
+sit in the middle of the height and still leave room east of it, so it is
+placed against the north edge of the core, starting 15 um from the west edge.
+That leaves a 15 um control strip to the west, 25.7 um of width to the east
+and a 36.7 um band along the south edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 18 14 38
+   :widths: 30 18 16 36
 
    * - object
      - x (um)
      - y (um)
      - notes
    * - bank column 0 (banks 0 to 3)
-     - 15.0 to 31.72
-     - 50 to 218
+     - 15.01 to 31.73
+     - 36.72 to 208.32
      - MY, pins east
    * - channel A
-     - 31.72 to 46.72
-     - 50 to 218
+     - 31.73 to 46.76
+     - 36.72 to 208.32
      - address registers and first mux level of banks 0 to 7
    * - bank column 1 (banks 4 to 7)
-     - 46.72 to 63.44
-     - 50 to 218
+     - 46.76 to 63.48
+     - 36.72 to 208.32
      - R0, pins west
    * - bank column 2 (banks 8 to 11)
-     - 63.44 to 80.16
-     - 50 to 218
-     - MY, abuts column 1 back to back
+     - 63.56 to 80.28
+     - 36.72 to 208.32
+     - MY, back to back with column 1
    * - channel B
-     - 80.16 to 95.16
-     - 50 to 218
+     - 80.28 to 95.31
+     - 36.72 to 208.32
      - as channel A, banks 8 to 15
    * - bank column 3 (banks 12 to 15)
-     - 95.16 to 111.88
-     - 50 to 218
+     - 95.31 to 112.03
+     - 36.72 to 208.32
      - R0, pins west
-   * - ``u_table_lo``
-     - 15.0 to 31.72
+   * - ``u_table_hi``
+     - 15.01 to 31.73
      - 0 to 21.6
-     - MY, pins east
+     - R0, pins west
    * - table channel
-     - 31.72 to 46.72
+     - 31.73 to 46.76
      - 0 to 21.6
      - table read registers of ``fire_unit``
-   * - ``u_table_hi``
-     - 46.72 to 63.44
+   * - ``u_table_lo``
+     - 46.76 to 63.48
      - 0 to 21.6
      - R0, pins west
    * - control strip
-     - 0 to 15
-     - 0 to 218
+     - 0 to 15.01
+     - 0 to 208.44
      - APB, FIFO and ``write_port`` north, ``time_base``, ``fire_unit`` and
        queues in the middle and south
    * - east region
-     - 111.9 to 145
-     - 50 to 218
+     - 112.03 to 137.75
+     - 36.72 to 208.44
      - second mux level, mixer, output stage, DDR fences
+   * - DDR fence I
+     - 129.11 to 137.75
+     - 125.28 to 143.91
+     - ``u_ddr_i`` and its leaf buffer
+   * - DDR fence Q
+     - 129.11 to 137.75
+     - 65.61 to 84.24
+     - ``u_ddr_q`` and its leaf buffer
    * - south band
-     - 63.4 to 145 (and above the table)
-     - 0 to 50
+     - 63.48 to 137.75 (and above the table)
+     - 0 to 36.72
      - carrier (accumulator, CORDIC, step multiply), mixer
 
-Banks in a column are in index order from north to south. Both table macros sit
-under the bank block's west end with their pins facing the table channel, the
-same pairing as the banks, and the channel opens north into the band. Macros
-sit on the placement grid in R0 or MY only, so their M4 pins keep their
-direction, and carry a 0.5 um halo, which leaves 14 um of rows in each channel.
-Channels are at least 15 um wide because rows under 14 um beside a macro get no
-tap cells.
+Banks in a column are in index order from north to south. The two middle
+columns turn their backs on each other at least one M4 spacing (0.024 um)
+apart, which the site grid makes 0.07 um, and a placement blockage covers the
+sliver between their halos. Both table macros stand in R0 at the south edge
+under the bank block's west end, 15 um apart, with their pins facing west
+towards ``fire_unit`` and the tapped channel between them opening north into
+the band. Macros turn only by R0 or MY, so their M4 pins keep their direction,
+and carry a 0.5 um halo, which leaves 14 um of rows in each channel. Channels
+are at least 15 um wide because rows under 14 um beside a macro get no tap
+cells.
 
 ::
 
-   y=218 +----+--------+-----+--------+--------+-----+--------+---------+
-         |    | col 0  |  A  | col 1  | col 2  |  B  | col 3  | mux 2,  |
-         | C  | b0-3   |     | b4-7   | b8-11  |     | b12-15 | mixer,  |
-         | O  | MY  -> |     | <- R0  | MY  -> |     | <- R0  | output  |
-         | N  |        |     |        |        |     |        |  [DDR I]| dac_i pins
-         | T  |        |     |        |        |     |        |  [DDR Q]| dac_q pins
-         | R  |        |     |        |        |     |        |         |
-   y=50  | O  +--------+-----+--------+--------+-----+--------+         |
-         | L  |                 carrier, CORDIC, step multiply, mixer   |
-   y=21.6|    +--------+-----+--------+                                 |
-         |    | tbl lo |  T  | tbl hi |                                 |
-   y=0   +----+--------+-----+--------+---------------------------------+
-        x=0  15      31.7  46.7     63.4                     111.9     145
+   y=208.4 +----+--------+-----+--------+--------+-----+--------+---------+
+           |    | col 0  |  A  | col 1  | col 2  |  B  | col 3  | mux 2,  |
+           | C  | b0-3   |     | b4-7   | b8-11  |     | b12-15 | mixer,  |
+           | O  | MY  -> |     | <- R0  | MY  -> |     | <- R0  | output  |
+           | N  |        |     |        |        |     |        |  [DDR I]| dac_i pins
+           | T  |        |     |        |        |     |        |  [DDR Q]| dac_q pins
+           | R  |        |     |        |        |     |        |         |
+   y=36.7  | O  +--------+-----+--------+--------+-----+--------+         |
+           | L  |                 carrier, CORDIC, step multiply, mixer   |
+   y=21.6  |    +--------+-----+--------+                                 |
+           |    | tbl hi |  T  | tbl lo |                                 |
+           |    | <- R0  |     | <- R0  |                                 |
+   y=0     +----+--------+-----+--------+---------------------------------+
+          x=0  15.0    31.7  46.8     63.5                     112.0    137.8
 
 Pins
 ----
+
+Pin positions are die coordinates, from the die's south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -826,32 +882,36 @@ Pins
      - placement
    * - west
      - ``core_clk``
-     - mid-height (y = 109 um), M4
+     - mid-height (y = 106.38 um), M4
    * - west
      - APB: ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``,
        ``paddr``, ``pwdata``, ``prdata``, ``pready``, ``pslverr`` (87 pins)
-     - north of ``core_clk``, from about y = 115 um, 1 um pitch, M4
+     - north of ``core_clk``, y = 111.38 to 207.76 um, M4
    * - west
-     - ``core_rst_n``, fire and sync (75 pins)
-     - south of ``core_clk``, down to about y = 25 um, 1 um pitch, M4
+     - ``core_rst_n``
+     - 1.08 um below ``core_clk``, M4
+   * - west
+     - fire and sync (74 pins)
+     - south of ``core_clk``, y = 5 to 101.38 um, M4
    * - east
      - ``dac_i_mark``, ``dac_i_data[13:7]``, ``dac_i_clk``, ``dac_i_data[6:0]``
        (north to south)
-     - centred at y = 129 um, 1 um pitch, M4
+     - ``dac_i_clk`` at y = 136.08 um, 1.08 um pitch, M4
    * - east
      - the Q group in the same order
-     - centred at y = 89 um, 1 um pitch, M4
+     - ``dac_q_clk`` at y = 76.41 um, 1.08 um pitch, M4
    * - south
      - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out`` (18 pins)
-     - west end, x below 20 um, M5
+     - west end, x below 16.16 um, M5
    * - north
      - none
      -
 
 A DAC group's pins are contiguous and in bit order with the forwarded clock in
-the middle, so the lanes' pin wires match. Each group's fence is about 8 um wide
-and 16 um tall at its pins. It holds the group's output register, its output
-buffers and its leaf buffers.
+the middle, four rows apart, so the lanes' pin wires match. Each group's fence
+is 8.64 um wide at the core's east edge and 18.63 um tall, reaching at least
+1.08 um beyond its outermost pins. It holds the group's ``ddr_out`` instance with its
+lane cells and its leaf buffer.
 
 Power grid
 ==========
@@ -894,17 +954,17 @@ are balanced together. Its aim is 300 ps of insertion and 60 ps of skew at SS
 over every sink, SRAM clock pins included, against the specification's limits
 of 350 ps and 80 ps.
 
-The farthest sinks are about 254 um of Manhattan distance from the pin (the
+The farthest sinks are about 244 um of Manhattan distance from the pin (the
 north-east corner). Covering that with a trunk and two branch levels, then the
 clock gate level and two leaf levels, gives about seven stages of about 40 ps at
 SS, plus about 20 ps of wire, which is where the 300 ps aim comes from. The 20
 ps between the skew aim and the limit absorbs the difference between the tree
 builder's estimate and extracted timing.
 
-Each DDR fence has its own one or two leaf buffers, fed from a common branch so
-that both groups see the same tree. Inside the fence the forwarded clock and
-the lanes share those leaves, so the timer's reconvergence credit leaves only
-the paths behind the leaves to be derated.
+Each DDR fence has exactly one leaf buffer (``BUFx12f``), placed just west of
+the lane column and level with the clock lane, and fed from the net that drove
+the group's leaves before. The forwarded clock and the lanes share it, so only
+the leaf wires and the paths behind them are derated against each other.
 
 Timing budgets at SS
 ====================
@@ -975,14 +1035,52 @@ typical-only macro view and are estimates.
 
 The DAC window is ±30 ps of the forwarded edge at the pin, on both edges and at
 SS and FF. The 10 ps of uncertainty each way leaves ±20 ps that the timer
-checks. The path that is not common to the lane and its forwarded clock (leaf
-wire, launch flop, lane logic, output buffer and pin wire) is about 100 ps at
-SS, and 5% OCV on it, late on the lane and early on the clock, costs about
-10 ps. That leaves 10 ps for real mismatch: 4 ps of leaf skew inside the fence,
-3 ps between rising and falling transitions and 3 ps of pin wire mismatch. The
-raw offsets are reported against ±30 ps in the per-lane offset table
-(integration notes). The first routed layout misses this window at every
-corner, and the run record First route gives the figures.
+checks. The plan was to spend that on about 10 ps of OCV on the 100 ps that
+lane and clock do not share, and 10 ps of real mismatch. With the lanes built
+as above, the layout of run ``dac_window`` (run record DAC window) leaves 40 ps
+between lane and clock on the worst path at SS, after 31.5 ps of
+reconvergence credit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - part of the spread at SS, worst setup path
+     - ps
+   * - the flop's rising and falling QN edges (15.5 ps in the Liberty arcs, the
+       rest in the 5% derates)
+     - 23
+   * - the XNOR's two input arcs
+     - 9.5
+   * - inverter, buffer and pin wire
+     - 4
+   * - leaf wire
+     - 3.7
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure (run ``dac_window``)
+     - SS
+     - FF
+   * - timed window, worst slack of either group
+     - -20.1 ps (``fwd_q`` setup)
+     - met, +0.5 ps (setup)
+   * - raw lane offsets
+     - -18 to +21 ps
+     - -7 to +9 ps
+
+The raw offsets stay within ±20.8 ps, inside ±30 ps, and are listed lane by
+lane in the integration notes, section Per-lane offset table. The timed window at SS is not met
+and remains open. A lane reaches its pin through either edge of a flop's QN,
+and the timer cannot pair the lane's edge with its clock's, so the spread of
+the two QN edges and the derates on about 145 ps of unshared path stay in the
+window whatever the cells. No flop, gate or driver of the kit brings the
+spread under 20 ps, and the best pairing in the Liberty arcs still needs 29 ps
+on the falling edge at SS with ideal wires. A lane that is unate in the clock,
+such as a multiplexer selected by the forwarded clock's own leaf, would remove
+the flop edges from the window.
 
 SLVT cells are held to 32% of the cell count, LVT is free and RVT is the
 default.

@@ -35,7 +35,7 @@ area.
      - not timed
      - not routed
      - not routed
-     - 28,702 (3,866 synthesized)
+     - 28,702 (4,129 synthesized)
    * - ``bench_first``
      - 7ad1a19
      - RTL bench
