@@ -71,15 +71,18 @@ if {$::env(CHECK_POWER) eq ""} {
   gets $report header
   set columns [split $header \t]
   set name_column [lsearch -regexp $columns {^(instance|name)$}]
-  set power_column [lsearch -regexp $columns {^(total|power)(_mw)?$}]
+  set power_column [lsearch -regexp $columns {^(total|power)_(w|mw)$}]
   if {$name_column < 0 || $power_column < 0} {
     error "no instance or power column in $::env(CHECK_POWER): $header"
   }
+
+  # The column's unit is in its name, watts or milliwatts
+  set to_watts [expr {[string match *_mw [lindex $columns $power_column]] ? 1e-3 : 1.0}]
   while {[gets $report line] >= 0} {
     set fields [split $line \t]
     set inst [lindex $fields $name_column]
     if {[get_cells -quiet $inst] ne ""} {
-      set_pdnsim_inst_power -inst $inst -power [expr {[lindex $fields $power_column] * 1e-3}]
+      set_pdnsim_inst_power -inst $inst -power [expr {[lindex $fields $power_column] * $to_watts}]
     }
   }
   close $report
