@@ -54,6 +54,24 @@ area.
      - 0
      - 0
      - 28,702 (5,116)
+   * - ``dac_window``
+     - 902f1de
+     - GDS, timing sign-off
+     - +16.9 core_clk, -20.1 DAC lanes
+     - see record
+     - -17.0 DAC lanes at SS, +3.7 at FF; core_clk +31.7 SS, +5.1 FF
+     - 0
+     - 0
+     - 28,702
+   * - ``frozen_signoff``
+     - 618d822
+     - GDS and whole sign-off
+     - +16.9 core_clk, -20.0 DAC lanes
+     - -0.53 (DAC lanes)
+     - -16.9 DAC lanes at SS, +3.7 at FF; core_clk +31.7 SS, +5.1 FF
+     - 0
+     - 0
+     - 28,713 (5,152)
 
 Sizing
 ======
@@ -71,4 +89,7 @@ Records
 =======
 
 - ``bench_first.rst``: the first bench run against the full RTL
+- ``trial_place.rst``: the trial netlist through placement and its worst paths
 - ``first_route.rst``: the first pass through routing and the whole sign-off
+- ``dac_window.rst``: matching the DAC lanes to their forwarded clocks
+- ``frozen_signoff.rst``: the whole sign-off of the frozen RTL

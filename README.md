@@ -9,35 +9,42 @@ sixteen envelope banks and two pulse-table macros.
 
 ![Routed layout](doc/images/layout.png)
 
-The picture is the routed layout of run `first_route`, drawn by `make readme-picture`
+The picture is the routed layout of run `frozen_signoff`, drawn by `make readme-picture`
 (signal and clock wires over the cells; the supply mesh and fill are hidden). The bank block
 is at the north edge, the pulse table in the south band, control in the west strip and the
 DDR fences at the east pins.
 
 ## Status
 
-Not signed off. The layout routes clean and passes DRC, LVS, the grid, IR drop, power,
-clock and equivalence checks, but the DAC lanes miss their window against the forwarded
-clocks at every corner, and the items in `signoff/pending` are open. RTL freeze has not
-been declared.
+Not signed off. RTL freeze is declared at commit eba687d; the outline that the frozen
+netlist gives at 56% utilization is a core of 137.754 x 208.440 um in a die of
+142.074 x 212.760 um (30,228 um2), and the flow holds it. The whole sign-off of that layout
+(run `frozen_signoff`, commit 618d822) passes 27 checks and fails one: the DAC lanes miss
+the timed window against their forwarded clocks at SS by 20 ps and at TT by 6 ps, while FF
+meets it. The raw per-lane offsets are inside the ±30 ps window at SS and FF. The open items
+and their causes are in `signoff/pending` and `runs/frozen_signoff.rst`.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| core_clk setup, SS | met | +15 ps (core_clk paths), DAC lanes -61 ps | first_route (5ab6f54) |
-| hold, SS and FF | met | core_clk and pclk met; DAC lanes -50 ps at SS, -11 ps at FF | first_route (5ab6f54) |
-| DAC lane window | ±30 ps, both edges, SS and FF | 23 of 120 lane edges outside at SS, worst 56 ps; FF inside | first_route, own check (5ab6f54) |
-| forwarded-clock duty cycle | 47 to 53% | 47.0 to 47.9% (dac_i_clk, SS) | first_route, own check (5ab6f54) |
-| core_clk skew / insertion, SS | 80 / 350 ps | 30 / 231 ps (sign-off); 61 / 251 ps over every sink (own check) | first_route (5ab6f54) |
-| samples per cycle | at least 2.0 | 2.00 | bench workload (eba687d) |
-| envelope latency | at most 9 cycles | 8 | bench workload (eba687d) |
-| outline | 1.5:1, 56% at the floorplan | 137.7 x 208.4 um core, 1.51:1 | first_route (5ab6f54) |
-| SLVT share | at most 32% of cells | 8.8% | first_route, own check (5ab6f54) |
-| static IR drop | 3% per rail | 0.82% (sign-off, every bank at 2.5 mW); 2.84% VDD, 3.06% VSS in the stated case (estimate) | first_route (5ab6f54) |
-| routing | M1 to M7 signals, M8/M9 supply | 0 router violations, 0 DRC | first_route (5ab6f54) |
-| placed instances | about 50,000 (estimate) | 30,041 at QUEUE_DEPTH 16 | first_route (5ab6f54) |
+| core_clk setup, SS | met | +16.9 ps | frozen_signoff (618d822) |
+| hold, SS and FF | met | +31.7 ps SS, +5.1 ps FF (register paths) | frozen_signoff (618d822) |
+| DAC window, timed (±30 ps less 10 ps uncertainty) | met at SS and FF | -20.0 ps SS, -6.1 ps TT, +0.5 ps FF | frozen_signoff (618d822) |
+| DAC lane offset, raw, both edges | ±30 ps at SS and FF | worst 20.8 ps, 0 of 120 lane edges outside | frozen_signoff, own check (618d822) |
+| forwarded-clock duty cycle | 47 to 53% | 48.6 to 50.9% SS, 49.7 to 50.7% FF | frozen_signoff, own check (618d822) |
+| core_clk skew / insertion, SS | 80 / 350 ps | 26 / 218 ps (sign-off); 63 / 240 ps over every sink with SRAM clock pins (own check) | frozen_signoff (618d822) |
+| samples per cycle | at least 2.0 | 2.00 | bench workload (618d822) |
+| envelope latency | at most 9 cycles | 8 | bench workload (618d822) |
+| outline | 1.5:1, 56% at RTL freeze | 137.754 x 208.440 um core, 1.51:1, 56.1% | frozen_signoff (618d822) |
+| routing | signals on M1 to M7, M8 and M9 supply | 0 router violations, 0 DRC, LVS clean | frozen_signoff (618d822) |
+| SLVT share | at most 32% of cells | 7.6% | frozen_signoff, own check (618d822) |
+| static IR drop | 3% per rail | 0.82% (sign-off, every bank at 2.5 mW); 1.77% VDD, 1.88% VSS in the stated case (own check) | frozen_signoff (618d822) |
+| coverage | 90% of lines and branches | 99.7% lines, 98.8% branches | frozen_signoff (618d822) |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | frozen_signoff (618d822) |
+| placed instances | about 50,000 (estimate) | 30,516 at QUEUE_DEPTH 16 | frozen_signoff (618d822) |
 
-The placed instance count is well under the estimate even at the largest legal queue depth;
-the sizing is recorded in `runs/README.rst` and not padded.
+The placed instance count is well under the estimate even at the largest legal queue depth.
+The sizing is recorded in `runs/README.rst`, and nothing was added to reach a count. The
+design is flat, so flat timing across a hierarchy does not apply.
 
 ## Build and test
 
@@ -53,6 +60,8 @@ the project's sign-off.
 | `make place` | synthesis through detailed placement |
 | `make layout` | through clock trees, routing, the ECO, fill and GDS |
 | `make signoff` | the whole sign-off on the final layout, then the project's own checks (`checks/README.rst`) |
+| `make handoff` | the hand-off views: abstract LEF, SS and FF timing models, netlist, SPEF, SDC and GDS |
+| `make depth-check` | the bench at queue depths 5, 6 and 7, outside the sign-off bench |
 | `make cases` | regenerates the bench's expected streams from the reference model |
 
 `build/` holds every result; it is never committed.
