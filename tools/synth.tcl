@@ -47,7 +47,7 @@ set_keep_hierarchy ddr_out
 read_rtl -top $top {*}$::env(RTL_FILES)
 link_design $top
 
-read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(FUNC_SDC)
+read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(FUNC_SDC)
 
 # Clock gates stay even where their enable is constant
 set_dont_touch [get_cells -hierarchical *u_icg]

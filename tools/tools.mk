@@ -11,5 +11,5 @@ PNR_LOG = -log
 VIEW_CMD = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS)
 VIEW_LOG = -log
 
-# Folder of the sign-off SDC helper that the constraints source
-export SDC_HELPER_DIR ?= /opt/signoff
+# Folder of the sign-off SDC procedures that the constraints source
+export SIGNOFF_SDC_DIR ?= /opt/signoff
