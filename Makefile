@@ -143,9 +143,11 @@ layout: gds routed-picture
 
 include flow/handoff.mk
 
-# Small picture of the routed layout for the README, committed
-readme-picture: $(B)/final/$(DESIGN).odb flow/routed_picture.tcl
+# Small pictures of the placed and routed layout, committed
+readme-picture: $(B)/place/$(DESIGN).odb $(B)/final/$(DESIGN).odb flow/picture.tcl flow/routed_picture.tcl
 	@mkdir -p doc/images
+	PICTURE_DEF=$(B)/place/$(DESIGN).def PICTURE_FILE=doc/images/placed.png PICTURE_RESOLUTION=0.2 \
+	  $(VIEW_CMD) $(VIEW_LOG) $(B)/place/readme_picture.log flow/picture.tcl
 	PICTURE_DEF=$(B)/final/$(DESIGN).def PICTURE_FILE=doc/images/layout.png PICTURE_RESOLUTION=0.4 \
 	  $(VIEW_CMD) $(VIEW_LOG) $(B)/final/readme_picture.log flow/routed_picture.tcl
 

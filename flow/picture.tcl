@@ -13,6 +13,10 @@ foreach macro $::env(MACROS) {
 read_def $::env(PICTURE_DEF)
 
 # Cells, macros, pins and fences, without the supply grid
-save_image -resolution 0.1 \
+set resolution 0.1
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(PICTURE_FILE)

@@ -12,7 +12,7 @@ sixteen envelope banks and two pulse-table macros.
 The picture is the routed layout of run `frozen_signoff`, drawn by `make readme-picture`
 (signal and clock wires over the cells; the supply mesh and fill are hidden). The bank block
 is at the north edge, the pulse table in the south band, control in the west strip and the
-DDR fences at the east pins.
+DDR fences at the east pins. The placed cells alone are drawn in `doc/images/placed.png`.
 
 ## Status
 
