@@ -16,6 +16,7 @@ foreach vt {RVT LVT SLVT} {
   }
 }
 read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_*.lib]
+read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_SLVT_TT_nldm_*.lib]
 foreach macro $::env(MACROS) {
   read_liberty $platform/lib/NLDM/$macro.lib
 }

@@ -22,6 +22,7 @@ foreach vt {RVT LVT SLVT} {
   }
 }
 read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_${suffix}_nldm_220123.lib
+read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_SLVT_${suffix}_nldm_220123.lib
 foreach macro $::env(MACROS) {
   read_liberty $platform/lib/NLDM/$macro.lib
 }

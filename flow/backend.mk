@@ -12,9 +12,11 @@ export CTS_MAX_SKEW = 60
 # DAC lanes
 # Rise and fall flops, gate and pin driver of every lane and forwarded
 # clock, chosen by their Liberty arcs at SS and FF. The gate is an XNOR,
-# so an inverter follows it.
-export DAC_RISE_FLOP = SDFHx4_ASAP7_75t_R
-export DAC_FALL_FLOP = SDFLx4_ASAP7_75t_R
+# so an inverter follows it. The flops are SLVT because a lane and its
+# clock may leave through opposite QN edges, and the faster flop narrows
+# that difference with the rest of its delay.
+export DAC_RISE_FLOP = SDFHx4_ASAP7_75t_SL
+export DAC_FALL_FLOP = SDFLx4_ASAP7_75t_SL
 export DAC_LANE_CELL = XNOR2x2_ASAP7_75t_SL
 export DAC_INVERTER = INVx2_ASAP7_75t_SL
 export DAC_OUTPUT_CELL = BUFx6f_ASAP7_75t_SL

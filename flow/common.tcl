@@ -19,6 +19,7 @@ proc read_views {} {
     }
   }
   read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
   foreach macro $::env(MACROS) {
     read_liberty $platform/lib/NLDM/$macro.lib
   }

@@ -20,6 +20,7 @@ proc read_corner_views {} {
       }
     }
     read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_${suffix}_nldm_220123.lib
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_SLVT_${suffix}_nldm_220123.lib
     foreach macro $::env(MACROS) {
       read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
     }
@@ -43,6 +44,7 @@ proc read_one_corner_views {corner} {
     }
   }
   read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_${suffix}_nldm_220123.lib
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_SLVT_${suffix}_nldm_220123.lib
   foreach macro $::env(MACROS) {
     read_liberty $platform/lib/NLDM/$macro.lib
   }
