@@ -640,7 +640,7 @@ only be met when each lane sees the same cells, loads and wires as its clock:
    * - part of a lane
      - as built
    * - rise and fall flops
-     - ``SDFHx4`` and ``SDFLx4``
+     - ``SDFHx4`` and ``SDFLx4``, SLVT
    * - QN loads
      - the lane gate and one ``BUFx2`` tap, which carries every other load
        (feedback logic and scan chain)
@@ -1037,15 +1037,14 @@ The DAC window is ±30 ps of the forwarded edge at the pin, on both edges and at
 SS and FF. The 10 ps of uncertainty each way leaves ±20 ps that the timer
 checks. The plan was to spend that on about 10 ps of OCV on the 100 ps that
 lane and clock do not share, and 10 ps of real mismatch. With the lanes built
-as above, the layout of run ``dac_window`` (run record DAC window) leaves 40 ps
-between lane and clock on the worst path at SS, after 31.5 ps of
-reconvergence credit:
+as above and RVT flops, the layout of run ``dac_window`` left 40 ps between
+lane and clock on the worst path at SS, after 31.5 ps of reconvergence credit:
 
 .. list-table::
    :header-rows: 1
    :widths: 70 30
 
-   * - part of the spread at SS, worst setup path
+   * - part of the spread at SS, worst setup path, RVT lane flops
      - ps
    * - the flop's rising and falling QN edges (15.5 ps in the Liberty arcs, the
        rest in the 5% derates)
@@ -1057,30 +1056,39 @@ reconvergence credit:
    * - leaf wire
      - 3.7
 
+The flops' share scales with their delay, so the lane flops are SLVT. With
+them the whole sign-off (run ``slvt_lanes``, run record DAC window) gives:
+
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 40 20 20 20
 
-   * - figure (run ``dac_window``)
+   * - figure (run ``slvt_lanes``)
      - SS
+     - TT
      - FF
-   * - timed window, worst slack of either group
-     - -20.1 ps (``fwd_q`` setup)
-     - met, +0.5 ps (setup)
-   * - raw lane offsets
-     - -18 to +21 ps
-     - -7 to +9 ps
+   * - timed window, setup
+     - -9.3 ps
+     - -1.5 ps
+     - +2.5 ps
+   * - timed window, hold
+     - -7.6 ps
+     - +0.6 ps
+     - +5.1 ps
+   * - raw lane offsets, worst
+     - 14.1 ps
+     - not measured
+     - within 14.1 ps
 
-The raw offsets stay within ±20.8 ps, inside ±30 ps, and are listed lane by
-lane in the integration notes, section Per-lane offset table. The timed window at SS is not met
-and remains open. A lane reaches its pin through either edge of a flop's QN,
-and the timer cannot pair the lane's edge with its clock's, so the spread of
-the two QN edges and the derates on about 145 ps of unshared path stay in the
-window whatever the cells. No flop, gate or driver of the kit brings the
-spread under 20 ps, and the best pairing in the Liberty arcs still needs 29 ps
-on the falling edge at SS with ideal wires. A lane that is unate in the clock,
-such as a multiplexer selected by the forwarded clock's own leaf, would remove
-the flop edges from the window.
+The raw offsets stay inside ±30 ps and are listed lane by lane in the
+integration notes, section Per-lane offset table. The timed window at SS is
+not met and remains open. A lane reaches its pin through either edge of a
+flop's QN, and the timer cannot pair the lane's edge with its clock's, so the
+spread of the two QN edges and the derates on the unshared cells stay in the
+window whatever the cells. A lane that is unate in the clock, such as a
+multiplexer selected by the forwarded clock's own leaf, would take the flop
+edges out, but its select path is the clock itself, which earns no
+reconvergence credit, so the derates would then apply to the whole tree.
 
 SLVT cells are held to 32% of the cell count, LVT is free and RVT is the
 default.

@@ -72,6 +72,15 @@ area.
      - 0
      - 0
      - 28,713 (5,152)
+   * - ``slvt_lanes``
+     - 4b97bf4
+     - GDS and whole sign-off
+     - +15.5 core_clk, -9.3 DAC lanes
+     - -0.22 (DAC lanes)
+     - -7.6 DAC lanes at SS, +5.1 at FF; core_clk +21.9 SS, +7.1 FF
+     - 0
+     - 0
+     - 28,713 (5,119)
 
 Sizing
 ======
@@ -91,5 +100,5 @@ Records
 - ``bench_first.rst``: the first bench run against the full RTL
 - ``trial_place.rst``: the trial netlist through placement and its worst paths
 - ``first_route.rst``: the first pass through routing and the whole sign-off
-- ``dac_window.rst``: matching the DAC lanes to their forwarded clocks
+- ``dac_window.rst``: matching the DAC lanes to their forwarded clocks, with the SLVT lane flops of ``slvt_lanes``
 - ``frozen_signoff.rst``: the whole sign-off of the frozen RTL

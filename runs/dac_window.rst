@@ -98,7 +98,7 @@ After the 31.5 ps of reconvergence credit, 40 ps separate lane and clock
 against the 20 ps that the window leaves after uncertainty. The flop's two
 QN edges make 23 ps of it (15.5 ps in the Liberty arcs, the rest in the 5%
 derates), the XNOR's two input arcs 9.5 ps, inverter, buffer and pin wire
-4 ps and the leaf wire 3.7 ps. No flop, gate or driver of the kit brings
+4 ps and the leaf wire 3.7 ps. No RVT flop, gate or driver of the kit brings
 this under 20 ps. The best pairing found in the Liberty arcs still needs 29
 ps on the falling edge at SS with ideal wires. Every edge at the pin
 reaches it through either edge of a flop's QN, and the timer cannot pair
@@ -106,7 +106,10 @@ the lane's edge with the clock's, so the spread of those two edges and the
 derates on about 145 ps of unshared path stay in the window whatever the
 cells. A lane that is unate in the clock, such as a multiplexer selected by
 the forwarded clock's own leaf, would remove the flop edges from the
-window.
+window, but its select path is then the clock itself, and a clock that is
+the data earns no reconvergence credit in sign-off, so the 5% derates would
+apply to the whole tree of about 220 ps. That costs more than it saves, and
+the architecture keeps the XOR cell.
 
 The lane-offset and duty checks pick the parasitics of the last full
 sign-off run before their own extraction. Until that run is repeated on
@@ -114,3 +117,36 @@ this layout, they need ``SIGNOFF_OUT=build/ddr_timing``, which is how the
 figures above were taken. The bench was not rerun, because the RTL did not
 change. Scan shift through the swapped flops and taps, and equivalence of
 the new netlist, were left to the next full sign-off run.
+
+Third layout: SLVT lane flops
+-----------------------------
+
+The flops' two QN edges were the largest share of the spread, and they
+scale with the flop's delay. The lane flops were therefore swapped to the
+SLVT ``SDFHx4`` and ``SDFLx4`` (commit 4b97bf4), with every other cell of the
+lane as above. The layout sessions and the own timing checks now also read the
+SLVT sequential library. The whole sign-off was run on that layout
+(``slvt_lanes`` in the table of runs):
+
+=================================== ===================== =====================
+Figure                              Second layout         SLVT lane flops
+=================================== ===================== =====================
+DAC window setup / hold, SS         -20.0 / -16.9 ps      -9.3 / -7.6 ps
+DAC window setup / hold, TT         -6.1 / -2.9 ps        -1.5 / +0.6 ps
+DAC window setup / hold, FF         +0.5 / +3.7 ps        +2.5 / +5.1 ps
+Lane offsets, worst of SS and FF    20.8 ps               14.1 ps
+Duty, SS                            48.6 to 50.9%         49.3 to 51.3%
+Register setup, SS                  +16.9 ps              +15.5 ps
+Register hold, SS / FF              +31.7 / +5.1 ps       +21.9 / +7.1 ps
+SLVT share of cells                 7.6%                  9.5%
+=================================== ===================== =====================
+
+The timed window still misses at SS by 9.3 ps on the setup side and 7.6 ps on
+the hold side, and at TT by 1.5 ps, with every other sign-off check passing.
+The raw offsets, which the specification's window is written against, are
+within 14.1 ps of the clock edge at SS and FF. What remains is the same
+spread between the flops' two QN edges and the XNOR's two arcs, now about
+29 ps after reconvergence credit against the 20 ps that the 10 ps
+uncertainty leaves. Three layouts with different, reasoned changes have
+missed the timed window at SS (-60.6, -20.0 and -9.3 ps), so it stays open
+with this figure and cause.
