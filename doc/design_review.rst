@@ -47,10 +47,9 @@ RTL, which all pass.
      - Fixed. ``make reset-xcheck`` (four states, all 32 DAC pins, no fire)
        passes on the RTL and the synthesized netlist. ``+test=reset_core``
        and ``+test=reset_both`` (lanes 0 in reset and until the first pulse,
-       no forwarded-clock phase under 470 ps) pass on the RTL. Open on the
-       netlists: the last gate-level runs used netlists older than the
-       staging-register fix and failed the reset runs (run record First
-       route).
+       no forwarded-clock phase under 470 ps) pass on the RTL, and on the
+       synthesized and final netlists from three random starts and all ones
+       in the sign-off gatesim check of run ``slvt_lanes``.
    * - R3
      - high
      - The register that feeds a DDR cell holds pair k+1 by the falling edge,
@@ -84,10 +83,11 @@ RTL, which all pass.
        chain.
      - Synchronous reset everywhere except the eight reset synchronizer
        flops.
-     - Fixed. The flow's floorplan and scan check traces every chain (246 +
-       7 x 703 flops) on the placed design. ``make scan-shift`` has run on the
-       layout of ``first_route``, and its verdict is not yet recorded in the
-       run records.
+     - Fixed. The flow's floorplan and scan check traces every chain on the
+       placed design. ``make scan-shift`` shifts a pattern through all eight
+       chains of the final netlist of run ``slvt_lanes`` (246, 967 and six
+       of 968 flops) and passes (run record DAC window, and Sign-off of the
+       frozen RTL).
    * - R6
      - medium
      - A gate entry is held for about 20 cycles when the fire comes just in
@@ -143,7 +143,8 @@ RTL, which all pass.
      - Chains 1 to 7 are balanced among themselves. Chain 0 is as long as the
        ``pclk`` domain.
      - Fixed. The flow's floorplan and scan check in CI: chain 0 holds the
-       246 ``pclk`` flops and chains 1 to 7 hold 703 flops each. Pass.
+       246 ``pclk`` flops and chains 1 to 7 hold 967 or 968 flops each
+       at QUEUE_DEPTH 16. Pass.
    * - R11
      - not taken
      - A reading of the locked limits in which the port entries before the
