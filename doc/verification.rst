@@ -157,8 +157,8 @@ release cycle that the specification defines for the first pulse (count =
 start - ``LEAD_ENV`` + 1) to the edge that puts its first sample on the pins.
 The bench takes the release cycle from that rule and does not probe the queue.
 
-The coverage check ran before the last additions to the ``apb`` and reset runs,
-which add stimulus only. Its line and branches not reached are the default arm
+The coverage figures are from the whole sign-off of run ``slvt_lanes``, with
+every bench addition in. The line and branches not reached are the default arm
 of the CORDIC angle table, whose last entry is never needed because the angle
 is not kept after the last stage, and the ``scan_mode`` arm of the reset
 synchronizer, because the bench never sets scan mode.
@@ -218,10 +218,10 @@ four-state reset simulation (``reset-xcheck``), the scan shift through every
 chain, the per-lane offsets and the forwarded clocks' duty cycle, ``core_clk``
 skew and insertion over every sink, the floorplan targets, the static drop in
 the stated case, and the clock slew limit, which does not apply because the
-constraints set no clock-path transition limit. They ran on the layout of run
-``first_route``, and their figures are in the table of targets of the README,
-section Status, where the DAC lane window misses its limit. ``reset-xcheck``
-passes on the RTL and the synthesized netlist.
+constraints set no clock-path transition limit. All of them pass on the layout
+of run ``slvt_lanes``, and their figures are in the table of targets of the
+README, section Status. ``reset-xcheck`` passes on the RTL and the synthesized
+netlist.
 
 Not covered
 ===========
@@ -233,9 +233,9 @@ Not covered
   the three runs of the depth check.
 * Scan capture mode is not simulated. The scan shift check covers shift only,
   and no bench run sets ``scan_mode`` or ``scan_en``.
-* The bench on the netlists was last run on netlists older than the
-  staging-register fix, and the three reset runs failed there as they did on
-  the RTL before it (run record First route). It has not been rerun since.
+* The bench runs on the netlists (the sign-off gatesim check) start from three
+  random states and all ones, but with zero delay and without the scan chains
+  exercised in capture.
 * Simulation is zero-delay. The DAC window, the duty cycle and every other
   timing target rest on static timing only.
 * The SRAMs are simulated with the project's own behavioural models, and their
