@@ -11,15 +11,19 @@ export CTS_MAX_SKEW = 60
 
 # DAC lanes
 # Rise and fall flops, gate and pin driver of every lane and forwarded
-# clock, chosen by their Liberty arcs at SS and FF. The gate is an XNOR,
-# so an inverter follows it. The flops are SLVT because a lane and its
-# clock may leave through opposite QN edges, and the faster flop narrows
-# that difference with the rest of its delay.
+# clock, chosen by their Liberty arcs at SS, TT and FF. The XOR drives the
+# pin's buffer directly, because an inverter between them added its own
+# rise and fall difference and its derated delay to the window. The rise
+# flop goes on B, because the fall flop's setup at SS came out 1.5 ps
+# better on A, for 0.2 ps on the rise edge.
+# The flops are SLVT because a lane and its clock may leave through
+# opposite QN edges, and the faster flop narrows that difference with the
+# rest of its delay.
 export DAC_RISE_FLOP = SDFHx4_ASAP7_75t_SL
 export DAC_FALL_FLOP = SDFLx4_ASAP7_75t_SL
-export DAC_LANE_CELL = XNOR2x2_ASAP7_75t_SL
-export DAC_INVERTER = INVx2_ASAP7_75t_SL
-export DAC_OUTPUT_CELL = BUFx6f_ASAP7_75t_SL
+export DAC_LANE_CELL = XOR2x2_ASAP7_75t_SL
+export DAC_RISE_INPUT = B
+export DAC_OUTPUT_CELL = BUFx8_ASAP7_75t_SL
 export DAC_TAP_BUFFER = BUFx2_ASAP7_75t_R
 
 # Port buffers

@@ -19,7 +19,7 @@ set db [ord::get_db]
 # DAC lanes
 # Synthesis maps the XOR at each lane's pin to whatever cells it likes, so
 # every lane and the forwarded clock are rebuilt alike from their rise and
-# fall flops' QN: an XNOR (rise flop on A), an inverter and the pin's
+# fall flops' QN: an XOR (rise flop on DAC_RISE_INPUT) and the pin's
 # buffer. The flops get the strongest scan flop, and every other load of
 # their QN (feedback logic and scan chain) moves behind a small tap buffer,
 # so that each QN sees the same two pins whatever the chain or the logic
@@ -140,6 +140,8 @@ foreach group {i q} {
   }
 
   # Lane gates
+  set rise_input $::env(DAC_RISE_INPUT)
+  set fall_input [expr {$rise_input eq "A" ? "B" : "A"}]
   set built {}
   foreach {port rise_name fall_name} $lanes {
     set name u_ddr_$group.[string map {[ _ ] ""} $port]
@@ -148,33 +150,28 @@ foreach group {i q} {
     $rise swapMaster [$db findMaster $::env(DAC_RISE_FLOP)]
     $fall swapMaster [$db findMaster $::env(DAC_FALL_FLOP)]
     set gate [new_cell $::env(DAC_LANE_CELL) ${name}_lane $region]
-    set inverter [new_cell $::env(DAC_INVERTER) ${name}_inv $region]
     set output [new_cell $::env(DAC_OUTPUT_CELL) ${name}_out $region]
     set gate_net [odb::dbNet_create $block ${name}_lane_net]
-    set inverter_net [odb::dbNet_create $block ${name}_inv_net]
-    [$gate findITerm A] connect [[$rise findITerm QN] getNet]
-    [$gate findITerm B] connect [[$fall findITerm QN] getNet]
+    [$gate findITerm $rise_input] connect [[$rise findITerm QN] getNet]
+    [$gate findITerm $fall_input] connect [[$fall findITerm QN] getNet]
     [$gate findITerm Y] connect $gate_net
-    [$inverter findITerm A] connect $gate_net
-    [$inverter findITerm Y] connect $inverter_net
-    [$output findITerm A] connect $inverter_net
+    [$output findITerm A] connect $gate_net
     set port_net [[$block findBTerm $port] getNet]
     [$port_net getFirstOutput] disconnect
     [$output findITerm Y] connect $port_net
-    lappend built [list $port $name $rise $fall $gate $inverter $output]
+    lappend built [list $port $name $rise $fall $gate $output]
   }
   set removed [remove_dead_logic $region]
 
   # Tap buffers and placement
   # Each lane sits on the two rows that meet at its pin's height, flush
   # with the fence's east end: rise flop, gate and rise tap below, fall
-  # flop, inverter, pin buffer and fall tap above. Pins are four rows
-  # apart, so every lane has the same cells and wires to its pin, the
-  # clock lane included.
+  # flop, pin buffer and fall tap above. Pins are four rows apart, so every
+  # lane has the same cells and wires to its pin, the clock lane included.
   foreach lane $built {
-    lassign $lane port name rise fall gate inverter output
-    set rise_tap [tap_output $rise [$gate findITerm A] ${name}_rise_tap $region]
-    set fall_tap [tap_output $fall [$gate findITerm B] ${name}_fall_tap $region]
+    lassign $lane port name rise fall gate output
+    set rise_tap [tap_output $rise [$gate findITerm $rise_input] ${name}_rise_tap $region]
+    set fall_tap [tap_output $fall [$gate findITerm $fall_input] ${name}_fall_tap $region]
 
     set pin_box [[$block findBTerm $port] getBBox]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
@@ -183,7 +180,7 @@ foreach group {i q} {
     set upper [dict get $rows_at $boundary]
     set east [expr {min([free_east $lower [$fence xMin] [$fence xMax]], [free_east $upper [$fence xMin] [$fence xMax]])}]
     set lower_width [expr {[[$rise getMaster] getWidth] + [[$gate getMaster] getWidth] + [[$rise_tap getMaster] getWidth]}]
-    set upper_width [expr {[[$fall getMaster] getWidth] + [[$inverter getMaster] getWidth] + [[$output getMaster] getWidth] + [[$fall_tap getMaster] getWidth]}]
+    set upper_width [expr {[[$fall getMaster] getWidth] + [[$output getMaster] getWidth] + [[$fall_tap getMaster] getWidth]}]
     set x [expr {(($east - max($lower_width, $upper_width)) / $site_width) * $site_width}]
     if {$x < [$fence xMin]} {
       error "lane $port does not fit in fence ddr_$group"
@@ -194,7 +191,7 @@ foreach group {i q} {
     place_at $rise_tap [expr {$x + [[$rise getMaster] getWidth] + [[$gate getMaster] getWidth]}] $y_low [$lower getOrient]
     place_at $fall $x $boundary [$upper getOrient]
     set x_upper [expr {$x + [[$fall getMaster] getWidth]}]
-    foreach inst [list $inverter $output $fall_tap] {
+    foreach inst [list $output $fall_tap] {
       place_at $inst $x_upper $boundary [$upper getOrient]
       set x_upper [expr {$x_upper + [[$inst getMaster] getWidth]}]
     }
