@@ -49,7 +49,7 @@ RTL, which all pass.
        and ``+test=reset_both`` (lanes 0 in reset and until the first pulse,
        no forwarded-clock phase under 470 ps) pass on the RTL, and on the
        synthesized and final netlists from three random starts and all ones
-       in the sign-off gatesim check of run ``slvt_lanes``.
+       in the sign-off gatesim check of run ``xor_lanes``.
    * - R3
      - high
      - The register that feeds a DDR cell holds pair k+1 by the falling edge,
@@ -85,7 +85,7 @@ RTL, which all pass.
        flops.
      - Fixed. The flow's floorplan and scan check traces every chain on the
        placed design. ``make scan-shift`` shifts a pattern through all eight
-       chains of the final netlist of run ``slvt_lanes`` (246, 967 and six
+       chains of the final netlist of run ``xor_lanes`` (246, 967 and six
        of 968 flops) and passes (run record DAC window, and Sign-off of the
        frozen RTL).
    * - R6

@@ -57,7 +57,7 @@ falling), it gives the earliest and latest arrival at the pin relative to the
 group's forwarded clock edge at its pin, in ps, without derates or
 uncertainty, and whether the lane is inside ±30 ps. The forwarded clocks' duty
 cycle is not in the table, and ``make clock-duty`` checks it at the pins. In
-run ``slvt_lanes`` every lane was within 14.1 ps of its clock at both corners, but the table
+run ``xor_lanes`` every lane was within 13.9 ps of its clock at both corners, but the table
 is not delivered with the hand-off views while the timed window at SS is open.
 
 Envelope latency

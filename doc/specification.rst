@@ -645,9 +645,9 @@ only be met when each lane sees the same cells, loads and wires as its clock:
      - the lane gate and one ``BUFx2`` tap, which carries every other load
        (feedback logic and scan chain)
    * - lane gate
-     - ``XNOR2x2`` (SLVT) with the rise flop on A, then ``INVx2``
+     - ``XOR2x2`` (SLVT) with the rise flop on B
    * - pin driver
-     - ``BUFx6f``
+     - ``BUFx8`` (SLVT), straight from the gate
    * - placement
      - the two rows that meet at the pin's height, flush with the fence's
        east edge
@@ -1056,36 +1056,41 @@ lane and clock on the worst path at SS, after 31.5 ps of reconvergence credit:
    * - leaf wire
      - 3.7
 
-The flops' share scales with their delay, so the lane flops are SLVT. With
-them the whole sign-off (run ``slvt_lanes``, run record DAC window) gives:
+The flops' share scales with their delay, so the lane flops are SLVT. A model
+of the lane chain from the Liberty tables, which reproduces the sign-off paths
+within about half a picosecond, then ranked the gate and driver choices. The
+XOR driving the pin buffer directly came first, because an inverter between
+them added its own rise and fall difference. With it the whole sign-off (run
+``xor_lanes``, run record DAC window) gives:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - figure (run ``slvt_lanes``)
+   * - figure (run ``xor_lanes``)
      - SS
      - TT
      - FF
    * - timed window, setup
-     - -9.3 ps
-     - -1.5 ps
-     - +2.5 ps
+     - -6.5 ps
+     - +0.5 ps
+     - +3.4 ps
    * - timed window, hold
-     - -7.6 ps
-     - +0.6 ps
-     - +5.1 ps
+     - -3.8 ps
+     - +5.2 ps
+     - +7.6 ps
    * - raw lane offsets, worst
-     - 14.1 ps
+     - 13.9 ps
      - not measured
-     - within 14.1 ps
+     - 8.6 ps
 
 The raw offsets stay inside ±30 ps and are listed lane by lane in the
 integration notes, section Per-lane offset table. The timed window at SS is
 not met and remains open. A lane reaches its pin through either edge of a
 flop's QN, and the timer cannot pair the lane's edge with its clock's, so the
 spread of the two QN edges and the derates on the unshared cells stay in the
-window whatever the cells. A lane that is unate in the clock, such as a
+window. The XOR's slower arc is most of what is left, and no cell of the kit
+in the model closes the window at SS. A lane that is unate in the clock, such as a
 multiplexer selected by the forwarded clock's own leaf, would take the flop
 edges out, but its select path is the clock itself, which earns no
 reconvergence credit, so the derates would then apply to the whole tree.

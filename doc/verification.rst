@@ -157,7 +157,7 @@ release cycle that the specification defines for the first pulse (count =
 start - ``LEAD_ENV`` + 1) to the edge that puts its first sample on the pins.
 The bench takes the release cycle from that rule and does not probe the queue.
 
-The coverage figures are from the whole sign-off of run ``slvt_lanes``, with
+The coverage figures are from the whole sign-off of run ``xor_lanes``, with
 every bench addition in. The line and branches not reached are the default arm
 of the CORDIC angle table, whose last entry is never needed because the angle
 is not kept after the last stage, and the ``scan_mode`` arm of the reset
@@ -219,7 +219,7 @@ chain, the per-lane offsets and the forwarded clocks' duty cycle, ``core_clk``
 skew and insertion over every sink, the floorplan targets, the static drop in
 the stated case, and the clock slew limit, which does not apply because the
 constraints set no clock-path transition limit. All of them pass on the layout
-of run ``slvt_lanes``, and their figures are in the table of targets of the
+of run ``xor_lanes``, and their figures are in the table of targets of the
 README, section Status. ``reset-xcheck`` passes on the RTL and the synthesized
 netlist.
 

@@ -81,6 +81,15 @@ area.
      - 0
      - 0
      - 28,713 (5,119)
+   * - ``xor_lanes``
+     - 38d56ed
+     - GDS and whole sign-off
+     - +19.1 core_clk, -6.5 DAC lanes
+     - -0.14 (DAC lanes)
+     - -3.8 DAC lanes at SS, +5.2 TT, +7.6 FF; core_clk +22.3 SS, +7.3 FF
+     - 0
+     - 0
+     - 28,713 (5,134)
 
 Sizing
 ======
@@ -100,5 +109,5 @@ Records
 - ``bench_first.rst``: the first bench run against the full RTL
 - ``trial_place.rst``: the trial netlist through placement and its worst paths
 - ``first_route.rst``: the first pass through routing and the whole sign-off
-- ``dac_window.rst``: matching the DAC lanes to their forwarded clocks, with the SLVT lane flops of ``slvt_lanes``
+- ``dac_window.rst``: matching the DAC lanes to their forwarded clocks, with the SLVT lane flops of ``slvt_lanes`` and the XOR lane gate of ``xor_lanes``
 - ``frozen_signoff.rst``: the whole sign-off of the frozen RTL

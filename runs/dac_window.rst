@@ -147,6 +147,46 @@ The raw offsets, which the specification's window is written against, are
 within 14.1 ps of the clock edge at SS and FF. What remains is the same
 spread between the flops' two QN edges and the XNOR's two arcs, now about
 29 ps after reconvergence credit against the 20 ps that the 10 ps
-uncertainty leaves. Three layouts with different, reasoned changes have
-missed the timed window at SS (-60.6, -20.0 and -9.3 ps), so it stays open
-with this figure and cause.
+uncertainty leaves.
+
+Fourth layout: the lane chain from the Liberty tables
+-----------------------------------------------------
+
+To see whether any choice of cells could close the rest, a small model of the
+lane chain was written from the NLDM tables (outside the repository). It
+follows the timer's rules: the pin capacitance range early and late, the worst
+or best slew kept per edge, the 5% derates, the forwarded clock limited to the
+pin edge of its clock edge, and the leaf residual after reconvergence credit
+taken from the reports. On the chain above it gave -9.0 / -7.8 ps at SS
+against sign-off's -9.3 / -7.6 ps, with each stage within about 0.5 ps.
+
+It ranked about 24,000 chains: XOR or XNOR of every size and flavour, the rise
+flop on A or B, no stage, an inverter or a buffer between gate and driver, and
+pin buffers from x2 to x24 in every flavour, then every flop size and flavour on
+the best 60. The best is the SLVT ``XOR2x2`` with the rise flop on B driving an
+SLVT ``BUFx8`` at the pin, without the inverter, whose own rise and fall
+difference and derated delay had counted against the window. No chain meets the
+window at SS in the model, the best predicting about -5 ps.
+
+That chain (commit 38d56ed) was laid out and signed off whole (run
+``xor_lanes``):
+
+=================================== ===================== =====================
+Figure                              SLVT lane flops       XOR to pin buffer
+=================================== ===================== =====================
+DAC window setup / hold, SS         -9.3 / -7.6 ps        -6.5 / -3.8 ps
+DAC window setup / hold, TT         -1.5 / +0.6 ps        +0.5 / +5.2 ps
+DAC window setup / hold, FF         +2.5 / +5.1 ps        +3.4 / +7.6 ps
+Lane offsets, worst of SS and FF    14.1 ps               13.9 ps
+Register setup / hold, SS           +15.5 / +21.9 ps      +19.1 / +27.5 ps
+=================================== ===================== =====================
+
+The worst path is now a rising edge (``dac_q_data[12]``): the lane's QN fall
+47.6 ps, XOR rise 33.8 ps and buffer 27.0 ps against the clock's QN rise
+43.1 ps, XOR 19.1 ps and buffer 24.1 ps. The XOR's slower arc is 14.7 ps of the
+21.9 ps difference, the flop's two QN edges 4.5 ps, and the derates most of the
+rest, with 4.4 ps of leaf wire left after reconvergence credit. Four layouts
+with different, reasoned changes have missed the timed window at SS (-60.6,
+-20.0, -9.3 and -6.5 ps), and the model finds no cell choice that meets it, so
+it stays open with this figure and cause. TT and FF meet it, and the raw
+offsets are within 13.9 ps of the clock edge.

@@ -9,7 +9,7 @@ sixteen envelope banks and two pulse-table macros.
 
 ![Routed layout](doc/images/layout.png)
 
-The picture is the routed layout of run `slvt_lanes`, drawn by `make readme-picture`
+The picture is the routed layout of run `xor_lanes`, drawn by `make readme-picture`
 (signal and clock wires over the cells; the supply mesh and fill are hidden). The bank block
 is at the north edge, the pulse table in the south band, control in the west strip and the
 DDR fences at the east pins. The placed cells alone are drawn in `doc/images/placed.png`.
@@ -19,29 +19,29 @@ DDR fences at the east pins. The placed cells alone are drawn in `doc/images/pla
 Not signed off. RTL freeze is declared at commit eba687d. The outline that the frozen
 netlist gives at 56% utilization is a core of 137.754 x 208.440 um in a die of
 142.074 x 212.760 um (30,228 um2), and the flow holds it. The whole sign-off of the latest
-layout (run `slvt_lanes`, commit 4b97bf4) passes 27 checks and fails one: the DAC lanes
-miss the timed window against their forwarded clocks at SS by 9.3 ps and at TT by 1.5 ps,
-while FF meets it. The raw per-lane offsets are within 14.1 ps of the clock edge, inside
-the ±30 ps window, at SS and FF. Three layouts have missed the timed window at SS; the open
-items and their cause are in `signoff/pending` and `runs/dac_window.rst`.
+layout (run `xor_lanes`, commit 38d56ed) passes 27 checks and fails one: the DAC lanes
+miss the timed window against their forwarded clocks at SS by 6.5 ps (setup) and 3.8 ps
+(hold), while TT and FF meet it. The raw per-lane offsets are within 13.9 ps of the clock
+edge, inside the ±30 ps window, at SS and FF. Four layouts have missed the timed window at
+SS; the open items and their cause are in `signoff/pending` and `runs/dac_window.rst`.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| core_clk setup, SS | met | +15.5 ps | slvt_lanes (4b97bf4) |
-| hold, SS and FF | met | +21.9 ps SS, +7.1 ps FF (register paths) | slvt_lanes (4b97bf4) |
-| DAC window, timed (±30 ps less 10 ps uncertainty) | met at SS and FF | -9.3 ps SS (setup), -7.6 ps SS (hold), -1.5 ps TT, +2.5 ps FF | slvt_lanes (4b97bf4) |
-| DAC lane offset, raw, both edges | ±30 ps at SS and FF | worst 14.1 ps, 0 of 120 lane edges outside | slvt_lanes, own check (4b97bf4) |
-| forwarded-clock duty cycle | 47 to 53% | 49.3 to 51.3% SS, 49.7 to 50.6% FF | slvt_lanes, own check (4b97bf4) |
-| core_clk skew / insertion, SS | 80 / 350 ps | 25 / 218 ps (sign-off); 66 / 241 ps over every sink with SRAM clock pins (own check) | slvt_lanes (4b97bf4) |
-| samples per cycle | at least 2.0 | 2.00 | bench workload (4b97bf4) |
-| envelope latency | at most 9 cycles | 8 | bench workload (4b97bf4) |
-| outline | 1.5:1, 56% at RTL freeze | 137.754 x 208.440 um core, 1.51:1, 56.1% | slvt_lanes (4b97bf4) |
-| routing | signals on M1 to M7, M8 and M9 supply | 0 router violations, 0 DRC, LVS clean | slvt_lanes (4b97bf4) |
-| SLVT share | at most 32% of cells | 9.5% | slvt_lanes, own check (4b97bf4) |
-| static IR drop | 3% per rail | 0.82% (sign-off, every bank at 2.5 mW); 1.77% VDD, 1.87% VSS in the stated case (own check) | slvt_lanes (4b97bf4) |
-| coverage | 90% of lines and branches | 99.7% lines, 98.8% branches | slvt_lanes (4b97bf4) |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | slvt_lanes (4b97bf4) |
-| placed instances | about 50,000 (estimate) | 30,021 at QUEUE_DEPTH 16 | slvt_lanes (4b97bf4) |
+| core_clk setup, SS | met | +19.1 ps | xor_lanes (38d56ed) |
+| hold, SS and FF | met | +22.3 ps SS, +7.3 ps FF (register paths) | xor_lanes (38d56ed) |
+| DAC window, timed (±30 ps less 10 ps uncertainty) | met at SS and FF | -6.5 ps SS (setup), -3.8 ps SS (hold); TT +0.5 ps, FF +3.4 ps | xor_lanes (38d56ed) |
+| DAC lane offset, raw, both edges | ±30 ps at SS and FF | worst 13.9 ps, 0 of 120 lane edges outside | xor_lanes, own check (38d56ed) |
+| forwarded-clock duty cycle | 47 to 53% | 50.6 to 51.4% SS, 50.0 to 50.7% FF | xor_lanes, own check (38d56ed) |
+| core_clk skew / insertion, SS | 80 / 350 ps | 27 / 229 ps (sign-off); 65 / 251 ps over every sink with SRAM clock pins (own check) | xor_lanes (38d56ed) |
+| samples per cycle | at least 2.0 | 2.00 | bench workload (38d56ed) |
+| envelope latency | at most 9 cycles | 8 | bench workload (38d56ed) |
+| outline | 1.5:1, 56% at RTL freeze | 137.754 x 208.440 um core, 1.51:1, 56.1% | xor_lanes (38d56ed) |
+| routing | signals on M1 to M7, M8 and M9 supply | 0 router violations, 0 DRC, LVS clean | xor_lanes (38d56ed) |
+| SLVT share | at most 32% of cells | 9.2% | xor_lanes, own check (38d56ed) |
+| static IR drop | 3% per rail | 0.83% (sign-off, every bank at 2.5 mW); 1.78% VDD, 1.88% VSS in the stated case (own check) | xor_lanes (38d56ed) |
+| coverage | 90% of lines and branches | 99.7% lines, 98.8% branches | xor_lanes (38d56ed) |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | xor_lanes (38d56ed) |
+| placed instances | about 50,000 (estimate) | 30,143 at QUEUE_DEPTH 16 | xor_lanes (38d56ed) |
 
 The placed instance count is well under the estimate even at the largest legal queue depth.
 The sizing is recorded in `runs/README.rst`, and nothing was added to reach a count. The
