@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 60000
 
 [limits]
 ir_drop_pct = 3
@@ -91,3 +91,9 @@ min = 2.0
 [[goal]]
 figure = "bench_envelope_latency_cycles"
 max = 9
+
+# Outline, fixed at RTL freeze: the frozen netlist at 56% utilization gives a
+# die of 142.074 x 212.760 um
+[[goal]]
+figure = "die_area_um2"
+max = 30228

@@ -67,8 +67,3 @@ reason = "scan flops and chains are inserted after placement; the RTL leaves sca
 name = ["u_ddr_i.rise_q*", "u_ddr_i.fall_q*", "u_ddr_i.clock_*", "u_ddr_q.rise_q*", "u_ddr_q.fall_q*", "u_ddr_q.clock_*"]
 reason = "the DAC lanes are timed against their forwarded clock at the pins, so these flops follow their own clock lane and not the mean arrival of core_clk"
 
-# Outline fixed at RTL freeze: die 142.074 x 212.760 um from the frozen
-# netlist at 56% utilization
-[[goal]]
-figure = "die_area_um2"
-max = 30228

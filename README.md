@@ -18,7 +18,8 @@ DDR fences at the east pins. The placed cells alone are drawn in `doc/images/pla
 
 Not signed off. RTL freeze is declared at commit eba687d. The outline that the frozen
 netlist gives at 56% utilization is a core of 137.754 x 208.440 um in a die of
-142.074 x 212.760 um (30,228 um2), and the flow holds it. The whole sign-off of the latest
+142.074 x 212.760 um (30,228 um2); the flow holds it, and the locked limits bound the die
+area to it. The whole sign-off of the latest
 layout (run `xor_lanes`, commit 38d56ed) passes 27 checks and fails one: the DAC lanes
 miss the timed window against their forwarded clocks at SS by 6.5 ps (setup) and 3.8 ps
 (hold), while TT and FF meet it. The raw per-lane offsets are within 13.9 ps of the clock
