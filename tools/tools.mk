@@ -11,5 +11,8 @@ PNR_LOG = -log
 VIEW_CMD = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS)
 VIEW_LOG = -log
 
+# Static timer for the lane model, one corner per session
+TIMER_CMD = openroad -no_init -no_splash -threads 1 -exit
+
 # Folder of the sign-off SDC procedures that the constraints source
 export SIGNOFF_SDC_DIR ?= /opt/signoff
