@@ -60,3 +60,12 @@ proc snap_up {value grid} {
 proc snap_down {value grid} {
   expr {floor($value / $grid + 1e-9) * $grid}
 }
+
+# Cells of the rebuilt DAC lanes and forwarded clocks, which timing repair
+# must leave alone: the four flops of every lane, its gates and its pin
+# buffer. The taps, hold flops and reset copies of the fences stay free, so
+# that hold on the paths that leave a fence can be repaired.
+proc dac_lane_cells {} {
+  get_cells {u_ddr_i.*rise_q* u_ddr_i.*fall_q* u_ddr_i.*_pair u_ddr_i.*_lane u_ddr_i.*_out
+             u_ddr_q.*rise_q* u_ddr_q.*fall_q* u_ddr_q.*_pair u_ddr_q.*_lane u_ddr_q.*_out}
+}

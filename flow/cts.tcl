@@ -17,16 +17,19 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # DAC lanes
-# Synthesis maps the XOR at each lane's pin to whatever cells it likes, so
-# every lane and the forwarded clock are rebuilt alike from their rise and
-# fall flops' QN: an XOR (rise flop on DAC_RISE_INPUT) and the pin's
-# buffer. The flops get the strongest scan flop, and every other load of
-# their QN (feedback logic and scan chain) moves behind a small tap buffer,
-# so that each QN sees the same two pins whatever the chain or the logic
-# does.
+# Synthesis maps each lane's output function to whatever cells it likes, so
+# every lane and the forwarded clock are rebuilt alike from the QN of their
+# four flops: a first-stage NOR2 of the rise and fall flops (rise flop on
+# DAC_RISE_INPUT), another of their complementary twins, a second-stage
+# NOR2 of the two and the pin's buffer. Each pin edge then comes from one
+# flop edge through arcs without state conditions. The flops get the
+# strongest scan flop, and every other load of their QN (feedback logic and
+# scan chain) moves behind a small tap buffer, so that each QN sees the same
+# two pins whatever the chain or the logic does.
 proc flop_of {region name} {
   foreach inst [$region getRegionInsts] {
-    if {[string first ".$name" [string map {\\ ""} [$inst getName]]] >= 0 && [[$inst getMaster] isSequential]} {
+    set inst_name [string map {\\ ""} [$inst getName]]
+    if {[[$inst getMaster] isSequential] && [regexp "\\.[string map {[ \\[ ] \\]} $name](\\\$|$)" $inst_name]} {
       return $inst
     }
   }
@@ -99,6 +102,11 @@ proc tap_output {flop lane_pin name region} {
   return $tap
 }
 
+# Width of a cell in a row, or of the room that a number leaves
+proc span {item} {
+  expr {[string is integer -strict $item] ? $item : [[$item getMaster] getWidth]}
+}
+
 proc place_at {inst x y orient} {
   $inst setOrient $orient
   $inst setLocation $x $y
@@ -134,66 +142,101 @@ proc free_east {row x_low x_high} {
 foreach group {i q} {
   set region [$block findRegion ddr_$group]
   set fence [lindex [$region getBoundaries] 0]
-  set lanes [list dac_${group}_clk clock_rise_q clock_fall_q dac_${group}_mark {rise_q[14]} {fall_q[14]}]
+  set lanes [list dac_${group}_clk clock_ dac_${group}_mark {[14]}]
   for {set bit 0} {$bit < 14} {incr bit} {
-    lappend lanes "dac_${group}_data\[$bit\]" "rise_q\[$bit\]" "fall_q\[$bit\]"
+    lappend lanes "dac_${group}_data\[$bit\]" "\[$bit\]"
   }
 
   # Lane gates
   set rise_input $::env(DAC_RISE_INPUT)
   set fall_input [expr {$rise_input eq "A" ? "B" : "A"}]
   set built {}
-  foreach {port rise_name fall_name} $lanes {
+  foreach {port key} $lanes {
     set name u_ddr_$group.[string map {[ _ ] ""} $port]
-    set rise [flop_of $region $rise_name]
-    set fall [flop_of $region $fall_name]
-    $rise swapMaster [$db findMaster $::env(DAC_RISE_FLOP)]
-    $fall swapMaster [$db findMaster $::env(DAC_FALL_FLOP)]
+    if {$key eq "clock_"} {
+      set flop_names [list clock_rise_q clock_rise_q_n clock_fall_q clock_fall_q_n]
+    } else {
+      set flop_names [list rise_q$key rise_q_n$key fall_q$key fall_q_n$key]
+    }
+    set flops [lmap flop_name $flop_names { flop_of $region $flop_name }]
+    lassign $flops rise rise_twin fall fall_twin
+    foreach flop [list $rise $rise_twin] {
+      $flop swapMaster [$db findMaster $::env(DAC_RISE_FLOP)]
+    }
+    foreach flop [list $fall $fall_twin] {
+      $flop swapMaster [$db findMaster $::env(DAC_FALL_FLOP)]
+    }
+
+    set pair [new_cell $::env(DAC_PAIR_CELL) ${name}_pair $region]
+    set twin_pair [new_cell $::env(DAC_PAIR_CELL) ${name}_twin_pair $region]
     set gate [new_cell $::env(DAC_LANE_CELL) ${name}_lane $region]
     set output [new_cell $::env(DAC_OUTPUT_CELL) ${name}_out $region]
+    foreach {first rise_flop fall_flop} [list $pair $rise $fall $twin_pair $rise_twin $fall_twin] {
+      [$first findITerm $rise_input] connect [[$rise_flop findITerm QN] getNet]
+      [$first findITerm $fall_input] connect [[$fall_flop findITerm QN] getNet]
+      set first_net [odb::dbNet_create $block [$first getName]_net]
+      [$first findITerm Y] connect $first_net
+    }
+    [$gate findITerm A] connect [[$pair findITerm Y] getNet]
+    [$gate findITerm B] connect [[$twin_pair findITerm Y] getNet]
     set gate_net [odb::dbNet_create $block ${name}_lane_net]
-    [$gate findITerm $rise_input] connect [[$rise findITerm QN] getNet]
-    [$gate findITerm $fall_input] connect [[$fall findITerm QN] getNet]
     [$gate findITerm Y] connect $gate_net
     [$output findITerm A] connect $gate_net
     set port_net [[$block findBTerm $port] getNet]
     [$port_net getFirstOutput] disconnect
     [$output findITerm Y] connect $port_net
-    lappend built [list $port $name $rise $fall $gate $output]
+    lappend built [list $port $name $rise $rise_twin $fall $fall_twin $pair $twin_pair $gate $output]
   }
   set removed [remove_dead_logic $region]
 
   # Tap buffers and placement
   # Each lane sits on the two rows that meet at its pin's height, flush
-  # with the fence's east end: rise flop, gate and rise tap below, fall
-  # flop, pin buffer and fall tap above. Pins are four rows apart, so every
-  # lane has the same cells and wires to its pin, the clock lane included.
+  # with the fence's east end. Each rising flop, its tap and its pair gate
+  # lie in a line on the lower row, with the falling flop of that pair and
+  # its tap above them, so every flop output reaches its gate and tap over
+  # the same short wire. The second stage and the pin buffer close the
+  # upper row. Pins are four rows apart, so every lane has the same cells
+  # and wires to its pin, the clock lane included.
   foreach lane $built {
-    lassign $lane port name rise fall gate output
-    set rise_tap [tap_output $rise [$gate findITerm $rise_input] ${name}_rise_tap $region]
-    set fall_tap [tap_output $fall [$gate findITerm $fall_input] ${name}_fall_tap $region]
+    lassign $lane port name rise rise_twin fall fall_twin pair twin_pair gate output
+    set taps {}
+    foreach flop [list $rise $rise_twin] first [list $pair $twin_pair] suffix {rise_tap rise_twin_tap} {
+      lappend taps [tap_output $flop [$first findITerm $rise_input] ${name}_$suffix $region]
+    }
+    foreach flop [list $fall $fall_twin] first [list $pair $twin_pair] suffix {fall_tap fall_twin_tap} {
+      lappend taps [tap_output $flop [$first findITerm $fall_input] ${name}_$suffix $region]
+    }
+    lassign $taps rise_tap rise_twin_tap fall_tap fall_twin_tap
+    set lower [list $rise $rise_tap $pair $rise_twin $rise_twin_tap $twin_pair]
+    set upper [list $fall $fall_tap [[$pair getMaster] getWidth] $fall_twin $fall_twin_tap $gate $output]
 
     set pin_box [[$block findBTerm $port] getBBox]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     set boundary [expr {[$fence yMin] + (($pin_y - [$fence yMin] + $row_height / 2) / $row_height) * $row_height}]
-    set lower [dict get $rows_at [expr {$boundary - $row_height}]]
-    set upper [dict get $rows_at $boundary]
-    set east [expr {min([free_east $lower [$fence xMin] [$fence xMax]], [free_east $upper [$fence xMin] [$fence xMax]])}]
-    set lower_width [expr {[[$rise getMaster] getWidth] + [[$gate getMaster] getWidth] + [[$rise_tap getMaster] getWidth]}]
-    set upper_width [expr {[[$fall getMaster] getWidth] + [[$output getMaster] getWidth] + [[$fall_tap getMaster] getWidth]}]
-    set x [expr {(($east - max($lower_width, $upper_width)) / $site_width) * $site_width}]
+    set lower_row [dict get $rows_at [expr {$boundary - $row_height}]]
+    set upper_row [dict get $rows_at $boundary]
+    set east [expr {min([free_east $lower_row [$fence xMin] [$fence xMax]], [free_east $upper_row [$fence xMin] [$fence xMax]])}]
+    set widths {}
+    foreach row [list $lower $upper] {
+      set width 0
+      foreach item $row {
+        incr width [span $item]
+      }
+      lappend widths $width
+    }
+    set x [expr {(($east - max([lindex $widths 0], [lindex $widths 1])) / $site_width) * $site_width}]
     if {$x < [$fence xMin]} {
       error "lane $port does not fit in fence ddr_$group"
     }
     set y_low [expr {$boundary - $row_height}]
-    place_at $rise $x $y_low [$lower getOrient]
-    place_at $gate [expr {$x + [[$rise getMaster] getWidth]}] $y_low [$lower getOrient]
-    place_at $rise_tap [expr {$x + [[$rise getMaster] getWidth] + [[$gate getMaster] getWidth]}] $y_low [$lower getOrient]
-    place_at $fall $x $boundary [$upper getOrient]
-    set x_upper [expr {$x + [[$fall getMaster] getWidth]}]
-    foreach inst [list $output $fall_tap] {
-      place_at $inst $x_upper $boundary [$upper getOrient]
-      set x_upper [expr {$x_upper + [[$inst getMaster] getWidth]}]
+    foreach row [list $lower $upper] y [list $y_low $boundary] orient [list [$lower_row getOrient] [$upper_row getOrient]] {
+      set x_next $x
+      foreach item $row {
+        if {![string is integer -strict $item]} {
+          place_at $item $x_next $y $orient
+        }
+        set x_next [expr {$x_next + [span $item]}]
+      }
     }
     if {[string match *_clk $port]} {
       set lane_column($group) [list $x $y_low]
@@ -282,38 +325,52 @@ proc remove_if_unloaded {inst} {
 }
 
 # DDR fences
-# Every clock pin of a DAC group moves to one leaf buffer inside its fence,
-# fed from the parent net of the leaves that served the group. Lanes and
-# forwarded clock then share their last buffer, so that only the leaf wire
-# separates them. The buffer stands just west of the lane column, level
-# with the clock lane in its middle.
+# The clock pins of a DAC group move to three leaf buffers inside its fence,
+# fed from the parent net of the leaves that served the group: one for the
+# rising lane flops and their twins, one for the falling ones, and one for
+# the rest of the fence. A lane and its forwarded clock are compared on one
+# edge at a time, and on each edge they share their last buffer, so only
+# the leaf wires separate them. Lighter leaves give the lane flops faster
+# clock edges, whose early and late slews then differ less. The buffers
+# stand just west of the lane column, level with the clock lane.
 foreach group {i q} {
   set region [$block findRegion ddr_$group]
-  set pins {}
+  set sinks [dict create rise {} fall {} local {}]
   set parents [dict create]
   foreach inst [$region getRegionInsts] {
     set pin [$inst findITerm CLK]
-    if {$pin ne "NULL" && [[$inst getMaster] isSequential]} {
-      lappend pins $pin
-      set driver [[[$pin getNet] getFirstOutput] getInst]
-      dict incr parents [[$driver findITerm A] getNet]
+    if {$pin eq "NULL" || ![[$inst getMaster] isSequential]} {
+      continue
     }
+    set master [[$inst getMaster] getName]
+    if {$master eq $::env(DAC_RISE_FLOP)} {
+      dict lappend sinks rise $pin
+    } elseif {$master eq $::env(DAC_FALL_FLOP)} {
+      dict lappend sinks fall $pin
+    } else {
+      dict lappend sinks local $pin
+    }
+    set driver [[[$pin getNet] getFirstOutput] getInst]
+    dict incr parents [[$driver findITerm A] getNet]
   }
   set parent [lindex [lsort -stride 2 -index 1 -integer -decreasing $parents] 0]
   lassign $lane_column($group) x y
-  set x [expr {$x - [[$db findMaster $::env(CTS_FENCE_BUFFER)] getWidth] - 10 * $site_width}]
-  set buffer [add_clock_buffer ddr_${group}_clock_leaf $::env(CTS_FENCE_BUFFER) $parent $x $y]
-  $region addInst $buffer
   set old_drivers {}
-  foreach pin $pins {
-    lappend old_drivers [[[$pin getNet] getFirstOutput] getInst]
-    $pin disconnect
-    $pin connect [[$buffer findITerm Y] getNet]
+  foreach leaf {rise fall local} master [list $::env(CTS_LANE_BUFFER) $::env(CTS_LANE_BUFFER) $::env(CTS_FENCE_BUFFER)] \
+      offset [list 0 $row_height [expr {-2 * $row_height}]] {
+    set leaf_x [expr {$x - [[$db findMaster $master] getWidth] - 10 * $site_width}]
+    set buffer [add_clock_buffer ddr_${group}_${leaf}_leaf $master $parent $leaf_x [expr {$y + $offset}]]
+    $region addInst $buffer
+    foreach pin [dict get $sinks $leaf] {
+      lappend old_drivers [[[$pin getNet] getFirstOutput] getInst]
+      $pin disconnect
+      $pin connect [[$buffer findITerm Y] getNet]
+    }
+    puts "Fence ddr_$group: [llength [dict get $sinks $leaf]] clock pins on [$buffer getName], fed from [$parent getName]"
   }
   foreach driver [lsort -unique $old_drivers] {
     remove_if_unloaded $driver
   }
-  puts "Fence ddr_$group: [llength $pins] clock pins on [$buffer getName], fed from [$parent getName]"
 }
 
 detailed_placement
@@ -336,10 +393,10 @@ read_sdc $::env(FUNC_SDC)
 estimate_parasitics -placement
 
 # Timing repair
-# The DDR cells and the nets to the DAC pins are balanced by construction,
-# and the forwarded clocks are the data of their own lanes, so no repair
-# may touch them.
-set ddr_cells [get_cells {u_ddr_i.* u_ddr_q.*}]
+# The lane cells and their nets are balanced by construction, and the
+# forwarded clocks are the data of their own lanes, so no repair may touch
+# them.
+set ddr_cells [dac_lane_cells]
 set ddr_nets [get_nets -of_objects [get_pins -of_objects $ddr_cells -filter "direction == output"]]
 set_dont_touch $ddr_cells
 set_dont_touch $ddr_nets

@@ -21,8 +21,8 @@ set reports $build/eco
 file mkdir $reports
 
 # Repair
-# The DDR cells and their nets stay as the clock tree stage left them.
-set ddr_cells [get_cells {u_ddr_i.* u_ddr_q.*}]
+# The lane cells and their nets stay as the clock tree stage left them.
+set ddr_cells [dac_lane_cells]
 set ddr_nets [get_nets -of_objects [get_pins -of_objects $ddr_cells -filter "direction == output"]]
 set_dont_touch $ddr_cells
 set_dont_touch $ddr_nets
