@@ -44,25 +44,26 @@ for corner in ("ss", "ff"):
             if row["launch"] == "period":
                 period = float(row["arrival_ps"])
             elif row["pin"].endswith("_clk"):
-                key = (row["pin"], row["launch"], row["analysis"], row["through"])
-                arrivals[key] = float(row["arrival_ps"])
+                key = (row["pin"], row["launch"], row["analysis"])
+                arrivals.setdefault(key, []).append(float(row["arrival_ps"]))
     if not period:
         fail(f"no core_clk period at {corner}")
 
     # The high phase runs from the pin's rise after a rising edge to its fall
-    # after the next falling edge. The lane's two flops hold the same value
-    # polarity and step in the same direction within one high phase (rise
-    # flop, then fall flop), so the phases pair the same output transition
-    # of both, within one analysis.
+    # after the next falling edge. Each edge comes through one of two flops
+    # (a flop or its twin, alternating), so every rise is paired with every
+    # fall within one analysis, which bounds both pairings that occur.
     for pin in ("dac_i_clk", "dac_q_clk"):
         phases = []
         for analysis in ("max", "min"):
-            for through in ("rise", "fall"):
-                try:
-                    phases.append(arrivals[(pin, "fall", analysis, through)]
-                                  - arrivals[(pin, "rise", analysis, through)])
-                except KeyError:
-                    fail(f"no arrival at {pin} ({through}, {analysis}, {corner})")
+            try:
+                rises = arrivals[(pin, "rise", analysis)]
+                falls = arrivals[(pin, "fall", analysis)]
+            except KeyError:
+                fail(f"no arrival at {pin} ({analysis}, {corner})")
+            if len(rises) != 2 or len(falls) != 2:
+                fail(f"expected two launching flops per edge at {pin} ({analysis}, {corner})")
+            phases += [fall - rise for rise in rises for fall in falls]
         shortest = min(phases)
         longest = max(phases)
         duty = (100 * shortest / period, 100 * longest / period)

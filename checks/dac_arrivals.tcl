@@ -29,20 +29,25 @@ foreach group {i q} {
     }
   }
 
-  # Forwarded clock, through each output transition of its launching flop
-  # The pin rises after a rising edge and falls after a falling one.
+  # Forwarded clock, through each of the two flops of the launching edge
+  # The pin rises after a rising edge and falls after a falling one, each
+  # time through the flop or its twin, whichever toggles.
   set pin [get_ports dac_${group}_clk]
   foreach launch {rise fall} {
-    set flop [get_cells -quiet u_ddr_${group}.clock_${launch}_q*]
-    if {[llength $flop] != 1} {
-      error "no single $launch flop of the dac_${group}_clk lane"
-    }
-    set output [get_pins -of_objects $flop -filter "direction==output"]
-    foreach analysis {max min} {
-      foreach through {rise fall} {
-        foreach end [find_timing_paths -unconstrained -${launch}_from $clock -${through}_through $output \
-                       -${launch}_to $pin -path_delay $analysis -group_path_count 1 -endpoint_path_count 1] {
-          puts $table [join [list $corner $group [get_full_name $pin] $launch $analysis $through \
+    foreach flop_name [list clock_${launch}_q clock_${launch}_q_n] {
+      set flop [get_cells -quiet "u_ddr_${group}.${flop_name}\$*"]
+      if {[llength $flop] != 1} {
+        error "no single $flop_name flop of the dac_${group}_clk lane"
+      }
+      set output [get_pins -of_objects $flop -filter "direction==output"]
+      foreach analysis {max min} {
+        set ends [find_timing_paths -unconstrained -${launch}_from $clock -through $output \
+                    -${launch}_to $pin -path_delay $analysis -group_path_count 1 -endpoint_path_count 1]
+        if {[llength $ends] == 0} {
+          error "no $launch path from $flop_name to dac_${group}_clk ($analysis)"
+        }
+        foreach end $ends {
+          puts $table [join [list $corner $group [get_full_name $pin] $launch $analysis $flop_name \
                               [ps [$end data_arrival_time]]] \t]
         }
       }

@@ -46,8 +46,8 @@ for corner in ("ss", "ff"):
 
 # Within one analysis (max or min slews), each offset sets the lane's
 # latest arrival against the clock's earliest and the other way round,
-# because the clock pin alternates between the two transitions of its
-# launching flop while a lane may switch either way in either cycle.
+# because the clock pin comes through either of its edge's two flops while
+# a lane may switch either way in either cycle.
 lines = []
 worst = 0.0
 outside = []
