@@ -158,6 +158,14 @@ $(B)/final/routed.png: $(B)/final/$(DESIGN).odb flow/routed_picture.tcl
 	PICTURE_DEF=$(B)/final/$(DESIGN).def PICTURE_FILE=$@ \
 	  $(VIEW_CMD) $(VIEW_LOG) $(B)/final/picture.log flow/routed_picture.tcl
 
+# Lane model
+# Candidate DAC lane chains in the static timer, at SS, TT and FF. The
+# calibrate set sets the model against the sign-off figures of two layouts.
+LANE_MODEL_SET ?= calibrate
+.PHONY: lane-model
+lane-model:
+	python3 flow/lane_model.py --timer "$(TIMER_CMD)" --set $(LANE_MODEL_SET) --out build/lane_model/$(LANE_MODEL_SET)
+
 # Landing checks
 # .ci/run calls these in order. The bench runs with mutants, and the flow
 # stops after global placement, whose netlist is proved equal to the RTL.
