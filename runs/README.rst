@@ -90,6 +90,15 @@ area.
      - 0
      - 0
      - 28,713 (5,134)
+   * - ``nor_lanes``
+     - 1f1a048
+     - GDS and whole sign-off, SIGNOFF PASS
+     - +30.6 core_clk, +1.5 DAC lanes
+     - 0
+     - +1.7 DAC lanes at SS, +6.0 TT, +8.3 FF; core_clk +42.0 SS, +11.8 FF
+     - 0
+     - 0
+     - 28,713 (5,252)
 
 Sizing
 ======
@@ -101,7 +110,10 @@ instances (5,811 of them taps and end caps). At 16, the largest legal depth, syn
 nearest the estimate. The design is about 35% smaller than the estimate, and that is
 reported as it is: the queues, the multipliers and the CORDIC are at full size and nothing
 was added to reach a count. After the clock tree, repair and the hold ECO the final layout
-of ``first_route`` holds 30,041 placed cells (sign-off figure, without fill and taps).
+of ``first_route`` holds 30,041 placed cells (sign-off figure, without fill and taps), and
+that of ``nor_lanes``, with the twin lane flops, 31,529. The locked limits now give the
+planned size as 60,000 cells, twice the measured size, and the sign-off size check reads
+25,166 synthesized cells against it.
 
 Records
 =======
@@ -109,5 +121,5 @@ Records
 - ``bench_first.rst``: the first bench run against the full RTL
 - ``trial_place.rst``: the trial netlist through placement and its worst paths
 - ``first_route.rst``: the first pass through routing and the whole sign-off
-- ``dac_window.rst``: matching the DAC lanes to their forwarded clocks, with the SLVT lane flops of ``slvt_lanes`` and the XOR lane gate of ``xor_lanes``
+- ``dac_window.rst``: matching the DAC lanes to their forwarded clocks, with the SLVT lane flops of ``slvt_lanes``, the XOR lane gate of ``xor_lanes`` and the complementary twins and NOR2 stages of ``nor_lanes``, which close the window
 - ``frozen_signoff.rst``: the whole sign-off of the frozen RTL

@@ -153,20 +153,19 @@ Fourth layout: the lane chain from the Liberty tables
 -----------------------------------------------------
 
 To see whether any choice of cells could close the rest, a small model of the
-lane chain was written from the NLDM tables (outside the repository). It
-follows the timer's rules: the pin capacitance range early and late, the worst
-or best slew kept per edge, the 5% derates, the forwarded clock limited to the
-pin edge of its clock edge, and the leaf residual after reconvergence credit
-taken from the reports. On the chain above it gave -9.0 / -7.8 ps at SS
-against sign-off's -9.3 / -7.6 ps, with each stage within about 0.5 ps.
-
-It ranked about 24,000 chains: XOR or XNOR of every size and flavour, the rise
-flop on A or B, no stage, an inverter or a buffer between gate and driver, and
-pin buffers from x2 to x24 in every flavour, then every flop size and flavour on
-the best 60. The best is the SLVT ``XOR2x2`` with the rise flop on B driving an
-SLVT ``BUFx8`` at the pin, without the inverter, whose own rise and fall
-difference and derated delay had counted against the window. No chain meets the
-window at SS in the model, the best predicting about -5 ps.
+lane chain was written from the NLDM tables. That model was not kept in the
+repository, so its figures are not repeated here. The lane model that is now
+committed (``flow/lane_model.py``, ``make lane-model``) puts each candidate
+chain into the static timer with the kit's Liberty tables, the derates, the
+uncertainty and the multicycle pairing of the functional constraints, and takes
+the wire loads and the leaf wire delays from a routed layout. On the chain of
+run ``xor_lanes`` it gives -6.6 / -3.1 ps at SS against sign-off's -6.5 / -3.8
+ps. Over 648 chains of one XOR or XNOR (every size and flavour, the rise flop
+on A or B, pin buffers from x4 to x16 in LVT and SLVT) none meets the window
+at SS, the best summing setup and hold to -8.8 ps (``LANE_MODEL_SET=xor``). The
+chain chosen for the fourth layout is the SLVT ``XOR2x2`` with the rise flop on
+B driving an SLVT ``BUFx8`` at the pin, without the inverter, whose own rise and
+fall difference and derated delay had counted against the window.
 
 That chain (commit 38d56ed) was laid out and signed off whole (run
 ``xor_lanes``):
@@ -187,6 +186,85 @@ The worst path is now a rising edge (``dac_q_data[12]``): the lane's QN fall
 21.9 ps difference, the flop's two QN edges 4.5 ps, and the derates most of the
 rest, with 4.4 ps of leaf wire left after reconvergence credit. Four layouts
 with different, reasoned changes have missed the timed window at SS (-60.6,
--20.0, -9.3 and -6.5 ps), and the model finds no cell choice that meets it, so
-it stays open with this figure and cause. TT and FF meet it, and the raw
+-20.0, -9.3 and -6.5 ps), and no XOR chain of the kit meets it in the model. TT and FF meet it, and the raw
 offsets are within 13.9 ps of the clock edge.
+
+Fifth layout: complementary twins and two NOR2 stages
+-----------------------------------------------------
+
+With every XOR chain out of reach, the lane structure itself was changed. The
+window's two sides add up: with 10 ps of uncertainty on each, setup slack plus
+hold slack is 40 ps less the early-to-late spread of the lane and of the clock
+at the pin, and that sum was -10.3 ps in run ``xor_lanes``. Most of the spread
+came from the gate's function. Through an XOR, every pin edge can come from
+either QN edge of a flop through either sense of the gate, for the lanes and
+the clock alike.
+
+Each rising and falling flop now has a complementary twin, and the lane is
+(~rise | ~fall) & (~rise_n | ~fall_n) in the RTL, built in the layout as a
+``NOR2x2`` of each pair's QN and a ``NOR2x1p5`` of the two, ahead of a
+``BUFx6f`` (commits 627c318 and 884d85c). At each edge only one pair toggles,
+in opposite directions, and only the first-stage gate whose other input is 0
+passes it, so a pin rise always comes from a QN rise and a pin fall from a QN
+fall, through arcs without state conditions. The rising and the falling lane
+flops moved to a ``BUFx24`` leaf each, 32 pins apiece, in place of one
+``BUFx12f`` for all 49 flops of the fence.
+
+The lane model (``make lane-model``) chose the cells before layout. An
+``AOI22`` over the four flops, as first considered, still summed to -1.7 ps at
+SS with the old leaf, because its arcs carry state conditions and its slow
+rising arc lines up with the flop's slow QN fall. Splitting the leaves brought
+it to about 0 ps. Two NOR2 stages summed to +1.9 ps with the same cells on lane
+and clock (-0.3 / +2.2 ps), with the leaf wires of the old layout. The
+change went to review with the requirements and the specification before
+layout, and the findings are rows D1 to D8 of the design review. The main ones
+were acted on: the lane-offset and duty checks now read both flops of each
+edge, main and twin flops sit symmetric about their gates, the scan and reset
+paths that leave a fence were freed for hold repair, and the interface
+specification says that the port carries no data during test.
+
+The whole sign-off of the layout (run ``nor_lanes``, commit 1f1a048) passes
+every check. The worst window paths at SS are::
+
+    setup, falling edge (dac_q_data[12])
+      lane   fall_q[12]/CLK 739.7, QN fall 50.4, pair rise 12.4, lane fall 11.4, buffer 23.0  -> 838.1
+      clock  clock_fall_q_n/CLK 705.6, QN fall 43.9, pair rise 8.6, lane fall 7.6, buffer 19.4 -> 786.2
+      reconvergence credit 33.4, slack +1.5 ps
+    hold, rising edge (dac_q_data[6])
+      lane   rise_q_n[6]/CLK 199.2, QN fall 39.9, pair rise 8.3, lane fall 7.6, buffer 19.4 -> 275.5
+      clock  clock_rise_q/CLK 231.7, QN rise 48.3, pair fall 11.6, lane rise 11.1, buffer 22.5 -> 326.5
+      reconvergence credit 32.7, slack +1.7 ps
+
+Both sides are set by the main pair against the twin pair: the main pair's
+gate drives a longer wire to the second stage (2.0 fF against 0.86 fF), which
+the next change to the lane placement can even out.
+
+=================================== ===================== =====================
+Figure                              XOR to pin buffer     Twins, NOR2 stages
+=================================== ===================== =====================
+DAC window setup / hold, SS         -6.5 / -3.8 ps        +1.5 / +1.7 ps
+DAC window setup / hold, TT         +0.5 / +5.2 ps        +6.6 / +6.0 ps
+DAC window setup / hold, FF         +3.4 / +7.6 ps        +8.4 / +8.3 ps
+Lane offsets, worst of SS and FF    13.9 ps               3.9 ps
+Duty, SS                            50.6 to 51.4%         50.7 to 51.2%
+Duty, FF                            50.0 to 50.7%         50.4 to 50.8%
+Register setup, SS                  +19.1 ps              +30.6 ps
+Register hold, SS / FF              +27.5 / +7.3 ps       +42.0 / +11.8 ps
+Placed cells                        30,143                31,529
+Cell area                           5,134 um2             5,252 um2
+SLVT share of cells                 9.2%                  11.6%
+Whole sign-off                      27 pass, slack fails  28 pass (SIGNOFF PASS)
+=================================== ===================== =====================
+
+The register figures are the worst ``core_clk`` paths in mode ``func``. Hold at
+FF is repaired to 10 ps now, because the fence's own leaves clock its hold
+flops and reset copies early, and in an interim run their scan paths into the
+core came within 4.7 ps at FF while repair was barred from every cell of the
+port. Repair now leaves only the lane cells alone. The own checks (reset
+X-check, scan shift over chains of 246 and 977 flops, lane offsets, duty cycle,
+clock tree, floorplan, IR drop) all pass on this layout.
+
+The flow's own timing of the final stage reads the window about 6 ps worse at
+SS than sign-off does (-4.4 ps setup and -4.2 ps hold), with the same cells and
+routes. That difference was not traced. The window is judged by sign-off
+alone, and the flow's figure is not used for it.

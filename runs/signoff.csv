@@ -1,17 +1,17 @@
 name,figure,value
 medaka_pgc,bench_envelope_latency_cycles,8
 medaka_pgc,bench_samples_per_cycle,2
-medaka_pgc,cell_area_um2,5134.3
+medaka_pgc,cell_area_um2,5252.02
 medaka_pgc,core_area_um2,28713.4
 medaka_pgc,die_area_um2,30227.7
 medaka_pgc,excepted_endpoints,1464
 medaka_pgc,exceptions,13
-medaka_pgc,hold_slack_ns,-0.003774
+medaka_pgc,hold_slack_ns,0.001684
 medaka_pgc,max_delays_ns,1
 medaka_pgc,multicycles,-1
 medaka_pgc,period_ns,1
-medaka_pgc,power_mw,55.1822
-medaka_pgc,setup_slack_ns,-0.00646
-medaka_pgc,synth_cells,25228
-medaka_pgc,timed_endpoints,38111
-medaka_pgc,wire_length_um,259482
+medaka_pgc,power_mw,55.3069
+medaka_pgc,setup_slack_ns,0.001545
+medaka_pgc,synth_cells,25176
+medaka_pgc,timed_endpoints,38431
+medaka_pgc,wire_length_um,256486
