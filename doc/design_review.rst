@@ -4,8 +4,10 @@ Medaka-PGC design review
 
 This table keeps the faults that the review of the plan found, each with its
 failing case, and the fix that the specification now carries. Rows R1 to R11
-come from the first review, and rows S1 to S3 from a second review of the
-revised plan. The last column names the bench run or check that covers the
+come from the first review, rows S1 to S3 from a second review of the
+revised plan, and rows D1 to D8 from a review of the change to the DAC lanes
+(complementary twins, two NOR2 stages and a leaf per clock edge), made before
+its layout. The last column names the bench run or check that covers the
 fix and gives its outcome where it has run. Bench runs are named by their
 plusarg and the project's own checks by their make target (Own sign-off
 checks). The bench outcomes are from the latest run of the ten runs on the
@@ -49,7 +51,7 @@ RTL, which all pass.
        and ``+test=reset_both`` (lanes 0 in reset and until the first pulse,
        no forwarded-clock phase under 470 ps) pass on the RTL, and on the
        synthesized and final netlists from three random starts and all ones
-       in the sign-off gatesim check of run ``xor_lanes``.
+       in the sign-off gatesim check of run ``nor_lanes``.
    * - R3
      - high
      - The register that feeds a DDR cell holds pair k+1 by the falling edge,
@@ -85,9 +87,8 @@ RTL, which all pass.
        flops.
      - Fixed. The flow's floorplan and scan check traces every chain on the
        placed design. ``make scan-shift`` shifts a pattern through all eight
-       chains of the final netlist of run ``xor_lanes`` (246, 967 and six
-       of 968 flops) and passes (run record DAC window, and Sign-off of the
-       frozen RTL).
+       chains of the final netlist of run ``nor_lanes`` (246 and seven
+       of 977 flops) and passes (run record DAC window).
    * - R6
      - medium
      - A gate entry is held for about 20 cycles when the fire comes just in
@@ -190,3 +191,76 @@ RTL, which all pass.
      - Fixed. ``+test=reset_core``, ``+test=reset_apb`` and
        ``+test=reset_both`` at many phases of both clocks, the crossing check
        of the full sign-off run and ``make reset-xcheck``. Pass.
+   * - D1
+     - high
+     - The lane model, fed with the wires of the old layout, put the chosen
+       chain at -0.25 ps (setup) and +2.19 ps (hold) at SS, inside its own
+       error of 0.75 ps on hold, so the change was not shown to close the
+       window before layout.
+     - The layout was placed so that every flop output reaches its gate and
+       tap over the same short wire, and the lane flops hang on lighter
+       leaves. The pending rows stay until a whole sign-off run of the new
+       layout passes.
+     - Run ``nor_lanes``: the whole sign-off meets the timed window at SS,
+       TT and FF (run record DAC window, fifth layout). Pass.
+   * - D2
+     - high
+     - The lane-offset and clock-duty checks looked for one flop per clock
+       edge and for both QN edges of it, so with the twins they could not run
+       and the per-lane offset table could not be made.
+     - Both checks take each launching flop by name, main and twin, and pair
+       every rise with every fall for the duty cycle.
+     - ``make lane-offsets`` and ``make clock-duty`` on run ``nor_lanes``.
+       Pass.
+   * - D3
+     - medium
+     - Each pin edge comes from the main flop or its twin, chosen by the
+       stable pair, so the forwarded clock alternates between them and the
+       second stage's two inputs (about 1.7 ps apart on a falling pin edge at
+       SS) give a two-cycle pattern on clock and lanes.
+     - Documented in the specification (The DAC port). Main and twin lie
+       symmetric about their first-stage gates, so only the cell's own
+       difference is left, and the timer and both own checks take the worse
+       of the two paths.
+     - The timed window of run ``nor_lanes`` and ``make clock-duty``. Pass.
+   * - D4
+     - medium
+     - Twins that do not hold the complement give wrong levels and pulses of
+       a few picoseconds at the pins. Scan shift loads both with unrelated
+       values, and power-up leaves them arbitrary until the first edges.
+     - The interface specification (DAC port) says that the port carries no
+       data during test and before the first reset, and that a core reset
+       must follow test. The twins recover at their first clocking edge.
+     - Assertions ``twins_rise`` and ``twins_fall`` in every bench run, which
+       fire on a twin that loads the uncomplemented data. Pass.
+   * - D5
+     - low
+     - The second stage, ``NOR2x1p5``, is on the flow's don't-use list, which
+       keeps the x1p cells out because their pins crowd M1.
+     - The 32 cells are placed by hand beside the pins. The exception and its
+       reason are in the specification (The DAC port).
+     - Router violations and the sign-off DRC of run ``nor_lanes``: 0. Pass.
+   * - D6
+     - medium
+     - With three leaves, hold paths that leave a fence (reset copies, scan
+       hops through the lane taps) came within 5 ps at FF, and repair could
+       not touch them because every cell of the port was held.
+     - Repair now holds only the lane cells and their nets, and hold is
+       repaired to 10 ps.
+     - The whole sign-off of run ``nor_lanes``: ``core_clk`` hold at FF
+       (run record DAC window, fifth layout). Pass.
+   * - D7
+     - low
+     - The forwarded clock's rise and fall now come through two different
+       leaf buffers, which moves its duty cycle.
+     - Both lane leaves are the same cell with the same load, level with the
+       clock lane.
+     - ``make clock-duty`` on run ``nor_lanes``. Pass.
+   * - D8
+     - low
+     - The specification, the run records and the pending list described the
+       XOR lanes and one leaf, and the RTL changed after the RTL freeze.
+     - The specification, the interface specification, this table and the run
+       records were updated with the change, and the pending list was emptied
+       once the whole sign-off passed. The outline is unchanged.
+     - No test applies. Done.

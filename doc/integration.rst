@@ -18,9 +18,8 @@ against the layout's DEF: the abstract's size and pins, an arc to every output
 in both timing models with SS slower than FF, every port in the netlist and in
 both SPEF files, no fill or tap cell in the netlist, and an SDC that needs no
 other file and resolves on the netlist. The result goes to ``check.rpt`` in the
-same directory. The views describe the block as built, but the block is not
-signed off, because the DAC window at SS is still open (specification,
-section Timing budgets at SS).
+same directory. The views describe the block as built, and the whole
+sign-off of run ``nor_lanes`` passes on it.
 
 .. list-table::
    :header-rows: 1
@@ -45,6 +44,8 @@ section Timing budgets at SS).
        the DAC window. The ``shift`` constraints are not part of the hand-off.
    * - layout (GDS)
      - a copy of the merged block layout
+   * - per-lane offset table
+     - committed in the doc folder, section `Per-lane offset table`_
 
 Per-lane offset table
 =====================
@@ -55,10 +56,11 @@ routed block. For each group (I and Q), each of its 15 lanes (data bits 0 to 13
 and the marker), each corner (SS and FF) and each launch edge (rising and
 falling), it gives the earliest and latest arrival at the pin relative to the
 group's forwarded clock edge at its pin, in ps, without derates or
-uncertainty, and whether the lane is inside ±30 ps. The forwarded clocks' duty
-cycle is not in the table, and ``make clock-duty`` checks it at the pins. In
-run ``xor_lanes`` every lane was within 13.9 ps of its clock at both corners, but the table
-is not delivered with the hand-off views while the timed window at SS is open.
+uncertainty, and whether the lane is inside ±30 ps. The table of run
+``nor_lanes`` (DAC lane offsets, generated into the doc folder) is delivered
+with the hand-off views, and every lane there is within 3.9 ps
+of its clock at both corners. The forwarded clocks' duty cycle is not in the
+table, and ``make clock-duty`` checks it at the pins.
 
 Envelope latency
 ================

@@ -472,6 +472,13 @@ to 53%.
 In reset every lane and marker is 0 and both clocks are low (section `Resets at
 the ports`_).
 
+During scan shift and capture the lanes and forwarded clocks carry no data and
+may show pulses of a few picoseconds, because each lane is built from a flop and
+its complementary twin, and shifting loads both with unrelated values. The same
+holds at power-up before the first reset. The DAC must ignore the port during
+test, and the block must see a core reset (``core_rst_n`` low for at least
+40 ns) after test and before the first pulse.
+
 Resets at the ports
 ===================
 

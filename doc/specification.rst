@@ -628,8 +628,36 @@ forwarded clocks are low. After reset the clock starts with a full high phase,
 never with a phase under 470 ps. The cycle relations are in the interface
 specification, section Resets at the ports.
 
-Each group's ``ddr_out`` instance sits in a fence at its pins on a leaf
-buffer of its own (section `Clock tree`_). After the clock tree, the flow
+Each rising and falling flop has a complementary twin that loads the inverse
+of the same data and resets to 1. The lane is computed over the four flops as
+(~rise | ~fall) & (~rise_n | ~fall_n), which is rise ^ fall while each twin
+holds the complement of its flop. Written this way, equivalence pairs every
+register one to one and proves the lane without that invariant, and the
+layout can build it from the flops' QN outputs as two stages of NOR2:
+
+* a first-stage NOR2 of the rising and falling flop's QN, and another of the
+  twins' QN,
+* a second-stage NOR2 of the two, which drives the pin buffer.
+
+At each edge only the rising pair (or only the falling pair) toggles, in
+opposite directions, and exactly one first-stage gate passes it, the one whose
+other input (from the stable pair) is 0. A pin rise therefore always comes from
+a QN rise and a pin fall from a QN fall, through arcs without state conditions,
+and the slow and fast edges of flop and gates fall on alternate stages. The
+flop that launches an edge is the main flop or its twin, depending on the
+stable pair, so the forwarded clock alternates between them (rise through the
+rising twin, fall through the falling main flop, rise through the rising main
+flop, fall through the falling twin). The small difference between the
+second stage's two inputs then appears as a two-cycle pattern of about 1 ps
+on the clock and on the lanes, and it is part of what the timed window
+checks.
+
+The twins must hold the complement of their flops, which they do from their
+first clocking edge whatever the reset. During scan shift and before the first
+reset the port shows no data (interface specification, section DAC port).
+
+Each group's ``ddr_out`` instance sits in a fence at its pins on three leaf
+buffers of its own (section `Clock tree`_). After the clock tree, the flow
 rebuilds every lane and both forwarded clocks alike, because the window can
 only be met when each lane sees the same cells, loads and wires as its clock:
 
@@ -639,25 +667,32 @@ only be met when each lane sees the same cells, loads and wires as its clock:
 
    * - part of a lane
      - as built
-   * - rise and fall flops
+   * - rise and fall flops, and their twins
      - ``SDFHx4`` and ``SDFLx4``, SLVT
    * - QN loads
-     - the lane gate and one ``BUFx2`` tap, which carries every other load
-       (feedback logic and scan chain)
-   * - lane gate
-     - ``XOR2x2`` (SLVT) with the rise flop on B
+     - one first-stage gate and one ``BUFx2`` tap, which carries every other
+       load (feedback logic and scan chain)
+   * - first stage
+     - ``NOR2x2`` (SLVT), rising flop on B, one for the main flops and one for
+       the twins
+   * - second stage
+     - ``NOR2x1p5`` (SLVT), main pair on A. The flow's don't-use list keeps the
+       x1p cells out of synthesis and repair because their pins crowd M1, and
+       these 32 cells are placed by hand, where the router found no fault
    * - pin driver
-     - ``BUFx8`` (SLVT), straight from the gate
+     - ``BUFx6f`` (SLVT)
    * - placement
      - the two rows that meet at the pin's height, flush with the fence's
-       east edge
+       east edge. Each rising flop, its tap and its first-stage gate lie in a
+       line, with the falling flop of the same pair and its tap above them
    * - clock
-     - the fence's leaf buffer, level with the clock lane
+     - the rising flops on one leaf buffer of the fence and the falling flops on
+       another, level with the clock lane
 
-The lane gate is built by the flow rather than in the RTL. Synthesis keeps
-register polarity and the kit's flops have QN only, so a gate instantiated in
+The lane gates are built by the flow rather than in the RTL. Synthesis keeps
+register polarity and the kit's flops have QN only, so gates instantiated in
 the RTL would sit behind two inverters. Timing repair leaves the lane cells and
-their nets alone.
+their nets alone. The cells were chosen with the lane model (below).
 
 ``fwd_i`` is a generated clock on ``dac_i_clk`` with ``-source`` at
 ``core_clk`` and edges {1 2 3}, and likewise ``fwd_q``. The lanes have output delays of -30 ps (max) and +30 ps (min) on
@@ -830,11 +865,11 @@ and a 36.7 um band along the south edge.
    * - DDR fence I
      - 129.11 to 137.75
      - 125.28 to 143.91
-     - ``u_ddr_i`` and its leaf buffer
+     - ``u_ddr_i`` and its three leaf buffers
    * - DDR fence Q
      - 129.11 to 137.75
      - 65.61 to 84.24
-     - ``u_ddr_q`` and its leaf buffer
+     - ``u_ddr_q`` and its three leaf buffers
    * - south band
      - 63.48 to 137.75 (and above the table)
      - 0 to 36.72
@@ -911,7 +946,7 @@ A DAC group's pins are contiguous and in bit order with the forwarded clock in
 the middle, four rows apart, so the lanes' pin wires match. Each group's fence
 is 8.64 um wide at the core's east edge and 18.63 um tall, reaching at least
 1.08 um beyond its outermost pins. It holds the group's ``ddr_out`` instance with its
-lane cells and its leaf buffer.
+lane cells and its three leaf buffers.
 
 Power grid
 ==========
@@ -961,10 +996,15 @@ SS, plus about 20 ps of wire, which is where the 300 ps aim comes from. The 20
 ps between the skew aim and the limit absorbs the difference between the tree
 builder's estimate and extracted timing.
 
-Each DDR fence has exactly one leaf buffer (``BUFx12f``), placed just west of
-the lane column and level with the clock lane, and fed from the net that drove
-the group's leaves before. The forwarded clock and the lanes share it, so only
-the leaf wires and the paths behind them are derated against each other.
+Each DDR fence has three leaf buffers, fed from the net that drove the
+group's leaves before. A ``BUFx24`` (LVT) clocks the rising lane flops and
+their twins, the clock lane's included, and another the falling ones, 32 pins
+each. They stand just west of the lane column, level with the clock lane. A
+``BUFx6f`` clocks the hold flops and reset copies. A lane is compared with its
+forwarded clock on one edge at a time, and on each edge both hang on the same
+leaf, so only the leaf wires and the paths behind them are derated against
+each other. Lighter leaves than the one ``BUFx12f`` of 49 pins used before give
+the lane flops faster clock edges, whose early and late slews then differ less.
 
 Timing budgets at SS
 ====================
@@ -1035,65 +1075,45 @@ typical-only macro view and are estimates.
 
 The DAC window is ±30 ps of the forwarded edge at the pin, on both edges and at
 SS and FF. The 10 ps of uncertainty each way leaves ±20 ps that the timer
-checks. The plan was to spend that on about 10 ps of OCV on the 100 ps that
-lane and clock do not share, and 10 ps of real mismatch. With the lanes built
-as above and RVT flops, the layout of run ``dac_window`` left 40 ps between
-lane and clock on the worst path at SS, after 31.5 ps of reconvergence credit:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 70 30
-
-   * - part of the spread at SS, worst setup path, RVT lane flops
-     - ps
-   * - the flop's rising and falling QN edges (15.5 ps in the Liberty arcs, the
-       rest in the 5% derates)
-     - 23
-   * - the XNOR's two input arcs
-     - 9.5
-   * - inverter, buffer and pin wire
-     - 4
-   * - leaf wire
-     - 3.7
-
-The flops' share scales with their delay, so the lane flops are SLVT. A model
-of the lane chain from the Liberty tables, which reproduces the sign-off paths
-within about half a picosecond, then ranked the gate and driver choices. The
-XOR driving the pin buffer directly came first, because an inverter between
-them added its own rise and fall difference. With it the whole sign-off (run
-``xor_lanes``, run record DAC window) gives:
+checks. Setup slack plus hold slack is then 40 ps less the early-to-late spread
+of the lane and of its clock at the pin: the 5% derates on the cells that they
+do not share after the leaf, the leaf wires, and whatever makes a pin edge
+depend on which flop edge, gate arc or gate state carried it. With one XOR of
+the rise and fall flops, a pin edge could come from either QN edge through
+either sense of the gate, and the best chain of the kit (run ``xor_lanes``)
+summed to -10.3 ps at SS. The complementary twins and the two NOR2 stages take
+that term out, since each pin edge then has one source edge and arcs without
+state conditions, and the leaf per clock edge gives the lane flops fast clock
+edges of little early-to-late difference. The lane model (``make lane-model``)
+ranked the candidates before layout, and it gives the final chain within 0.4 ps
+of sign-off at SS.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - figure (run ``xor_lanes``)
+   * - figure (run ``nor_lanes``)
      - SS
      - TT
      - FF
    * - timed window, setup
-     - -6.5 ps
-     - +0.5 ps
-     - +3.4 ps
+     - +1.5 ps
+     - +6.6 ps
+     - +8.4 ps
    * - timed window, hold
-     - -3.8 ps
-     - +5.2 ps
-     - +7.6 ps
+     - +1.7 ps
+     - +6.0 ps
+     - +8.3 ps
    * - raw lane offsets, worst
-     - 13.9 ps
+     - 3.9 ps
      - not measured
-     - 8.6 ps
+     - 3.0 ps
 
-The raw offsets stay inside ±30 ps and are listed lane by lane in the
-integration notes, section Per-lane offset table. The timed window at SS is
-not met and remains open. A lane reaches its pin through either edge of a
-flop's QN, and the timer cannot pair the lane's edge with its clock's, so the
-spread of the two QN edges and the derates on the unshared cells stay in the
-window. The XOR's slower arc is most of what is left, and no cell of the kit
-in the model closes the window at SS. A lane that is unate in the clock, such as a
-multiplexer selected by the forwarded clock's own leaf, would take the flop
-edges out, but its select path is the clock itself, which earns no
-reconvergence credit, so the derates would then apply to the whole tree.
+The raw offsets are listed lane by lane in the per-lane offset table of the
+integration notes. What is left of the spread at SS is mostly the derates on
+about 90 ps of unshared path on each side, and the second stage's two inputs,
+whose wires differ (the main pair's gate lies further from the second stage than
+the twin pair's).
 
 SLVT cells are held to 32% of the cell count, LVT is free and RVT is the
 default.

@@ -112,7 +112,7 @@ output stage, no push goes into a full queue, releases of one queue are at least
        cleared, then case ``collide``
 
 All ten runs pass on the RTL in the latest run of the sign-off command's bench
-and mutant checks, in about 2.2 s of simulation together. Every reset run
+and mutant checks, in about 1.7 s of simulation together (run ``nor_lanes``). Every reset run
 holds its resets for the minimum length of 40 ns.
 
 Results
@@ -135,7 +135,7 @@ Results
      - at most 9
      - ``+test=workload``
    * - line coverage
-     - 99.7% (395 of 396)
+     - 99.8% (403 of 404)
      - at least 90%
      - sign-off coverage check
    * - branch coverage
@@ -157,14 +157,15 @@ release cycle that the specification defines for the first pulse (count =
 start - ``LEAD_ENV`` + 1) to the edge that puts its first sample on the pins.
 The bench takes the release cycle from that rule and does not probe the queue.
 
-The coverage figures are from the whole sign-off of run ``xor_lanes``, with
-every bench addition in. The line and branches not reached are the default arm
+The coverage and mutant figures are from the whole sign-off of run
+``nor_lanes``, with every bench addition in. The line and branches not reached are the default arm
 of the CORDIC angle table, whose last entry is never needed because the angle
 is not kept after the last stage, and the ``scan_mode`` arm of the reset
 synchronizer, because the bench never sets scan mode.
 
-The mutant check set aside 20 drawn mutants by its own rule (changes to a RAM's
-idle pins, unused reads, word order or scan mode) and drew others in their
+The mutant check set aside one drawn mutant by its own rule (an inverted
+address bit at a table macro's pin), found one equivalent (a constant in the
+reset branch of ``fire_valid_q``) and drew others in their
 place. Six mutants survive, and no output of the block can see any of them:
 
 * The hold counter of the datapath activity (survivors 4 and 25 of the all
@@ -175,7 +176,7 @@ place. Six mutants survive, and no output of the block can see any of them:
   rc the carrier queue is not empty up to rc, the gate queue from the push to
   rc+15, and the gate is active from rc+16 to rc+15+L for a pulse of length L,
   and the output stage takes the mixer sums only while the gate is active.
-* ``!rst`` stuck at 1 in the time base's flush (survivor 12). The registered
+* ``!rst`` stuck at 1 in the time base's flush (survivor 11). The registered
   sync load is itself cleared by the reset, so the flush differs only in the
   first cycle of a reset. Every consumer of the flush also takes the reset in
   that cycle, and a push dropped there would go into a queue that the same
@@ -219,7 +220,7 @@ chain, the per-lane offsets and the forwarded clocks' duty cycle, ``core_clk``
 skew and insertion over every sink, the floorplan targets, the static drop in
 the stated case, and the clock slew limit, which does not apply because the
 constraints set no clock-path transition limit. All of them pass on the layout
-of run ``xor_lanes``, and their figures are in the table of targets of the
+of run ``nor_lanes``, and their figures are in the table of targets of the
 README, section Status. ``reset-xcheck`` passes on the RTL and the synthesized
 netlist.
 
@@ -238,6 +239,15 @@ Not covered
   exercised in capture.
 * Simulation is zero-delay. The DAC window, the duty cycle and every other
   timing target rest on static timing only.
+* The twin assertions of ``ddr_out`` compare with ``===``, so a twin and its
+  flop that are both unknown pass. They were seen to fire on a twin that loads
+  the uncomplemented data in a separate simulation made for the review of the
+  DAC lane change, not in the bench.
+* The landing checks prove the netlist of global placement equal to the RTL,
+  before the clock stage rebuilds the DAC lanes. The rebuilt NOR2 lanes are
+  proven only by the equivalence check of the whole sign-off run.
+* No test pattern generation was run, so the stuck-at coverage of the lane
+  gates, which only the DAC pins observe, is not known.
 * The SRAMs are simulated with the project's own behavioural models, and their
   timing rests on a typical-only view, so SRAM timing figures are estimates.
 * An idle time of 3e9 cycles is not simulated. A fire for now + 2^31 - 10 after

@@ -9,42 +9,53 @@ sixteen envelope banks and two pulse-table macros.
 
 ![Routed layout](doc/images/layout.png)
 
-The picture is the routed layout of run `xor_lanes`, drawn by `make readme-picture`
+The picture is the routed layout of run `nor_lanes`, drawn by `make readme-picture`
 (signal and clock wires over the cells; the supply mesh and fill are hidden). The bank block
 is at the north edge, the pulse table in the south band, control in the west strip and the
 DDR fences at the east pins. The placed cells alone are drawn in `doc/images/placed.png`.
 
 ## Status
 
-Not signed off. RTL freeze is declared at commit eba687d. The outline that the frozen
-netlist gives at 56% utilization is a core of 137.754 x 208.440 um in a die of
-142.074 x 212.760 um (30,228 um2); the flow holds it, and the locked limits bound the die
-area to it. The whole sign-off of the latest
-layout (run `xor_lanes`, commit 38d56ed) passes 27 checks and fails one: the DAC lanes
-miss the timed window against their forwarded clocks at SS by 6.5 ps (setup) and 3.8 ps
-(hold), while TT and FF meet it. The raw per-lane offsets are within 13.9 ps of the clock
-edge, inside the ±30 ps window, at SS and FF. Four layouts have missed the timed window at
-SS; the open items and their cause are in `signoff/pending` and `runs/dac_window.rst`.
+Signed off. The whole sign-off of the latest layout (run `nor_lanes`, commit 1f1a048) gives
+SIGNOFF PASS with 28 checks passing and none failing, and the project's own checks all pass
+(`runs/nor_lanes_signoff.txt`). The DAC lanes meet the timed window against their forwarded
+clocks at SS, TT and FF, after four layouts with one XOR per lane had missed it at SS. Each
+lane flop now has a complementary twin, and the layout builds each lane and forwarded clock
+from two NOR2 stages, so that every pin edge comes from one flop edge
+(`runs/dac_window.rst`, fifth layout). `signoff/pending` is empty and has been removed.
+
+RTL freeze was declared at commit eba687d. The DAC lane change of commit 627c318 came after
+it, on the sign-off report of run `xor_lanes`, and left the outline unchanged. The outline
+that the frozen netlist gave at 56% utilization is a core of 137.754 x 208.440 um in a die
+of 142.074 x 212.760 um (30,228 um2); the flow holds it, and the locked limits bound the die
+area to it.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| core_clk setup, SS | met | +19.1 ps | xor_lanes (38d56ed) |
-| hold, SS and FF | met | +22.3 ps SS, +7.3 ps FF (register paths) | xor_lanes (38d56ed) |
-| DAC window, timed (±30 ps less 10 ps uncertainty) | met at SS and FF | -6.5 ps SS (setup), -3.8 ps SS (hold); TT +0.5 ps, FF +3.4 ps | xor_lanes (38d56ed) |
-| DAC lane offset, raw, both edges | ±30 ps at SS and FF | worst 13.9 ps, 0 of 120 lane edges outside | xor_lanes, own check (38d56ed) |
-| forwarded-clock duty cycle | 47 to 53% | 50.6 to 51.4% SS, 50.0 to 50.7% FF | xor_lanes, own check (38d56ed) |
-| core_clk skew / insertion, SS | 80 / 350 ps | 27 / 229 ps (sign-off); 65 / 251 ps over every sink with SRAM clock pins (own check) | xor_lanes (38d56ed) |
-| samples per cycle | at least 2.0 | 2.00 | bench workload (38d56ed) |
-| envelope latency | at most 9 cycles | 8 | bench workload (38d56ed) |
-| outline | 1.5:1, 56% at RTL freeze | 137.754 x 208.440 um core, 1.51:1, 56.1% | xor_lanes (38d56ed) |
-| routing | signals on M1 to M7, M8 and M9 supply | 0 router violations, 0 DRC, LVS clean | xor_lanes (38d56ed) |
-| SLVT share | at most 32% of cells | 9.2% | xor_lanes, own check (38d56ed) |
-| static IR drop | 3% per rail | 0.83% (sign-off, every bank at 2.5 mW); 1.78% VDD, 1.88% VSS in the stated case (own check) | xor_lanes (38d56ed) |
-| coverage | 90% of lines and branches | 99.7% lines, 98.8% branches | xor_lanes (38d56ed) |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | xor_lanes (38d56ed) |
-| placed instances | about 50,000 (estimate) | 30,143 at QUEUE_DEPTH 16 | xor_lanes (38d56ed) |
+| core_clk setup, SS | met | +30.6 ps | nor_lanes (1f1a048) |
+| hold, SS and FF | met | +42.0 ps SS, +11.8 ps FF (register paths) | nor_lanes (1f1a048) |
+| DAC window, timed (±30 ps less 10 ps uncertainty) | met at SS and FF | SS +1.5 ps (setup), +1.7 ps (hold); TT +6.6 / +6.0 ps; FF +8.4 / +8.3 ps | nor_lanes (1f1a048) |
+| DAC lane offset, raw, both edges | ±30 ps at SS and FF | worst 3.9 ps, 0 of 120 lane edges outside (`doc/lane_offsets.rst`) | nor_lanes, own check (1f1a048) |
+| forwarded-clock duty cycle | 47 to 53% | 50.7 to 51.2% SS, 50.4 to 50.8% FF | nor_lanes, own check (1f1a048) |
+| core_clk skew / insertion, SS | 80 / 350 ps | 32 / 217 ps (sign-off); 66 / 239 ps over every sink with SRAM clock pins (own check) | nor_lanes (1f1a048) |
+| samples per cycle | at least 2.0 | 2.00 | bench workload (1f1a048) |
+| envelope latency | at most 9 cycles | 8 | bench workload (1f1a048) |
+| outline | 1.5:1, 56% at RTL freeze | 137.754 x 208.440 um core, 1.51:1, 56.1% | nor_lanes (1f1a048) |
+| routing | signals on M1 to M7, M8 and M9 supply | 0 router violations, 0 DRC, LVS clean | nor_lanes (1f1a048) |
+| SLVT share | at most 32% of cells | 11.6% | nor_lanes, own check (1f1a048) |
+| static IR drop | 3% per rail | 0.83% (sign-off, every bank at 2.5 mW); 1.78% VDD, 1.86% VSS in the stated case (own check) | nor_lanes (1f1a048) |
+| coverage | 90% of lines and branches | 99.8% lines, 98.8% branches | nor_lanes (1f1a048) |
+| mutants | 85% of all, 70% of control | 26 of 30, 18 of 20 | nor_lanes (1f1a048) |
+| placed instances | 60,000 planned in the limits (about 50,000 estimated) | 31,529 at QUEUE_DEPTH 16 | nor_lanes (1f1a048) |
 
-The placed instance count is well under the estimate even at the largest legal queue depth.
+The window's margin at SS is small (1.5 ps). Most of what is left is the derates on the
+cells that a lane and its clock do not share, and the longer wire from the main pair's gate
+to the second stage, which a later placement of the lane can shorten. The flow's own stage
+timing reads the window about 6 ps worse than sign-off, and that difference has not been
+traced.
+
+The placed instance count is well under the planned size even at the largest legal queue
+depth.
 The sizing is recorded in `runs/README.rst`, and nothing was added to reach a count. The
 design is flat, so flat timing across a hierarchy does not apply.
 
@@ -64,6 +75,7 @@ the project's sign-off.
 | `make signoff` | the whole sign-off on the final layout, then the project's own checks (`checks/README.rst`) |
 | `make handoff` | the hand-off views: abstract LEF, SS and FF timing models, netlist, SPEF, SDC and GDS |
 | `make depth-check` | the bench at queue depths 5, 6 and 7, outside the sign-off bench |
+| `make lane-model` | the DAC lane model against sign-off (`LANE_MODEL_SET` picks a candidate search) |
 | `make cases` | regenerates the bench's expected streams from the reference model |
 
 `build/` holds every result; it is never committed.
@@ -75,4 +87,5 @@ the project's sign-off.
 - `doc/design_review.rst`: the review table
 - `doc/verification.rst`: bench runs, figures, coverage, mutants and what is not covered
 - `doc/integration.rst`: notes for chip integration
+- `doc/lane_offsets.rst`: the per-lane offset table of run `nor_lanes`, generated by `checks/lane_offsets.py`
 - `runs/`: the table of runs and a record of each run that decided something
