@@ -215,7 +215,12 @@ The lane model (``make lane-model``) chose the cells before layout. An
 SS with the old leaf, because its arcs carry state conditions and its slow
 rising arc lines up with the flop's slow QN fall. Splitting the leaves brought
 it to about 0 ps. Two NOR2 stages summed to +1.9 ps with the same cells on lane
-and clock (-0.3 / +2.2 ps), with the leaf wires of the old layout. The
+and clock (-0.3 / +2.2 ps), with the leaf wires of the old layout. That is
+still a miss by 0.3 ps on the setup side, within the model's own error, so
+the model did not strictly predict closure. The layout was made on the
+positive sum, because the setup side carried the old layout's leaf wire spread
+of 4.1 ps, which the lighter leaves were expected to shrink. In the layout it
+came to about 0.6 ps. The
 change went to review with the requirements and the specification before
 layout, and the findings are rows D1 to D8 of the design review. The main ones
 were acted on: the lane-offset and duty checks now read both flops of each
