@@ -252,6 +252,8 @@ def main():
     window = len(re.findall(r"set_output_delay -?30\.0+ -clock \[get_clocks \{fwd_[iq]\}\]", sdc))
     check("sdc clocks", clocks == {"core_clk", "pclk", "fwd_i", "fwd_q"}, " ".join(sorted(clocks)))
     check("sdc dac window", window == 4 * 30, f"{window} output delays on the lanes against fwd_i and fwd_q")
+    drivers = len(re.findall(r"^\s*set_driving_cell\b", sdc, re.M))
+    check("sdc no driving cell", drivers == 0, f"{drivers} set_driving_cell lines")
     sourced = re.findall(r"^\s*source\s+(\S+)", sdc, re.M)
     check("sdc self-contained", not sourced, f"{len(sourced)} sourced files {' '.join(sourced)}")
     sdc_errors = int(readback.get("sdc_errors", "-1"))

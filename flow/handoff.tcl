@@ -26,7 +26,9 @@ if {$view eq "layout"} {
 
   # Constraints as the block is timed after the tree, with the DAC window
   # The input and output delays are written against the reference pins that
-  # the sign-off SDC procedures pick here, at SS.
+  # the sign-off SDC procedures pick here, at SS. The inputs' driving cell is
+  # left out, because the chip drives them with its own cells.
+  set ::timing_views 1
   set ::clock_tree_built 1
   read_sdc $::env(FUNC_SDC)
   write_sdc -digits 3 $out/${design}_func.sdc
