@@ -198,10 +198,28 @@ ci-early: $(B)/global_place/$(DESIGN).odb
 
 # Sign-off
 # The whole sign-off run on the final layout, then the project's own checks
-# of what the command does not measure. Both run even if the first fails.
-.PHONY: signoff
+# of what the command does not measure, then the committed per-lane table
+# against the one just built. All run even if one fails.
+.PHONY: signoff lane-table lane-table-check
+RUN_NAME ?= release_1_0
+export RUN_NAME
+LANE_TABLE := doc/lane_offsets.rst
+
 signoff: layout picture
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory lane-table-check || status=1; \
 	exit $$status
+
+# Per-lane offset table, committed as a generated document
+lane-table: lane-offsets
+	cp $(OWN_CHECK_OUT)/lane_offsets/lane_offsets.rst $(LANE_TABLE)
+
+lane-table-check:
+	@if cmp -s $(LANE_TABLE) $(OWN_CHECK_OUT)/lane_offsets/lane_offsets.rst; then \
+	  echo "CHECK lane_table PASS $(LANE_TABLE) equals the table just built"; \
+	else \
+	  diff $(LANE_TABLE) $(OWN_CHECK_OUT)/lane_offsets/lane_offsets.rst | head -20; \
+	  echo "CHECK lane_table FAIL $(LANE_TABLE) differs from the table just built (make lane-table)"; exit 1; \
+	fi

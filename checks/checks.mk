@@ -37,7 +37,8 @@ scan-shift:
 
 # Timing checks of the latest layout, one corner per session
 lane-offsets:
-	@python3 checks/lane_offsets.py --report $(OWN_CHECK_OUT)/lane_offsets/lane_offsets.rst
+	@python3 checks/lane_offsets.py --report $(OWN_CHECK_OUT)/lane_offsets/lane_offsets.rst \
+	  --timed $(SIGNOFF_OUT) --run $(RUN_NAME)
 
 clock-duty:
 	@python3 checks/clock_duty.py

@@ -47,6 +47,51 @@ sign-off of run ``nor_lanes`` passes on it.
    * - per-lane offset table
      - committed in the doc folder, section `Per-lane offset table`_
 
+Every view comes from one database, the filled layout of the final stage. The
+abstract, netlist and constraints are written in one session at SS. Each
+corner's parasitics and timing model are written in a session that has only
+that corner's libraries loaded, because with both loaded the fast model took
+the slow clock-to-output and would hide hold misses at the top. The constraints
+are read without the inputs' driving cell for the timing models and the SDC,
+since the chip drives those inputs with its own cells. The SRAM macros have a
+typical view only, so every timing figure of a path through a bank or table
+macro is an estimate, timed with the 10% derate that the constraints give the
+macros at SS and FF, and the macros' share of power and IR drop rests on their
+Liberty power alone.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 62
+
+   * - clock
+     - period
+     - notes
+   * - ``core_clk``
+     - 1.0 ns
+     - from the west pin at mid-height. The block's tree has about 217 ps of
+       insertion at SS to the mean register (sign-off figure of run
+       ``nor_lanes``), and the sixteen channels must get their ``core_clk``
+       edges balanced, because the sync reaches all of them in one cycle
+   * - ``pclk``
+     - 10 ns
+     - APB clock, asynchronous to ``core_clk``. The block crosses it only
+       through its FIFO and two-flop synchronizers
+   * - ``fwd_i``, ``fwd_q``
+     - 1.0 ns
+     - generated clocks on ``dac_i_clk`` and ``dac_q_clk``, from ``core_clk``
+       with edges {1 2 3}. They leave the block as data and go to the DAC,
+       not back into the chip's logic
+
+The hand-off SDC creates the four clocks on the block's own ports. At the top
+the chip defines ``core_clk`` and ``pclk`` at their sources and takes over the
+forwarded clocks as generated clocks on the block's DAC pins, with
+``-source`` at the block's ``core_clk`` pin, followed through the block's
+timing model. The DAC window's output delays then move to the chip's DAC pins,
+against those generated clocks, with the chip's own wires added on both sides.
+
 Per-lane offset table
 =====================
 
@@ -56,11 +101,19 @@ routed block. For each group (I and Q), each of its 15 lanes (data bits 0 to 13
 and the marker), each corner (SS and FF) and each launch edge (rising and
 falling), it gives the earliest and latest arrival at the pin relative to the
 group's forwarded clock edge at its pin, in ps, without derates or
-uncertainty, and whether the lane is inside ±30 ps. The table of run
-``nor_lanes`` (DAC lane offsets, generated into the doc folder) is delivered
-with the hand-off views, and every lane there is within 3.9 ps
-of its clock at both corners. The forwarded clocks' duty cycle is not in the
-table, and ``make clock-duty`` checks it at the pins.
+uncertainty, and whether the lane is inside ±30 ps. Beside each it gives the
+setup and hold slack of the timed window at the lane's pin from the sign-off
+timing, with derates and the 10 ps uncertainty, the worse of the two edges.
+The target is judged on the timed slack, and the raw offsets show how far
+each lane is from its clock in fact. The table (DAC lane offsets, generated
+into the doc folder) is delivered with the hand-off views, and its first line
+names the run and the commit of the RTL, constraints, flow and tools that it
+comes from. ``make lane-table`` rebuilds it from the final layout, and
+``make signoff`` fails when the committed table differs from the one it
+builds. In run ``nor_lanes`` every lane is within 3.9 ps of its clock at SS
+and FF, and the timed slack is at least 1.5 ps at SS and 8.3 ps at FF. The
+forwarded clocks' duty cycle is not in the table, and ``make clock-duty``
+checks it at the pins (50.4 to 51.2%).
 
 Envelope latency
 ================
@@ -85,13 +138,15 @@ Resets and sync
 The chip must provide the following.
 
 * ``core_rst_n`` and ``presetn`` are asynchronous and active low. Each is held
-  low for at least the minimum length of the specification (section Resets),
-  in any order, with both ``core_clk`` and ``pclk`` running, because the
-  block's registers reset on clock edges.
+  low for at least 40 ns (specification, section Resets), in any order, with
+  both ``core_clk`` and ``pclk`` running, because the block's registers reset
+  on clock edges.
 * The DAC front end ignores the lanes from the fall of ``core_rst_n`` until the
   first pulse after reset. The forwarded clocks are low in reset and restart
   with a full high phase.
-* ``scan_mode`` and ``scan_en`` are 0 in functional mode.
+* ``scan_mode`` and ``scan_en`` are 0 in functional mode, and a core reset
+  follows every test, because scan leaves the DAC lanes' complementary flops in
+  unrelated states (interface specification, section DAC port).
 * One sync goes to all sixteen channels, so that every channel samples it at
   the same ``core_clk`` edge. The block's registers sample it with 550 ps of input
   delay, so the chip's clock tree must keep the sixteen ``core_clk`` pins
@@ -101,6 +156,31 @@ A sync load that changes the count empties the channel's queues and cuts the
 pulse in play, so the sequencer should load a new time only while its channels
 are idle and fire again afterwards. Loading the running count is harmless and
 sets STATUS.sync_same, which software can use to check that the channels agree.
+
+Scan
+====
+
+The block has eight scan chains, stitched by location after placement. Chain
+0 holds the 246 ``pclk`` flops, and chains 1 to 7 hold 977 ``core_clk`` flops
+each, falling-edge flops first. ``scan_in`` and ``scan_out`` of each chain are
+on the south edge, at its west end. With ``scan_mode`` and ``scan_en`` high,
+every chain shifts at 100 MHz (``make scan-shift`` on the final netlist), and
+``scan_mode`` bypasses the four reset synchronizers so that the tester owns
+the resets. Every scan flop passes its inverted output, so a chain of N flops
+shows its input N cycles later (N - 1 when falling-edge flops lead it),
+inverted when N is odd. The shift constraints time ``scan_en`` and the chains
+at 20% of the period in and out. Capture has not been simulated, and no test
+patterns have been generated.
+
+Power
+=====
+
+With the switching activity of the bench's workload run (4.1 us of pulses at
+two samples per cycle), the block takes 55.3 mW at TT in the sign-off run of
+``nor_lanes``. The sixteen banks and two table macros take 50.7 mW of it, from
+their Liberty power alone, so that share is an estimate. The cells take about
+4.6 mW (2.4 mW of it leakage). The
+activity comes from a zero-delay simulation, so glitch power is left out.
 
 IR drop
 =======
@@ -146,3 +226,14 @@ Tiles are placed in R0 only, so that every channel has the same pin order and
 the same grid alignment. A gap of at least 5 um between tiles carries the scan
 nets from each tile's south edge to the west, which puts the column at
 16 x 212.76 + 15 x 5 = 3,479 um. The M8 and M9 straps continue across the gaps.
+
+What is not signed off
+======================
+
+Nothing that the sign-off command checks is open in run ``nor_lanes``. The
+figures that rest on estimates are the SRAM paths (typical view only, with a
+10% derate), the macros' power and their share of the IR drop, and the power's
+missing glitch share. The DAC window's margin at SS is 1.5 ps, and the flow's
+own stage timing reads it about 6 ps worse than sign-off does, a difference that
+was not traced. Metastability, scan capture and test pattern coverage are not
+covered by any check.
