@@ -22,7 +22,7 @@ parser.add_argument("--run", help="name of the run that the table comes from")
 args = parser.parse_args()
 
 # Files whose last commit names the layout that the table describes
-LAYOUT_INPUTS = ["rtl", "constraints", "flow", "tools", "design.json"]
+LAYOUT_INPUTS = ["rtl", "constraints", "flow", "tools", "design.json", ":(exclude)*.rst"]
 
 
 def fail(figure):
