@@ -6,8 +6,9 @@ This table keeps the faults that the review of the plan found, each with its
 failing case, and the fix that the specification now carries. Rows R1 to R11
 come from the first review, rows S1 to S3 from a second review of the
 revised plan, and rows D1 to D8 from a review of the change to the DAC lanes
-(complementary twins, two NOR2 stages and a leaf per clock edge), made before
-its layout. The last column names the bench run or check that covers the
+(complementary twins, two NOR2 stages and a leaf per clock edge). That review
+ran beside the first trial layout of the change, and its findings were acted
+on before the final layout. These rows are its only record. The last column names the bench run or check that covers the
 fix and gives its outcome where it has run. Bench runs are named by their
 plusarg and the project's own checks by their make target (Own sign-off
 checks). The bench outcomes are from the latest run of the ten runs on the
@@ -144,8 +145,8 @@ RTL, which all pass.
      - Chains 1 to 7 are balanced among themselves. Chain 0 is as long as the
        ``pclk`` domain.
      - Fixed. The flow's floorplan and scan check in CI: chain 0 holds the
-       246 ``pclk`` flops and chains 1 to 7 hold 967 or 968 flops each
-       at QUEUE_DEPTH 16. Pass.
+       246 ``pclk`` flops and chains 1 to 7 hold 977 flops each at
+       QUEUE_DEPTH 16, with the DAC lanes' twins (run ``nor_lanes``). Pass.
    * - R11
      - not taken
      - A reading of the locked limits in which the port entries before the
@@ -199,8 +200,8 @@ RTL, which all pass.
        window before layout.
      - The layout was placed so that every flop output reaches its gate and
        tap over the same short wire, and the lane flops hang on lighter
-       leaves. The pending rows stay until a whole sign-off run of the new
-       layout passes.
+       leaves. The pending rows were kept until a whole sign-off run of the
+       new layout had passed.
      - Run ``nor_lanes``: the whole sign-off meets the timed window at SS,
        TT and FF (run record DAC window, fifth layout). Pass.
    * - D2
@@ -231,15 +232,21 @@ RTL, which all pass.
      - The interface specification (DAC port) says that the port carries no
        data during test and before the first reset, and that a core reset
        must follow test. The twins recover at their first clocking edge.
-     - Assertions ``twins_rise`` and ``twins_fall`` in every bench run, which
-       fire on a twin that loads the uncomplemented data. Pass.
+     - Assertions ``twins_rise`` and ``twins_fall`` are in the RTL. The
+       review's own simulation, which the project did not keep, saw
+       ``twins_rise`` fire on a twin that loads the uncomplemented data. No
+       project run shows them firing, and the bench under the sign-off
+       command may not evaluate assertions (verification notes, section Not
+       covered). Open as a test gap.
    * - D5
      - low
      - The second stage, ``NOR2x1p5``, is on the flow's don't-use list, which
        keeps the x1p cells out because their pins crowd M1.
      - The 32 cells are placed by hand beside the pins. The exception and its
        reason are in the specification (The DAC port).
-     - Router violations and the sign-off DRC of run ``nor_lanes``: 0. Pass.
+     - Router violations and the sign-off DRC of run ``nor_lanes``: 0. The
+       deck ran on a random 66 of the die's 330 windows, so the fences may not
+       have been among them. Pass, with that limit.
    * - D6
      - medium
      - With three leaves, hold paths that leave a fence (reset copies, scan

@@ -110,8 +110,9 @@ into the doc folder) is delivered with the hand-off views, and its first line
 names the run and the commit of the RTL, constraints, flow and tools that it
 comes from. ``make lane-table`` rebuilds it from the final layout, and
 ``make signoff`` fails when the committed table differs from the one it
-builds. In run ``nor_lanes`` every lane is within 3.9 ps of its clock at SS
-and FF, and the timed slack is at least 1.5 ps at SS and 8.3 ps at FF. The
+builds. The committed table is that of run ``release_1_0``, in which every
+lane is within 3.9 ps of its clock at SS and FF, and the timed slack is at
+least 1.5 ps at SS and 8.3 ps at FF. The
 forwarded clocks' duty cycle is not in the table, and ``make clock-duty``
 checks it at the pins (50.4 to 51.2%).
 
@@ -177,9 +178,9 @@ Power
 
 With the switching activity of the bench's workload run (4.1 us of pulses at
 two samples per cycle), the block takes 55.3 mW at TT in the sign-off run of
-``nor_lanes``. The sixteen banks and two table macros take 50.7 mW of it, from
-their Liberty power alone, so that share is an estimate. The cells take about
-4.6 mW (2.4 mW of it leakage). The
+``nor_lanes``. The sixteen banks and two table macros take 50.7 mW of it
+(2.3 mW of it leakage), from their Liberty power alone, so that share is an
+estimate. The cells take about 4.6 mW, of which 0.06 mW is leakage. The
 activity comes from a zero-delay simulation, so glitch power is left out.
 
 IR drop
@@ -187,15 +188,18 @@ IR drop
 
 The static drop limit of 3% per rail applies to the chip as a whole, and the
 drops of the chip's top metal and of the block add. The block's own grid is
-designed to 2% (14 mV of the nominal 0.7 V) in the stated case, and the chip
-keeps its part (bumps and top-metal distribution) to 1%. The block's sign-off
-run checks the block alone against 3% with every bank at 2.5 mW, so the chip's
+aimed at 2% (14 mV of the nominal 0.7 V) in the stated case, and the chip
+keeps its part (bumps and top-metal distribution) to 1%. The project's own
+check measured 12.5 mV (VDD) and 13.0 mV (VSS) in the stated case in run
+``nor_lanes``, held to the whole 3%. The block's sign-off run checks the block
+alone against 3% with every macro at its Liberty power (0.83%), so the chip's
 analysis must add the block's measured drop to its own.
 
 The block is fed only at bump sites on M9, with a 50 um bump pitch and VDD and
-VSS alternating. Its M9 straps run north-south in VDD/VSS pairs every 25 um, so
-a bump column lands on a pair wherever a tile sits in y, provided the tiles'
-x origin is on the bump grid.
+VSS alternating. Its M9 straps run north-south in VDD/VSS pairs every 21.6 um,
+so a bump is never more than 10.8 um from a strap of its net. The chip must
+join each bump to the nearest strap of its net, which is how the own check
+feeds the grid.
 
 Tiling
 ======
@@ -233,7 +237,14 @@ What is not signed off
 Nothing that the sign-off command checks is open in run ``nor_lanes``. The
 figures that rest on estimates are the SRAM paths (typical view only, with a
 10% derate), the macros' power and their share of the IR drop, and the power's
-missing glitch share. The DAC window's margin at SS is 1.5 ps, and the flow's
+missing glitch share. The sign-off checks have limits of their own on this kit.
+The design rule deck ran on 66 of the die's 330 windows, which it draws at
+random, and leaves 15 rules that stock blocks break unjudged. The kit has no
+LVS deck, so the layout's metal and vias were traced to the cells' pins and no
+device was extracted. The macros are black boxes with their LEF pins. The
+RTL-to-netlist check proved 6,612 of 7,093 registers' next states and every
+output, and the other 481 compare points (in the CORDIC's pipeline) rest on
+random simulation. Every equivalence check compares with ``scan_en`` = 0. The DAC window's margin at SS is 1.5 ps, and the flow's
 own stage timing reads it about 6 ps worse than sign-off does, a difference that
 was not traced. Metastability, scan capture and test pattern coverage are not
 covered by any check.

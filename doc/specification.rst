@@ -648,8 +648,8 @@ flop that launches an edge is the main flop or its twin, depending on the
 stable pair, so the forwarded clock alternates between them (rise through the
 rising twin, fall through the falling main flop, rise through the rising main
 flop, fall through the falling twin). The small difference between the
-second stage's two inputs then appears as a two-cycle pattern of about 1 ps
-on the clock and on the lanes, and it is part of what the timed window
+second stage's two inputs then appears as a two-cycle pattern on the clock
+and on the lanes, up to about 1.7 ps at SS by the Liberty tables, and it is part of what the timed window
 checks.
 
 The twins must hold the complement of their flops, which they do from their
@@ -953,31 +953,34 @@ Power grid
 
 Cells have M1 and M2 rails (0.018 um) on every row. Straps run on M5 (0.12 um,
 a VDD/VSS pair every 5.4 um, also over the macros to reach their M4 pins), M6
-(0.288 um, every 10.8 um) and M7 (0.288 um, every 21.6 um). M8 and M9 carry a
-mesh of 1.2 um straps, a pair every 25 um, and no signal. The grid is fed only
+(0.288 um, every 5.4 um) and M7 (0.544 um, every 10.8 um). M8 and M9 carry a
+mesh of 1.6 um straps, a pair every 21.6 um, and no signal. The grid is fed only
 at the chip's bump sites on M9, at a 50 um pitch with VDD and VSS alternating,
 so the block sees about six sites per rail.
 
 The static drop limit is 3% per rail, split with the chip because drops in a
-hierarchy add. We design the block's grid to its share of it, 14 mV
-(integration notes, section IR drop). The stated case draws 10.0 mW in the
+hierarchy add. We aim the block's grid at its share of it, 14 mV (integration
+notes, section IR drop). The project's own check holds the stated case to the
+whole 3% limit, and it measured 13.0 mV (1.86%) on the worse rail in run
+``nor_lanes``, so the 14 mV aim is met but not enforced by a check. The stated case draws 10.0 mW in the
 macros: 2.5 mW for the bank being read, 15 x 0.3 mW = 4.5 mW for the idle banks
-and 2 x 1.5 mW = 3.0 mW for the table macros. The sign-off run takes every bank
-at 2.5 mW (43 mW in the macros), which bounds the stated case from above. For
+and 2 x 1.5 mW = 3.0 mW for the table macros. The sign-off run takes every
+macro at its Liberty power, 2.82 mW each and 50.7 mW in all, which bounds the
+stated case from above. For
 the cells we plan with 25 mW, an estimate until the workload's activity is
 available, so each rail carries about 50 mA, about 8 mA a bump site.
 
 Two local figures show that the pitches are not the limit:
 
 * The bank being read takes 3.6 mA from three M5 VDD straps over it (3.86 ohm/um
-  at 0.12 um). Between M6 crossings 10.8 um apart each strap segment carries
-  0.31 mA, and the drop along it is 0.31 mA x 41.7 ohm / 8 = 1.6 mV.
+  at 0.12 um). Between M6 crossings 5.4 um apart each strap segment carries
+  at most 0.31 mA, and the drop along it is below 0.31 mA x 20.8 ohm / 8 = 0.8 mV.
 * Cells at the planned 1.8 uA/um² load each VDD rail with about 1 uA/um. With
   M1 and M2 in parallel (27.9 ohm/um) and M5 straps every 5.4 um, the rail drop is
   about 0.1 mV.
 
 The rest of the 14 mV is for the strap stacks, vias and the M8/M9 mesh, and the
-project's own analysis of the stated case checks the total.
+project's own analysis of the stated case measures the total.
 
 Clock tree
 ==========
@@ -1080,8 +1083,8 @@ of the lane and of its clock at the pin: the 5% derates on the cells that they
 do not share after the leaf, the leaf wires, and whatever makes a pin edge
 depend on which flop edge, gate arc or gate state carried it. With one XOR of
 the rise and fall flops, a pin edge could come from either QN edge through
-either sense of the gate, and the best chain of the kit (run ``xor_lanes``)
-summed to -10.3 ps at SS. The complementary twins and the two NOR2 stages take
+either sense of the gate, and the chain of run ``xor_lanes`` summed to
+-10.3 ps at SS in sign-off. The complementary twins and the two NOR2 stages take
 that term out, since each pin edge then has one source edge and arcs without
 state conditions, and the leaf per clock edge gives the lane flops fast clock
 edges of little early-to-late difference. The lane model (``make lane-model``)
@@ -1109,8 +1112,8 @@ of sign-off at SS.
      - not measured
      - 3.0 ps
 
-The raw offsets are listed lane by lane in the per-lane offset table of the
-integration notes. What is left of the spread at SS is mostly the derates on
+The raw offsets and the timed slack are listed lane by lane in the generated
+document DAC lane offsets. What is left of the spread at SS is mostly the derates on
 about 90 ps of unshared path on each side, and the second stage's two inputs,
 whose wires differ (the main pair's gate lies further from the second stage than
 the twin pair's).

@@ -148,7 +148,7 @@ Results
      - sign-off mutant check
    * - mutants caught, control draw
      - 18 of 20
-     -
+     - at least 70%
      - sign-off mutant check
 
 The samples per cycle count both lanes' samples over the cycles from the first
@@ -206,7 +206,8 @@ testbench at other depths through the simulator and runs in the landing checks.
      - 7
      - pass, 28 fires taken and all played at their start
 
-The second depth of ``queue_full`` is 7, not the floor, because the
+These figures are from the landing checks on commit 2c92130, with the DAC
+lane twins in. The second depth of ``queue_full`` is 7, not the floor, because the
 ``queue_spacing`` case holds seven entries in its burst of fires two edges
 apart.
 
@@ -240,9 +241,17 @@ Not covered
 * Simulation is zero-delay. The DAC window, the duty cycle and every other
   timing target rest on static timing only.
 * The twin assertions of ``ddr_out`` compare with ``===``, so a twin and its
-  flop that are both unknown pass. They were seen to fire on a twin that loads
-  the uncomplemented data in a separate simulation made for the review of the
-  DAC lane change, not in the bench.
+  flop that are both unknown pass. Only the review of the DAC lane change saw
+  one fire, on a twin that loads the uncomplemented data, in a simulation of
+  its own that the project did not keep.
+* The sign-off command builds the bench in Verilator, and its build line shows
+  no switch that enables assertions, so the RTL's concurrent assertions may not
+  be evaluated there. The depth check runs the bench in the simulator, which
+  evaluates them, at depths 5, 6 and 7.
+* The RTL-to-netlist check of the sign-off run proves every output and 6,612
+  of 7,093 registers' next states. The other 481 compare points, in the
+  CORDIC's pipeline, rest on 64 random runs of 20,000 cycles. Every
+  equivalence check compares with ``scan_en`` = 0.
 * The landing checks prove the netlist of global placement equal to the RTL,
   before the clock stage rebuilds the DAC lanes. The rebuilt NOR2 lanes are
   proven only by the equivalence check of the whole sign-off run.

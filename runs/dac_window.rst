@@ -221,8 +221,8 @@ the model did not strictly predict closure. The layout was made on the
 positive sum, because the setup side carried the old layout's leaf wire spread
 of 4.1 ps, which the lighter leaves were expected to shrink. In the layout it
 came to about 0.6 ps. The
-change went to review with the requirements and the specification before
-layout, and the findings are rows D1 to D8 of the design review. The main ones
+change went to review with the requirements and the specification beside its
+first trial layout, and the findings are rows D1 to D8 of the design review. The main ones
 were acted on: the lane-offset and duty checks now read both flops of each
 edge, main and twin flops sit symmetric about their gates, the scan and reset
 paths that leave a fence were freed for hold repair, and the interface

@@ -23,7 +23,7 @@ electrical, sdc, constrained and exceptions. The four failing items are the DAC 
     pass output_setup/func/FF  0.000506 ns
     pass output_hold/func/FF   0.003736 ns
 
-The cause is the one ``dac_window.rst`` gives: a lane and its forwarded clock can leave
+The cause is the one that the run record DAC window gives: a lane and its forwarded clock can leave
 through opposite QN edges of their flops and opposite XNOR arcs, and that spread with the
 derates on the unshared cells exceeds the 20 ps each side that the window leaves after
 the 10 ps uncertainty. The raw offsets in the project's table stay within 20.8 ps of the
