@@ -96,7 +96,7 @@ area.
      - +30.6 core_clk, +1.5 DAC lanes
      - 0
      - +1.7 DAC lanes at SS, +6.0 TT, +8.3 FF; core_clk +42.0 SS, +11.8 FF
-     - 0
+     - 1 track on 1 gcell edge after global routing, 0 router violations
      - 0
      - 28,713 (5,252)
 
