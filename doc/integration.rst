@@ -19,7 +19,7 @@ in both timing models with SS slower than FF, every port in the netlist and in
 both SPEF files, no fill or tap cell in the netlist, and an SDC that needs no
 other file and resolves on the netlist. The result goes to ``check.rpt`` in the
 same directory. The views describe the block as built, and the whole
-sign-off of run ``nor_lanes`` passes on it.
+sign-off of run ``release_1_0`` passes on it.
 
 .. list-table::
    :header-rows: 1
@@ -73,7 +73,7 @@ Clocks
      - 1.0 ns
      - from the west pin at mid-height. The block's tree has about 217 ps of
        insertion at SS to the mean register (sign-off figure of run
-       ``nor_lanes``), and the sixteen channels must get their ``core_clk``
+       ``release_1_0``), and the sixteen channels must get their ``core_clk``
        edges balanced, because the sync reaches all of them in one cycle
    * - ``pclk``
      - 10 ns
@@ -119,9 +119,10 @@ checks it at the pins (50.4 to 51.2%).
 Envelope latency
 ================
 
-The envelope latency measured in the testbench is 8 cycles (run
-``+test=workload``, printed as ``FIGURE envelope_latency_cycles``), against
-the specification's limit of 9. The bench counts from the release cycle that
+The envelope latency measured in the testbench is 8 cycles (the workload run,
+``+test=workload``, which prints it as ``FIGURE envelope_latency_cycles``, in
+the sign-off bench of run ``release_1_0``), against the specification's limit
+of 9. The bench counts from the release cycle that
 the specification defines for the first pulse (section Pipeline and leads) to
 the edge that puts its first sample on the pins.
 
@@ -178,7 +179,7 @@ Power
 
 With the switching activity of the bench's workload run (4.1 us of pulses at
 two samples per cycle), the block takes 55.3 mW at TT in the sign-off run of
-``nor_lanes``. The sixteen banks and two table macros take 50.7 mW of it
+``release_1_0``. The sixteen banks and two table macros take 50.7 mW of it
 (2.3 mW of it leakage), from their Liberty power alone, so that share is an
 estimate. The cells take about 4.6 mW, of which 0.06 mW is leakage. The
 activity comes from a zero-delay simulation, so glitch power is left out.
@@ -191,7 +192,7 @@ drops of the chip's top metal and of the block add. The block's own grid is
 aimed at 2% (14 mV of the nominal 0.7 V) in the stated case, and the chip
 keeps its part (bumps and top-metal distribution) to 1%. The project's own
 check measured 12.5 mV (VDD) and 13.0 mV (VSS) in the stated case in run
-``nor_lanes``, held to the whole 3%. The block's sign-off run checks the block
+``release_1_0``, held to the whole 3%. The block's sign-off run checks the block
 alone against 3% with every macro at its Liberty power (0.83%), so the chip's
 analysis must add the block's measured drop to its own.
 
@@ -234,7 +235,7 @@ nets from each tile's south edge to the west, which puts the column at
 What is not signed off
 ======================
 
-Nothing that the sign-off command checks is open in run ``nor_lanes``. The
+Nothing that the sign-off command checks is open in run ``release_1_0``. The
 figures that rest on estimates are the SRAM paths (typical view only, with a
 10% derate), the macros' power and their share of the IR drop, and the power's
 missing glitch share. The sign-off checks have limits of their own on this kit.

@@ -99,6 +99,15 @@ area.
      - 1 track on 1 gcell edge after global routing, 0 router violations
      - 0
      - 28,713 (5,252)
+   * - ``release_1_0``
+     - bdd0804
+     - clean checkout, make signoff and signoff run --release, both SIGNOFF PASS
+     - +30.6 core_clk, +1.5 DAC lanes
+     - 0
+     - +1.7 DAC lanes at SS, +6.0 TT, +8.3 FF; core_clk +42.0 SS, +11.8 FF
+     - the layout of ``nor_lanes``, reproduced
+     - 0
+     - 28,713 (5,252)
 
 Sizing
 ======
@@ -123,3 +132,5 @@ Records
 - ``first_route.rst``: the first pass through routing and the whole sign-off
 - ``dac_window.rst``: matching the DAC lanes to their forwarded clocks, with the SLVT lane flops of ``slvt_lanes``, the XOR lane gate of ``xor_lanes`` and the complementary twins and NOR2 stages of ``nor_lanes``, which close the window
 - ``frozen_signoff.rst``: the whole sign-off of the frozen RTL
+- ``nor_lanes_signoff.txt``: the verdict and own-check lines of run ``nor_lanes``
+- ``release_1_0_signoff.txt``: the verdict lines of release 1.0 (``make signoff``, ``signoff run --release``, ``make handoff``)

@@ -9,20 +9,27 @@ sixteen envelope banks and two pulse-table macros.
 
 ![Routed layout](doc/images/layout.png)
 
-The picture is the routed layout of run `nor_lanes`, drawn by `make readme-picture`
+The picture is the routed layout of run `release_1_0`, drawn by `make readme-picture`
 (signal and clock wires over the cells; the supply mesh and fill are hidden). The bank block
 is at the north edge, the pulse table in the south band, control in the west strip and the
 DDR fences at the east pins. The placed cells alone are drawn in `doc/images/placed.png`.
 
-## Status
+## Status: release 1.0
 
-Signed off. The whole sign-off of the latest layout (run `nor_lanes`, commit 1f1a048) gives
-SIGNOFF PASS with 28 checks passing and none failing, and the project's own checks all pass
-(`runs/nor_lanes_signoff.txt`). The DAC lanes meet the timed window against their forwarded
-clocks at SS, TT and FF, after four layouts with one XOR per lane had missed it at SS. Each
-lane flop now has a complementary twin, and the layout builds each lane and forwarded clock
-from two NOR2 stages, so that every pin edge comes from one flop edge
-(`runs/dac_window.rst`, fifth layout). `signoff/pending` is empty and has been removed.
+Release 1.0 is commit bdd0804. From a clean checkout, `make signoff` on that commit (run
+`release_1_0`) gives SIGNOFF PASS with 29 checks passing and none failing, the project's own
+checks all pass, and the committed per-lane table equals the one it builds. Later commits
+change only documents, the tools' step table and the generator's choice of which files name
+the table's commit, not the design, its constraints or its flow.
+`signoff run --release` on the same build also gives SIGNOFF PASS (29 checks). `make handoff`
+builds every hand-off view and its read-back passes (26 items). The verdict lines are in
+`runs/release_1_0_signoff.txt`. Nothing is open, and no pending list is kept.
+
+The DAC lanes meet the timed window against their forwarded clocks at SS, TT and FF, after
+four layouts with one XOR per lane had missed it at SS. Each lane flop now has a
+complementary twin, and the layout builds each lane and forwarded clock from two NOR2
+stages, so that every pin edge comes from one flop edge (run record DAC window, section
+Fifth layout). The layout is the one of run `nor_lanes`, which the release run reproduced.
 
 RTL freeze was declared at commit eba687d. The DAC lane change of commit 627c318 came after
 it, on the sign-off report of run `xor_lanes`, and left the outline unchanged. The outline
@@ -30,23 +37,25 @@ that the frozen netlist gave at 56% utilization is a core of 137.754 x 208.440 u
 of 142.074 x 212.760 um (30,228 um2); the flow holds it, and the locked limits bound the die
 area to it.
 
+Every figure below is from run `release_1_0` (commit bdd0804).
+
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| core_clk setup, SS | met | +30.6 ps | nor_lanes (1f1a048) |
-| hold, SS and FF | met | +42.0 ps SS, +11.8 ps FF (register paths) | nor_lanes (1f1a048) |
-| DAC window, timed (±30 ps less 10 ps uncertainty) | met at SS and FF | SS +1.5 ps (setup), +1.7 ps (hold); TT +6.6 / +6.0 ps; FF +8.4 / +8.3 ps | nor_lanes (1f1a048) |
-| DAC lane offset, raw, both edges | ±30 ps at SS and FF | worst 3.9 ps, 0 of 120 lane edges outside (`doc/lane_offsets.rst`) | nor_lanes, own check (1f1a048) |
-| forwarded-clock duty cycle | 47 to 53% | 50.7 to 51.2% SS, 50.4 to 50.8% FF | nor_lanes, own check (1f1a048) |
-| core_clk skew / insertion, SS | 80 / 350 ps | 32 / 217 ps (sign-off); 66 / 239 ps over every sink with SRAM clock pins (own check) | nor_lanes (1f1a048) |
-| samples per cycle | at least 2.0 | 2.00 | bench workload (1f1a048) |
-| envelope latency | at most 9 cycles | 8 | bench workload (1f1a048) |
-| outline | 1.5:1, 56% at RTL freeze | 137.754 x 208.440 um core, 1.51:1, 56.1% | nor_lanes (1f1a048) |
-| routing | signals on M1 to M7, M8 and M9 supply | 0 router violations, 0 DRC, LVS clean | nor_lanes (1f1a048) |
-| SLVT share | at most 32% of cells | 11.6% | nor_lanes, own check (1f1a048) |
-| static IR drop | 3% per rail | 0.83% (sign-off, every bank at 2.5 mW); 1.78% VDD, 1.86% VSS in the stated case (own check) | nor_lanes (1f1a048) |
-| coverage | 90% of lines and branches | 99.8% lines, 98.8% branches | nor_lanes (1f1a048) |
-| mutants | 85% of all, 70% of control | 26 of 30, 18 of 20 | nor_lanes (1f1a048) |
-| placed instances | 60,000 planned in the limits (about 50,000 estimated) | 31,529 at QUEUE_DEPTH 16 | nor_lanes (1f1a048) |
+| core_clk setup, SS | met | +30.6 ps | release_1_0 |
+| hold, SS and FF | met | +42.0 ps SS, +11.8 ps FF (register paths) | release_1_0 |
+| DAC window, timed (±30 ps less 10 ps uncertainty) | met at SS and FF | SS +1.5 ps (setup), +1.7 ps (hold); TT +6.6 / +6.0 ps; FF +8.4 / +8.3 ps | release_1_0 |
+| DAC lane offset, raw, both edges | ±30 ps at SS and FF | worst 3.9 ps, 0 of 120 lane edges outside (per-lane table in `doc/lane_offsets.rst`) | release_1_0, own check |
+| forwarded-clock duty cycle | 47 to 53% | 50.7 to 51.2% SS, 50.4 to 50.8% FF | release_1_0, own check |
+| core_clk skew / insertion, SS | 80 / 350 ps | 32 / 217 ps (sign-off); 66 / 239 ps over every sink with SRAM clock pins (own check) | release_1_0 |
+| samples per cycle | at least 2.0 | 2.00 | release_1_0, bench workload |
+| envelope latency | at most 9 cycles | 8 | release_1_0, bench workload |
+| outline | 1.5:1, 56% at RTL freeze | 137.754 x 208.440 um core, 1.51:1, 56.1% | release_1_0 |
+| routing | signals on M1 to M7, M8 and M9 supply | 0 router violations; 0 DRC markers judged in the 66 of 330 windows that the deck ran on; no shorts or opens in the metal traced to the pins (the kit has no LVS deck) | release_1_0 |
+| SLVT share | at most 32% of cells | 11.6% | release_1_0, own check |
+| static IR drop | 3% per rail | 0.83% (sign-off, every macro at its Liberty power); 1.78% VDD, 1.86% VSS in the stated case (own check) | release_1_0 |
+| coverage | 90% of lines and branches | 99.8% lines, 98.8% branches | release_1_0 |
+| mutants | 85% of all, 70% of control | 26 of 30, 18 of 20 | release_1_0 |
+| cells | 60,000 synthesized cells planned in the limits (about 50,000 placed estimated) | 25,166 synthesized, 31,529 placed at QUEUE_DEPTH 16 | release_1_0 |
 
 The window's margin at SS is small (1.5 ps). Most of what is left is the derates on the
 cells that a lane and its clock do not share, and the longer wire from the main pair's gate
@@ -54,10 +63,9 @@ to the second stage, which a later placement of the lane can shorten. The flow's
 timing reads the window about 6 ps worse than sign-off, and that difference has not been
 traced.
 
-The placed instance count is well under the planned size even at the largest legal queue
-depth.
-The sizing is recorded in `runs/README.rst`, and nothing was added to reach a count. The
-design is flat, so flat timing across a hierarchy does not apply.
+The cell count is well under the planned size even at the largest legal queue depth. The
+sizing is recorded in the table of runs (section Sizing), and nothing was added to reach a
+count. The design is flat, so flat timing across a hierarchy does not apply.
 
 ## Build and test
 
@@ -68,11 +76,12 @@ the project's sign-off.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the landing checks (the test command): model self-test, bench with mutants, flow through global placement with the floorplan and scan check, equivalence of the placed netlist, early sign-off |
+| `bash .ci/run` | the landing checks (the test command): model self-test, bench with coverage and mutants, the bench at queue depths 5, 6 and 7, flow through global placement with the floorplan and scan check, equivalence of the placed netlist, early sign-off |
 | `make bench` | the ten bench runs under the sign-off command |
 | `make place` | synthesis through detailed placement |
 | `make layout` | through clock trees, routing, the ECO, fill and GDS |
-| `make signoff` | the whole sign-off on the final layout, then the project's own checks (`checks/README.rst`) |
+| `make signoff` | the whole sign-off on the final layout, then the project's own checks (Own sign-off checks, in `checks/`), then the committed per-lane table against the one just built |
+| `make lane-table` | rebuilds the committed per-lane offset table from the final layout |
 | `make handoff` | the hand-off views: abstract LEF, SS and FF timing models, netlist, SPEF, SDC and GDS |
 | `make depth-check` | the bench at queue depths 5, 6 and 7, outside the sign-off bench |
 | `make lane-model` | the DAC lane model against sign-off (`LANE_MODEL_SET` picks a candidate search) |
@@ -87,5 +96,5 @@ the project's sign-off.
 - `doc/design_review.rst`: the review table
 - `doc/verification.rst`: bench runs, figures, coverage, mutants and what is not covered
 - `doc/integration.rst`: notes for chip integration
-- `doc/lane_offsets.rst`: the per-lane offset table of run `nor_lanes`, generated by `checks/lane_offsets.py`
+- `doc/lane_offsets.rst`: DAC lane offsets, the per-lane table of run `release_1_0`, generated by `checks/lane_offsets.py`
 - `runs/`: the table of runs and a record of each run that decided something
