@@ -210,14 +210,17 @@ PSLVERR
    * - STATUS
      - OKAY
      - posted
+   * - CONTROL (from release 1.1)
+     - OKAY
+     - posted
    * - any other address
      - PSLVERR
      - PSLVERR
 
 A transfer that completes with PSLVERR sets STATUS.error unless ``apb_rst`` is
 asserted. ``prdata`` is 0 for every read that completes with PSLVERR, with one
-exception: a read of ID, STATUS or CONFIG while only ``apb_core_rst`` is
-asserted returns the register's value, so that software can see
+exception: a read of ID, STATUS, CONFIG or CONTROL while only ``apb_core_rst``
+is asserted returns the register's value, so that software can see
 STATUS.core_reset.
 
 Address map
@@ -242,6 +245,8 @@ Addresses are bytes.
      - STATUS, read, write 1 to clear
    * - 0xC008
      - CONFIG, read-only
+   * - 0xC00C
+     - CONTROL, read and write (from release 1.1; release 1.0 answers PSLVERR)
    * - anything else
      - PSLVERR
 
@@ -343,6 +348,38 @@ CONFIG (0xC008) holds the build parameters. The other bits read 0.
      - 4
 
 CONFIG reads 0x0413_0910.
+
+CONTROL (0xC00C, from release 1.1) holds the channel mute. Bits 31:1 read 0,
+and writing them has no effect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 50 30
+
+   * - bit
+     - name
+     - function
+     - reset by
+   * - 0
+     - ``mute``
+     - 1 silences every lane and marker of both groups, 0 lets pulses through
+     - ``core_rst`` (reads 0 after reset)
+
+A CONTROL write goes through the FIFO like a STATUS write, in APB order with
+the memory writes, and takes effect in the core when ``write_port`` takes the
+entry. If it is taken at ``core_clk`` edge T, the pair launched at edge T+1 is
+the last with the old setting and the pair launched at T+2 the first with the
+new one (section `DAC port`_). While muted, every lane and marker is 0, as
+outside a pulse, and the forwarded clocks keep running. Fires, queues, the
+time counter, STATUS and every latency are as without the mute. A pulse that
+plays while muted is consumed as usual and ends at its own last pair.
+
+A CONTROL read returns the core's ``mute`` through a two-flop synchronizer
+into ``pclk``. A read whose setup phase ends at the fourth ``pclk`` edge after
+T or later shows the write, and one that ends at the third may. The read that
+first shows ``write_idle`` = 1 after the write may still show the old value,
+and every read after it shows the new one. The synchronizer has no reset, so a
+read right after ``presetn`` alone returns the value that the core holds.
 
 Memory windows
 ==============
@@ -461,6 +498,11 @@ pins from E, and its odd sample from the falling edge after E. The I lanes carry
 the 14-bit two's complement I value of each sample, the Q lanes the Q value.
 Outside a pulse, every lane and marker is 0. ``dac_x_mark`` is 1 for the whole
 pair while a pulse with ``mark_x`` = 1 plays, whatever ``enable_x`` is.
+While CONTROL.mute is 1 in the core, every lane and marker is 0 as well. A
+mute taken by ``write_port`` at edge T with count(T) = t applies to the pairs
+launched at edges with count t + 2 and later, both samples of each, so a
+pulse with start s is muted from its pair t + 2 - s on, and an unmute lets it
+through from the same pair of its own timing on.
 
 The forwarded clock of each group is high after the rising edge of ``core_clk``
 and low after the falling edge, launched by the same cells as its lanes. The
@@ -509,6 +551,12 @@ edge that sees either reset completes with PSLVERR. The posted writes still in
 the FIFO when either reset comes are lost, and STATUS.lost records a loss caused
 by ``core_rst_n``. ``presetn`` alone leaves the core running, so pulses and
 fires go on and only the write path is emptied.
+
+CONTROL.mute is cleared by ``core_rst`` only, at edge A. ``presetn`` alone
+keeps it, so a muted channel stays muted through it, and the first CONTROL
+read after it returns 1. A CONTROL write still in the FIFO when either reset
+comes is lost like any posted write. The specification's section Channel
+mute gives each case.
 
 Where requests meet
 ===================
@@ -577,3 +625,14 @@ Where requests meet
        a fire for 1,000 plays at 1,000
    * - a sync load at edge B, the first edge out of core reset
      - It takes effect
+   * - a CONTROL write and a pulse in play
+     - The pulse keeps its timing and is muted or unmuted from the pair
+       launched two edges after ``write_port`` takes the write. For example, a
+       pulse at 1000 of 64 pairs with a mute taken at count 1008 plays pairs
+       0 to 9 and is silent for pairs 10 to 63
+   * - a CONTROL write and memory writes
+     - Applied in APB order. A mute written after a table reload takes effect
+       after the reload's last word is applied
+   * - a CONTROL write and a STATUS write
+     - Independent. A CONTROL write clears no STATUS bit and a STATUS write
+       leaves ``mute`` as it is

@@ -225,6 +225,10 @@ What each reset does
      - kept
      - kept
      - kept
+   * - CONTROL.mute (release 1.1)
+     - cleared
+     - kept
+     - cleared
 
 A reset of either domain empties the write FIFO on both sides and holds both
 pointers at zero until both domains are out of reset. The datapath registers
@@ -702,6 +706,102 @@ of this window is in section `Timing budgets at SS`_. The duty cycle of the
 forwarded clock at the pin must stay within 47 to 53%. It follows the tree's
 duty cycle at the fence plus the rise and fall mismatch of the clock lane.
 
+Channel mute
+============
+
+Release 1.1 adds a software mute. Software can silence the channel's DAC
+outputs without stopping the time counter or the queues, for example while
+the pulse table is reloaded or a neighbouring channel is calibrated. Bit 0 of
+the CONTROL register (0xC00C, interface specification, section Registers) is
+``mute``. The mute masks only the lane and marker terms at the output
+registers of ``output_stage``. Everything in front of them runs as in 1.0:
+fires, queues, releases, the gate state and its countdown, the datapath
+clock-gate enable, STATUS and every latency. A pulse that plays while muted is
+consumed as usual and ends where it would have ended.
+
+While ``mute`` is 1 in the core, each output register loads what an inactive
+gate gives, 0 on all 14 bits of both samples of each lane and 0 on both
+markers. Both samples of a pair come from one output register load, so the
+mute starts and ends on a whole pair. The forwarded clocks keep running.
+
+Write path and timing
+---------------------
+
+A CONTROL write is posted through the write FIFO like a STATUS write, in
+order with memory writes, and ``write_port`` takes it in one cycle. Let T be
+the ``core_clk`` edge at which ``write_port`` takes the entry (the edge at
+which it pops it from the FIFO). The ``mute`` register loads bit 0 of the
+write at T, the output registers see it at T+1 and the DDR registers at T+2.
+So the pair launched at edge T+1 is the last one with the old setting and the
+pair launched at T+2 is the first one with the new setting, on both edges of
+the forwarded clock. With count(T) = t, a pulse with start s has its pairs
+k >= t + 2 - s muted (interface specification, section DAC port).
+
+For example, a pulse with s = 1000 and L = 64 plays pairs 0 to 63 at counts
+1000 to 1063. A mute taken at t = 1008 silences pairs 10 to 63, and an unmute
+taken at t = 1040 lets pairs 42 to 63 through again. The pulse still ends
+after pair 63, at count 1063.
+
+Read-back
+---------
+
+The ``mute`` register lives in the core, in ``write_port``. A CONTROL read
+returns it through a two-flop synchronizer into ``pclk``, like STATUS bits 1
+to 3, so that software always reads the core's value. A copy kept on the pclk
+side would disagree with the core after a reset of one domain alone.
+
+The synchronizer flops carry no reset, so that a read right after
+``presetn`` alone returns the value that the core still holds. They take the
+core's value at every ``pclk`` edge, and after the core reset of power-up they
+hold 0 within two ``pclk`` edges.
+
+A write taken at core edge T is shown by every read whose setup phase ends at
+the fourth ``pclk`` edge after T or later, and may be shown by one that ends
+at the third. The first synchronizer flop may resolve late at the first
+``pclk`` edge after T, and the second flop and the read data register take one
+edge each. The read that first shows ``write_idle`` = 1 after a CONTROL write
+may still show the old value, because the read pointer crosses through its
+own synchronizer. Every read after that one shows the new value.
+
+Resets
+------
+
+Only ``core_rst`` clears ``mute``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - case
+     - ``core_rst_n`` alone
+     - ``presetn`` alone
+   * - ``mute``
+     - 0 from edge A, the first edge that sees ``core_rst``
+     - kept, and the lanes stay muted or unmuted as they were
+   * - CONTROL write still in the FIFO
+     - lost, and STATUS.lost is set
+     - lost
+   * - CONTROL write taken before the reset is seen in the core
+     - applied, then cleared at edge A
+     - applied, and kept
+   * - CONTROL write whose setup phase ends in reset
+     - PSLVERR, no effect
+     - PSLVERR, no effect
+   * - CONTROL read during the reset
+     - PSLVERR, with the synchronized value, 0 from the read whose setup ends
+       at the fourth ``pclk`` edge after edge A
+     - PSLVERR, ``prdata`` 0
+   * - first CONTROL access after the reset ends
+     - a read returns 0, and a write is posted and applied as usual
+     - a read returns the core's value, and a write is posted and applied as
+       usual
+
+A CONTROL write cannot be taken in a cycle in which ``write_port`` sees
+either reset, so it is lost rather than half applied. After a core reset
+software must write CONTROL again to mute. Because the output registers clear
+on ``core_rst`` as in 1.0, a reset while muted leaves every lane 0 either
+way.
+
 Queue depth
 ===========
 
@@ -1120,6 +1220,124 @@ the twin pair's).
 
 SLVT cells are held to 32% of the cell count, LVT is free and RVT is the
 default.
+
+Release 1.1 ECO
+===============
+
+The mute is added to the signed-off layout of release 1.0 as a functional
+ECO. The 1.0 RTL, bench, constraints and layout scripts stay as they are, so
+that ``make`` still rebuilds the 1.0 database exactly, and the change lives in
+``eco/``. The ECO's netlist is judged by its own sign-off configuration,
+``medaka_pgc-mute``, with the same locked limits.
+
+RTL change
+----------
+
+The change is a patch to a copy of the RTL, made under ``build/``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit
+     - change
+   * - ``apb_slave``
+     - decodes 0xC00C for reads and posted writes, and returns the synchronized
+       ``mute`` in bit 0 of a CONTROL read
+   * - ``write_port``
+     - holds ``mute``, loaded when it takes a CONTROL entry and cleared by
+       ``core_rst``. The STATUS clear decode, which in 1.0 matches both FIFO
+       addresses 0x3001 and 0x3003, is narrowed to 0x3001
+   * - ``output_stage``
+     - each lane term and marker term of the output registers is ANDed with
+       ``!mute``
+   * - ``medaka_pgc``
+     - wires ``mute`` from ``write_port`` to ``output_stage`` and
+       ``apb_slave``
+
+The registers whose next state changes are the 58 output registers (four
+14-bit samples and two markers), the three core sticky STATUS bits, and in
+``apb_slave`` the error, post and bit 0 read data registers of the setup
+phase. Three flops are new: ``mute`` and the two synchronizer flops. The
+reference model and the testbench get the same change as patches, with the
+new expected streams.
+
+Netlist change
+--------------
+
+We synthesize the patched RTL with the 1.0 synthesis script and compare it
+with the 1.0 synthesized netlist register by register. Each register's D
+input cone, traced back to registers, macros, ports and constants, is written
+as a canonical expression of cell types, pins and leaf names. A register whose
+expression differs, or which is new, is a changed register. Its whole cone is
+copied from the patched netlist into the 1.0 final database as new cells, with
+the leaves joined to the nets of the registers and ports of the same name. The
+changed register's D pin is moved to the copy's output, and gates of the old
+cone that are left without a load are removed, repeatedly, until none is
+left. The old cone is not edited in place because synthesis gives its gates
+and nets new names, so only the registers can be matched.
+
+Before the layout step the ECO writes down its estimates from the two
+synthesized netlists: the cells in the changed cones of the patched netlist
+plus the new flops (cells added), and the cells in the same cones of the 1.0
+netlist (cells removed). The goals allow twice each estimate, because the 1.0
+layout carries repair buffers and resized cells on the old cones.
+
+Layout change
+-------------
+
+The script works on a copy of 1.0's final database:
+
+1. Fillers are taken out and their places recorded.
+2. The cones are copied and the dead gates swept.
+3. The new flops become scan flops of the same threshold voltage as their
+   neighbours. ``mute`` goes on the core leaf that clocks the sticky STATUS
+   bits and the two synchronizer flops on the pclk leaf of the STATUS
+   synchronizer. Each new flop is put into the scan chain of its own clock,
+   between two rising-edge flops, so full scan stays full.
+4. Every 1.0 cell is locked and the new cells are placed at the centre of the
+   pins that they connect to, then legalized into free sites. No 1.0 cell
+   moves.
+5. Only nets whose pins changed get new wires: their old wires are removed,
+   and the global and detailed router run incrementally.
+6. Fillers go back where no new cell sits, with their 1.0 names, and the
+   remaining gaps are filled. The GDS is merged as in 1.0.
+
+The DAC lane cells, their nets and the forwarded-clock cells are not touched
+by any step. The ECO's own timing step times the result at SS and FF in
+sessions of one corner, and repairs hold only on nets that the ECO created.
+
+Sign-off of the ECO
+-------------------
+
+``signoff/medaka_pgc_mute.toml`` includes the locked limits, names the patched
+copy of the design and the patched RTL's synthesized netlist, and keeps in its
+``[frozen]`` table the ports, pins, pin order, outline, placement, clock tree
+and the supply layers M8 and M9 of the 1.0 final database. The removed gates
+and the new clock sinks are listed under ``except`` with their reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - goal
+     - bound
+   * - ``cells_moved``
+     - 0
+   * - ``cells_added``
+     - at most twice the estimate
+   * - ``cells_removed``
+     - at most twice the estimate
+   * - DAC lane cells, lane nets and forwarded-clock cells
+     - unchanged in master, place, connections and wires (own check)
+   * - each lane's timed window slack at SS and FF
+     - within 0.5 ps of release 1.0, from the two per-lane tables (own check)
+
+The new crossing, ``mute`` into ``pclk``, gets its own ``[[crossing]]`` row.
+``make signoff`` rebuilds and signs off both databases and runs the own checks
+on each, among them the scan shift through every chain and the reset X-check.
+Each release keeps its own per-lane table, and its header names the last
+commit of that layout's own inputs.
 
 Verification
 ============
