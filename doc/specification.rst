@@ -734,7 +734,10 @@ which it pops it from the FIFO). The ``mute`` register loads bit 0 of the
 write at T, the output registers see it at T+1 and the DDR registers at T+2.
 So the pair launched at edge T+1 is the last one with the old setting and the
 pair launched at T+2 is the first one with the new setting, on both edges of
-the forwarded clock. With count(T) = t, a pulse with start s has its pairs
+the forwarded clock. A write posted at ``pclk`` edge P into an empty FIFO, with
+``write_port`` idle, is taken at the third ``core_clk`` edge after P, or at
+the fourth if the first synchronizer flop of the write pointer resolves late.
+Behind other entries it is taken after them. With count(T) = t, a pulse with start s has its pairs
 k >= t + 2 - s muted (interface specification, section DAC port).
 
 For example, a pulse with s = 1000 and L = 64 plays pairs 0 to 63 at counts
