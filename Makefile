@@ -142,6 +142,7 @@ $(B)/final/$(DESIGN).gds: $(B)/final/$(DESIGN).odb flow/merge_gds.py
 layout: gds routed-picture
 
 include flow/handoff.mk
+include eco/eco.mk
 
 # Small pictures of the placed and routed layout, committed
 readme-picture: $(B)/place/$(DESIGN).odb $(B)/final/$(DESIGN).odb flow/picture.tcl flow/routed_picture.tcl
