@@ -7,3 +7,6 @@ EQUIV_DIR ?= build/medaka_pgc/equiv
 .PHONY: equiv
 equiv:
 	THREADS=$(or $(THREADS),4) tools/eqcheck/run.sh $(EQUIV_NETLIST) $(EQUIV_DIR) $(EQUIV_STAGES)
+
+# Proof that two synthesized netlists are equal, register by register
+NETLIST_EQUIV_CMD = bash tools/eqcheck/compare_netlists.sh
