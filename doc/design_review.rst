@@ -8,7 +8,9 @@ come from the first review, rows S1 to S3 from a second review of the
 revised plan, and rows D1 to D8 from a review of the change to the DAC lanes
 (complementary twins, two NOR2 stages and a leaf per clock edge). That review
 ran beside the first trial layout of the change, and its findings were acted
-on before the final layout. These rows are its only record. The last column names the bench run or check that covers the
+on before the final layout. These rows are its only record. Rows E1 to E5
+come from the plan's own review of the release 1.1 mute, and rows M1 to M6
+from a review of its specification and ECO plan before any RTL was written. The last column names the bench run or check that covers the
 fix and gives its outcome where it has run. Bench runs are named by their
 plusarg and the project's own checks by their make target (Own sign-off
 checks). The bench outcomes are from the latest run of the ten runs on the
@@ -271,3 +273,105 @@ RTL, which all pass.
        records were updated with the change, and the pending list was emptied
        once the whole sign-off passed. The outline is unchanged.
      - No test applies. Done.
+   * - E1
+     - high
+     - The ECO copies the changed registers' cones into the database and
+       sweeps the dead gates. The output registers and the STATUS clear
+       decode (which also matches 0xC00C) get new cones and lose their old
+       gates, and the frozen placement check counts every removed cell, so it
+       fails with only the new clock sinks excepted.
+     - The replaced gates are listed under ``except`` with their reason, and
+       the ``cells_removed`` goal bounds them, estimated from the patch's
+       synthesis before the layout step.
+     - The ECO's ``frozen`` check and its ``cells_added``, ``cells_removed``
+       and ``cells_moved`` figures.
+   * - E2
+     - high
+     - Forcing the gate inactive stops its countdown, and lets the datapath
+       clock gate close. A pulse muted at pair 10 of 64 and unmuted 40 cycles
+       later would play 54 more pairs, 40 past its end.
+     - The mute masks only the lane and marker terms at the output registers.
+       Gate state, countdown and clock-gate enable run as in 1.0.
+     - Bench runs with mute and unmute inside a pulse, lanes and markers
+       checked against the model up to and after its last pair.
+   * - E3
+     - high
+     - A pclk copy of the mute disagrees with the core after one reset alone.
+       ``core_rst_n`` alone clears the core bit and keeps the copy, and
+       ``presetn`` alone clears the copy while the lanes stay muted.
+     - Read-back is the core's bit through a two-flop synchronizer, and only
+       ``core_rst`` clears it.
+     - Bench: each reset alone while muted, CONTROL read after it and the
+       lanes checked.
+   * - E4
+     - high
+     - The committed per-lane table is compared byte for byte and its header
+       names the last commit of the flow, constraints and RTL. An ECO script
+       committed under ``flow/`` would change the 1.0 header and fail 1.0's
+       table check, and one table cannot equal both releases.
+     - Each release keeps its own table, held to its own build, with a header
+       commit from that layout's own inputs. The ECO's scripts live in
+       ``eco/`` and the 1.0 stages are not edited.
+     - ``make signoff`` from a clean checkout, with both table checks.
+   * - E5
+     - medium
+     - A goal on the window at TT has no figure, because the sign-off slack
+       figures are the worst over all endpoints and the lane table covers SS
+       and FF only. New hold paths from the mute flop can move the FF hold
+       figure with no lane touched.
+     - The window is compared lane by lane from the two tables' timed slack
+       at SS and FF, within 0.5 ps.
+     - ``make lane-window`` on the 1.1 table against 1.0's.
+   * - M1
+     - high
+     - The 1.0 database has 359,150 fillers in every free site. Each new cell
+       displaces some (the mute flop covers 12 or 13), the frozen placement
+       check counts them as removed start cells, and new fillers in the gaps
+       count as added cells, so both figures could reach 3 to 4 times the
+       estimates.
+     - 1.0 fillers that no new cell covers come back under their own names,
+       the displaced ones are listed under ``except``, and the estimates
+       leave fill out. Where the figures count fill anyway, the goal is
+       judged as given and a miss is listed with its cause.
+     - The ECO's ``frozen`` check and its figures.
+   * - M2
+     - high
+     - The changed output registers sit in the rows next to both DAC fences
+       (``q_even[4]`` at y 86.94 um, one row from the ddr_q fence), so their
+       copied cones and new wires would land beside the lanes, and the router
+       can move neighbouring wires whatever their status.
+     - New cells keep two rows away from each fence, and the ECO script
+       compares every lane wire with 1.0's and stops on a difference.
+     - ``make eco-lanes`` and the lane window comparison.
+   * - M3
+     - medium
+     - The copied cones get no repair. The mute net spans about 250 um from
+       the sticky-bit leaf to the output registers, past the flop's
+       capacitance limit at SS.
+     - The new flops go on the leaf nearest to their placed position, and
+       slew, capacitance, setup and hold are repaired on the ECO's own cells
+       and nets.
+     - The ECO's electrical and slack checks at SS and FF.
+   * - M4
+     - low
+     - ``write_port``'s head check admits only 0x3001 in the register page
+       and fires on the first CONTROL write (0x3003).
+     - The RTL patch adds 0x3003 to it.
+     - Every bench run with a CONTROL write.
+   * - M5
+     - low
+     - The read-back text said the synchronizer holds 0 within two ``pclk``
+       edges of the power-up reset. A first flop that resolves late needs
+       three.
+     - The specification now says three, matching the read at the fourth
+       edge.
+     - Bench: core reset alone while muted, CONTROL read after it.
+   * - M6
+     - low
+     - The DAC port text gave the mute rule in counts. After a backward sync
+       or the counter's wrap, a pulse that the RTL mutes falls outside that
+       rule.
+     - The rule is given in edges (the pair at T+2 and every later pair until
+       the next CONTROL write takes effect), with counts only for a pulse in
+       play.
+     - The reference model follows the edge rule.

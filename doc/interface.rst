@@ -499,10 +499,11 @@ the 14-bit two's complement I value of each sample, the Q lanes the Q value.
 Outside a pulse, every lane and marker is 0. ``dac_x_mark`` is 1 for the whole
 pair while a pulse with ``mark_x`` = 1 plays, whatever ``enable_x`` is.
 While CONTROL.mute is 1 in the core, every lane and marker is 0 as well. A
-mute taken by ``write_port`` at edge T with count(T) = t applies to the pairs
-launched at edges with count t + 2 and later, both samples of each, so a
-pulse with start s is muted from its pair t + 2 - s on, and an unmute lets it
-through from the same pair of its own timing on.
+CONTROL write taken by ``write_port`` at edge T sets both samples of the pair
+launched at edge T+2 and of every pair after it, until the next CONTROL write
+takes effect the same way. A backward sync or the wrap of the counter does
+not change that. For a pulse in play with start s and count(T) = t, the
+change applies from its pair t + 2 - s on.
 
 The forwarded clock of each group is high after the rising edge of ``core_clk``
 and low after the falling edge, launched by the same cells as its lanes. The

@@ -737,8 +737,13 @@ pair launched at T+2 is the first one with the new setting, on both edges of
 the forwarded clock. A write posted at ``pclk`` edge P into an empty FIFO, with
 ``write_port`` idle, is taken at the third ``core_clk`` edge after P, or at
 the fourth if the first synchronizer flop of the write pointer resolves late.
-Behind other entries it is taken after them. With count(T) = t, a pulse with start s has its pairs
-k >= t + 2 - s muted (interface specification, section DAC port).
+Behind other entries it is taken after them.
+
+The setting holds for every later pair until the pair launched two edges
+after the next CONTROL write is taken, whatever the count does in between (a
+backward sync or the wrap of the counter). For a pulse in play with start s
+and count(T) = t, that means pairs k >= t + 2 - s (interface specification,
+section DAC port).
 
 For example, a pulse with s = 1000 and L = 64 plays pairs 0 to 63 at counts
 1000 to 1063. A mute taken at t = 1008 silences pairs 10 to 63, and an unmute
@@ -756,7 +761,8 @@ side would disagree with the core after a reset of one domain alone.
 The synchronizer flops carry no reset, so that a read right after
 ``presetn`` alone returns the value that the core still holds. They take the
 core's value at every ``pclk`` edge, and after the core reset of power-up they
-hold 0 within two ``pclk`` edges.
+hold 0 within three ``pclk`` edges of edge A (the first flop may resolve late
+at the first of them).
 
 A write taken at core edge T is shown by every read whose setup phase ends at
 the fourth ``pclk`` edge after T or later, and may be shown by one that ends
@@ -1262,6 +1268,8 @@ The registers whose next state changes are the 58 output registers (four
 14-bit samples and two markers), the three core sticky STATUS bits, and in
 ``apb_slave`` the error, post and bit 0 read data registers of the setup
 phase. Three flops are new: ``mute`` and the two synchronizer flops. The
+head check of ``write_port``, an assertion on the FIFO addresses, also admits
+0x3003. The
 reference model and the testbench get the same change as patches, with the
 new expected streams.
 
@@ -1293,17 +1301,20 @@ The script works on a copy of 1.0's final database:
 
 1. Fillers are taken out and their places recorded.
 2. The cones are copied and the dead gates swept.
-3. The new flops become scan flops of the same threshold voltage as their
-   neighbours. ``mute`` goes on the core leaf that clocks the sticky STATUS
-   bits and the two synchronizer flops on the pclk leaf of the STATUS
-   synchronizer. Each new flop is put into the scan chain of its own clock,
-   between two rising-edge flops, so full scan stays full.
-4. Every 1.0 cell is locked and the new cells are placed at the centre of the
+3. Every 1.0 cell is locked and the new cells are placed at the centre of the
    pins that they connect to, then legalized into free sites. No 1.0 cell
-   moves.
-5. Only nets whose pins changed get new wires: their old wires are removed,
-   and the global and detailed router run incrementally.
-6. Fillers go back where no new cell sits, with their 1.0 names, and the
+   moves. A keep-out two rows deep around each DAC fence holds new cells
+   away from the lanes.
+4. The new flops become scan flops (``SDFH``) of their synthesized drive and
+   threshold voltage. Each goes on the leaf of its own clock that is nearest
+   to where it was placed, and into the scan chain in front of the nearest
+   rising-edge flop of that leaf, so full scan stays full.
+5. Slew, capacitance and setup are repaired on the new cells and nets only,
+   with every 1.0 cell and net held, and hold likewise.
+6. Only nets whose pins changed get new wires: their old wires are removed,
+   and the global and detailed router run incrementally. The script then
+   compares the lane wires with 1.0's and stops on any difference.
+7. Fillers go back where no new cell sits, with their 1.0 names, and the
    remaining gaps are filled. The GDS is merged as in 1.0.
 
 The DAC lane cells, their nets and the forwarded-clock cells are not touched
@@ -1316,8 +1327,11 @@ Sign-off of the ECO
 ``signoff/medaka_pgc_mute.toml`` includes the locked limits, names the patched
 copy of the design and the patched RTL's synthesized netlist, and keeps in its
 ``[frozen]`` table the ports, pins, pin order, outline, placement, clock tree
-and the supply layers M8 and M9 of the 1.0 final database. The removed gates
-and the new clock sinks are listed under ``except`` with their reason.
+and the supply layers M8 and M9 of the 1.0 final database. The removed gates,
+the new clock sinks and the 1.0 fillers that new cells displace are listed
+under ``except`` with their reason. Fill cells carry no logic, so the cell
+estimates leave them out. Where the sign-off figures count them, the goals
+are judged on the figures as given and a miss is listed with its cause.
 
 .. list-table::
    :header-rows: 1
