@@ -24,7 +24,7 @@ FLOW_COMMON := flow/common.tcl flow/config.mk tools/tools.mk
 .PHONY: all synth floorplan pdn scan global-place place ci-flow check-placed picture FORCE
 .DELETE_ON_ERROR:
 
-all: layout picture
+all: layout picture eco
 
 # Content stamps
 # A stage depends on the hash of its inputs, and the hash file is rewritten
@@ -198,15 +198,23 @@ ci-early: $(B)/global_place/$(DESIGN).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(B)/global_place/$(DESIGN).def --out build/signoff/early
 
 # Sign-off
-# The whole sign-off run on the final layout, then the project's own checks
-# of what the command does not measure, then the committed per-lane table
-# against the one just built. All run even if one fails.
-.PHONY: signoff lane-table lane-table-check
+# The whole sign-off run of each release on its final layout, then the
+# project's own checks of what the command does not measure, then the
+# committed per-lane table against the one just built. Release 1.0 is the
+# layout that the flow builds, and release 1.1 the ECO on it (eco/eco.mk).
+# All run even if one fails.
+.PHONY: signoff signoff-1-0 lane-table lane-table-check
 RUN_NAME ?= release_1_0
 export RUN_NAME
-LANE_TABLE := doc/lane_offsets.rst
+LANE_TABLE ?= doc/lane_offsets.rst
 
-signoff: layout picture
+signoff: layout picture eco
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-1-0 || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	exit $$status
+
+signoff-1-0:
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

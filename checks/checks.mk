@@ -5,7 +5,7 @@
 include tools/checks.mk
 
 OWN_CHECKS := reset-xcheck scan-shift lane-offsets clock-duty clock-tree floorplan-check ir-drop clock-slew
-OWN_CHECK_OUT := build/owncheck
+OWN_CHECK_OUT ?= build/owncheck
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -29,16 +29,23 @@ SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 export SIGNOFF_OUT
 
 # Functional checks
+# A later release passes its own design file, bench and chain list.
+RESET_XCHECK_ARGS ?=
+SCAN_SHIFT_ARGS ?=
+
 reset-xcheck:
-	@python3 checks/reset_xcheck.py --scratch $(OWN_CHECK_OUT)/reset_xcheck
+	@python3 checks/reset_xcheck.py --scratch $(OWN_CHECK_OUT)/reset_xcheck $(RESET_XCHECK_ARGS)
 
 scan-shift:
-	@python3 checks/scan_shift.py --scratch $(OWN_CHECK_OUT)/scan_shift
+	@python3 checks/scan_shift.py --scratch $(OWN_CHECK_OUT)/scan_shift $(SCAN_SHIFT_ARGS)
 
 # Timing checks of the latest layout, one corner per session
+# The per-lane table's header names the last commit of the layout's inputs.
+LANE_INPUTS ?= rtl constraints flow design.json tools/synth.tcl tools/tools.mk tools/gds.mk
+
 lane-offsets:
 	@python3 checks/lane_offsets.py --report $(OWN_CHECK_OUT)/lane_offsets/lane_offsets.rst \
-	  --timed $(SIGNOFF_OUT) --run $(RUN_NAME)
+	  --timed $(SIGNOFF_OUT) --run $(RUN_NAME) --inputs $(LANE_INPUTS)
 
 clock-duty:
 	@python3 checks/clock_duty.py

@@ -19,10 +19,12 @@ parser.add_argument("--window", type=float, default=WINDOW_PS)
 parser.add_argument("--report", default="build/owncheck_scratch/lane_offsets/lane_offsets.rst")
 parser.add_argument("--timed", help="output folder of the sign-off run whose window slacks go beside the offsets")
 parser.add_argument("--run", help="name of the run that the table comes from")
+parser.add_argument("--inputs", nargs="+", default=["rtl", "constraints", "flow", "design.json", "tools/synth.tcl",
+                                                     "tools/tools.mk", "tools/gds.mk"],
+                    help="files and folders whose last commit names the layout that the table describes")
 args = parser.parse_args()
 
-# Files whose last commit names the layout that the table describes
-LAYOUT_INPUTS = ["rtl", "constraints", "flow", "tools", "design.json", ":(exclude)*.rst"]
+LAYOUT_INPUTS = args.inputs + [":(exclude)*.rst"]
 
 
 def fail(figure):

@@ -23,8 +23,9 @@ def latest_stage():
 
 def signoff_spef(corner):
     """Extracted parasitics of the last sign-off run at a corner, if any."""
-    folders = [os.environ.get("SIGNOFF_OUT", ""), "build/signoff/medaka_pgc"]
-    for folder in filter(None, folders):
+    # A release's checks read only its own sign-off run.
+    folders = [os.environ.get("SIGNOFF_OUT") or "build/signoff/medaka_pgc"]
+    for folder in folders:
         for spef in sorted(pathlib.Path(folder).rglob("parasitics/*.spef")):
             name = spef.stem.lower()
             if any(word in name for word in CORNER_NAMES[corner]):

@@ -11,7 +11,9 @@ import sys
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", default="build/medaka_pgc/synth/medaka_pgc.v")
-parser.add_argument("--rtl", nargs="*", help="RTL files in place of design.json's")
+parser.add_argument("--rtl", nargs="*", help="RTL files in place of the design file's")
+parser.add_argument("--design", default="design.json", help="design file that lists the RTL")
+parser.add_argument("--bench", default="tb/reset_xcheck_tb.sv")
 parser.add_argument("--scratch", default="build/owncheck_scratch/reset_xcheck")
 parser.add_argument("--seed", default="1")
 args = parser.parse_args()
@@ -20,7 +22,7 @@ simulator = shlex.split(os.environ.get("CHECK_SIM", ""))
 threads = os.environ.get("CHECK_THREADS", "4")
 scratch = pathlib.Path(args.scratch)
 scratch.mkdir(parents=True, exist_ok=True)
-bench = "tb/reset_xcheck_tb.sv"
+bench = args.bench
 macro_models = sorted(str(path) for path in pathlib.Path("sim").glob("*.sv"))
 
 
@@ -40,7 +42,7 @@ models = subprocess.run(
 if models.returncode != 0:
     fail("cell models could not be written")
 
-rtl_files = args.rtl or json.load(open("design.json"))["files"]
+rtl_files = args.rtl or json.load(open(args.design))["files"]
 views = {
     "rtl": rtl_files + macro_models + [bench],
     "netlist": macro_models + [args.netlist, bench],
