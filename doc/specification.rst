@@ -847,7 +847,7 @@ block comes nearest the estimate of about 50,000 placed instances. The first
 synthesis, at depth 8, gave 21,949 cells and 28,984 placed instances (5,811 of
 them taps and end caps, run ``trial_place``). At depth 16, the largest legal
 value, synthesis gave 25,102 cells and placement 32,833 instances (6,203 taps
-and end caps, run ``sizing``). Every legal depth stays below the estimate, so
+and end caps, run ``trial_place``, frozen RTL column). Every legal depth stays below the estimate, so
 ``QUEUE_DEPTH`` is 16, the nearest. The count is reported as it is, and nothing
 was added to the design to reach the estimate. The RTL accepts 6 to 16.
 

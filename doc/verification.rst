@@ -70,6 +70,17 @@ assertions are active in every run: the three parts of a pulse meet at the
 output stage, no push goes into a full queue, releases of one queue are at least
 2 cycles apart and no carrier entry is pushed late.
 
+The sign-off command builds the bench in Verilator 5.046, which evaluates
+concurrent assertions unless ``--no-assert`` is given, and its build line does
+not give it. We checked this on a scratch copy of the project, with the bench
+run by the sign-off command into an output folder of its own. With
+``stage_count`` of ``ddr_out`` changed to compare with 2, every one of the ten
+runs stopped with ``Assertion failed`` and the verdict was SIGNOFF FAIL, and
+with the comparison of ``twins_rise`` inverted the same happened. The
+unchanged copy passed all ten runs. The assertions that have a ``disable iff``
+were not made to fail one by one. The depth check runs the same assertions in
+the simulator at depths 5, 6 and 7.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 80
@@ -241,13 +252,7 @@ Not covered
 * Simulation is zero-delay. The DAC window, the duty cycle and every other
   timing target rest on static timing only.
 * The twin assertions of ``ddr_out`` compare with ``===``, so a twin and its
-  flop that are both unknown pass. Only the review of the DAC lane change saw
-  one fire, on a twin that loads the uncomplemented data, in a simulation of
-  its own that the project did not keep.
-* The sign-off command builds the bench in Verilator, and its build line shows
-  no switch that enables assertions, so the RTL's concurrent assertions may not
-  be evaluated there. The depth check runs the bench in the simulator, which
-  evaluates them, at depths 5, 6 and 7.
+  flop that are both unknown pass.
 * The RTL-to-netlist check of the sign-off run proves every output and 6,612
   of 7,093 registers' next states. The other 481 compare points, in the
   CORDIC's pipeline, rest on 64 random runs of 20,000 cycles. Every

@@ -27,7 +27,8 @@ area.
      - not routed
      - not routed
      - 27,445 (3,420 synthesized)
-   * - ``sizing`` (QUEUE_DEPTH 16)
+   * - ``sizing`` (QUEUE_DEPTH 16, no record; its counts are in the record
+       of ``trial_place``, frozen RTL column)
      - 2d9311f
      - detailed placement
      - +38.5
@@ -115,7 +116,8 @@ Sizing
 The requirements ask for the legal ``QUEUE_DEPTH`` that comes nearest 50,000 placed
 instances. The first synthesis, at a depth of 8, gave 21,949 cells and 28,984 placed
 instances (5,811 of them taps and end caps). At 16, the largest legal depth, synthesis gave
-25,102 cells and placement 32,833 instances (6,203 taps and end caps), so 16 is the value
+25,102 cells and placement 32,833 instances (6,203 taps and end caps, record
+``trial_place``, frozen RTL column), so 16 is the value
 nearest the estimate. The design is about 35% smaller than the estimate, and that is
 reported as it is: the queues, the multipliers and the CORDIC are at full size and nothing
 was added to reach a count. After the clock tree, repair and the hold ECO the final layout
