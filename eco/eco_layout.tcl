@@ -86,7 +86,8 @@ proc net_of {reference} {
     }
     port {
       # An input port feeds its loads through the buffer that the flow put
-      # on it, so new loads go behind that buffer too.
+      # on it, which repair may have resized, so new loads go behind that
+      # buffer too.
       set net [[$block findBTerm [lindex $reference 1]] getNet]
       set loads {}
       foreach pin [$net getITerms] {
@@ -94,7 +95,7 @@ proc net_of {reference} {
           lappend loads $pin
         }
       }
-      if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] getName] eq $::env(PORT_BUFFER)} {
+      if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
         foreach pin [[[lindex $loads 0] getInst] getITerms] {
           if {[$pin isOutputSignal]} {
             return [$pin getNet]
