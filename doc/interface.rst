@@ -376,7 +376,8 @@ plays while muted is consumed as usual and ends at its own last pair.
 
 A CONTROL read returns the core's ``mute`` through a two-flop synchronizer
 into ``pclk``. A read whose setup phase ends at the fourth ``pclk`` edge after
-T or later shows the write, and one that ends at the third may. The read that
+T or later shows the write, one that ends at the third may, and one that ends
+at the second or earlier does not. The read that
 first shows ``write_idle`` = 1 after the write may still show the old value,
 and every read after it shows the new one. The synchronizer has no reset, so a
 read right after ``presetn`` alone returns the value that the core holds.

@@ -765,8 +765,8 @@ hold 0 within three ``pclk`` edges of edge A (the first flop may resolve late
 at the first of them).
 
 A write taken at core edge T is shown by every read whose setup phase ends at
-the fourth ``pclk`` edge after T or later, and may be shown by one that ends
-at the third. The first synchronizer flop may resolve late at the first
+the fourth ``pclk`` edge after T or later, may be shown by one that ends at
+the third, and is not shown by one that ends at the second or earlier. The first synchronizer flop may resolve late at the first
 ``pclk`` edge after T, and the second flop and the read data register take one
 edge each. The read that first shows ``write_idle`` = 1 after a CONTROL write
 may still show the old value, because the read pointer crosses through its

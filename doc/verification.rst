@@ -126,6 +126,50 @@ All ten runs pass on the RTL in the latest run of the sign-off command's bench
 and mutant checks, in about 1.7 s of simulation together (run ``nor_lanes``). Every reset run
 holds its resets for the minimum length of 40 ns.
 
+Release 1.1 bench
+-----------------
+
+The mute is tested by a patched copy of the bench (``eco/bench.patch``), which
+the ECO's sign-off configuration runs on the patched RTL. It adds two runs, so
+the bench has twelve, and reads its cases from the patched copy through
+``+cases=``. Each CONTROL write's take edge T is computed from the ``pclk``
+edge at which the write is posted (the third ``core_clk`` edge after it, with
+the FIFO empty and ``write_port`` idle), so the bench needs no probe inside
+the design and also runs on the netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - what it checks
+   * - ``+test=mute``
+     - case ``mute`` against the model at every edge, with 14 CONTROL writes.
+       For each write the pairs launched at T+1 (old setting) and T+2 (new
+       setting) on both edges, the muted pair all 0, and CONTROL read back at
+       the second ``pclk`` edge after T (old value) and at the fourth (new).
+       Mute and unmute inside a long pulse, at a pulse's pair 0 and at its last
+       pair, an unmuted pulse that still ends at its own last pair, pulse
+       trains 4 cycles apart, the counter's wrap and a backward sync, and
+       writes of bits 31:1 alone. Before the case, the register's value, PSLVERR
+       at the addresses next to 0xC00C, and CONTROL and STATUS writes leaving
+       each other's bits alone
+   * - ``+test=mute_reset``
+     - eight events of one reset alone while muted, with CONTROL reads and
+       writes back to back from the first ``pclk`` cycle after the pin rises,
+       four events with a CONTROL write posted just before a pin falls (lost
+       and taken), then case ``mute`` again
+
+Run ``apb`` of the patched bench probes 0xC00E in place of 0xC00C, which is no
+longer an error, so it keeps its 15 bad reads and 7 bad writes. The bench
+leaves the read at the third ``pclk`` edge after T unchecked, because the
+specification lets it show either value, and it assumes a ``pclk`` period of
+exactly ten core cycles, which holds at the signed-off period. On the 1.0 RTL
+the ten 1.0 runs pass and the two new runs fail on PSLVERR at 0xC00C. The
+mutant check of the ECO's configuration drew no mutant in the mute logic, so
+the mutant figures say nothing about the new checks, and only the run on the
+1.0 RTL shows that they can fail.
+
 Results
 =======
 
