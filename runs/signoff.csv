@@ -15,3 +15,19 @@ medaka_pgc,setup_slack_ns,0.001545
 medaka_pgc,synth_cells,25176
 medaka_pgc,timed_endpoints,38431
 medaka_pgc,wire_length_um,256486
+medaka_pgc-mute,bench_envelope_latency_cycles,8
+medaka_pgc-mute,bench_samples_per_cycle,2
+medaka_pgc-mute,cell_area_um2,5265.48
+medaka_pgc-mute,core_area_um2,28713.4
+medaka_pgc-mute,die_area_um2,30227.7
+medaka_pgc-mute,excepted_endpoints,1476
+medaka_pgc-mute,exceptions,13
+medaka_pgc-mute,hold_slack_ns,0.001684
+medaka_pgc-mute,max_delays_ns,1
+medaka_pgc-mute,multicycles,-1
+medaka_pgc-mute,period_ns,1
+medaka_pgc-mute,power_mw,55.3136
+medaka_pgc-mute,setup_slack_ns,0.001545
+medaka_pgc-mute,synth_cells,25192
+medaka_pgc-mute,timed_endpoints,38446
+medaka_pgc-mute,wire_length_um,257861
