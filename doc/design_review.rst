@@ -284,7 +284,8 @@ RTL, which all pass.
        the ``cells_removed`` goal bounds them, estimated from the patch's
        synthesis before the layout step.
      - The ECO's ``frozen`` check and its ``cells_added``, ``cells_removed``
-       and ``cells_moved`` figures.
+       and ``cells_moved`` figures. Run ``mute_eco``: pass, 122 removed gates
+       and 3 clock sinks excepted, 281 added, 122 removed, 0 moved.
    * - E2
      - high
      - Forcing the gate inactive stops its countdown, and lets the datapath
@@ -293,7 +294,8 @@ RTL, which all pass.
      - The mute masks only the lane and marker terms at the output registers.
        Gate state, countdown and clock-gate enable run as in 1.0.
      - Bench runs with mute and unmute inside a pulse, lanes and markers
-       checked against the model up to and after its last pair.
+       checked against the model up to and after its last pair
+       (``+test=mute``). Pass.
    * - E3
      - high
      - A pclk copy of the mute disagrees with the core after one reset alone.
@@ -302,7 +304,7 @@ RTL, which all pass.
      - Read-back is the core's bit through a two-flop synchronizer, and only
        ``core_rst`` clears it.
      - Bench: each reset alone while muted, CONTROL read after it and the
-       lanes checked.
+       lanes checked (``+test=mute_reset``). Pass.
    * - E4
      - high
      - The committed per-lane table is compared byte for byte and its header
@@ -312,7 +314,8 @@ RTL, which all pass.
      - Each release keeps its own table, held to its own build, with a header
        commit from that layout's own inputs. The ECO's scripts live in
        ``eco/`` and the 1.0 stages are not edited.
-     - ``make signoff`` from a clean checkout, with both table checks.
+     - ``make signoff`` from a clean checkout, with both table checks (run
+       ``release_1_1``).
    * - E5
      - medium
      - A goal on the window at TT has no figure, because the sign-off slack
@@ -321,7 +324,8 @@ RTL, which all pass.
        figure with no lane touched.
      - The window is compared lane by lane from the two tables' timed slack
        at SS and FF, within 0.5 ps.
-     - ``make lane-window`` on the 1.1 table against 1.0's.
+     - ``make lane-window`` on the 1.1 table against 1.0's. Run
+       ``mute_eco``: largest change 0.0 ps.
    * - M1
      - high
      - The 1.0 database has 359,150 fillers in every free site. Each new cell
@@ -333,7 +337,8 @@ RTL, which all pass.
        the displaced ones are listed under ``except``, and the estimates
        leave fill out. Where the figures count fill anyway, the goal is
        judged as given and a miss is listed with its cause.
-     - The ECO's ``frozen`` check and its figures.
+     - The ECO's ``frozen`` check and its figures. The check does not count
+       fill cells, and 928 displaced fillers needed no entry. Pass.
    * - M2
      - high
      - The changed output registers sit in the rows next to both DAC fences
@@ -342,22 +347,26 @@ RTL, which all pass.
        can move neighbouring wires whatever their status.
      - New cells keep two rows away from each fence, and the ECO script
        compares every lane wire with 1.0's and stops on a difference.
-     - ``make eco-lanes`` and the lane window comparison.
+     - ``make eco-lanes`` and the lane window comparison. Run ``mute_eco``:
+       256 lane cells and 256 lane nets unchanged, although the router moved
+       wires of 131 other nets. Pass.
    * - M3
      - medium
      - The copied cones get no repair. The mute net spans about 250 um from
        the sticky-bit leaf to the output registers, past the flop's
        capacitance limit at SS.
      - The new flops go on the leaf nearest to their placed position, and
-       slew, capacitance, setup and hold are repaired on the ECO's own cells
-       and nets.
-     - The ECO's electrical and slack checks at SS and FF.
+       slew, capacitance and setup are repaired on the ECO's own cells and
+       nets. Hold is judged by the ECO's timing step and sign-off.
+     - The ECO's electrical and slack checks at SS and FF. Pass in run
+       ``mute_eco``, after a first run had failed five port buffers
+       (run record Release 1.1 mute ECO).
    * - M4
      - low
      - ``write_port``'s head check admits only 0x3001 in the register page
        and fires on the first CONTROL write (0x3003).
      - The RTL patch adds 0x3003 to it.
-     - Every bench run with a CONTROL write.
+     - Every bench run with a CONTROL write. Pass.
    * - M5
      - low
      - The read-back text said the synchronizer holds 0 within two ``pclk``
@@ -365,7 +374,8 @@ RTL, which all pass.
        three.
      - The specification now says three, matching the read at the fourth
        edge.
-     - Bench: core reset alone while muted, CONTROL read after it.
+     - Bench: core reset alone while muted, CONTROL read after it
+       (``+test=mute_reset``). Pass. A late-resolving flop is not simulated.
    * - M6
      - low
      - The DAC port text gave the mute rule in counts. After a backward sync
@@ -374,4 +384,5 @@ RTL, which all pass.
      - The rule is given in edges (the pair at T+2 and every later pair until
        the next CONTROL write takes effect), with counts only for a pulse in
        play.
-     - The reference model follows the edge rule.
+     - The reference model keeps the mute as a register, and ``+test=mute``
+       mutes across the counter's wrap and a backward sync. Pass.

@@ -9,11 +9,36 @@ provide to it. The ports and their behaviour are in the interface
 specification, and the sizes, budgets and their derivations in the
 specification.
 
+Release 1.1
+===========
+
+Release 1.1 adds the channel mute (CONTROL at 0xC00C, interface specification,
+section Registers) as a functional ECO on the routed database of release 1.0.
+For the chip it changes only what software sees at that address:
+
+* Reads and writes of 0xC00C complete with OKAY. In 1.0 they answered
+  PSLVERR, so software that probed the address for an error must stop doing
+  so. Writing 1 to bit 0 silences every lane and marker of the channel from
+  the pair launched two ``core_clk`` edges after the write is applied, while
+  the time counter, the queues and the forwarded clocks keep running.
+  ``core_rst_n`` clears the mute and ``presetn`` alone keeps it.
+* The ports, pin shapes, pin order, outline, supply straps (M8 and M9),
+  placement of every 1.0 cell and the clock tree are those of 1.0, as the
+  ECO's frozen check shows. The DAC lane cells and their wires are unchanged,
+  and each lane's timed window slack is within 0.5 ps of 1.0's, so the DAC
+  pairing and the forwarded-clock constraints at the chip stay as they are.
+* The hand-off views of 1.1 come from the ECO's database
+  (``build/medaka_pgc_mute/handoff/``, written by the same scripts as 1.0's),
+  and the per-lane table of 1.1 is ``doc/lane_offsets_1_1.rst``. The scan
+  chains are longer by the three new flops (chain 0 by two, chain 6 by one),
+  so the tester's chain lengths must follow the ECO's chain list.
+
 Hand-off views
 ==============
 
-``make handoff`` writes every view from the final routed database into
-``build/medaka_pgc/handoff/``. It then reads each view back and checks it
+``make handoff`` writes every view from the final routed database of each
+release, into ``build/medaka_pgc/handoff/`` for 1.0 and
+``build/medaka_pgc_mute/handoff/`` for 1.1. It then reads each view back and checks it
 against the layout's DEF: the abstract's size and pins, an arc to every output
 in both timing models with SS slower than FF, every port in the netlist and in
 both SPEF files, no fill or tap cell in the netlist, and an SDC that needs no

@@ -1310,16 +1310,18 @@ The script works on a copy of 1.0's final database:
    to where it was placed, and into the scan chain in front of the nearest
    rising-edge flop of that leaf, so full scan stays full.
 5. Slew, capacitance and setup are repaired on the new cells and nets only,
-   with every 1.0 cell and net held, and hold likewise.
+   with every 1.0 cell and net held. Hold is not repaired in the step. The
+   ECO's own timing step and its sign-off judge it at FF.
 6. Only nets whose pins changed get new wires: their old wires are removed,
-   and the global and detailed router run incrementally. The script then
-   compares the lane wires with 1.0's and stops on any difference.
+   and the global and detailed router run incrementally. ``make signoff``
+   then compares every lane cell and lane wire with 1.0's (``eco-lanes``).
 7. Fillers go back where no new cell sits, with their 1.0 names, and the
    remaining gaps are filled. The GDS is merged as in 1.0.
 
 The DAC lane cells, their nets and the forwarded-clock cells are not touched
 by any step. The ECO's own timing step times the result at SS and FF in
-sessions of one corner, and repairs hold only on nets that the ECO created.
+sessions of one corner, as sign-off does, with the window's reconvergence
+credit taken at the fence's leaf (run record Release 1.1 mute ECO).
 
 Sign-off of the ECO
 -------------------
