@@ -109,6 +109,26 @@ area.
      - the layout of ``nor_lanes``, reproduced
      - 0
      - 28,713 (5,252)
+   * - ``mute_eco`` (release 1.1 ECO on ``release_1_0``)
+     - 1500f3b
+     - ECO to GDS and whole sign-off of ``medaka_pgc-mute``, SIGNOFF PASS
+       (an earlier run of the ECO failed five port buffers)
+     - +30.5 core_clk, +1.5 DAC lanes
+     - 0
+     - +1.7 DAC lanes at SS, +6.0 TT, +8.3 FF; core_clk +40.6 SS, +11.7 FF
+     - 608 nets rerouted by the script (739 changed), 0 router violations
+     - 0
+     - 28,713 (5,265)
+   * - ``release_1_1``
+     - 1500f3b
+     - clean checkout, make signoff of both releases and signoff run
+       --release of the ECO
+     - as ``mute_eco``
+     - 0
+     - as ``mute_eco``
+     - the layouts of ``release_1_0`` and ``mute_eco``, reproduced
+     - 0
+     - 28,713 (5,265)
 
 Sizing
 ======
