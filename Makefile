@@ -10,6 +10,7 @@ export THREADS ?= 8
 include flow/config.mk
 include tools/tools.mk
 include checks/checks.mk
+include checks/congestion.mk
 include tests/depth.mk
 include tools/eqcheck/eqcheck.mk
 
