@@ -146,6 +146,7 @@ layout: gds routed-picture
 include flow/handoff.mk
 include eco/eco.mk
 include compact/compact.mk
+include fast/fast.mk
 
 # Small pictures of the placed and routed layout, committed
 readme-picture: $(B)/place/$(DESIGN).odb $(B)/final/$(DESIGN).odb flow/picture.tcl flow/routed_picture.tcl

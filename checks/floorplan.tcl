@@ -67,7 +67,13 @@ close $netlist
 set start_share [expr {100 * ($synth_area + $macro_area) / $core_area}]
 set placed_share [expr {100 * ($placed_area + $macro_area) / $core_area}]
 lappend figures [format "utilization %.1f%% at the start, %.1f%% placed" $start_share $placed_share]
-if {abs($start_share - 100 * $::env(CORE_UTILIZATION)) > 0.5} {
+# A release on a fixed outline reports its starting utilization and holds
+# it above a floor instead (CHECK_UTILIZATION_ABOVE, percent).
+if {[info exists ::env(CHECK_UTILIZATION_ABOVE)] && $::env(CHECK_UTILIZATION_ABOVE) ne ""} {
+  if {$start_share <= $::env(CHECK_UTILIZATION_ABOVE)} {
+    lappend failures [format "start utilization %.1f%%, not above %s%%" $start_share $::env(CHECK_UTILIZATION_ABOVE)]
+  }
+} elseif {abs($start_share - 100 * $::env(CORE_UTILIZATION)) > 0.5} {
   lappend failures [format "start utilization %.1f%%, not %.0f%%" $start_share [expr {100 * $::env(CORE_UTILIZATION)}]]
 }
 
