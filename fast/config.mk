@@ -14,6 +14,6 @@ FAST_MODE_SDC = fast/func.sdc fast/func_base.sdc fast/shift.sdc fast/functional.
 FAST_PLACE_DENSITY = 0.62
 
 # Clock tree
-# Driver and fence buffers of the scan-enable branch to the falling-edge
-# lane flops (fast/cts.tcl)
+# Scan-enable buffers of the fences, one to 16 falling-edge lane flops
+# (fast/cts.tcl)
 FAST_SCAN_ENABLE_BUFFER = BUFx12f_ASAP7_75t_SL

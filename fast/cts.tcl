@@ -1,15 +1,18 @@
-# Clock tree of release 2.1: the 1.0 tree script, then a scan-enable branch
-# of its own for the fences' falling-edge flops
+# Clock tree of release 2.1: the 1.0 tree script, then scan-enable buffers
+# of their own for the fences' falling-edge flops
 
 source [file join [file dirname [info script]] .. flow cts.tcl]
 
 # Scan enable of the fences
 # In mode func scan_en is timed on core_clk at 20% of the period, so it
-# reaches the falling-edge lane flops in half a cycle: 400 - 160 - 30 ps
-# less their SE setup and the early clock, about 150 ps from the pin for
-# 170 to 225 um. Deep in the enable's repair tree these flops came 35 ps
-# late. They get a branch of their own from the pin: one driver beside
-# it and one buffer west of each fence, which timing repair then buffers.
+# must reach the falling-edge lane flops within half a cycle: 400 - 160 -
+# 30 ps, less their SE setup and their early clock, leaves about 130 ps
+# from the pin for the 230 um to fence I. Deep in the enable's repair
+# tree these flops came 35 ps late. Each half of a fence gets a buffer of
+# its own west of the fence for its 16 falling-edge flops, fed straight
+# from the pin, so that timing repair buffers each way as the two-pin net
+# that it is, as it does the scan_in nets. The buffers and their loads are
+# held.
 proc remove_unloaded_tree {inst} {
   global block
   set output [$inst findITerm Y]
@@ -30,28 +33,26 @@ proc remove_unloaded_tree {inst} {
   }
 }
 
-proc new_buffer {master name input x y} {
-  global block db
-  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $net
-  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  $inst setPlacementStatus PLACED
-  return $net
-}
-
-set enable_pin [$block findBTerm scan_en]
-set pin_box [$enable_pin getBBox]
-set trunk [new_buffer $::env(FAST_SCAN_ENABLE_BUFFER) scan_en_fences [$enable_pin getNet] \
-  [ord::dbu_to_microns [$pin_box xMin]] [ord::dbu_to_microns [expr {[[$block getCoreArea] yMin] + $row_height}]]]
-
+set enable_net [[$block findBTerm scan_en] getNet]
+set fence_buffers {}
+set fence_nets {}
 foreach group {i q} {
   set region [$block findRegion ddr_$group]
   set fence [lindex [$region getBoundaries] 0]
-  set branch [new_buffer $::env(FAST_SCAN_ENABLE_BUFFER) scan_en_ddr_$group $trunk \
-    [expr {[ord::dbu_to_microns [$fence xMin]] - 4.0}] \
-    [ord::dbu_to_microns [expr {([$fence yMin] + [$fence yMax]) / 2}]]]
+  set middle [expr {([$fence yMin] + [$fence yMax]) / 2}]
+  set quarter [expr {([$fence yMax] - [$fence yMin]) / 4}]
+  foreach half {lower upper} y [list [expr {$middle - $quarter}] [expr {$middle + $quarter}]] {
+    set name scan_en_ddr_${group}_$half
+    set buffer [odb::dbInst_create $block [$db findMaster $::env(FAST_SCAN_ENABLE_BUFFER)] $name]
+    set half_net($half) [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect $enable_net
+    [$buffer findITerm Y] connect $half_net($half)
+    $buffer setLocation [expr {[$fence xMin] - [ord::microns_to_dbu 4.0]}] $y
+    $buffer setPlacementStatus PLACED
+    lappend fence_buffers $name
+    lappend fence_nets ${name}_net
+  }
+
   set old_drivers {}
   set moved 0
   foreach inst [$region getRegionInsts] {
@@ -61,20 +62,24 @@ foreach group {i q} {
     set enable [$inst findITerm SE]
     lappend old_drivers [[[$enable getNet] getFirstOutput] getInst]
     $enable disconnect
-    $enable connect $branch
+    $enable connect $half_net([expr {[lindex [$inst getLocation] 1] < $middle ? "lower" : "upper"}])
     incr moved
   }
   foreach driver [lsort -unique $old_drivers] {
     remove_unloaded_tree $driver
   }
-  puts "Fence ddr_$group: $moved scan enable pins on scan_en_ddr_$group"
+  puts "Fence ddr_$group: $moved scan enable pins on two buffers of their own"
 }
 detailed_placement
 
-# Repair of the branch and the enable tree, lanes untouched
+# Repair, lanes and fence enables untouched
 estimate_parasitics -placement
+set fence_buffers [get_cells $fence_buffers]
+set fence_nets [get_nets $fence_nets]
 set_dont_touch $ddr_cells
 set_dont_touch $ddr_nets
+set_dont_touch $fence_buffers
+set_dont_touch $fence_nets
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
@@ -82,6 +87,8 @@ detailed_placement
 check_placement -verbose
 unset_dont_touch $ddr_cells
 unset_dont_touch $ddr_nets
+unset_dont_touch $fence_buffers
+unset_dont_touch $fence_nets
 
 global_connect
 save_stage cts
@@ -89,3 +96,9 @@ save_stage cts
 estimate_parasitics -placement
 report_clock_latency -include_internal_latency -digits 1 > $reports/latency_repaired.rpt
 write_slack_summary $reports/timing_summary.rpt {ss ff}
+report_checks -path_delay max -corner ss -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $reports/worst_setup_ss.rpt
+report_checks -path_delay min -corner ff -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $reports/worst_hold_ff.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+report_design_area > $reports/area.rpt

@@ -23,12 +23,13 @@ FAST_COMMON := $(COMPACT_COMMON) fast/config.mk $(FAST_MODE_SDC)
 .PHONY: fast-design fast-synth fast-floorplan fast-global-place fast-place fast-cts fast-route \
   fast-final fast fast-gds fast-picture
 
-# Design file of the grade: the patched one with core_clk at 0.8 ns
+# Design file of the grade: the patched one with core_clk at 0.8 ns, and
+# its bench with the grade's patch
 fast-design: $(FAST_DESIGN)
 
-$(FAST_DESIGN): $(ECO_SRC)/design.json fast/design_file.py
+$(FAST_DESIGN): $(ECO_SRC)/design.json fast/design_file.py fast/bench.patch
 	@mkdir -p $(@D)
-	python3 fast/design_file.py --source $< --out $@
+	python3 fast/design_file.py --source $< --bench-patch fast/bench.patch --out $(@D)
 
 # Synthesis of the patched source copy for 800 ps, with the 1.0 script
 fast-synth: $(FAST_SYNTH)
@@ -64,10 +65,10 @@ $(call fast_stage,$(1),$(2),$(3),$(4) $(BACKEND) flow/corner_timing.tcl)
 	done
 endef
 
-FAST_PDN_SCRIPT ?= compact/pdn.tcl
+FAST_PDN_SCRIPT := fast/pdn.tcl
 
 # Inputs of the grade's layout, whose last commit the per-lane table names
-FAST_LAYOUT_INPUTS := fast/config.mk $(FAST_MODE_SDC) fast/design_file.py fast/cts.tcl $(FAST_PDN_SCRIPT)
+FAST_LAYOUT_INPUTS := fast/config.mk $(FAST_MODE_SDC) fast/cts.tcl $(FAST_PDN_SCRIPT)
 
 $(eval $(call fast_stage,floorplan,compact/floorplan.tcl,$(FAST_SYNTH),$(COMPACT_PIN_TABLE)))
 $(eval $(call fast_stage,pdn,$(FAST_PDN_SCRIPT),$(F)/floorplan/$(DESIGN).odb,))
@@ -193,7 +194,7 @@ FAST_CHECK_SETTINGS = BUILD_DIR=$(F) SIGNOFF_OUT=$(FAST_SIGNOFF_OUT) OWN_CHECK_O
   LANE_INPUTS="$(FAST_LANE_INPUTS)" CORE_UTILIZATION=$(COMPACT_UTILIZATION) FUNC_SDC=$(FAST_FUNC_SDC) \
   RESET_XCHECK_ARGS="--design $(FAST_DESIGN) --bench $(ECO_SRC)/tb/reset_xcheck_tb.sv --netlist $(FAST_SYNTH)" \
   SCAN_SHIFT_ARGS="--chains $(F)/global_place/scan_chains.tsv" $(FAST_FLOORPLAN_ENV) \
-  CHECK_BANK_READ_MW=3.125 CHECK_BANK_IDLE_MW=0.375 CHECK_TABLE_MW=1.875
+  CHECK_BANK_READ_MW=3.125 CHECK_BANK_IDLE_MW=0.375 CHECK_TABLE_MW=1.875 CHECK_CELL_MW=31.25
 
 .PHONY: fast-signoff fast-own-checks fast-lane-table fast-duty-base
 
