@@ -44,12 +44,18 @@ $(FAST_SYNTH): $(F)/synth/inputs.sha256
 	  { tail -20 $(F)/synth/synth.log; exit 1; }
 
 # Layout stages: stage, script, database before, other inputs
+# A stage whose script needs a session of its own first names that script
+# in FAST_PRE_<stage>.
+FAST_PRE_trim := fast/trim_hold.tcl
+
 define fast_stage
 $(F)/$(1)/inputs.sha256: $(3) $(2) $(4) $(FAST_COMMON) FORCE
 	$$(call stamp,$$(FAST_ENV))
 
 $(F)/$(1)/$(DESIGN).odb: $(F)/$(1)/inputs.sha256
 	@mkdir -p $(F)/$(1)
+	$(if $(FAST_PRE_$(1)),$$(FAST_ENV) $$(PNR_CMD) $$(PNR_LOG) $(F)/$(1)/pre.log $(FAST_PRE_$(1)) > /dev/null 2>&1 || \
+	  { tail -30 $(F)/$(1)/pre.log; exit 1; })
 	$$(FAST_ENV) $$(PNR_CMD) $$(PNR_LOG) $(F)/$(1)/$(1).log $(2) > /dev/null 2>&1 || \
 	  { tail -30 $(F)/$(1)/$(1).log; exit 1; }
 endef
@@ -68,7 +74,7 @@ endef
 FAST_PDN_SCRIPT := fast/pdn.tcl
 
 # Inputs of the grade's layout, whose last commit the per-lane table names
-FAST_LAYOUT_INPUTS := fast/config.mk $(FAST_MODE_SDC) fast/cts.tcl $(FAST_PDN_SCRIPT)
+FAST_LAYOUT_INPUTS := fast/config.mk $(FAST_MODE_SDC) fast/cts.tcl $(FAST_PDN_SCRIPT) fast/trim_hold.tcl fast/trim.tcl fast/final.tcl
 
 $(eval $(call fast_stage,floorplan,compact/floorplan.tcl,$(FAST_SYNTH),$(COMPACT_PIN_TABLE)))
 $(eval $(call fast_stage,pdn,$(FAST_PDN_SCRIPT),$(F)/floorplan/$(DESIGN).odb,))
@@ -78,7 +84,8 @@ $(eval $(call fast_stage,place,flow/place.tcl,$(F)/global_place/$(DESIGN).odb,))
 $(eval $(call fast_closure_stage,cts,fast/cts.tcl,$(F)/place/$(DESIGN).odb,flow/cts.tcl))
 $(eval $(call fast_closure_stage,route,flow/route.tcl,$(F)/cts/$(DESIGN).odb,))
 $(eval $(call fast_closure_stage,eco,flow/eco.tcl,$(F)/route/$(DESIGN).odb,))
-$(eval $(call fast_closure_stage,final,flow/final.tcl,$(F)/eco/$(DESIGN).odb,))
+$(eval $(call fast_closure_stage,trim,fast/trim.tcl,$(F)/eco/$(DESIGN).odb,fast/trim_hold.tcl))
+$(eval $(call fast_closure_stage,final,fast/final.tcl,$(F)/trim/$(DESIGN).odb,))
 
 fast-floorplan: $(F)/floorplan/$(DESIGN).odb
 fast-global-place: $(F)/global_place/$(DESIGN).odb
