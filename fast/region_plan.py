@@ -30,6 +30,7 @@ def main():
     parser.add_argument("--floorplan-def", required=True, help="floorplan DEF of the grade")
     parser.add_argument("--placed-def", help="placed or routed DEF of the grade")
     parser.add_argument("--out")
+    parser.add_argument("--limit", type=float, default=LIMIT, help="planned share that no region may pass")
     args = parser.parse_args()
 
     sizes = compact_plan.lef_sizes()
@@ -62,7 +63,7 @@ def main():
     over = []
     for region in compact_plan.REGIONS:
         share = planned[region] / free[region]
-        if share > LIMIT:
+        if share > args.limit:
             over.append(region)
         row = "%-10s %9.1f %9.1f %7.1f%%" % (region, free[region], planned[region], 100 * share)
         if placed is not None:
@@ -82,9 +83,9 @@ def main():
         where = "x %.2f-%.2f, y %.2f-%.2f um" % tuple(box[i] for i in (0, 2, 1, 3)) if box else "as fenced"
         lines.append("  %-10s %s (%s)" % (region, compact_plan.REGION_TEXT[region], where))
     if over:
-        lines.append("plan over %.0f%% in %s" % (100 * LIMIT, ", ".join(over)))
+        lines.append("plan over %.0f%% in %s" % (100 * args.limit, ", ".join(over)))
     else:
-        lines.append("plan within %.0f%% in every region" % (100 * LIMIT))
+        lines.append("plan within %.0f%% in every region" % (100 * args.limit))
 
     report = "\n".join(lines) + "\n"
     if args.out:
