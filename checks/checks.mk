@@ -53,8 +53,10 @@ clock-duty:
 clock-tree:
 	@python3 checks/clock_tree.py
 
+CLOCK_SLEW_ARGS ?=
+
 clock-slew:
-	@python3 checks/clock_slew.py
+	@python3 checks/clock_slew.py $(CLOCK_SLEW_ARGS)
 
 # Layout checks
 # A session that ends without its CHECK line could not run, which fails.

@@ -200,7 +200,7 @@ FAST_CHECK_SETTINGS = BUILD_DIR=$(F) SIGNOFF_OUT=$(FAST_SIGNOFF_OUT) OWN_CHECK_O
   SYNTH_NETLIST=$(FAST_SYNTH) RUN_NAME=$(FAST_RUN_NAME) LANE_TABLE=$(FAST_LANE_TABLE) \
   LANE_INPUTS="$(FAST_LANE_INPUTS)" CORE_UTILIZATION=$(COMPACT_UTILIZATION) FUNC_SDC=$(FAST_FUNC_SDC) \
   RESET_XCHECK_ARGS="--design $(FAST_DESIGN) --bench $(ECO_SRC)/tb/reset_xcheck_tb.sv --netlist $(FAST_SYNTH)" \
-  SCAN_SHIFT_ARGS="--chains $(F)/global_place/scan_chains.tsv" $(FAST_FLOORPLAN_ENV) \
+  SCAN_SHIFT_ARGS="--chains $(F)/global_place/scan_chains.tsv" CLOCK_SLEW_ARGS="--constraints fast" $(FAST_FLOORPLAN_ENV) \
   CHECK_BANK_READ_MW=3.125 CHECK_BANK_IDLE_MW=0.375 CHECK_TABLE_MW=1.875 CHECK_CELL_MW=31.25
 
 .PHONY: fast-signoff fast-own-checks fast-lane-table fast-duty-base
