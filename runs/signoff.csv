@@ -31,6 +31,22 @@ medaka_pgc-compact,setup_slack_ns,0.001635
 medaka_pgc-compact,synth_cells,25192
 medaka_pgc-compact,timed_endpoints,38446
 medaka_pgc-compact,wire_length_um,270630
+medaka_pgc-fast,bench_envelope_latency_cycles,8
+medaka_pgc-fast,bench_samples_per_cycle,2
+medaka_pgc-fast,cell_area_um2,5533.33
+medaka_pgc-fast,core_area_um2,24744.3
+medaka_pgc-fast,die_area_um2,26151.4
+medaka_pgc-fast,excepted_endpoints,2530
+medaka_pgc-fast,exceptions,13
+medaka_pgc-fast,hold_slack_ns,0.001636
+medaka_pgc-fast,max_delays_ns,0.8
+medaka_pgc-fast,multicycles,-1
+medaka_pgc-fast,period_ns,0.8
+medaka_pgc-fast,power_mw,68.3663
+medaka_pgc-fast,setup_slack_ns,0.001833
+medaka_pgc-fast,synth_cells,27446
+medaka_pgc-fast,timed_endpoints,61243
+medaka_pgc-fast,wire_length_um,278277
 medaka_pgc-mute,bench_envelope_latency_cycles,8
 medaka_pgc-mute,bench_samples_per_cycle,2
 medaka_pgc-mute,cell_area_um2,5265.48
