@@ -629,7 +629,8 @@ falling-edge side one rising edge later again, so the forwarded clock either
 finishes its last period whole or stays low, and never shows a short phase.
 Every pin is 0 from the third rising edge after ``core_rst`` asserts, and the
 forwarded clocks are low. After reset the clock starts with a full high phase,
-never with a phase under 470 ps. The cycle relations are in the interface
+never with a phase under 47% of the period (470 ps at 1.0 GHz, 376 ps at
+1.25 GHz). The cycle relations are in the interface
 specification, section Resets at the ports.
 
 Each rising and falling flop has a complementary twin that loads the inverse
@@ -1692,6 +1693,287 @@ the tables at 0 to 21.6 um against the bottom bank row, macro turns, pin
 sides, routing layers and the SLVT share, and the check at global placement adds
 the pin order, fences and chains. A fence check holds each lane's cells and
 their offsets from the pin to release 1.0's, and one leaf per clock edge.
+
+Release 2.1, the 1.25 GHz grade
+===============================
+
+Release 2.1 is release 2.0 closed with ``core_clk``, ``fwd_i`` and ``fwd_q``
+at 800 ps (1.25 GHz), for the chip's next DAC generation, which samples at
+2.5 GS/s (two complex samples a cycle). Its function, outline, macro places,
+keep-outs, pins, DDR fences and M8/M9 mesh are release 2.0's. The chip may
+run its PLL at 1.0 or 1.25 GHz with the one layout, so 2.1 is signed off at
+both clocks. It is built from the same patched source copy as releases 1.1
+and 2.0 (``QUEUE_DEPTH`` 16), with the same bench and bench data, and the
+leads, ``MIN_LEAD`` (23) and the 8-cycle envelope latency do not change, so
+it is a drop-in for 2.0 at the fire interface too. New are a synthesis for
+800 ps, placement, clock tree, routing and the M5 to M7 straps of the power
+grid. The grade's constraints, settings and scripts are in ``fast/``, and it
+runs the 1.0 and 2.0 stage scripts where they run unchanged. Nothing under
+the earlier releases' inputs is edited, because each earlier per-lane table
+names the last commit of those inputs, and an edit there would fail all three
+table checks although their layouts would rebuild byte for byte. The level is
+``medaka_pgc-fast`` (section `Sign-off of release 2.1`_).
+
+Clocks and modes of release 2.1
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - mode
+     - ``core_clk``, ``fwd_i``, ``fwd_q``
+     - ``pclk``
+     - use
+   * - ``func``
+     - 800 ps
+     - 10 ns
+     - the chip's 1.25 GHz setting
+   * - ``func_base``
+     - 1,000 ps
+     - 10 ns
+     - the chip's 1.0 GHz setting (release 2.0's clocks)
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - scan shift, as in release 2.0
+
+Uncertainties stay in picoseconds, because PLL jitter does not scale with the
+period: 30 ps setup and 10 ps hold on ``core_clk``, 10 ps on the forwarded
+clocks, 300 ps setup on ``pclk``. Port budgets stay in nanoseconds: fire 400
+ps in and out, sync 550 ps in, APB 4 ns, the DAC window ±30 ps of the
+forwarded edge at the pin. The scan ports take 20% of their clock's period
+(160 ps in ``func``, 200 ps in ``func_base``). The bounds on the crossings
+(the write FIFO's Gray pointers and entries, the sticky status bits, the mute
+bit) and on the reset pins are one ``core_clk`` period because the read
+pointer can step every cycle. In 2.1 they are 800 ps in every mode, the
+period of the faster setting, so ``func_base`` and ``shift`` keep the tighter
+bound. ``fast/func.sdc`` and ``fast/func_base.sdc`` set the period and read
+the shared ``fast/functional.sdc``, and all three modes read
+``fast/common.sdc``.
+
+The forwarded clocks' duty cycle must stay within 47 to 53% in both
+functional modes, which is ±24 ps at 800 ps. The restart rule of section `The
+DAC port`_ is a share of the period: no phase shorter than 47% of it (376 ps
+at 800 ps, 470 ps at 1,000 ps).
+
+Budgets at 800 ps
+-----------------
+
+The common terms of a ``core_clk`` path stay at about 140 ps at SS (45 ps
+clock to output, 25 ps setup, 30 ps uncertainty, 40 ps local skew), which
+leaves 660 ps for logic and wire, against 860 ps at 1.0 GHz. Every budget of
+section `Timing budgets at SS`_ is below 600 ps, so the table there stands
+with 800 ps as its total. Release 2.0's netlist was synthesized and repaired
+for 1,000 ps, and its worst path (the step multiplier's first stage) used
+about 940 ps, so these budgets were measured against a netlist built for 800
+ps before anything else was changed. In the trial (run ``fast_trial``,
+synthesis for 800 ps, release 2.0's frame and the 1.0 stage scripts), every
+register path was positive at SS in mode func at the clock tree stage, with
+scan flops, clock gates, derates and uncertainty in: worst +10.7 ps (into
+``fire_unit``), carrier +14.8 ps, mixer +15.3 ps, into the SRAMs +56.1 ps,
+out of them +233.6 ps, the fire and sync inputs +27.0 ps and ``fire_ready``
++84.2 ps. No path needs an RTL change. The port budgets at 800 ps are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - path
+     - budget at 800 ps
+     - left
+   * - sync inputs
+     - 550 ps outside, 30 uncertainty, 25 setup
+     - 195 ps for the input buffer and wire, so the registers stand at the
+       west pins
+   * - fire inputs
+     - 400 ps outside, 30 uncertainty, 25 setup
+     - 345 ps
+   * - ``fire_ready`` output
+     - 400 ps outside, 30 uncertainty
+     - 370 ps from the register's clock pin to the pin
+   * - scan-in and scan enable to the falling-edge lane flops (``func``)
+     - half a period (400 ps) less 160 ps outside, 30 uncertainty, about
+       30 setup (SI and SE), and the lane flops' early clock, which
+       arrives about 30 ps before the mean arrival that the input delay
+       counts from
+     - about 150 ps for 170 to 225 um from the south-west scan pins to the
+       fences (about 210 ps at 1.0 GHz). The plan's 185 ps leaves the
+       early clock out
+   * - DDR half-cycle paths
+     - clock to output 45, logic 30, setup 25, uncertainty 30, skew 10
+     - about 140 of 400 ps
+
+The registers on port paths must stand within 5% of the period of the mean
+clock arrival, 40 ps at 800 ps against 50 ps at 1,000 ps.
+
+The scan-in path to a chain head is a half-cycle path in ``func`` only, since
+the head is a falling-edge flop of a DAC fence and ``scan_in`` is timed on
+``core_clk``. The head is a lane flop, so its place is fixed by the fence, and
+the scan pins stay. In the trial the ``scan_in`` paths met (+8.2 ps at the
+clock tree stage, +59.2 ps routed) through inverter chains that repair built
+for each two-pin net. ``scan_en`` has the same budget to all 64 falling-edge
+lane flops. They hung at the end of the enable's repair tree, which serves
+about 7,000 flops, nine stages from the pin, and missed by 34.8 ps at the
+clock tree stage and by 7.7 ps routed. ``fast/cts.tcl`` runs the 1.0 tree
+script and then gives each half of a fence's 16 falling-edge lane flops a
+buffer of its own west of the fence (``BUFx12f``), fed straight from the pin.
+Repair then buffers each way from the pin as a two-pin net, while the four
+buffers and their loads are held. The rising-edge lane flops have a whole
+cycle and stay on the tree. Routed, the path has +9.8 ps. Attempts that let
+repair rebuild the branch, or that held one buffer per fence for 32 flops,
+read -6.7 to +11.6 ps routed, since repair then merged the branch into the
+tree or split the fanout behind the held buffer (run record, section Scan
+enable).
+
+Floorplan and regions of release 2.1
+------------------------------------
+
+The outline, macros, keep-outs, pins, fences and mesh are release 2.0's and
+are written as the same coordinates (``compact/config.mk``, read unchanged).
+The cell area that grows at 800 ps is mostly the carrier's and the mixer's,
+whose paths must speed up, and these units fill the south-east area and much
+of channel B. The trial netlist's area is therefore split by unit before
+placing, with release 2.0's method (``compact/region_plan.py``), and each
+region is held to 60% in the plan. Carrier and mixer cells may go into
+channel A and the east region. The placer stays free, and region densities
+are read at global placement. With the outline fixed, starting utilization
+rises above 65%, and the grade's floorplan checks report it and hold it only
+above 65% (65.9% with the 800 ps netlist).
+
+The trial's global placement holds 5,023.2 um² of cells (scan flops in,
+before the tree and repair), against 4,814.7 um² in release 1.0's placement
+on which 2.0's plan rests. The carrier grew most (1,670.0 against
+1,489.9 um²), then the mixer (620.4 against 589.7 um²). The plan of 2.1
+(``fast/region_plan.py``, ``make fast-regions``) takes a tenth of the
+carrier out of the south-east area into channel A, and a twentieth of the
+mixer into the east region. Channel B keeps 2.0's shares. The south-east
+area is then planned at 44.4%, where 2.0's plan would put it at 59.1% with
+the grown units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - region
+     - free um²
+     - planned
+     - placed (global placement)
+     - placed (final)
+   * - control strip
+     - 2,799.2
+     - 47.5%
+     - 40.0%
+     - 46.9%
+   * - channel A
+     - 2,712.0
+     - 40.9%
+     - 49.0%
+     - 57.3%
+   * - channel B
+     - 2,405.5
+     - 47.5%
+     - 45.7%
+     - 47.0%
+   * - east region
+     - 2,306.4
+     - 32.7%
+     - 38.3%
+     - 39.4%
+   * - south-east area
+     - 1,339.1
+     - 44.4%
+     - 36.9%
+     - 37.7%
+   * - DDR fences
+     - 321.9
+     - 29.6%
+     - 27.4%
+     - 37.9%
+
+The placer is free, as in 2.0, and puts more of the queues into channel A
+than planned. Every region stays below 60% at global placement and in the
+final layout, where channel A is the fullest at 57.3% (2.0: 52.8%).
+
+Power grid of release 2.1
+-------------------------
+
+A macro uses the same energy per cycle at either clock, so the stated case at
+1.25 GHz scales release 2.0's figures by 1.25: 3.125 mW for the bank being
+read, 0.375 mW for each idle bank and 1.875 mW for each table macro, with the
+cells at the per-instance power of the 800 ps workload. The chip's budget was
+set with release 2.0's drops in that case, 13.1 mV on VDD and 16.4 mV on VSS,
+so 2.1 must hold the case at or below them, and within 3% in any case. The
+M8/M9 mesh and its pins stay, and the M5 to M7 straps outside the bank block
+are derived again in the grade's grid script (``fast/pdn.tcl``).
+
+On release 2.0's grid the scaled case came to about 16.7 mV on VDD and
+20.9 mV on VSS (2.98%), with 2.0's cell power scaled as an estimate. The worst
+drops of both rails lie at bank column 0 and the tables in the south-west,
+the farthest from the ground bumps, and most of each is on the mesh: along
+the worst VSS path M8 and M9 take 13.4 mV. M6 and M7 are already at the
+widest strap that the kit allows (0.544 um), so the grade's grid adds metal
+where the worst paths run. The four M6 pairs below the bank block are widened
+to 0.544 um, one more M6 pair runs just under the block, the west strip and
+channel A get a second M7 pair in each pitch, and the tables get M5 straps at
+half pitch. This costs about 33 M6 tracks in the south strip and 21 M7 tracks
+in each of the two strips. On the final layout the stated case reads 16.1 mV
+on VDD and 19.0 mV on VSS (2.30% and 2.72%), within 3% and over 2.0's drops.
+No legal M5 to M7 grid under the kept mesh reaches 13.1 and 16.4 mV (the run
+record gives the variants), so release 2.1 is not a drop-in for IR, and the
+integration notes give the chip's smaller share. The sign-off drop on the
+800 ps workload is 1.07%.
+
+Clock tree of release 2.1
+-------------------------
+
+The aims and limits are release 2.0's: 300 ps of insertion and 60 ps of skew
+at SS over every sink, against limits of 350 and 80 ps, built by the 1.0 tree
+script. SLVT stays at most 32% of the cells, and LVT is free.
+
+Sign-off of release 2.1
+-----------------------
+
+``signoff/medaka_pgc_fast.toml`` (name ``medaka_pgc-fast``, build folder
+``build/medaka_pgc_fast``) includes the locked
+``signoff/medaka_pgc_fast.limits.toml``, which stands alone because an
+included period cannot be tightened. It repeats the 1.0 limits with the
+clocks of ``func`` at 0.8 ns and those of ``func_base`` at 1.0 ns, every port
+and ``pclk`` entry in both functional modes, the longest ``set_max_delay`` at
+0.8 ns, and release 2.0's die bound of 26,200 um². Every mode-scoped entry of
+the configuration names ``func_base`` beside ``func``, the reset pins'
+crossing entry included.
+
+The sign-off command passes the design file's first clock period to every
+bench and gate-level run. The grade therefore has its own design file,
+generated by ``fast/design_file.py`` from the patched one with ``core_clk`` at
+0.8 ns (period and target), so that the bench, the gate-level runs, the
+mutants and the power workload run at 800 ps, with ``pclk`` at 12.5 core
+periods. The bench already has the twelve runs that the command accepts, so
+no run at 1.0 ns is added. At 1.0 GHz the same RTL is simulated by release
+2.0's runs, and the 2.1 netlist is tied to it by its equivalence proof. No
+gate-level simulation of the 2.1 netlist runs at 1,000 ps.
+
+The 1.1 bench assumed that ``pclk`` is exactly ten core periods. Its mute
+case posts each CONTROL write at the ``pclk`` edge between core edges T-3
+and T-2 of its take edge T, and spaces the writes 70 core edges apart. At
+12.5 core periods a ``pclk`` edge falls in that one-period window only for
+some T, and 70 edges (56 ns) no longer hold a write and its two read-backs.
+The grade's bench is therefore the 1.1 bench with ``fast/bench.patch``,
+which stretches the low phase of one ``core_clk`` period before each write
+until a ``pclk`` edge fits the window and the APB queue is free. The bench
+counts edges, so the case data and every expected pin stay as they are, and
+at ten core periods the patched bench stretches nothing. The reset X-check
+bench (``tb/reset_xcheck_tb.sv``) keeps its own 1.0 ns period, which
+matters little because it runs without delays.
+
+The own checks run on the grade's database: the reset X-check, scan shift,
+lane offsets, the duty cycle in both functional modes, the clock tree, the
+floorplan and SLVT share, IR drop in the stated case at 1.25 GHz, the grade's
+own per-lane table (``doc/lane_offsets_2_1.rst``) and the fence structure.
+The floorplan check holds release 2.0's outline and keep-outs as coordinates
+and reports the starting utilization. The hand-off read-back compares the
+abstract's pins (names, layers and rectangles) with release 2.0's.
 
 Verification
 ============
