@@ -13,7 +13,12 @@ come from the plan's own review of the release 1.1 mute, and rows M1 to M6
 from a review of its specification and ECO plan before any RTL was written.
 Rows C1 to C5 come from the plan's own review of the release 2.0 compact
 outline, and rows P1 to P6 from a review of the derivative's specification
-section and floorplan derivation before its first layout. The last column names the bench run or check that covers the
+section and floorplan derivation before its first layout. Rows G1 to G7
+come from the plan's own review of the release 2.1 speed grade, and rows F1
+to F8 from one review of the grade's specification section, its
+constraints and its tree script. Row F9 was found by a sign-off run. That review read the trial layouts
+(``fast_trial`` and ``fast_1``, both routed to read the scan-enable path
+after extraction) and came before the layout that was signed off. The last column names the bench run or check that covers the
 fix and gives its outcome where it has run. Bench runs are named by their
 plusarg and the project's own checks by their make target (Own sign-off
 checks). The bench outcomes are from the latest run of the ten runs on the
@@ -502,3 +507,160 @@ RTL, which all pass.
      - ``make compact-fences``, which holds every lane cell's offset from its
        pin to 1.0's exactly. Failed on ``compact_1`` (lanes two sites east,
        from a missing fence tap), passed on ``compact_2``.
+   * - G1
+     - high
+     - The sign-off command passes the design file's first clock period to
+       every bench and gate-level run, and the patched design file says
+       1.0 ns, so the grade's bench, gate-level runs, mutants and power
+       workload would all run at 1,000 ps.
+     - The grade has its own design file (``fast/design_file.py``) with
+       ``core_clk`` at 0.8 ns. The twelve runs are the 1.1 bench's, and
+       1.0 GHz simulation rests on 2.0's runs and the 2.1 netlist's
+       equivalence proof.
+     - The sign-off bench and gate-level runs of ``fast_2`` show
+       ``+period_ns=0.8``. Power reads 68.4 mW against 2.0's 55.4 mW. At
+       12.5 pclk periods the 1.1 bench failed its mute runs, which needed a
+       bench patch (row F9). With it all twelve runs, the gate-level runs and
+       the mutants pass.
+   * - G2
+     - high
+     - Any edit under ``rtl``, ``constraints``, ``flow``, ``design.json``,
+       the synthesis script, the two tool makefiles, ``eco`` or ``compact``
+       moves the three earlier per-lane tables' header commit.
+     - The grade's constraints, settings and changed scripts are in
+       ``fast/``. Shared checks in ``checks/`` take new settings, and the
+       1.0, 1.1 and 2.0 stages are not touched.
+     - Pending the release run: ``make signoff`` from a clean
+       checkout with all four table checks and the three earlier DEFs
+       compared with their release runs.
+   * - G3
+     - medium
+     - The stated IR case scales by 1.25 at the same energy per cycle, which
+       takes 2.0's grid to about 2.9 to 3.2% on VSS, while the chip's budget
+       was set with 2.0's 16.4 mV.
+     - The case is run at 3.125, 0.375 and 1.875 mW with the 800 ps
+       workload's cell power, and the M5 to M7 straps are derived again in
+       ``fast/pdn.tcl`` with the M8/M9 mesh kept.
+     - ``make ir-drop`` with the scaled case on ``fast_2``: 16.1 mV on
+       VDD and 19.0 mV on VSS (2.30%, 2.72%), within 3% but over 2.0's
+       drops, which no legal M5 to M7 grid under the kept mesh reaches. The
+       integration notes give the chip's new share. The sign-off ``ir``
+       check passes at 1.07%.
+   * - G4
+     - medium
+     - ``scan_in`` reaches the falling-edge chain heads in the fences by the
+       falling edge, 185 ps at 800 ps for 170 to 225 um.
+     - The path is in the budget table, and the per-class path report
+       (``make fast-paths``) reads it from the first placed run on.
+     - ``scan_in`` met from the first placed run (+8.2 ps at the
+       tree stage, +55.5 ps routed on ``fast_2``). ``scan_en`` to the same
+       flops missed (-34.8 ps at the tree stage, -7.7 ps routed) and got
+       buffers of its own per half fence, +9.8 ps routed (run record, section
+       Scan enable).
+   * - G5
+     - medium
+     - The growth lands in the carrier and mixer, which fill the south-east
+       area and channel B, and a grown netlist fails 2.0's 65% floorplan
+       hold in CI.
+     - ``fast/region_plan.py`` plans from the trial's own areas with carrier
+       and mixer cells shared into channel A and the east region. The
+       grade's floorplan checks hold 2.0's outline and keep-outs as
+       coordinates and report the starting utilization, held above 65%.
+     - Planned at most 47.5% per region, placed at most 49.0% at
+       global placement and 57.3% (channel A) in the final layout. The
+       grade's floorplan checks run in CI and failed as they should with a
+       floor of 70%.
+   * - G6
+     - medium
+     - Repeated with only the periods changed, the 1.0 limits would leave
+       ``func_base`` without port, window and ``pclk`` bounds, and the reset
+       crossing entry would leave the reset pins without a scheme there.
+     - Every mode-scoped entry of the grade's configuration names
+       ``func_base`` beside ``func``.
+     - ``signoff validate`` passes, and the ``sdc``, ``crossings``
+       and ``constrained`` checks of ``fast_2`` pass (33, 11 and 26 items).
+   * - G7
+     - low
+     - The restart rule was written as "no phase shorter than 470 ps", which
+       every nominal phase at 800 ps breaks.
+     - The rule is stated as 47% of the period (376 ps at 800 ps), and the
+       integration notes give both settings.
+     - The specification (section The DAC port) and the integration notes'
+       clock table state it so. The bench's monitor already checks 0.47 of
+       the period.
+   * - F1
+     - high
+     - The section promised M5 to M7 straps derived again, while the grade
+       still ran 2.0's grid script, which would reach about 16 mV on VDD and
+       20 mV on VSS in the scaled case. The own check fails only above 3%,
+       and without sign-off power it would spread 25 mW, not 31.25 mW.
+     - ``fast/pdn.tcl`` is the grade's grid, derived from where the worst
+       drop lies, and the check's fallback takes 31.25 mW. The 2.0 drops are
+       compared in the documents and not made a check limit, because the
+       kept mesh makes them unreachable.
+     - ``make ir-drop`` on ``fast_2``: 16.1 and 19.0 mV, over 2.0's figures,
+       stated in the specification and the integration notes.
+   * - F2
+     - medium
+     - The scan-enable branch of ``fast/cts.tcl`` was dissolved by the repair
+       after it: its trunk was removed and the lane flops hung on rebuilt
+       chains of the enable tree, so the script did not build what the
+       section described.
+     - The flops get one held buffer per half fence, fed from the pin, and
+       the buffers and their loads are held through repair. The section
+       describes that structure and the trials before it.
+     - Routed ``fast_2``: +9.8 ps, against -7.7 ps without the buffers
+       (run record, section Scan enable).
+   * - F3
+     - low
+     - The tree stage's worst-path, electrical and area reports were written
+       before the scan-enable change.
+     - ``fast/cts.tcl`` writes them again at its end.
+     - The reports of ``fast_2``'s tree stage show the scan-enable buffers.
+   * - F4
+     - medium
+     - The 185 ps scan-in budget leaves out the lane flops' early clock,
+       about 30 ps, which the scan-enable reading counts.
+     - The budget table gives the same arithmetic for both paths, about
+       150 ps from the pin.
+     - The specification's budget table.
+   * - F5
+     - medium
+     - The integration notes had nothing for a chip taking 2.1 in 2.0's
+       place, and the interface gave ``core_clk`` as 1.0 GHz only.
+     - A Release 2.1 section gives the constraints per setting, the 800 ps
+       bounds, insertion and skew, window and table, chains, power, IR and
+       the chip's new share, and times at 1.25 GHz. The interface gives both
+       settings.
+     - The integration notes and the interface specification.
+   * - F6
+     - low
+     - The reset X-check bench runs at a fixed 1.0 ns.
+     - The specification says so. The bench runs without delays, so the
+       period matters little.
+     - ``make reset-xcheck`` passes on the grade's netlist at 1.0 ns.
+   * - F7
+     - low
+     - The floorplan check holds the starting utilization above 65%, while
+       the section said it only reports it.
+     - The section says that the check reports it and holds it above 65%.
+     - 65.9% on ``fast_2``.
+   * - F8
+     - low
+     - The region plan's sentence did not match ``fast/region_plan.py``,
+       which keeps channel B's shares and moves a tenth of the carrier into
+       channel A and a twentieth of the mixer into the east region.
+     - The sentence follows the script.
+     - ``make fast-regions``.
+   * - F9
+     - high
+     - Found by ``fast_1``'s sign-off, not by the review: at 12.5 pclk
+       periods the 1.1 bench could not place the mute case's CONTROL writes,
+       which it posts at the pclk edge between core edges T-3 and T-2 of
+       each take edge and spaces for a ratio of ten.
+     - ``fast/bench.patch`` stretches one core_clk low phase before each
+       write until a pclk edge fits and the APB queue is free. Edges are
+       counted, so the case data and expected pins stay.
+     - The bench, coverage, gate-level and mutant checks of ``fast_2`` pass
+       at 0.8 ns, the mute runs among them.
+
