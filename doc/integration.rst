@@ -70,13 +70,66 @@ The hand-off views of 2.0 come from the derivative's database
 (``build/medaka_pgc_compact/handoff/``), written and read back by the same
 scripts as 1.0's.
 
+Release 2.1
+===========
+
+Release 2.1 is release 2.0 closed at 1.25 GHz for the chip's next DAC
+generation, which samples at 2.5 GS/s (two complex samples a cycle). Its
+function, outline, pins and mesh are release 2.0's, and the one layout is
+signed off with ``core_clk`` at 800 ps (mode ``func``) and at 1,000 ps (mode
+``func_base``), so a chip can take 2.1 in 2.0's place at either PLL setting
+(specification, section Release 2.1, the 1.25 GHz grade). For the chip it
+changes:
+
+* Clocks. ``core_clk`` and the forwarded clocks may run at 800 ps or
+  1,000 ps. The chip's SDC takes ``medaka_pgc_func.sdc`` of the hand-off at
+  1.25 GHz and ``medaka_pgc_func_base.sdc`` at 1.0 GHz, and
+  ``medaka_pgc_shift.sdc`` in scan shift. Uncertainties and the port
+  budgets keep their picoseconds and nanoseconds at both settings, and the
+  scan ports take 20% of the period. The bounds on the crossings and reset
+  pins are 800 ps in every mode. The forwarded clocks' duty cycle is 50.3 to
+  51.6% at 800 ps and 50.3 to 51.3% at 1,000 ps, and no phase after reset is
+  shorter than 47% of the period (376 ps at 800 ps).
+* Cycle counts. The leads, ``MIN_LEAD`` and the latency keep their cycles,
+  so in time they shrink at 1.25 GHz: ``MIN_LEAD`` is 18.4 ns, the envelope
+  latency 6.4 ns and the least start spacing 3.2 ns. The 40 ns minimum reset
+  pulse still covers the 48 core cycles that it must span.
+* Pins and abstract. Every pin has release 2.0's name, layer and rectangle,
+  which the hand-off read-back holds against 2.0's abstract. The supply pins
+  are 2.0's M9 straps.
+* Timing views. The SS and FF timing models and the SPEF come from the final
+  layout with the ``func`` constraints. ``core_clk`` insertion is 242.7 ps
+  with 44.9 ps of skew over every sink (own check), so the sixteen channels'
+  ``core_clk`` edges must be balanced to the tighter period. The DAC window
+  at SS is +1.83 ps (setup) and +1.64 ps (hold) in both functional modes,
+  and the per-lane table is ``doc/lane_offsets_2_1.rst``.
+* Scan. The chains hold 248, 6 x 977 and 978 flops, as 2.0's.
+* Power. The block takes 68.4 mW at TT on the workload at 800 ps (55.4 mW
+  in 2.0 at 1,000 ps). The macros take 62.9 mW of it from their Liberty
+  power alone.
+* IR drop. In the stated case scaled to 1.25 GHz (3.125 mW for the bank
+  read, 0.375 mW per idle bank, 1.875 mW per table, cells at the 800 ps
+  workload's power) the block drops 16.1 mV on VDD and 19.0 mV on VSS
+  (2.30% and 2.72%), over 2.0's 13.1 and 16.4 mV, although the grade's
+  grid has more M6 and M7 metal. With the M8/M9 mesh kept, no legal change
+  of M5 to M7 reaches 2.0's figures. Release 2.1 is therefore not a drop-in
+  for IR: with 2.1 the chip's bumps and top metal may drop at most 2.0 mV
+  (0.28%) on VSS and 4.9 mV (0.70%) on VDD, so that the total stays within
+  3% (21 mV).
+
+The hand-off views of 2.1 come from the grade's database
+(``build/medaka_pgc_fast/handoff/``): the 1.0 script writes the abstract,
+netlist, ``func`` constraints, SPEF and timing models, and
+``fast/handoff.tcl`` the ``func_base`` and ``shift`` constraints.
+
 Hand-off views
 ==============
 
 ``make handoff`` writes every view from the final routed database of each
 release, into ``build/medaka_pgc/handoff/`` for 1.0,
-``build/medaka_pgc_mute/handoff/`` for 1.1 and
-``build/medaka_pgc_compact/handoff/`` for 2.0. It then reads each view back and checks it
+``build/medaka_pgc_mute/handoff/`` for 1.1,
+``build/medaka_pgc_compact/handoff/`` for 2.0 and ``build/medaka_pgc_fast/handoff/``
+for 2.1. It then reads each view back and checks it
 against the layout's DEF: the abstract's size and pins, an arc to every output
 in both timing models with SS slower than FF, every port in the netlist and in
 both SPEF files, no fill or tap cell in the netlist, and an SDC that needs no
@@ -133,7 +186,7 @@ Clocks
      - period
      - notes
    * - ``core_clk``
-     - 1.0 ns
+     - 1.0 ns; 0.8 or 1.0 ns with release 2.1
      - from the west pin at mid-height. The block's tree has about 217 ps of
        insertion at SS to the mean register (sign-off figure of run
        ``release_1_0``), and the sixteen channels must get their ``core_clk``
@@ -143,7 +196,7 @@ Clocks
      - APB clock, asynchronous to ``core_clk``. The block crosses it only
        through its FIFO and two-flop synchronizers
    * - ``fwd_i``, ``fwd_q``
-     - 1.0 ns
+     - as ``core_clk``
      - generated clocks on ``dac_i_clk`` and ``dac_q_clk``, from ``core_clk``
        with edges {1 2 3}. They leave the block as data and go to the DAC,
        not back into the chip's logic
@@ -208,7 +261,8 @@ The chip must provide the following.
   on clock edges.
 * The DAC front end ignores the lanes from the fall of ``core_rst_n`` until the
   first pulse after reset. The forwarded clocks are low in reset and restart
-  with a full high phase.
+  with a full high phase, never with a phase shorter than 47% of the period
+  (470 ps at 1.0 GHz, 376 ps at 1.25 GHz).
 * ``scan_mode`` and ``scan_en`` are 0 in functional mode, and a core reset
   follows every test, because scan leaves the DAC lanes' complementary flops in
   unrelated states (interface specification, section DAC port).

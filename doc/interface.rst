@@ -33,7 +33,7 @@ count against their forwarded clock at the pin.
      - in
      - 1
      -
-     - 1.0 GHz
+     - 1.0 GHz (1.0 or 1.25 GHz with release 2.1)
    * - ``core_rst_n``
      - in
      - 1
