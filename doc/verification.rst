@@ -176,6 +176,22 @@ coverage of 410 of 411 lines and 165 of 167 branches, mutants 26 of 30 and 18
 of 20) are from its sign-off run, and its gate simulation runs the same bench
 on the derivative's synthesized netlist.
 
+Release 2.1 runs the twelve runs at 0.8 ns, which its own design file passes
+to the simulator, with ``pclk`` still at 10 ns, so a ``pclk`` period is 12.5
+core cycles. The ten-cycle assumption above then failed: the mute case could
+not place its CONTROL writes, whose take edges are spaced for a ratio of
+ten, and both mute runs failed. The grade's bench is this bench with
+``fast/bench.patch``, which stretches one ``core_clk`` low phase before each
+CONTROL write until a ``pclk`` edge fits its window and the writes and reads
+queued before it have left the APB queue. The bench counts edges, so the
+case data and every expected pin are unchanged, and at ten cycles the patch
+stretches nothing. With it the twelve runs, coverage (410 of 411 lines, 165
+of 167 branches), mutants (26 of 30, 18 of 20) and the gate-level runs of the
+synthesized and final netlists pass at 0.8 ns (run ``fast_2``). At 1.0 ns
+the same RTL is covered by release 2.0's runs, and the 2.1 netlist is tied to
+that RTL by its equivalence proof. No gate-level run of the 2.1 netlist is
+made at 1.0 ns, and the patched bench itself was not run at 1.0 ns.
+
 Results
 =======
 
