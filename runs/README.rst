@@ -160,6 +160,39 @@ area.
        each final DEF byte for byte equal
      - 0
      - 24,744 (5,239)
+   * - ``fast_trial`` (release 2.1, synthesis for 800 ps, 1.0 tree script)
+     - working tree before ddf1788
+     - routing; per-class paths at the tree stage and routed
+     - -34.8 at the tree stage, -7.7 routed, both scan_en to the fences'
+       falling-edge lane flops; register paths +10.7 at the tree stage
+     - not read
+     - not read
+     - 0 (7,282 tracks in the first pass)
+     - not judged
+     - 24,744 (not measured)
+   * - ``fast_1`` (release 2.1, scan-enable branch free for repair)
+     - ddf1788
+     - GDS and whole sign-off of ``medaka_pgc-fast``, which failed the mute
+       runs at 12.5 pclk periods (bench, coverage, gate-level runs, mutants)
+       and ``record``
+     - +1.8 DAC lanes (sign-off); scan_en to the fences +11.6 routed
+     - 0
+     - +1.6 DAC lanes at SS
+     - 0
+     - 0
+     - 24,744 (5,531.8)
+   * - ``fast_2`` (release 2.1, own grid, held fence enables, setup ECO,
+       bench patch)
+     - layout inputs 1b3c7c7, sign-off at 32efe91
+     - GDS, whole sign-off of ``medaka_pgc-fast`` (SIGNOFF PASS, 28 passed),
+       then a second run with ``--record``; own checks, hand-off
+     - +1.83 DAC lanes, +4.1 sync inputs at 800 ps; +73.0 register paths at
+       1,000 ps (``func_base``)
+     - 0
+     - +1.64 DAC lanes at SS, +5.95 TT, +8.26 FF; core_clk +32.8 SS, +10.2 FF
+     - 0 (7,439 tracks in the first pass)
+     - 0
+     - 24,744 (5,533.3)
 
 Sizing
 ======
@@ -191,3 +224,4 @@ Records
 - ``release_1_1_signoff.txt``: the verdict lines of release 1.1
 - ``compact.rst``: the release 2.0 derivative, its outline, regions, congestion and the two layouts ``compact_1`` and ``compact_2``
 - ``release_2_0_signoff.txt``: the verdict lines of release 2.0 (``make signoff`` of all three releases, ``signoff run --release``, ``make handoff``)
+- ``fast.rst``: the release 2.1 speed grade, its trial paths, regions, scan enable, sync-input ECO, bench at 12.5 pclk periods, IR derivation, congestion and the before-and-after table against 2.0
