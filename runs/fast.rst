@@ -169,7 +169,9 @@ Window reading
 --------------
 
 ``compact/window_timing.tcl`` ran unchanged on the grade's databases. On
-the tree stage of ``fast_2`` it read the window at SS at +2.32 ps setup and
+the final layout of ``fast_1`` it read +1.46 ps setup and +1.07 ps hold at
+SS, and that layout was not compared lane by lane. On the tree stage of
+``fast_2`` it read the window at SS at +2.32 ps setup and
 +1.41 ps hold, and on the final layout +1.47 ps and +1.37 ps. Against sign-off
 per lane, the step reads every lane at SS 0.00 to 0.42 ps low at setup and
 0.13 to 0.39 ps low at hold, and at FF within 0.05 ps. The flow's own stage
@@ -249,6 +251,7 @@ raw lane offsets, worst            4.1 ps                     3.9 ps
 duty cycle, SS and FF              50.2 to 51.5%              50.3 to 51.6% (800 ps), 50.3 to 51.3% (1,000 ps)
 skew / insertion, own check        58.5 / 238.8 ps            44.9 / 242.7 ps
 clock skew, sign-off               31.2 ps                    29.2 ps
+port registers from mean arrival   16.3 ps                    14.6 ps (limit 40 ps)
 power at TT, workload              55.38 mW                   68.37 mW (cells 5.52 mW)
 IR, sign-off case                  0.85%                      1.07%
 IR, stated case (own check)        13.1 / 16.4 mV             16.1 / 19.0 mV (at 1.25 GHz)
