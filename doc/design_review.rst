@@ -530,9 +530,9 @@ RTL, which all pass.
      - The grade's constraints, settings and changed scripts are in
        ``fast/``. Shared checks in ``checks/`` take new settings, and the
        1.0, 1.1 and 2.0 stages are not touched.
-     - Pending the release run: ``make signoff`` from a clean
-       checkout with all four table checks and the three earlier DEFs
-       compared with their release runs.
+     - Run ``release_2_1`` (commit 32efe91, clean checkout): ``make
+       signoff`` passes all four table checks, and the final DEFs of 1.0,
+       1.1 and 2.0 equal those of ``release_2_0`` byte for byte.
    * - G3
      - medium
      - The stated IR case scales by 1.25 at the same energy per cycle, which

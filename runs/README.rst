@@ -193,6 +193,17 @@ area.
      - 0 (7,439 tracks in the first pass)
      - 0
      - 24,744 (5,533.3)
+   * - ``release_2_1``
+     - 32efe91
+     - clean checkout, make signoff of all four releases, signoff run
+       --release of the grade and make handoff
+     - as ``fast_2``
+     - 0
+     - as ``fast_2``
+     - the layouts of ``release_2_0`` (1.0, 1.1, 2.0) and ``fast_2``, each
+       final DEF byte for byte equal
+     - 0
+     - 24,744 (5,533.3)
 
 Sizing
 ======
@@ -224,4 +235,5 @@ Records
 - ``release_1_1_signoff.txt``: the verdict lines of release 1.1
 - ``compact.rst``: the release 2.0 derivative, its outline, regions, congestion and the two layouts ``compact_1`` and ``compact_2``
 - ``release_2_0_signoff.txt``: the verdict lines of release 2.0 (``make signoff`` of all three releases, ``signoff run --release``, ``make handoff``)
+- ``release_2_1_signoff.txt``: the verdict lines of release 2.1 (``make signoff`` of all four releases, ``signoff run --release``, ``make handoff``)
 - ``fast.rst``: the release 2.1 speed grade, its trial paths, regions, scan enable, sync-input ECO, bench at 12.5 pclk periods, IR derivation, congestion and the before-and-after table against 2.0

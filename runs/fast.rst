@@ -17,6 +17,10 @@ were closed with ``core_clk``, ``fwd_i`` and ``fwd_q`` at 800 ps
   database. Its whole sign-off passed every check but ``record``, which had
   no row yet. A second run with ``--record`` wrote the row. This layout is
   release 2.1.
+* ``release_2_1``, a clean checkout of commit 32efe91: ``make signoff`` of
+  all four releases, ``signoff run --release`` of the grade and ``make
+  handoff``, all passing (``release_2_1_signoff.txt``). The four final DEFs
+  equal those of ``release_2_0`` and ``fast_2``.
 
 Each run took about five minutes from synthesis to GDS on 8 threads. The
 2.0 column below is run ``compact_2`` (reproduced by ``release_2_0``).

@@ -3,21 +3,56 @@
 Medaka-PGC is one timed pulse generator channel of a qubit control chip. Software loads
 pulse descriptors and complex envelopes over APB, and the channel sequencer fires a
 descriptor for an absolute start time. At that time the channel plays the envelope under a
-CORDIC carrier into its I/Q DAC pair, two complex samples per 1 ns core cycle, as 14-bit
-double-data-rate lanes with a forwarded clock per group. The block is flat, in ASAP7, with
+CORDIC carrier into its I/Q DAC pair, two complex samples per core cycle (1 ns, or 0.8 ns
+in release 2.1), as 14-bit double-data-rate lanes with a forwarded clock per group. The block is flat, in ASAP7, with
 sixteen envelope banks and two pulse-table macros.
 
-![Routed layout of release 2.0](doc/images/layout_2_0.png)
+![Routed layout of release 2.1](doc/images/layout_2_1.png)
 
-The picture is the routed layout of release 2.0 (run `compact_2`, reproduced by run
-`release_2_0`), drawn by `make compact-readme-picture` (signal and clock wires over the
-cells; the supply mesh and fill are hidden). The bank block stands against the north edge
-with the pulse table under its west end, control fills the west strip and channel A, the
-carrier and mixer fill channel B, the east region and the area east of the tables, and the
-DDR fences sit at the east pins. The placed cells alone are in `doc/images/placed_2_0.png`,
-and release 1.0's pictures stay in `doc/images/layout.png` and `doc/images/placed.png`.
+The picture is the routed layout of release 2.1 (run `fast_2`), drawn by
+`make fast-readme-picture` (signal and clock wires over the cells; the supply mesh and fill
+are hidden). The bank block stands against the north edge with the pulse table under its
+west end, control fills the west strip and channel A, the carrier and mixer fill channel B,
+the east region and the area east of the tables, and the DDR fences sit at the east pins.
+The placed cells alone are in `doc/images/placed_2_1.png`. Release 2.0's pictures are
+`doc/images/layout_2_0.png` and `placed_2_0.png`, and release 1.0's `layout.png` and
+`placed.png`.
 
-## Status: release 2.0 (and 1.1, 1.0)
+![Routed track use per gcell of release 2.1, M2 to M7](doc/images/congestion_2_1.png)
+
+The congestion map is routed track use against track capacity per router gcell on M2 to M7
+of release 2.1's final layout (run `fast_2`), drawn by `make congestion-pictures`, which
+also draws release 2.0's (`doc/images/congestion_2_0.png`, run `compact_2`). The router
+writes no map of its own once no overflow is left.
+
+## Status: release 2.1 (and 2.0, 1.1, 1.0)
+
+Release 2.1 is release 2.0 closed at 1.25 GHz: exactly 2.0's function, outline and pins,
+with `core_clk` and both forwarded clocks at 800 ps, so that two complex samples a cycle
+give 2.5 GS/s, and signed off at 2.0's 1,000 ps as well (mode `func_base`). It has its own
+synthesis for 800 ps, grid straps, clock tree with scan-enable buffers for the fences, and
+a setup ECO on the routed database (specification, section Release 2.1, the 1.25 GHz grade;
+run record `runs/fast.rst`). The layout is run `fast_2`, whose whole sign-off gave "SIGNOFF
+PASS medaka_pgc-fast: 28 passed" with every own check passing.
+Release 2.1 is commit 32efe91. From a clean checkout with an empty build folder, `make
+signoff` on that commit (run `release_2_1`, 95 minutes) rebuilds all four releases and gives
+SIGNOFF PASS for `medaka_pgc` (29 checks), `medaka_pgc-mute` (30), `medaka_pgc-compact`
+(29) and `medaka_pgc-fast` (29). The final DEFs of 1.0, 1.1 and 2.0 are byte for byte those
+of run `release_2_0`, and 2.1's is that of run `fast_2`. Every own check passes on all four
+databases, and each committed per-lane table equals the one built for its release.
+`signoff run --release` on the grade's configuration gives SIGNOFF PASS (29 checks), and
+`make handoff` builds the views of all four releases, whose read-backs pass; 2.1's abstract
+has 2.0's 215 pins exactly. The verdict lines are in `runs/release_2_1_signoff.txt`.
+Nothing is pending, and no pending list is kept.
+
+Two items of release 2.1 are open against its plan, although every check passes. Its grid
+holds the stated IR case at 1.25 GHz to 16.1 mV on VDD and 19.0 mV on VSS (2.30% and
+2.72%), within 3% but over release 2.0's 13.1 and 16.4 mV, which no legal M5 to M7 grid
+under the kept M8/M9 mesh reaches. So 2.1 is not a drop-in for IR, and the chip keeps a
+smaller share (integration notes, section Release 2.1). And the 1.1 bench assumed a pclk of
+exactly ten core cycles, so at 800 ps the grade runs it with a patch
+(`fast/bench.patch`) that stretches one core cycle before each CONTROL write of the mute
+case. The case data and expected pins are unchanged (verification, section on release 2.1).
 
 Release 2.0 is a compact derivative for the next tape-out: exactly release 1.1's function,
 laid out afresh at 65% starting utilization in a die of 132.138 x 197.910 um (26,151 um2,
@@ -58,38 +93,40 @@ that the frozen netlist gave at 56% utilization is a core of 137.754 x 208.440 u
 of 142.074 x 212.760 um (30,228 um2); the flow holds it, and the locked limits bound the die
 area to it.
 
-Every figure below is from run `release_1_0` (commit bdd0804), `release_1_1` (commit 1500f3b)
-and `release_2_0` (commit 9cb9753). A 1.1 entry "as 1.0" means the ECO left it unchanged.
+Every figure below is from run `release_1_0` (commit bdd0804), `release_1_1` (commit 1500f3b),
+`release_2_0` (commit 9cb9753) and `fast_2` (layout inputs at commit 1b3c7c7, sign-off of the
+working tree at commit 32efe91). A 1.1 entry "as 1.0" means the ECO left it unchanged. The
+2.1 figures are for mode `func` (800 ps) unless the entry names `func_base` (1,000 ps).
 
-| target | limit | 1.0 | 1.1 | 2.0 |
-|---|---|---|---|---|
-| die area | 30,228 um2 (1.0, 1.1); 26,200 um2 (2.0) | 30,228 um2 | as 1.0 | 26,151 um2 |
-| outline | 1.5:1 die, long edges east and west; 56% (1.0) or 65% (2.0) at the start | core 137.754 x 208.440 um, 56.1% | as 1.0 | core 127.818 x 193.590 um, 65.05% |
-| core_clk setup, SS | met | +30.6 ps | +30.5 ps | +30.2 ps |
-| hold, SS and FF (register paths) | met | +42.0 / +11.8 ps | +40.6 / +11.7 ps | +39.2 / +10.6 ps |
-| DAC window, timed (±30 ps less 10 ps uncertainty), setup / hold | met at SS, TT and FF | SS +1.5 / +1.7, TT +6.6 / +6.0, FF +8.4 / +8.3 ps | as 1.0 | SS +1.64 / +1.41, TT +6.60 / +5.74, FF +8.05 / +7.99 ps |
-| DAC lane offset, raw, both edges | ±30 ps at SS and FF | worst 3.9 ps | worst 3.9 ps | worst 4.1 ps |
-| forwarded-clock duty cycle | 47 to 53% | 50.7 to 51.2% SS, 50.4 to 50.8% FF | 50.8 to 51.2% SS, 50.4 to 50.8% FF | 50.7 to 51.5% SS, 50.2 to 50.5% FF |
-| core_clk skew / insertion, SS | 80 / 350 ps | 32 / 217 ps (sign-off); 66 / 239 ps over every sink (own check) | 32 / 218 ps; 66 / 239 ps | 31 / 214 ps (sign-off); 58.5 / 238.8 ps (own check) |
-| samples per cycle | at least 2.0 | 2.00 | 2.00 | 2.00 |
-| envelope latency | at most 9 cycles | 8 | 8 | 8 |
-| routing | signals on M1 to M7, M8 and M9 supply | 0 router violations, 0 DRC markers judged | as 1.0 | 0 router violations, 0 DRC markers judged |
-| SLVT share | at most 32% of cells | 11.6% | 11.5% | 9.4% |
-| static IR drop | 3% per rail | 0.83% (sign-off); 1.78% / 1.86% stated case (own check) | as 1.0 | 0.85% (sign-off); 1.88% / 2.35% stated case (own check) |
-| coverage | 90% of lines and branches | 99.8% / 98.8% | 99.8% / 98.8% | 99.8% / 98.8% |
-| mutants | 85% of all, 70% of control | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 |
-| cells | 60,000 synthesized cells planned in the limits (about 50,000 placed estimated) | 25,166 synthesized, 31,529 placed | 25,182 / 31,688 | 25,182 / 31,450 |
-| release 1.1 ECO | cells moved 0; added and removed within twice the estimates (280, 384); lanes unchanged; each lane's window within 0.5 ps of 1.0 | | 0 moved, 281 added, 122 removed; largest lane change 0.0 ps | |
-| release 2.0 fences | 1.0's lane cells at 1.0's offsets from their pins, one leaf per clock edge | | | 256 lane cells equal, 4 leaves (own check) |
+| target | limit | 1.0 | 1.1 | 2.0 | 2.1 |
+|---|---|---|---|---| --- |
+| die area | 30,228 um2 (1.0, 1.1); 26,200 um2 (2.0, 2.1) | 30,228 um2 | as 1.0 | 26,151 um2 | 26,151 um2 |
+| outline | 1.5:1 die, long edges east and west; 56% (1.0) or 65% (2.0) at the start, 2.0's coordinates (2.1) | core 137.754 x 208.440 um, 56.1% | as 1.0 | core 127.818 x 193.590 um, 65.05% | as 2.0, 65.9% at the start |
+| core_clk setup, SS | met at 1.0 ns (1.0 to 2.0); at 0.8 and 1.0 ns (2.1) | +30.6 ps | +30.5 ps | +30.2 ps | +4.1 ps at 800 ps (func), +73.0 ps at 1,000 ps (func_base) |
+| hold, SS and FF (register paths) | met | +42.0 / +11.8 ps | +40.6 / +11.7 ps | +39.2 / +10.6 ps | +32.8 / +10.2 ps (both modes) |
+| DAC window, timed (±30 ps less 10 ps uncertainty), setup / hold | met at SS, TT and FF | SS +1.5 / +1.7, TT +6.6 / +6.0, FF +8.4 / +8.3 ps | as 1.0 | SS +1.64 / +1.41, TT +6.60 / +5.74, FF +8.05 / +7.99 ps | SS +1.83 / +1.64, TT +6.73 / +5.95, FF +8.26 / +8.26 ps (both modes) |
+| DAC lane offset, raw, both edges | ±30 ps at SS and FF | worst 3.9 ps | worst 3.9 ps | worst 4.1 ps | worst 3.9 ps |
+| forwarded-clock duty cycle | 47 to 53% | 50.7 to 51.2% SS, 50.4 to 50.8% FF | 50.8 to 51.2% SS, 50.4 to 50.8% FF | 50.7 to 51.5% SS, 50.2 to 50.5% FF | 51.1 to 51.6% SS, 50.3 to 50.9% FF at 800 ps; 50.9 to 51.3% SS, 50.3 to 50.7% FF at 1,000 ps |
+| core_clk skew / insertion, SS | 80 / 350 ps | 32 / 217 ps (sign-off); 66 / 239 ps over every sink (own check) | 32 / 218 ps; 66 / 239 ps | 31 / 214 ps (sign-off); 58.5 / 238.8 ps (own check) | 29 / 218 ps (sign-off); 44.9 / 242.7 ps (own check) |
+| samples per cycle | at least 2.0 | 2.00 (2.0 GS/s at 1.0 GHz) | 2.00 (2.0 GS/s) | 2.00 (2.0 GS/s) | 2.00 (2.5 GS/s at 1.25 GHz) |
+| envelope latency | at most 9 cycles | 8 | 8 | 8 | 8 |
+| routing | signals on M1 to M7, M8 and M9 supply | 0 router violations, 0 DRC markers judged | as 1.0 | 0 router violations, 0 DRC markers judged | 0 router violations, 0 DRC markers judged |
+| SLVT share | at most 32% of cells | 11.6% | 11.5% | 9.4% | 18.2% |
+| static IR drop | 3% per rail | 0.83% (sign-off); 1.78% / 1.86% stated case (own check) | as 1.0 | 0.85% (sign-off); 1.88% / 2.35% stated case (own check) | 1.07% (sign-off); 2.30% / 2.72% stated case at 1.25 GHz (own check) |
+| coverage | 90% of lines and branches | 99.8% / 98.8% | 99.8% / 98.8% | 99.8% / 98.8% | 99.8% / 98.8% at 800 ps |
+| mutants | 85% of all, 70% of control | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 at 800 ps |
+| cells | 60,000 synthesized cells planned in the limits (about 50,000 placed estimated) | 25,166 synthesized, 31,529 placed | 25,182 / 31,688 | 25,182 / 31,450 | 27,446 / 34,666 |
+| release 1.1 ECO | cells moved 0; added and removed within twice the estimates (280, 384); lanes unchanged; each lane's window within 0.5 ps of 1.0 | | 0 moved, 281 added, 122 removed; largest lane change 0.0 ps | |  |
+| release 2.0 and 2.1 fences | 1.0's lane cells at 1.0's offsets from their pins, one leaf per clock edge | | | 256 lane cells equal, 4 leaves (own check) | 256 lane cells equal, 4 leaves (own check) |
 
 The DRC deck judges random windows of the die (66 of 330 for 1.0, 56 of 280 for 2.0), and
 the kit has no LVS deck, so the metal is traced to the cells' pins. The window's margin at SS
-is small in every release (1.4 to 1.7 ps). Most of what is left is the derates on the cells
+is small in every release (1.4 to 1.8 ps). Most of what is left is the derates on the cells
 that a lane and its clock do not share. The flow's own stage timing reads the window about
 6 ps worse than sign-off, because the layout tool's timer takes the reconvergence credit one
 buffer above the fence's leaf (run record Release 1.1 mute ECO, section Window reading). The
-ECO's timing step and release 2.0's window step correct for it, and the 1.0 stages are
-unchanged.
+ECO's timing step and the window step of releases 2.0 and 2.1 correct for it, and the 1.0
+stages are unchanged.
 
 The cell count is well under the planned size even at the largest legal queue depth. The
 sizing is recorded in the table of runs (section Sizing), and nothing was added to reach a
@@ -104,18 +141,23 @@ the project's sign-off.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the landing checks (the test command): model self-test, bench with coverage and mutants, the bench at queue depths 5, 6 and 7, flow through global placement with the floorplan and scan check, equivalence of the placed netlist, early sign-off, the lock, design and bench of the ECO's configuration, and for release 2.0 its flow through global placement with its floorplan checks, equivalence with the patched RTL, early sign-off and the lock, design and bench of its configuration |
-| `make bench` | the ten bench runs under the sign-off command |
+| `bash .ci/run` | the landing checks (the test command), about 20 minutes: for release 1.0 the model self-test, bench with coverage and mutants, the bench at queue depths 5, 6 and 7, flow through global placement with the floorplan and scan check, equivalence of the placed netlist and early sign-off; for release 1.1 the lock, design and bench of its configuration; for release 2.1 its flow through global placement with its floorplan checks, equivalence with the patched RTL, early sign-off and the lock, design and bench of its configuration at 800 ps. Release 2.0 runs the same floorplan and stage scripts through global placement as 2.1 and the same RTL and bench as 1.1, so its four steps gave way to 2.1's |
+| `make bench` | the ten bench runs of the 1.0 RTL under the sign-off command |
 | `make place` | synthesis through detailed placement |
 | `make layout` | through clock trees, routing, the ECO, fill and GDS |
-| `make signoff` | for release 1.0, the 1.1 ECO and the 2.0 derivative: the whole sign-off on each final layout, the project's own checks (Own sign-off checks, in `checks/`) and each committed per-lane table against the one just built; for the ECO also the lane cells and wires, each lane's window and the frozen table against 1.0, and for 2.0 the fence structure against 1.0 |
+| `make signoff` | for release 1.0, the 1.1 ECO, the 2.0 derivative and the 2.1 grade: the whole sign-off on each final layout, the project's own checks (Own sign-off checks, in `checks/`) and each committed per-lane table against the one just built; for the ECO also the lane cells and wires, each lane's window and the frozen table against 1.0, for 2.0 and 2.1 the fence structure against 1.0, and for 2.1 the duty cycle at 1,000 ps too |
 | `make eco` | the 1.1 ECO: patched sources, synthesis, cone copy and proof, layout change and GDS under `build/medaka_pgc_mute/` |
 | `make eco-timing` | the ECO's own timing at SS and FF, on the ECO and on the 1.0 database |
 | `make compact` | release 2.0: synthesis of the patched sources through GDS and pictures under `build/medaka_pgc_compact/` |
 | `make compact-window` | release 2.0's timing and per-lane window at SS and FF, after the clock tree and on the final layout |
 | `make compact-regions` | planned and placed cell area per region of release 2.0 |
-| `make lane-table` | rebuilds the committed per-lane offset table from the final layout (`eco-lane-table` and `compact-lane-table` for 1.1 and 2.0) |
-| `make handoff` | the hand-off views of all three releases: abstract LEF, SS and FF timing models, netlist, SPEF, SDC and GDS |
+| `make fast` | release 2.1: synthesis for 800 ps through the setup ECO, GDS and pictures under `build/medaka_pgc_fast/` |
+| `make fast-paths` | release 2.1's worst paths by class at SS in mode `func`, on the stage that `FAST_PATH_STAGE` names |
+| `make fast-window` | release 2.1's per-lane window at SS and FF, after the clock tree and on the final layout |
+| `make fast-regions` | planned and placed cell area per region of release 2.1 |
+| `make congestion-pictures` | the congestion maps of releases 2.0 and 2.1 (`make congestion-map` for any routed database) |
+| `make lane-table` | rebuilds the committed per-lane offset table from the final layout (`eco-lane-table`, `compact-lane-table` and `fast-lane-table` for 1.1, 2.0 and 2.1) |
+| `make handoff` | the hand-off views of all four releases: abstract LEF, SS and FF timing models, netlist, SPEF, SDC (for 2.1 one per mode) and GDS; 2.1's abstract pins are held to 2.0's |
 | `make depth-check` | the bench at queue depths 5, 6 and 7, outside the sign-off bench |
 | `make lane-model` | the DAC lane model against sign-off (`LANE_MODEL_SET` picks a candidate search) |
 | `make cases` | regenerates the bench's expected streams from the reference model |
@@ -132,6 +174,8 @@ the project's sign-off.
 - `doc/lane_offsets.rst`: DAC lane offsets, the per-lane table of run `release_1_0`, generated by `checks/lane_offsets.py`
 - `doc/lane_offsets_1_1.rst`: the per-lane table of release 1.1 (run `release_1_1`)
 - `doc/lane_offsets_2_0.rst`: the per-lane table of release 2.0 (run `release_2_0`)
+- `doc/lane_offsets_2_1.rst`: the per-lane table of release 2.1 (run `release_2_1`)
 - `eco/`: the release 1.1 patches and ECO scripts
 - `compact/`: release 2.0's settings, pin table, floorplan, grid, window timing and region plan
+- `fast/`: release 2.1's constraints, design file, bench patch, settings, grid, tree, setup ECO, hand-off and checks
 - `runs/`: the table of runs and a record of each run that decided something
