@@ -4,8 +4,8 @@ Medaka-PGC is one timed pulse generator channel of a qubit control chip. Softwar
 pulse descriptors and complex envelopes over APB, and the channel sequencer fires a
 descriptor for an absolute start time. At that time the channel plays the envelope under a
 CORDIC carrier into its I/Q DAC pair, two complex samples per core cycle (1 ns, or 0.8 ns
-in release 2.1), as 14-bit double-data-rate lanes with a forwarded clock per group. The block is flat, in ASAP7, with
-sixteen envelope banks and two pulse-table macros.
+in release 2.1), as 14-bit double-data-rate lanes with a forwarded clock per group. The
+block is flat, in ASAP7, with sixteen envelope banks and two pulse-table macros.
 
 ![Routed layout of release 2.1](doc/images/layout_2_1.png)
 
@@ -34,6 +34,7 @@ synthesis for 800 ps, grid straps, clock tree with scan-enable buffers for the f
 a setup ECO on the routed database (specification, section Release 2.1, the 1.25 GHz grade;
 run record `runs/fast.rst`). The layout is run `fast_2`, whose whole sign-off gave "SIGNOFF
 PASS medaka_pgc-fast: 28 passed" with every own check passing.
+
 Release 2.1 is commit 32efe91. From a clean checkout with an empty build folder, `make
 signoff` on that commit (run `release_2_1`, 95 minutes) rebuilds all four releases and gives
 SIGNOFF PASS for `medaka_pgc` (29 checks), `medaka_pgc-mute` (30), `medaka_pgc-compact`
