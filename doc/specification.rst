@@ -1975,6 +1975,272 @@ The floorplan check holds release 2.0's outline and keep-outs as coordinates
 and reports the starting utilization. The hand-off read-back compares the
 abstract's pins (names, layers and rectangles) with release 2.0's.
 
+Release 2.2, spare cells and decap
+==================================
+
+Release 2.2 is release 2.1 with spare-cell islands and decoupling capacitance
+designed in, laid out afresh on 2.1's frame and signed off at both clock
+settings. It is the layout that the chip takes to tape-out and the base for
+later metal-only ECOs, so that a logic fix after the base masks are cut needs
+new metal masks only. Function, constraints, design file, bench and bench
+data, outline, macro places, keep-outs, pins, fences and the M8/M9 mesh are
+2.1's, and so are the M5 to M7 straps (``fast/pdn.tcl``, run unchanged). In
+the functional modes the spare cells do nothing and the decap cells have no
+signal pins. In scan shift the chains are longer by the spare flops (section
+`Spare flops and scan`_), so a tester program made for 2.1 does not fit 2.2.
+The release's scripts and settings are in ``spares/``, and it runs the 1.0,
+2.0 and 2.1 stage scripts where they run unchanged. The level is
+``medaka_pgc-spares`` (section `Sign-off of release 2.2`_).
+
+Spare kit
+---------
+
+An island holds 18 cells in three rows, all RVT and none of the ``xp`` sizes
+that the flow bars, since an ECO must reach their M1 pins. The plan's kit is
+kept as it stands, with the two-input XOR and XNOR at their x2 size, which is
+narrower than x1 in this kit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 28 20
+
+   * - row
+     - cells, west to east
+     - width
+     - use
+   * - 0
+     - ``SDFHx1`` (flop a), ``SDFHx1`` (flop b), ``TIELOx1``, ``TIEHIx1``
+     - 3.024 um
+     - state, constants
+   * - 1
+     - ``INVx1`` twice, ``BUFx4``, ``NAND2x1`` twice, ``NOR2x1`` twice
+     - 1.998 um
+     - inversion, drive, simple gates
+   * - 2
+     - ``AND2x2``, ``OR2x2``, ``AOI22x1``, ``OAI22x1``, ``AO22x1``,
+       ``XOR2x2``, ``XNOR2x2``
+     - 3.402 um
+     - complex gates
+
+The island is 3.402 x 0.81 um and holds 2.274 um² of cells. Instance names
+are ``spare_NN_KIND`` (for example ``spare_07_nand2_1``), so that scripts and
+the later ECO's frozen check find them by name.
+
+The gates' inputs are tied so that every output is a known constant, and
+their outputs are left open. The inputs of ``NAND2``, ``AND2``, ``AOI22``,
+``AO22`` and ``XNOR2`` go to the island's tie-high net, those of the others
+to its tie-low net, so that both tie cells are in use and each is available to
+the ECO. A spare flop is usable in a metal-only ECO only if its clock is
+already there, because a metal-only change cannot rebalance the tree. Its
+CLK is therefore connected to the clock port's net before placement, so that
+the tree builder gives it an ordinary leaf of its clock, never one of a DAC
+fence's leaves, which are built for the lane flops alone. Its D is tied low.
+Its SE is wired to ``scan_en`` by the spare stage, because the scan stage
+rewires only the flops that it swaps, and its SI and QN are stitched into a
+chain of its clock with the other flops (section `Spare flops and scan`_).
+
+Island plan
+-----------
+
+Every standard cell outside the macros, their halos and the fences must have
+a complete kit within 20 um, taken as the Manhattan distance from the cell's
+centre to the nearest spare cell of each kind. The kinds are the eleven gate
+types, the two tie cells, the ``pclk`` flop and the ``core_clk`` flop. A cell
+belongs to the clock of every flop or macro whose data pin it reaches through
+logic (scan enable and scan input aside), and a cell of neither clock (the
+scan-enable tree, clock buffers, port logic) counts as ``core_clk``. A
+``pclk`` spare serves only ``pclk`` cells.
+
+The logic regions are release 2.0's: the control strip (15.01 um wide), the
+channels A and B (15.03 um), the east region (15.79 um, cut by the fences)
+and the south-east area (64.23 x 21.60 um). Channel A runs the whole core
+height, so its lower part is the table channel between the two tables. In a
+column region of width w with one column of islands at its centre, the cell
+farthest from an island lies at a region edge halfway between two islands.
+Its distance is w/2 + a in x and p/2 + b in y, where p is the pitch and a and
+b are the largest offsets of a spare's centre from the island's centre (1.62
+and 0.27 um). The pitch must then be at most 2 (20 - m - w/2 - a - b), where
+m = 0.5 um is kept for the sites that an island may have to move by to clear
+a tap. The south-east area gets one row of islands, with the same rule along
+x. The fences and their 1.08 um keep-out cut the east region's column into
+three spans, each treated as a region of its own, and each fence gets one
+more island just west of it, at its centre height.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 15 15
+
+   * - region
+     - span
+     - pitch at most
+     - islands
+     - pitch
+   * - control strip
+     - 193.59 um
+     - 20.21 um
+     - 10
+     - 19.36 um
+   * - channel A (with the table channel)
+     - 193.59 um
+     - 20.19 um
+     - 10
+     - 19.36 um
+   * - channel B
+     - 171.99 um
+     - 20.19 um
+     - 9
+     - 19.11 um
+   * - east region, three spans
+     - 38.61, 34.56, 57.24 um
+     - 19.43 um
+     - 2 + 2 + 3
+     - 19.30, 17.28, 19.08 um
+   * - east region, west of the fences
+     - two fences
+     - 
+     - 2
+     - 
+   * - south-east area
+     - 64.23 um
+     - 13.62 um
+     - 5
+     - 12.85 um
+
+That is 43 islands, 774 cells and 97.8 um² (about 1.7% of 2.1's cell area),
+at the top of the plan's estimate of 35 to 43. ``spares/island_plan.py``
+derives the plan from the floorplan and reads it back over every free site
+of the regions on a 0.54 um grid. Its worst reach is 19.6 um (an ``AND2`` at
+the east edge just south of fence ``ddr_q``), and it fails if any site is
+beyond 20 um. The islands are placed by the spare stage between the scan swap
+and global placement, moved by whole sites where a tap or keep-out is in the
+way, and fixed. No island lies in a fence or its keep-out.
+
+The APB logic lies in the control strip (in 2.1 its ``pclk`` cells span y 16
+to 136 um), and the placer may move it along the strip, so each of the ten
+strip islands carries one ``pclk`` flop and one ``core_clk`` flop. The other
+33 carry two ``core_clk`` flops. The kit thus holds 10 ``pclk`` and 76
+``core_clk`` spare flops.
+
+Spare flops and scan
+--------------------
+
+The spare flops are stitched by location like the others, so they sit in
+the chain of their clock (chain 0 for ``pclk``, 1 to 7 for ``core_clk``).
+No chain ends on a spare, because a spare that an ECO takes into use must not
+drive a scan output without a new chain list. The stitching script of 2.2
+(``spares/scan_stitch.tcl``) is 1.0's with that one rule added. Chain 0 holds
+248 + 10 = 258 flops, and the 6,840 + 76 = 6,916 ``core_clk`` flops give
+seven chains of 988, all within the 5% balance. The scan shift check flushes
+every chain of the final netlist, spares included.
+
+Decap
+-----
+
+The decap cells carry M1 obstructions, so they are placed after the clock
+tree and its repair, before global routing, and never as fill over routed
+wires. The masters are ``DECAPx10``, ``DECAPx6``, ``DECAPx4``, ``DECAPx2`` and
+``DECAPx1`` in RVT, largest first. ``DECAPx2b`` is not used, because the kit
+has no simulation model of it, and the gate-level runs read the final netlist
+with nothing removed. Fillers take what decap does not.
+
+The decap stage (``spares/decap.tcl``) fills each gap of free sites in a row
+from its middle and keeps a reserve at both ends for the routed-database
+ECO and the sync-input trim. In 2.1 the hold ECO added 1,482 buffers and
+resized 202 cells, about 130 um² in all, and most of it lands next to the
+cells that it serves: the sync inputs at the west pins, the SRAM inputs and
+the scan paths. Each gap therefore keeps at least 35% of its sites free,
+split between its ends, a gap of fewer than 12 sites (0.648 um) gets no decap,
+and no decap stands within 2 um of an SRAM's pin edge. That leaves roughly
+2,000 um² of free sites spread through every region, more than ten times what
+2.1's ECO took. The DDR fences get no decap, because they are exclusive
+regions and the ECO and trim stages' legalizer would push any cell that is
+not a member out of them (review row K2). The lane flops' supply is then
+decoupled by the east region's decap and the grid.
+
+The capacitance of each master is measured once in ngspice from the kit's
+transistor netlist and TT models, read where the kit installs them
+(``spares/decap_cap.py``, with its deck ``spares/decap_cap.sp`` and its result
+``spares/decap_cap.tsv``). The decap check reports the decap per region and a
+first-order droop estimate for one cycle's switched charge, Q = P / (VDD f),
+with P the region's cell power at TT on the 800 ps workload, f = 1.25 GHz and
+VDD = 0.7 V, and dV = Q / C. This is an estimate. It leaves out the cells' own
+capacitance, the grid's and the package's, and the timing of the charge
+within the cycle. The SRAM macros are taken to carry their own decoupling and
+are left out of the estimate.
+
+Layout and closure of release 2.2
+---------------------------------
+
+The netlist is 2.1's synthesis, rerun from the same inputs. The spare islands
+take about 1.7% of the cell area before global placement, and the decap takes
+free sites after the tree, so every later stage is run again: scan swap and
+stitching, the 2.1 tree with its held scan-enable buffers, routing, the hold
+ECO and the sync-input trim. 2.1's margins were thin (the sync input
+``sync_time[20]`` at +4.1 ps and the DAC window at +1.83 ps at SS), so they are
+read from the first placement on. Each layout is judged at global placement
+and global route, and detailed routing starts only with no overflow and
+timing nearly met.
+
+The spare gates, tie cells and tie nets are marked dont_touch, so that
+repair neither buffers nor sizes them. The spare flops are left free during
+the tree, because the tree builder stops on a dont_touch sink, and they are
+held from the decap stage on.
+
+The aims are 2.1's. The clock tree aims at 300 ps of insertion and 60 ps of
+skew at SS over every sink, spare flops included, against limits of 350 and
+80 ps, and the registers on port paths stand within 40 ps of the mean
+arrival. SLVT stays at most 32%. It is reported as the floorplan check counts
+it (fill, decap and taps aside, spares in) and over the functional cells
+alone, without the spares. The stated IR case at 1.25 GHz is held within 3%
+and compared with 2.1's 16.1 mV on VDD and 19.0 mV on VSS.
+
+Spares in the proofs
+--------------------
+
+The ``rtl`` and ``equiv`` checks must prove the netlist with the spares in
+it. The spares can enter at layout, or as a spare-kit wrapper added to the
+source copy by a patch after the mute patch. Before the first layout the
+islands were added to 2.1's final database and the three checks were run on
+it (``--only structure,equiv,rtl``). With the sign-off command's scan entry
+holding ``scan_en`` at 0, each spare flop is a register whose next state is
+its tied-low D and whose output reaches no compared output. All three
+passed with no new entry (structure 6 of 6 items, equiv 6 of 6, rtl 7 of 7).
+The rtl check counted 22,788 compare points, 85 more than on 2.1's layout
+(22,703), and the same 493 points of the CORDIC pipeline rest on random
+cycles as in 2.1. The spares therefore enter at layout, the source copy stays
+2.1's, and the configuration carries no ``[[inserted]]``, ``[[allow]]`` or
+``[[retimed]]`` entry for them. A wrapper would put 774 cells into the RTL
+that synthesis would remove or merge unless each were kept, and the islands'
+places and wiring are layout matters in any case.
+
+Sign-off of release 2.2
+-----------------------
+
+``signoff/medaka_pgc_spares.toml`` (name ``medaka_pgc-spares``, build folder
+``build/medaka_pgc_spares``) includes the locked
+``signoff/medaka_pgc_fast.limits.toml`` as it stands, with the grade's design
+file and modes, so no limits file is added. 2.2 has no frozen check against
+2.1, because it is placed afresh. Its final database is the start of the
+later metal-only ECO's frozen table.
+
+The own checks of 2.2 are those of 2.1 on the new database, and two more:
+
+* the spare check on the final database, pin by pin: every island complete,
+  every spare placed and fixed, gate inputs tied and outputs open, each
+  flop's D tied low, CLK on a leaf of its clock outside the fences, SE on
+  ``scan_en``, SI and QN in a chain of its clock as the stitched chain list
+  gives it and never its tail, and the 20 um reach for every kind and clock;
+* the decap check, after the last placement stage: decap cells, area and
+  capacitance per region, none in a placement blockage or keep-out, none in a
+  fence, and the droop estimate.
+
+The 2.1 checks that run again are the reset X-check (on the synthesized
+netlist, which holds no spares), scan shift through every chain, lane offsets
+and the DAC window, the duty cycle at 800 and 1,000 ps, the clock tree, the
+floorplan and SLVT share, IR in the stated case, the per-lane table
+(``doc/lane_offsets_2_2.rst``) and the fence structure. The congestion map is
+drawn for 2.2 as a picture and judges nothing.
+
 Verification
 ============
 
