@@ -2061,10 +2061,12 @@ Its distance is w/2 + a in x and p/2 + b in y, where p is the pitch and a and
 b are the largest offsets of a spare's centre from the island's centre (1.62
 and 0.27 um). The pitch must then be at most 2 (20 - m - w/2 - a - b), where
 m = 0.5 um is kept for the sites that an island may have to move by to clear
-a tap. The south-east area gets one row of islands, with the same rule along
-x. The fences and their 1.08 um keep-out cut the east region's column into
-three spans, each treated as a region of its own, and each fence gets one
-more island just west of it, at its centre height.
+a tap. The spare stage fails if an island moves further. The south-east area
+gets one row of islands, with the same rule along x. The fences cut the east
+region's column into three spans, each treated as a region of its own. The
+spans run up to the fence edges, because the placer does put cells in the
+fences' 1.08 um keep-out rows. Each fence gets one more island just west of
+it, at its centre height.
 
 .. list-table::
    :header-rows: 1
@@ -2091,10 +2093,10 @@ more island just west of it, at its centre height.
      - 9
      - 19.11 um
    * - east region, three spans
-     - 38.61, 34.56, 57.24 um
+     - 39.69, 36.72, 58.32 um
      - 19.43 um
-     - 2 + 2 + 3
-     - 19.30, 17.28, 19.08 um
+     - 3 + 2 + 4
+     - 13.23, 18.36, 14.58 um
    * - east region, west of the fences
      - two fences
      - 
@@ -2106,20 +2108,21 @@ more island just west of it, at its centre height.
      - 5
      - 12.85 um
 
-That is 43 islands, 774 cells and 97.8 um² (about 1.7% of 2.1's cell area),
-at the top of the plan's estimate of 35 to 43. ``spares/island_plan.py``
-derives the plan from the floorplan and reads it back over every free site
-of the regions on a 0.54 um grid. Its worst reach is 19.6 um (an ``AND2`` at
-the east edge just south of fence ``ddr_q``), and it fails if any site is
-beyond 20 um. The islands are placed by the spare stage between the scan swap
+That is 45 islands, 810 cells and 102.4 um² (about 1.9% of 2.1's cell
+area), two islands over the plan's estimate of 35 to 43, because the east
+region's spans are cut by the fences into three pieces of which each needs
+islands at both ends. ``spares/island_plan.py`` derives the plan from the
+floorplan and reads it back over every free site of the regions (795,092
+sites). Its worst reach is 18.7 um (an ``AND2`` for a site at the south-east
+corner of the core), and it fails if any site is beyond 20 um. The islands are placed by the spare stage between the scan swap
 and global placement, moved by whole sites where a tap or keep-out is in the
 way, and fixed. No island lies in a fence or its keep-out.
 
 The APB logic lies in the control strip (in 2.1 its ``pclk`` cells span y 16
 to 136 um), and the placer may move it along the strip, so each of the ten
 strip islands carries one ``pclk`` flop and one ``core_clk`` flop. The other
-33 carry two ``core_clk`` flops. The kit thus holds 10 ``pclk`` and 76
-``core_clk`` spare flops.
+35 carry two ``core_clk`` flops. The kit thus holds 10 ``pclk`` and 80
+``core_clk`` spare flops, 90 in all, and 720 gates and tie cells.
 
 Spare flops and scan
 --------------------
@@ -2129,9 +2132,27 @@ the chain of their clock (chain 0 for ``pclk``, 1 to 7 for ``core_clk``).
 No chain ends on a spare, because a spare that an ECO takes into use must not
 drive a scan output without a new chain list. The stitching script of 2.2
 (``spares/scan_stitch.tcl``) is 1.0's with that one rule added. Chain 0 holds
-248 + 10 = 258 flops, and the 6,840 + 76 = 6,916 ``core_clk`` flops give
-seven chains of 988, all within the 5% balance. The scan shift check flushes
-every chain of the final netlist, spares included.
+248 + 10 = 258 flops, and the 6,840 + 80 = 6,920 ``core_clk`` flops give
+seven chains of 988 or 989, all within the 5% balance. The scan shift check
+flushes every chain of the final netlist, spares included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - chain
+     - release 2.1
+     - release 2.2
+   * - 0 (``pclk``)
+     - 248
+     - 258
+   * - 1 to 7 (``core_clk``)
+     - 977 (chain 7: 978)
+     - 988 or 989 (the chain list gives each)
+
+A tester program made for 2.1 misaligns on 2.2, so the integration notes and
+the hand-off give the new lengths, and the tester's lengths must follow 2.2's
+chain list.
 
 Decap
 -----
@@ -2163,16 +2184,18 @@ transistor netlist and TT models, read where the kit installs them
 ``spares/decap_cap.tsv``). The decap check reports the decap per region and a
 first-order droop estimate for one cycle's switched charge, Q = P / (VDD f),
 with P the region's cell power at TT on the 800 ps workload, f = 1.25 GHz and
-VDD = 0.7 V, and dV = Q / C. This is an estimate. It leaves out the cells' own
-capacitance, the grid's and the package's, and the timing of the charge
-within the cycle. The SRAM macros are taken to carry their own decoupling and
-are left out of the estimate.
+VDD = 0.7 V, and dV = Q / C. This is an estimate and an upper bound, not
+judged against a limit. It takes all of a cycle's charge from the decap
+alone, and leaves out the cells' own capacitance, the grid's and the
+package's, and the spread of the charge over the cycle. The fences hold no
+decap, so their charge is counted with the east region's. The SRAM macros are
+taken to carry their own decoupling and are left out of the estimate.
 
 Layout and closure of release 2.2
 ---------------------------------
 
 The netlist is 2.1's synthesis, rerun from the same inputs. The spare islands
-take about 1.7% of the cell area before global placement, and the decap takes
+take about 1.9% of the cell area before global placement, and the decap takes
 free sites after the tree, so every later stage is run again: scan swap and
 stitching, the 2.1 tree with its held scan-enable buffers, routing, the hold
 ECO and the sync-input trim. 2.1's margins were thin (the sync input
@@ -2191,7 +2214,8 @@ skew at SS over every sink, spare flops included, against limits of 350 and
 80 ps, and the registers on port paths stand within 40 ps of the mean
 arrival. SLVT stays at most 32%. It is reported as the floorplan check counts
 it (fill, decap and taps aside, spares in) and over the functional cells
-alone, without the spares. The stated IR case at 1.25 GHz is held within 3%
+alone, without the spares (a second figure of the floorplan check). The
+stated IR case at 1.25 GHz is held within 3%
 and compared with 2.1's 16.1 mV on VDD and 19.0 mV on VSS.
 
 Spares in the proofs
@@ -2207,7 +2231,12 @@ its tied-low D and whose output reaches no compared output. All three
 passed with no new entry (structure 6 of 6 items, equiv 6 of 6, rtl 7 of 7).
 The rtl check counted 22,788 compare points, 85 more than on 2.1's layout
 (22,703), and the same 493 points of the CORDIC pipeline rest on random
-cycles as in 2.1. The spares therefore enter at layout, the source copy stays
+cycles as in 2.1. That trial was made on a copy of 2.1's final database with
+the islands added unplaced and each spare flop spliced into a chain at an
+arbitrary place, so it shows how the checks take spare flops and is not the
+proof of 2.2. The proof is sign-off's run on 2.2's final layout. The proofs
+hold the spares' function in mode func only. Their clocks, scan wiring and
+ties are held by the spare check. The spares therefore enter at layout, the source copy stays
 2.1's, and the configuration carries no ``[[inserted]]``, ``[[allow]]`` or
 ``[[retimed]]`` entry for them. A wrapper would put 774 cells into the RTL
 that synthesis would remove or merge unless each were kept, and the islands'
@@ -2240,6 +2269,25 @@ and the DAC window, the duty cycle at 800 and 1,000 ps, the clock tree, the
 floorplan and SLVT share, IR in the stated case, the per-lane table
 (``doc/lane_offsets_2_2.rst``) and the fence structure. The congestion map is
 drawn for 2.2 as a picture and judges nothing.
+
+Hand-off of release 2.2
+-----------------------
+
+The hand-off views are 2.1's, written from 2.2's final database: abstract,
+SS and FF timing models, netlist, SPEF, the constraints of ``func``,
+``func_base`` and ``shift``, and GDS. The abstract's pins must equal 2.1's
+(names, layers and rectangles), which the read-back holds. The netlist
+carries the spares and the decap cells, since both are part of the layout
+that chip LVS sees, and leaves out fill and taps as before.
+
+A metal-only ECO takes a spare as follows. A gate's inputs are lifted off the
+island's tie nets onto the new logic, and its output is joined to the
+net that it must drive. A flop's D is lifted off ``spare_NN_lo``, and its CLK,
+SE, SI and QN stay as they are, so that it stays clocked by its leaf and
+scanned in its chain. Its QN already drives the next flop's SI, so its
+function output is taken from QN too, through a spare inverter where the
+logic needs Q. The chain list then stays valid, and the tester needs no new
+program. The ECO's frozen check starts from 2.2's final database.
 
 Verification
 ============
