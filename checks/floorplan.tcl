@@ -40,6 +40,7 @@ set macro_area 0.0
 set placed_area 0.0
 set cells 0
 set slvt 0
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [master_area $master]
@@ -55,6 +56,9 @@ foreach inst [$block getInsts] {
     incr cells
     if {[string match *_ASAP7_75t_SL [$master getName]]} {
       incr slvt
+    }
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
     }
   }
 }
@@ -80,6 +84,12 @@ if {[info exists ::env(CHECK_UTILIZATION_ABOVE)] && $::env(CHECK_UTILIZATION_ABO
 # SLVT share of the cells, taps, fill and macros aside
 set slvt_share [expr {100.0 * $slvt / $cells}]
 lappend figures [format "SLVT %.1f%% of %d cells" $slvt_share $cells]
+
+# Spare cells are RVT, so the share of the functional cells alone is given too.
+if {$spares > 0} {
+  lappend figures [format "SLVT %.1f%% of the %d functional cells (%d spares aside)" \
+    [expr {100.0 * $slvt / ($cells - $spares)}] [expr {$cells - $spares}] $spares]
+}
 if {$slvt_share > $::env(CHECK_SLVT_PCT)} {
   lappend failures [format "SLVT share %.1f%% over %s%%" $slvt_share $::env(CHECK_SLVT_PCT)]
 }
