@@ -162,13 +162,14 @@ spares-decap-cap:
 # with the measured capacitances and sign-off's power of the workload.
 .PHONY: spares-spare-check spares-decap-check
 SPARES_CHECK_STAGE ?= final
+SPARE_CHECK_BEFORE_TREE ?= 0
 SPARES_SIGNOFF_OUT := build/signoff/medaka_pgc-spares
 SPARES_OWN_CHECK_OUT := build/owncheck_spares
 
 spares-spare-check: $(S)/$(SPARES_CHECK_STAGE)/$(DESIGN).odb
 	@mkdir -p $(SPARES_OWN_CHECK_OUT)/spares
 	@$(SPARES_ENV) CHECK_DB=$< SPARE_CHAINS=$(S)/global_place/scan_chains.tsv \
-	  SPARE_REPORT=$(SPARES_OWN_CHECK_OUT)/spares/spares.rpt \
+	  SPARE_CHECK_BEFORE_TREE=$(SPARE_CHECK_BEFORE_TREE) CHECK_SCRATCH=$(SPARES_OWN_CHECK_OUT) \
 	  $(PNR_CMD) $(PNR_LOG) $(SPARES_OWN_CHECK_OUT)/spares/spares.log spares/spare_check.tcl \
 	  > $(SPARES_OWN_CHECK_OUT)/spares/stdout.txt 2>&1; \
 	  status=$$?; \
@@ -196,7 +197,7 @@ spares-ci-check: $(S)/global_place/$(DESIGN).odb
 	  $(PNR_CMD) $(PNR_LOG) $(S)/global_place/check_placed.log fast/check_placed.tcl > /dev/null; \
 	  status=$$?; cat $(S)/global_place/check_placed.rpt; test $$status -eq 0
 	@$(MAKE) --no-print-directory spares-floorplan-check CHECK_DB=$<
-	@$(MAKE) --no-print-directory spares-spare-check SPARES_CHECK_STAGE=global_place SPARE_CHECK_PARTS=placement
+	@$(MAKE) --no-print-directory spares-spare-check SPARES_CHECK_STAGE=global_place SPARE_CHECK_BEFORE_TREE=1
 
 spares-floorplan-check:
 	@$(MAKE) --no-print-directory floorplan-check $(SPARES_CHECK_SETTINGS)
