@@ -72,6 +72,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--floorplan-def", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--without", type=int, action="append", default=[],
+                        help="read the plan back with this island left out (a test of the read-back)")
     args = parser.parse_args()
 
     sizes = compact_plan.lef_sizes()
@@ -133,6 +135,8 @@ def main():
     # Read-back: every free site of the regions against each kind's nearest
     kinds = {}
     for number, region, llx, lly, flops, _ in rows:
+        if number in args.without:
+            continue
         for kind, master, ox, oy, _ in cells:
             if kind.startswith("flop"):
                 kind = "flop_" + flops[0 if kind == "flop_a" else 1]
