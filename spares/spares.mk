@@ -260,14 +260,15 @@ spares-duty-base:
 spares-lane-table:
 	$(MAKE) --no-print-directory lane-table $(SPARES_CHECK_SETTINGS)
 
-# Small pictures of the release's layout and its congestion map, committed
+# Small pictures of the release's layout, its spare islands and decap, and
+# its congestion map, committed
 .PHONY: spares-readme-picture spares-congestion-picture
-spares-readme-picture: $(S)/place/$(DESIGN).odb $(S)/final/$(DESIGN).odb flow/picture.tcl flow/routed_picture.tcl
+spares-readme-picture: $(S)/final/$(DESIGN).odb flow/routed_picture.tcl spares/island_picture.py
 	@mkdir -p doc/images
-	PICTURE_DEF=$(S)/place/$(DESIGN).def PICTURE_FILE=doc/images/placed_2_2.png PICTURE_RESOLUTION=0.2 \
-	  $(VIEW_CMD) $(VIEW_LOG) $(S)/place/readme_picture.log flow/picture.tcl
 	PICTURE_DEF=$(S)/final/$(DESIGN).def PICTURE_FILE=doc/images/layout_2_2.png PICTURE_RESOLUTION=0.4 \
 	  $(VIEW_CMD) $(VIEW_LOG) $(S)/final/readme_picture.log flow/routed_picture.tcl
+	python3 spares/island_picture.py --def $(S)/final/$(DESIGN).def --out doc/images/islands_2_2.png \
+	  --title "release 2.2 $(SPARES_RUN_NAME), final"
 
 spares-congestion-picture: $(S)/final/$(DESIGN).odb checks/congestion_map.tcl checks/congestion_map.py
 	@mkdir -p doc/images
