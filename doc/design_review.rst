@@ -18,7 +18,12 @@ come from the plan's own review of the release 2.1 speed grade, and rows F1
 to F8 from one review of the grade's specification section, its
 constraints and its tree script. Row F9 was found by a sign-off run. That review read the trial layouts
 (``fast_trial`` and ``fast_1``, both routed to read the scan-enable path
-after extraction) and came before the layout that was signed off. The last column names the bench run or check that covers the
+after extraction) and came before the layout that was signed off. Rows K1
+to K7 come from the plan's own review of release 2.2 (spare cells and
+decap), and rows H1 to H8 from one review of 2.2's specification section
+and its first scripts, held before the first 2.2 layout (``spares_1``).
+It read the island plan, the spare stage and stitching, and the decap and
+spare checks as far as they existed, and ran no flow. The last column names the bench run or check that covers the
 fix and gives its outcome where it has run. Bench runs are named by their
 plusarg and the project's own checks by their make target (Own sign-off
 checks). The bench outcomes are from the latest run of the ten runs on the
@@ -663,4 +668,136 @@ RTL, which all pass.
        counted, so the case data and expected pins stay.
      - The bench, coverage, gate-level and mutant checks of ``fast_2`` pass
        at 0.8 ns, the mute runs among them.
-
+   * - K1
+     - high
+     - Every spare input tied and every output open put each spare flop's SE
+       on a tie, so it loads 0 on every shift cycle and its chain carries
+       no pattern. Wired as chain flops instead, the spare check as written
+       would fail on about 140 pins.
+     - Rules per kind. Gates: inputs on the island's tie nets, outputs
+       open. Flops: D tied low, CLK on an ordinary leaf of the island's
+       clock, SE on ``scan_en`` wired by the spare stage, SI and QN in a
+       chain of that clock and never its tail. The spare check holds exactly
+       that against the stitched chain list.
+     - ``make spares-spare-check`` on ``spares_1``: PASS, 45 islands, 810
+       cells. Scan shift through all eight chains: PASS, 8 of 8 chains intact (258, 988, 989, 988, 989, 988, 989, 989).
+   * - K2
+     - high
+     - Decap placed after the tree in the exclusive DDR fences is not a
+       member of them, and the ECO and trim stages' legalizer would push it
+       into the strip west of the fences.
+     - The fences get no decap and the decap stage keeps their 1.08 um
+       keep-out clear. The decap check reads the final layout.
+     - ``make spares-decap-check`` on ``spares_1``: PASS, 13,098 cells, 2,999.0 um², 48.37 pF, none in a fence or its keep-out.
+       ``make spares-fences``: PASS, 32 lanes and 4 leaves, 0 differences.
+   * - K3
+     - medium
+     - A reach check over cells outside "the bank block and the fences"
+       would pass with no island in channel A or B, and a ``core_clk`` cell
+       could count a ``pclk`` spare flop.
+     - Reach over every standard cell outside the macros, halos and fences,
+       channels included, with the two flop clocks as separate kinds.
+     - The spare check reads 33,422 ``core_clk`` and 558 ``pclk`` cells,
+       worst 18.4 um (``XNOR2``). With channel A's islands removed it failed
+       (8,169 cells beyond 20 um, worst 49.2 um).
+   * - K4
+     - medium
+     - A largest-first fill from every ``DECAP*`` master can pick
+       ``DECAPx2b``, which has no simulation model, and the gate-level runs
+       read the final netlist with nothing removed.
+     - The masters are ``DECAPx10``, ``x6``, ``x4``, ``x2`` and ``x1``, and
+       the decap check fails on ``x2b``.
+     - No ``DECAPx2b`` in ``spares_1``. Gate-level runs and scan shift on
+       the final netlist: sign-off's gate-level runs passed (24 of 24 items) on the final netlist with its 13,098 decap cells, and scan shift passed.
+   * - K5
+     - low
+     - "Spare cells change no function" is false in scan shift: the chains
+       grow, so a tester program made for 2.1 misaligns.
+     - The claim is limited to the functional modes, and the
+       specification, integration notes and hand-off give the new lengths.
+     - Chains of ``spares_1``: 258, 988 (chains 1, 3, 5) and 989 (2, 4, 6,
+       7), against 248, 977 and 978.
+   * - K6
+     - low
+     - The listed kit is 18 cells, and the plan's area needs the ``xp``
+       sizes that the flow bars. Its island count was low for 15 um strips.
+     - The specification derives the count per region from the kit's
+       extent: 45 islands, 810 cells, 102.4 um².
+     - The spare check counts 45 islands and 810 cells on ``spares_1``.
+   * - K7
+     - low
+     - The plan listed a frozen check that 2.1 does not have, the reset
+       X-check never sees the spares, and sign-off reports no Vt split.
+     - The own checks of 2.2 are listed in ``spares-own-checks``. The SLVT
+       share is reported with and without the spares by the floorplan
+       check.
+     - Floorplan check on ``spares_1``: SLVT 18.0% of 35,499 cells, 18.4% of
+       the 34,689 functional cells.
+   * - H1
+     - high
+     - The spare check traced SI back through buffers only, but repair puts
+       inverter pairs on scan paths (in 2.1, 165 flop links), so about four
+       correct spare links would fail.
+     - SI and QN are traced through buffers and inverters, with an even
+       number of inversions.
+     - The spare check passes on ``spares_1`` from the tree stage on.
+   * - H2
+     - high
+     - The landing step ran the spare check on the global placement, where
+       every spare CLK still hangs on its clock port's net, so it failed
+       every time.
+     - Before the tree the check holds each spare flop to its clock port's
+       net, and from the tree on to a leaf.
+     - ``make spares-ci-check`` passes. The before-tree rule failed on the
+       tree stage's database (90 flops on leaves).
+   * - H3
+     - medium
+     - The section said the proofs' trial ran on 2.1's final database,
+       without saying that the islands were unplaced and the flops spliced
+       at arbitrary chain places, or that its 85 new compare points are not
+       the 86 flops of the trial.
+     - The section calls it a trial of how the checks take spare flops, and
+       the proof is sign-off's run on 2.2's final layout. The spare check,
+       not the proof, holds the spares' clocks and scan wiring.
+     - Sign-off of ``spares_1``: equiv (6 of 6 items) and rtl (7 of 7) passed with no new entry.
+   * - H4
+     - medium
+     - The plan's read-back sampled every tenth site and every second row,
+       and cut the east spans at the fences' keep-out, where the placer
+       does put cells. At site resolution two kinds came within 0.07 um of
+       the 20 um reach, and an island could move 21.6 um unnoticed.
+     - The east spans run to the fence edges (3 + 2 + 4 islands, 45 in all),
+       the read-back covers every site, and the spare stage fails if an
+       island moves more than 0.5 um.
+     - Plan read-back: worst 18.7 um over 795,092 sites. With island 12 left
+       out it failed (25.6 um). Islands of ``spares_1`` moved 0 um.
+   * - H5
+     - medium
+     - The droop estimate (59 to 196 mV per region on a trial) had no
+       statement of what it is, the fences' charge was not counted, and the
+       check dropped the estimate silently when no power table was there.
+     - The specification calls it an upper bound, not judged. The check
+       adds an east-plus-fences row and the sign-off target always passes
+       the power table, so a missing one fails.
+     - ``make spares-decap-check``: PASS with sign-off's power, bound 76 to 218 mV per region and 144 mV for the east region with the fences.
+   * - H6
+     - medium
+     - The section left out the hand-off and the integration notes: the
+       new chain lengths, the spare count by kind and how a metal-only ECO
+       takes a spare.
+     - Subsections on the chains (with a table) and the hand-off, and a
+       release 2.2 entry in the integration notes.
+     - ``make handoff``: read-back PASS, LEF pins equal 2.1's (215 pins, 225 shapes). The read-back does not compare chain lengths. The scan shift check reads them from the final netlist.
+   * - H7
+     - low
+     - The decap check only counted decap near a fence and did not look at
+       the 2 um band at the SRAM pin edges, so either violation passed.
+     - Both fail.
+     - A decap moved 0.7 um east of bank 0's pin edge failed: "decap_1 lies
+       within 2.0 um of the pin edge of
+       u_envelope_reader.gen_bank[0].u_bank.u_macro".
+   * - H8
+     - low
+     - The SLVT share of the functional cells alone had no figure.
+     - The floorplan check gives it beside the share with spares.
+     - 18.4% of 34,689 cells on ``spares_1``.

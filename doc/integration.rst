@@ -122,14 +122,89 @@ The hand-off views of 2.1 come from the grade's database
 netlist, ``func`` constraints, SPEF and timing models, and
 ``fast/handoff.tcl`` the ``func_base`` and ``shift`` constraints.
 
+Release 2.2
+===========
+
+Release 2.2 is release 2.1 with spare-cell islands and decap, laid out
+afresh on 2.1's frame and signed off at 800 ps (``func``) and 1,000 ps
+(``func_base``) (specification, section Release 2.2, spare cells and decap).
+It is the base for later metal-only ECOs. Pins, outline, clocks and
+constraints are 2.1's, and the chip takes it in 2.1's place. For the chip it
+changes:
+
+* Spare cells. 45 islands of 18 RVT cells, 810 in all, placed and fixed in
+  the control strip (10), channel A (10), channel B (9), the east region (11,
+  two of them just west of the fences) and the south-east area (5). Every
+  standard cell outside the macros, halos and fences has a complete kit
+  within 20 um (worst 18.4 um). By kind:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 40 20 40
+
+     * - cell
+       - count
+       - wiring
+     * - ``SDFHx1``, ``pclk``
+       - 10
+       - one in each control-strip island, in chain 0
+     * - ``SDFHx1``, ``core_clk``
+       - 80
+       - in chains 1 to 7
+     * - ``INVx1``, ``NAND2x1``, ``NOR2x1``
+       - 90 each
+       - inputs tied, output open
+     * - ``BUFx4``, ``AND2x2``, ``OR2x2``, ``AOI22x1``, ``OAI22x1``,
+         ``AO22x1``, ``XOR2x2``, ``XNOR2x2``
+       - 45 each
+       - inputs tied, output open
+     * - ``TIELOx1``, ``TIEHIx1``
+       - 45 each
+       - the island's tie nets ``spare_NN_lo`` and ``spare_NN_hi``
+
+  Instances are named ``spare_NN_KIND``. A metal-only ECO lifts a gate's
+  inputs off the tie nets onto the new logic and joins its output to the net
+  that it must drive. A spare flop keeps its CLK (an ordinary leaf of its
+  clock), SE, SI and QN, and only its D is lifted off ``spare_NN_lo``. Its
+  output is QN, which already feeds the next flop's SI, so the chain list
+  and the tester's program stay valid. No chain ends on a spare.
+* Scan. The chains hold 258 (``pclk``) and 988 or 989 (``core_clk``)
+  flops, against 2.1's 248 and 977 or 978, so a tester program made for
+  2.1 does not fit. The chain list of the layout
+  (``build/medaka_pgc_spares/global_place/scan_chains.tsv``) gives each
+  chain's order, and the scan shift check flushes all eight on the final
+  netlist.
+* Decap. 13,098 RVT decap cells (``DECAPx10`` to ``DECAPx1``), 2,999 um² and
+  48.4 pF at TT, measured in the circuit simulator from the kit's netlist.
+  They fill half of the free sites outside the fences, which get none, and
+  the rest is kept for later ECOs. The SRAM macros are taken to carry their
+  own decoupling.
+* Timing views. ``core_clk`` insertion is 247.8 ps with 45.6 ps of skew
+  over every sink, spare flops included (own check). Setup at SS is +3.2 ps
+  in ``func`` (a sync input) and +56.3 ps in ``func_base``. The DAC window
+  at SS is +1.64 ps (setup) and +1.55 ps (hold) in both modes, and the
+  per-lane table is ``doc/lane_offsets_2_2.rst``.
+* Power. 68.7 mW at TT on the 800 ps workload (2.1: 68.4 mW), of which the
+  macros take 62.9 mW.
+* IR drop. In the stated case at 1.25 GHz the block drops 16.3 mV on VDD
+  and 19.2 mV on VSS (2.32% and 2.74%), against 2.1's 16.1 and 19.0 mV, so
+  the chip's share for 2.1 shrinks by 0.2 mV on each rail: at most 1.8 mV
+  on VSS and 4.7 mV on VDD from its bumps and top metal. The sign-off drop is
+  0.97%.
+
+The hand-off views of 2.2 come from its own database
+(``build/medaka_pgc_spares/handoff/``), written by 2.1's scripts. The
+netlist holds the spares and the decap cells, which chip LVS sees, and
+leaves out fill and taps. The abstract's pins equal 2.1's.
+
 Hand-off views
 ==============
 
 ``make handoff`` writes every view from the final routed database of each
 release, into ``build/medaka_pgc/handoff/`` for 1.0,
 ``build/medaka_pgc_mute/handoff/`` for 1.1,
-``build/medaka_pgc_compact/handoff/`` for 2.0 and ``build/medaka_pgc_fast/handoff/``
-for 2.1. It then reads each view back and checks it
+``build/medaka_pgc_compact/handoff/`` for 2.0, ``build/medaka_pgc_fast/handoff/``
+for 2.1 and ``build/medaka_pgc_spares/handoff/`` for 2.2. It then reads each view back and checks it
 against the layout's DEF: the abstract's size and pins, an arc to every output
 in both timing models with SS slower than FF, every port in the netlist and in
 both SPEF files, no fill or tap cell in the netlist, and an SDC that needs no

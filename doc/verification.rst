@@ -192,6 +192,15 @@ the same RTL is covered by release 2.0's runs, and the 2.1 netlist is tied to
 that RTL by its equivalence proof. No gate-level run of the 2.1 netlist is
 made at 1.0 ns, and the patched bench itself was not run at 1.0 ns.
 
+Release 2.2 runs 2.1's design file, bench and patch unchanged, and its
+results on the RTL are 2.1's. Its gate-level runs read 2.2's final netlist
+with the spare cells and the 13,098 decap cells in it, all of which have
+models, and pass at 0.8 ns (run ``spares_1``). In the functional modes the
+spares are constants, since every spare gate's inputs are tied and each
+spare flop loads its tied-low D. The scan shift check flushes all eight
+chains of the final netlist, spare flops included, and the spare check holds
+their wiring. No test drives a spare into use.
+
 Results
 =======
 
