@@ -26,7 +26,7 @@ FLOW_COMMON := flow/common.tcl flow/config.mk tools/tools.mk
 .PHONY: all synth floorplan pdn scan global-place place ci-flow check-placed picture FORCE
 .DELETE_ON_ERROR:
 
-all: layout picture eco compact fast
+all: layout picture eco compact fast spares
 
 # Content stamps
 # A stage depends on the hash of its inputs, and the hash file is rewritten
@@ -207,19 +207,21 @@ ci-early: $(B)/global_place/$(DESIGN).odb
 # project's own checks of what the command does not measure, then the
 # committed per-lane table against the one just built. Release 1.0 is the
 # layout that the flow builds, release 1.1 the ECO on it (eco/eco.mk),
-# release 2.0 the compact derivative (compact/compact.mk) and release 2.1
-# its 1.25 GHz grade (fast/fast.mk). All run even if one fails.
+# release 2.0 the compact derivative (compact/compact.mk), release 2.1
+# its 1.25 GHz grade (fast/fast.mk) and release 2.2 that grade with spare
+# cells and decap (spares/spares.mk). All run even if one fails.
 .PHONY: signoff signoff-1-0 lane-table lane-table-check
 RUN_NAME ?= release_1_0
 export RUN_NAME
 LANE_TABLE ?= doc/lane_offsets.rst
 
-signoff: layout picture eco compact fast
+signoff: layout picture eco compact fast spares
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-1-0 || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory compact-signoff || status=1; \
 	$(MAKE) --no-print-directory fast-signoff || status=1; \
+	$(MAKE) --no-print-directory spares-signoff || status=1; \
 	exit $$status
 
 signoff-1-0:
