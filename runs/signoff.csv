@@ -63,3 +63,19 @@ medaka_pgc-mute,setup_slack_ns,0.001545
 medaka_pgc-mute,synth_cells,25192
 medaka_pgc-mute,timed_endpoints,38446
 medaka_pgc-mute,wire_length_um,257861
+medaka_pgc-spares,bench_envelope_latency_cycles,8
+medaka_pgc-spares,bench_samples_per_cycle,2
+medaka_pgc-spares,cell_area_um2,5641.82
+medaka_pgc-spares,core_area_um2,24744.3
+medaka_pgc-spares,die_area_um2,26151.4
+medaka_pgc-spares,excepted_endpoints,2570
+medaka_pgc-spares,exceptions,13
+medaka_pgc-spares,hold_slack_ns,0.00155
+medaka_pgc-spares,max_delays_ns,0.8
+medaka_pgc-spares,multicycles,-1
+medaka_pgc-spares,period_ns,0.8
+medaka_pgc-spares,power_mw,68.688
+medaka_pgc-spares,setup_slack_ns,0.001639
+medaka_pgc-spares,synth_cells,27446
+medaka_pgc-spares,timed_endpoints,61693
+medaka_pgc-spares,wire_length_um,283666
