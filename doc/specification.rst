@@ -2234,9 +2234,14 @@ The rtl check counted 22,788 compare points, 85 more than on 2.1's layout
 cycles as in 2.1. That trial was made on a copy of 2.1's final database with
 the islands added unplaced and each spare flop spliced into a chain at an
 arbitrary place, so it shows how the checks take spare flops and is not the
-proof of 2.2. The proof is sign-off's run on 2.2's final layout. The proofs
-hold the spares' function in mode func only. Their clocks, scan wiring and
-ties are held by the spare check. The spares therefore enter at layout, the source copy stays
+proof of 2.2. The proof is sign-off's run on 2.2's final layout (run
+``spares_1``), where equiv (6 of 6 items) and rtl (7 of 7) passed with no
+entry. There the rtl check counted 7,170 registers, 74 more than 2.1's
+7,096 although 90 spare flops were added. Its report does not say how the
+other 16 were taken, and that is not traced. 494 compare points rest on
+random cycles (2.1: 493), none of them a spare, and the clock and reset
+items cover the 7,096 functional registers only. The proofs hold the spares' function in mode func only.
+Their clocks, scan wiring and ties are held by the spare check. The spares therefore enter at layout, the source copy stays
 2.1's, and the configuration carries no ``[[inserted]]``, ``[[allow]]`` or
 ``[[retimed]]`` entry for them. A wrapper would put 774 cells into the RTL
 that synthesis would remove or merge unless each were kept, and the islands'

@@ -187,7 +187,7 @@ spares-decap-check: $(S)/$(SPARES_CHECK_STAGE)/$(DESIGN).odb spares/decap_cap.ts
 
 # Landing checks of the release
 # Its flow through global placement with the floorplan checks and the
-# spare check's placement part on that database, its netlist's equivalence
+# spare check before the tree on that database, its netlist's equivalence
 # with the patched RTL, the early sign-off and the lock, design and bench
 # of its configuration.
 .PHONY: spares-ci-check spares-ci-equiv spares-ci-early spares-bench spares-fences spares-floorplan-check
