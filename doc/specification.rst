@@ -2171,12 +2171,14 @@ resized 202 cells, about 130 um² in all, and most of it lands next to the
 cells that it serves: the sync inputs at the west pins, the SRAM inputs and
 the scan paths. Each gap therefore keeps at least 35% of its sites free,
 split between its ends, a gap of fewer than 12 sites (0.648 um) gets no decap,
-and no decap stands within 2 um of an SRAM's pin edge. That leaves roughly
-2,000 um² of free sites spread through every region, more than ten times what
-2.1's ECO took. The DDR fences get no decap, because they are exclusive
+and no decap stands within 2 um of an SRAM's pin edge. With the minimum gap
+and the bands, the decap of ``spares_1`` took 2,999 um² and left 3,003 um²
+(50%) of the free sites after the tree, 44% to 58% per region, over twenty
+times what 2.1's ECO took. The DDR fences get no decap, because they are exclusive
 regions and the ECO and trim stages' legalizer would push any cell that is
 not a member out of them (review row K2). The lane flops' supply is then
-decoupled by the east region's decap and the grid.
+decoupled by the east region's decap and the grid, which the decap check
+reports as one row with the fences' power.
 
 The capacitance of each master is measured once in ngspice from the kit's
 transistor netlist and TT models, read where the kit installs them

@@ -204,6 +204,40 @@ area.
        final DEF byte for byte equal
      - 0
      - 24,744 (5,533.3)
+   * - ``spares_trial`` (release 2.2, how the proofs take spare flops)
+     - working tree before 5feb0ad
+     - 2.1's final database with 43 unplaced islands and spliced spare
+       flops; sign-off ``--only structure,equiv,rtl``, all passing with no
+       new entry
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not judged
+     - 24,744 (not measured)
+   * - ``spares_1`` (release 2.2, 45 spare islands, decap after the tree)
+     - working tree at 55d5452 (sign-off), recorded at dcbdf4c
+     - GDS, whole sign-off of ``medaka_pgc-spares`` (every check but
+       ``record`` passed), then a second run with ``--record``; own checks,
+       spare and decap checks, hand-off
+     - +1.64 DAC lanes, +3.2 sync inputs at 800 ps; +56.3 at 1,000 ps
+       (``func_base``)
+     - 0
+     - +1.55 DAC lanes at SS, +5.98 TT, +8.27 FF; core_clk +27.5 SS, +10.5 FF
+     - 0 (7,248 tracks in the first pass)
+     - 0
+     - 24,744 (5,641.8 with spares; decap 2,999.0)
+   * - ``release_2_2``
+     - 3fae4a8
+     - clean checkout, make signoff of all five releases, signoff run
+       --release of 2.2 and make handoff
+     - as ``spares_1``
+     - 0
+     - as ``spares_1``
+     - the layouts of ``release_2_1`` (1.0 to 2.1) and ``spares_1``, each
+       final DEF byte for byte equal
+     - 0
+     - 24,744 (5,641.8)
 
 Sizing
 ======
@@ -237,3 +271,5 @@ Records
 - ``release_2_0_signoff.txt``: the verdict lines of release 2.0 (``make signoff`` of all three releases, ``signoff run --release``, ``make handoff``)
 - ``release_2_1_signoff.txt``: the verdict lines of release 2.1 (``make signoff`` of all four releases, ``signoff run --release``, ``make handoff``)
 - ``fast.rst``: the release 2.1 speed grade, its trial paths, regions, scan enable, sync-input ECO, bench at 12.5 pclk periods, IR derivation, congestion and the before-and-after table against 2.0
+- ``spares.rst``: release 2.2, its island plan against the placed islands, the decap measurement and per-region figures, the layout and the before-and-after table against 2.1
+- ``release_2_2_signoff.txt``: the verdict lines of release 2.2 (``make signoff`` of all five releases, ``signoff run --release``, ``make handoff``)

@@ -4,28 +4,68 @@ Medaka-PGC is one timed pulse generator channel of a qubit control chip. Softwar
 pulse descriptors and complex envelopes over APB, and the channel sequencer fires a
 descriptor for an absolute start time. At that time the channel plays the envelope under a
 CORDIC carrier into its I/Q DAC pair, two complex samples per core cycle (1 ns, or 0.8 ns
-in release 2.1), as 14-bit double-data-rate lanes with a forwarded clock per group. The
+in releases 2.1 and 2.2), as 14-bit double-data-rate lanes with a forwarded clock per group. The
 block is flat, in ASAP7, with sixteen envelope banks and two pulse-table macros.
 
-![Routed layout of release 2.1](doc/images/layout_2_1.png)
+![Spare islands and decap of release 2.2](doc/images/islands_2_2.png)
 
-The picture is the routed layout of release 2.1 (run `fast_2`), drawn by
-`make fast-readme-picture` (signal and clock wires over the cells; the supply mesh and fill
-are hidden). The bank block stands against the north edge with the pulse table under its
-west end, control fills the west strip and channel A, the carrier and mixer fill channel B,
-the east region and the area east of the tables, and the DDR fences sit at the east pins.
-The placed cells alone are in `doc/images/placed_2_1.png`. Release 2.0's pictures are
-`doc/images/layout_2_0.png` and `placed_2_0.png`, and release 1.0's `layout.png` and
+The picture is release 2.2's final layout (run `spares_1`), drawn by
+`make spares-readme-picture` from its DEF: standard cells grey, decap blue, the 45 spare
+islands red (drawn a pixel larger than they are, so that each shows), SRAM macros green and
+the DDR fences orange. The bank block stands against the north edge with the pulse table
+under its west end, control fills the west strip and channel A, the carrier and mixer fill
+channel B, the east region and the area east of the tables, and the DDR fences sit at the
+east pins. The routed layout with its wires is `doc/images/layout_2_2.png` (same make
+target). Release 2.1's pictures are `doc/images/layout_2_1.png` and `placed_2_1.png`,
+release 2.0's `layout_2_0.png` and `placed_2_0.png`, and release 1.0's `layout.png` and
 `placed.png`.
 
-![Routed track use per gcell of release 2.1, M2 to M7](doc/images/congestion_2_1.png)
+![Routed track use per gcell of release 2.2, M2 to M7](doc/images/congestion_2_2.png)
 
 The congestion map is routed track use against track capacity per router gcell on M2 to M7
-of release 2.1's final layout (run `fast_2`), drawn by `make congestion-pictures`, which
-also draws release 2.0's (`doc/images/congestion_2_0.png`, run `compact_2`). The router
-writes no map of its own once no overflow is left.
+of release 2.2's final layout (run `spares_1`), drawn by `make spares-congestion-picture`.
+`make congestion-pictures` draws those of releases 2.0 and 2.1 (`doc/images/congestion_2_0.png`,
+run `compact_2`, and `congestion_2_1.png`, run `fast_2`). The router writes no map of its
+own once no overflow is left.
 
-## Status: release 2.1 (and 2.0, 1.1, 1.0)
+## Status: release 2.2 (and 2.1, 2.0, 1.1, 1.0)
+
+Release 2.2 is release 2.1 with spare cells and decap designed in, laid out afresh on 2.1's
+frame and signed off at 800 ps (`func`) and 1,000 ps (`func_base`), as the base for later
+metal-only ECOs (specification, section Release 2.2, spare cells and decap; run record
+`runs/spares.rst`). It has 45 spare islands of 18 RVT cells (810 cells: 10 `pclk` and 80
+`core_clk` scan flops, 720 gates and tie cells), placed and fixed before global placement,
+with every standard cell outside the macros, halos and fences within 18.4 um of every kind.
+13,098 decap cells (2,999 um2, 48.4 pF at TT, measured in the circuit simulator) fill half
+of the free sites after the clock tree. The spare flops are clocked by ordinary leaves and
+sit in the scan chains, which grow to 258 and 988 or 989 flops. Function, constraints, pins,
+fences and grid are 2.1's, and the abstract's pins equal 2.1's. The layout is run
+`spares_1`, the first and only layout. Its whole sign-off passed every check but `record`,
+which had no row yet, and a second run with `--record` gave "SIGNOFF PASS medaka_pgc-spares:
+28 passed" and wrote the row. Every own check passed on it, the spare and decap checks
+among them.
+
+Release 2.2 is commit 3fae4a8. From a clean checkout with an empty build folder and the
+lock beside it, `make signoff` on that commit (run `release_2_2`, 103 minutes) rebuilds all
+five releases and gives SIGNOFF PASS for `medaka_pgc` (29 checks), `medaka_pgc-mute` (30),
+`medaka_pgc-compact` (29), `medaka_pgc-fast` (29) and `medaka_pgc-spares` (29). The final
+DEFs of 1.0 to 2.1 are byte for byte those of run `release_2_1`, and 2.2's is that of run
+`spares_1`. Every own check passes on all five databases, the spare check ("45 islands, 810
+cells, worst reach 18.360 um") and the decap check ("13098 cells, 2999.0 um2, 48.37 pF")
+among them, and each committed per-lane table equals the one built for its release. `signoff
+run --release` on 2.2's configuration gives SIGNOFF PASS (29 checks), and `make handoff`
+builds the views of all five releases, whose read-backs pass; 2.2's abstract has 2.1's 215
+pins exactly. The verdict lines are in `runs/release_2_2_signoff.txt`. Nothing is pending,
+and no pending list is kept.
+
+Three figures of release 2.2 are thinner than 2.1's, although every check passes. The stated IR
+case reads 16.3 mV on VDD and 19.2 mV on VSS (2.32% and 2.74%), 0.2 mV over 2.1 on each rail,
+so the chip's share shrinks again (integration notes, section Release 2.2). The sync input
+`sync_time[16]` has +3.2 ps of setup at SS (2.1: +4.1 ps), and the DAC window's margin at SS
+is +1.64 / +1.55 ps (2.1: +1.83 / +1.64 ps). The droop figures per region are an upper bound
+with the decap alone, and judge nothing.
+
+### Release 2.1
 
 Release 2.1 is release 2.0 closed at 1.25 GHz: exactly 2.0's function, outline and pins,
 with `core_clk` and both forwarded clocks at 800 ps, so that two complex samples a cycle
@@ -95,30 +135,33 @@ of 142.074 x 212.760 um (30,228 um2); the flow holds it, and the locked limits b
 area to it.
 
 Every figure below is from run `release_1_0` (commit bdd0804), `release_1_1` (commit 1500f3b),
-`release_2_0` (commit 9cb9753) and `fast_2` (layout inputs at commit 1b3c7c7, sign-off of the
-working tree at commit 32efe91). A 1.1 entry "as 1.0" means the ECO left it unchanged. The
-2.1 figures are for mode `func` (800 ps) unless the entry names `func_base` (1,000 ps).
+`release_2_0` (commit 9cb9753), `fast_2` (layout inputs at commit 1b3c7c7, sign-off of the
+working tree at commit 32efe91) and `spares_1` (sign-off of the working tree at commit
+55d5452, recorded at dcbdf4c; run `release_2_2` rebuilt its final DEF byte for byte from
+commit 3fae4a8). A 1.1 entry "as 1.0" means the ECO left it
+unchanged. The 2.1 and 2.2 figures are for mode `func` (800 ps) unless the entry names
+`func_base` (1,000 ps).
 
-| target | limit | 1.0 | 1.1 | 2.0 | 2.1 |
-|---|---|---|---|---| --- |
-| die area | 30,228 um2 (1.0, 1.1); 26,200 um2 (2.0, 2.1) | 30,228 um2 | as 1.0 | 26,151 um2 | 26,151 um2 |
-| outline | 1.5:1 die, long edges east and west; 56% (1.0) or 65% (2.0) at the start, 2.0's coordinates (2.1) | core 137.754 x 208.440 um, 56.1% | as 1.0 | core 127.818 x 193.590 um, 65.05% | as 2.0, 65.9% at the start |
-| core_clk setup, SS | met at 1.0 ns (1.0 to 2.0); at 0.8 and 1.0 ns (2.1) | +30.6 ps | +30.5 ps | +30.2 ps | +4.1 ps at 800 ps (func), +73.0 ps at 1,000 ps (func_base) |
-| hold, SS and FF (register paths) | met | +42.0 / +11.8 ps | +40.6 / +11.7 ps | +39.2 / +10.6 ps | +32.8 / +10.2 ps (both modes) |
-| DAC window, timed (±30 ps less 10 ps uncertainty), setup / hold | met at SS, TT and FF | SS +1.5 / +1.7, TT +6.6 / +6.0, FF +8.4 / +8.3 ps | as 1.0 | SS +1.64 / +1.41, TT +6.60 / +5.74, FF +8.05 / +7.99 ps | SS +1.83 / +1.64, TT +6.73 / +5.95, FF +8.26 / +8.26 ps (both modes) |
-| DAC lane offset, raw, both edges | ±30 ps at SS and FF | worst 3.9 ps | worst 3.9 ps | worst 4.1 ps | worst 3.9 ps |
-| forwarded-clock duty cycle | 47 to 53% | 50.7 to 51.2% SS, 50.4 to 50.8% FF | 50.8 to 51.2% SS, 50.4 to 50.8% FF | 50.7 to 51.5% SS, 50.2 to 50.5% FF | 51.1 to 51.6% SS, 50.3 to 50.9% FF at 800 ps; 50.9 to 51.3% SS, 50.3 to 50.7% FF at 1,000 ps |
-| core_clk skew / insertion, SS | 80 / 350 ps | 32 / 217 ps (sign-off); 66 / 239 ps over every sink (own check) | 32 / 218 ps; 66 / 239 ps | 31 / 214 ps (sign-off); 58.5 / 238.8 ps (own check) | 29 / 218 ps (sign-off); 44.9 / 242.7 ps (own check) |
-| samples per cycle | at least 2.0 | 2.00 (2.0 GS/s at 1.0 GHz) | 2.00 (2.0 GS/s) | 2.00 (2.0 GS/s) | 2.00 (2.5 GS/s at 1.25 GHz) |
-| envelope latency | at most 9 cycles | 8 | 8 | 8 | 8 |
-| routing | signals on M1 to M7, M8 and M9 supply | 0 router violations, 0 DRC markers judged | as 1.0 | 0 router violations, 0 DRC markers judged | 0 router violations, 0 DRC markers judged |
-| SLVT share | at most 32% of cells | 11.6% | 11.5% | 9.4% | 18.2% |
-| static IR drop | 3% per rail | 0.83% (sign-off); 1.78% / 1.86% stated case (own check) | as 1.0 | 0.85% (sign-off); 1.88% / 2.35% stated case (own check) | 1.07% (sign-off); 2.30% / 2.72% stated case at 1.25 GHz (own check) |
-| coverage | 90% of lines and branches | 99.8% / 98.8% | 99.8% / 98.8% | 99.8% / 98.8% | 99.8% / 98.8% at 800 ps |
-| mutants | 85% of all, 70% of control | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 at 800 ps |
-| cells | 60,000 synthesized cells planned in the limits (about 50,000 placed estimated) | 25,166 synthesized, 31,529 placed | 25,182 / 31,688 | 25,182 / 31,450 | 27,446 / 34,666 |
-| release 1.1 ECO | cells moved 0; added and removed within twice the estimates (280, 384); lanes unchanged; each lane's window within 0.5 ps of 1.0 | | 0 moved, 281 added, 122 removed; largest lane change 0.0 ps | |  |
-| release 2.0 and 2.1 fences | 1.0's lane cells at 1.0's offsets from their pins, one leaf per clock edge | | | 256 lane cells equal, 4 leaves (own check) | 256 lane cells equal, 4 leaves (own check) |
+| target | limit | 1.0 | 1.1 | 2.0 | 2.1 | 2.2 |
+|---|---|---|---|---|---|---|
+| die area | 30,228 um2 (1.0, 1.1); 26,200 um2 (2.0 to 2.2) | 30,228 um2 | as 1.0 | 26,151 um2 | 26,151 um2 | 26,151 um2 |
+| outline | 1.5:1 die, long edges east and west; 56% (1.0) or 65% (2.0) at the start, 2.0's coordinates (2.1) | core 137.754 x 208.440 um, 56.1% | as 1.0 | core 127.818 x 193.590 um, 65.05% | as 2.0, 65.9% at the start | as 2.1, 65.9% at the start |
+| core_clk setup, SS | met at 1.0 ns (1.0 to 2.0); at 0.8 and 1.0 ns (2.1, 2.2) | +30.6 ps | +30.5 ps | +30.2 ps | +4.1 ps at 800 ps (func), +73.0 ps at 1,000 ps (func_base) | +3.2 ps at 800 ps (func), +56.3 ps at 1,000 ps (func_base) |
+| hold, SS and FF (register paths) | met | +42.0 / +11.8 ps | +40.6 / +11.7 ps | +39.2 / +10.6 ps | +32.8 / +10.2 ps (both modes) | +27.5 / +10.5 ps (both modes) |
+| DAC window, timed (±30 ps less 10 ps uncertainty), setup / hold | met at SS, TT and FF | SS +1.5 / +1.7, TT +6.6 / +6.0, FF +8.4 / +8.3 ps | as 1.0 | SS +1.64 / +1.41, TT +6.60 / +5.74, FF +8.05 / +7.99 ps | SS +1.83 / +1.64, TT +6.73 / +5.95, FF +8.26 / +8.26 ps (both modes) | SS +1.64 / +1.55, TT +6.69 / +5.98, FF +8.22 / +8.27 ps (both modes) |
+| DAC lane offset, raw, both edges | ±30 ps at SS and FF | worst 3.9 ps | worst 3.9 ps | worst 4.1 ps | worst 3.9 ps | worst 4.0 ps |
+| forwarded-clock duty cycle | 47 to 53% | 50.7 to 51.2% SS, 50.4 to 50.8% FF | 50.8 to 51.2% SS, 50.4 to 50.8% FF | 50.7 to 51.5% SS, 50.2 to 50.5% FF | 51.1 to 51.6% SS, 50.3 to 50.9% FF at 800 ps; 50.9 to 51.3% SS, 50.3 to 50.7% FF at 1,000 ps | 50.8 to 51.4% SS, 50.4 to 50.7% FF at 800 ps; 50.7 to 51.1% SS, 50.3 to 50.6% FF at 1,000 ps |
+| core_clk skew / insertion, SS | 80 / 350 ps | 32 / 217 ps (sign-off); 66 / 239 ps over every sink (own check) | 32 / 218 ps; 66 / 239 ps | 31 / 214 ps (sign-off); 58.5 / 238.8 ps (own check) | 29 / 218 ps (sign-off); 44.9 / 242.7 ps (own check) | 32 / 223 ps (sign-off); 45.6 / 247.8 ps over every sink, spare flops in (own check) |
+| samples per cycle | at least 2.0 | 2.00 (2.0 GS/s at 1.0 GHz) | 2.00 (2.0 GS/s) | 2.00 (2.0 GS/s) | 2.00 (2.5 GS/s at 1.25 GHz) | 2.00 (2.5 GS/s at 1.25 GHz) |
+| envelope latency | at most 9 cycles | 8 | 8 | 8 | 8 | 8 |
+| routing | signals on M1 to M7, M8 and M9 supply | 0 router violations, 0 DRC markers judged | as 1.0 | 0 router violations, 0 DRC markers judged | 0 router violations, 0 DRC markers judged | 0 router violations, 0 DRC markers judged |
+| SLVT share | at most 32% of cells (2.2: spares in, and of the functional cells alone) | 11.6% | 11.5% | 9.4% | 18.2% | 18.0% with spares, 18.4% of the functional cells |
+| static IR drop | 3% per rail | 0.83% (sign-off); 1.78% / 1.86% stated case (own check) | as 1.0 | 0.85% (sign-off); 1.88% / 2.35% stated case (own check) | 1.07% (sign-off); 2.30% / 2.72% stated case at 1.25 GHz (own check) | 0.97% (sign-off); 2.32% / 2.74% stated case at 1.25 GHz (own check) |
+| coverage | 90% of lines and branches | 99.8% / 98.8% | 99.8% / 98.8% | 99.8% / 98.8% | 99.8% / 98.8% at 800 ps | 99.8% / 98.8% at 800 ps (2.1's RTL and bench) |
+| mutants | 85% of all, 70% of control | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 at 800 ps | 26 of 30, 18 of 20 at 800 ps |
+| cells | 60,000 synthesized cells planned in the limits (about 50,000 placed estimated) | 25,166 synthesized, 31,529 placed | 25,182 / 31,688 | 25,182 / 31,450 | 27,446 / 34,666 | 27,446 / 35,499 with 810 spares (34,689 without), 48,597 with 13,098 decap |
+| release 1.1 ECO | cells moved 0; added and removed within twice the estimates (280, 384); lanes unchanged; each lane's window within 0.5 ps of 1.0 | | 0 moved, 281 added, 122 removed; largest lane change 0.0 ps | |  | |
+| release 2.0 to 2.2 fences | 1.0's lane cells at 1.0's offsets from their pins, one leaf per clock edge | | | 256 lane cells equal, 4 leaves (own check) | 256 lane cells equal, 4 leaves (own check) | 256 lane cells equal, 4 leaves (own check) |
 
 The DRC deck judges random windows of the die (66 of 330 for 1.0, 56 of 280 for 2.0), and
 the kit has no LVS deck, so the metal is traced to the cells' pins. The window's margin at SS
@@ -142,11 +185,11 @@ the project's sign-off.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the landing checks (the test command), about 20 minutes: for release 1.0 the model self-test, bench with coverage and mutants, the bench at queue depths 5, 6 and 7, flow through global placement with the floorplan and scan check, equivalence of the placed netlist and early sign-off; for release 1.1 the lock, design and bench of its configuration; for release 2.1 its flow through global placement with its floorplan checks, equivalence with the patched RTL, early sign-off and the lock, design and bench of its configuration at 800 ps. Release 2.0 runs the same floorplan and stage scripts through global placement as 2.1 and the same RTL and bench as 1.1, so its four steps gave way to 2.1's |
+| `bash .ci/run` | the landing checks (the test command), about 20 minutes: for release 1.0 the model self-test, bench with coverage and mutants, the bench at queue depths 5, 6 and 7, flow through global placement with the floorplan and scan check, equivalence of the placed netlist and early sign-off; for release 1.1 the lock, design and bench of its configuration; for release 2.2 its flow through global placement with its floorplan checks and the spare check before the tree, equivalence with the patched RTL, early sign-off and the lock, design and bench of its configuration at 800 ps. Releases 2.0 and 2.1 run the same floorplan and stage scripts through global placement as 2.2, with the same RTL, and 2.1 the same bench at 800 ps, so their steps gave way to 2.2's |
 | `make bench` | the ten bench runs of the 1.0 RTL under the sign-off command |
 | `make place` | synthesis through detailed placement |
 | `make layout` | through clock trees, routing, the ECO, fill and GDS |
-| `make signoff` | for release 1.0, the 1.1 ECO, the 2.0 derivative and the 2.1 grade: the whole sign-off on each final layout, the project's own checks (Own sign-off checks, in `checks/`) and each committed per-lane table against the one just built; for the ECO also the lane cells and wires, each lane's window and the frozen table against 1.0, for 2.0 and 2.1 the fence structure against 1.0, and for 2.1 the duty cycle at 1,000 ps too |
+| `make signoff` | for release 1.0, the 1.1 ECO, the 2.0 derivative, the 2.1 grade and 2.2 with spares and decap: the whole sign-off on each final layout, the project's own checks (Own sign-off checks, in `checks/`) and each committed per-lane table against the one just built; for the ECO also the lane cells and wires, each lane's window and the frozen table against 1.0, for 2.0 to 2.2 the fence structure against 1.0, for 2.1 and 2.2 the duty cycle at 1,000 ps too, and for 2.2 the spare and decap checks |
 | `make eco` | the 1.1 ECO: patched sources, synthesis, cone copy and proof, layout change and GDS under `build/medaka_pgc_mute/` |
 | `make eco-timing` | the ECO's own timing at SS and FF, on the ECO and on the 1.0 database |
 | `make compact` | release 2.0: synthesis of the patched sources through GDS and pictures under `build/medaka_pgc_compact/` |
@@ -156,9 +199,13 @@ the project's sign-off.
 | `make fast-paths` | release 2.1's worst paths by class at SS in mode `func`, on the stage that `FAST_PATH_STAGE` names |
 | `make fast-window` | release 2.1's per-lane window at SS and FF, after the clock tree and on the final layout |
 | `make fast-regions` | planned and placed cell area per region of release 2.1 |
+| `make spares` | release 2.2: synthesis, the spare islands before global placement, decap after the tree, through the setup ECO, GDS and pictures under `build/medaka_pgc_spares/` |
+| `make spares-paths`, `spares-window` | release 2.2's worst paths by class and its per-lane window, as for 2.1 |
+| `make spares-spare-check`, `spares-decap-check` | the spare check (pin by pin, and the 20 um reach) and the decap check (per region, with the droop bound) |
+| `make spares-decap-cap` | measures each decap master's capacitance in the circuit simulator and rewrites `spares/decap_cap.tsv` and its deck |
 | `make congestion-pictures` | the congestion maps of releases 2.0 and 2.1 (`make congestion-map` for any routed database) |
-| `make lane-table` | rebuilds the committed per-lane offset table from the final layout (`eco-lane-table`, `compact-lane-table` and `fast-lane-table` for 1.1, 2.0 and 2.1) |
-| `make handoff` | the hand-off views of all four releases: abstract LEF, SS and FF timing models, netlist, SPEF, SDC (for 2.1 one per mode) and GDS; 2.1's abstract pins are held to 2.0's |
+| `make lane-table` | rebuilds the committed per-lane offset table from the final layout (`eco-lane-table`, `compact-lane-table`, `fast-lane-table` and `spares-lane-table` for 1.1, 2.0, 2.1 and 2.2) |
+| `make handoff` | the hand-off views of all five releases: abstract LEF, SS and FF timing models, netlist, SPEF, SDC (for 2.1 and 2.2 one per mode) and GDS; 2.1's abstract pins are held to 2.0's and 2.2's to 2.1's |
 | `make depth-check` | the bench at queue depths 5, 6 and 7, outside the sign-off bench |
 | `make lane-model` | the DAC lane model against sign-off (`LANE_MODEL_SET` picks a candidate search) |
 | `make cases` | regenerates the bench's expected streams from the reference model |
@@ -176,7 +223,9 @@ the project's sign-off.
 - `doc/lane_offsets_1_1.rst`: the per-lane table of release 1.1 (run `release_1_1`)
 - `doc/lane_offsets_2_0.rst`: the per-lane table of release 2.0 (run `release_2_0`)
 - `doc/lane_offsets_2_1.rst`: the per-lane table of release 2.1 (run `release_2_1`)
+- `doc/lane_offsets_2_2.rst`: the per-lane table of release 2.2 (run `release_2_2`)
 - `eco/`: the release 1.1 patches and ECO scripts
 - `compact/`: release 2.0's settings, pin table, floorplan, grid, window timing and region plan
 - `fast/`: release 2.1's constraints, design file, bench patch, settings, grid, tree, setup ECO, hand-off and checks
+- `spares/`: release 2.2's island plan, spare and decap stages, stitching, decap measurement, spare and decap checks, pictures and hand-off
 - `runs/`: the table of runs and a record of each run that decided something
