@@ -2296,6 +2296,270 @@ function output is taken from QN too, through a spare inverter where the
 logic needs Q. The chain list then stays valid, and the tester needs no new
 program. The ECO's frozen check starts from 2.2's final database.
 
+Release 2.3, late mute as a metal-only ECO
+==========================================
+
+Release 2.3 is release 2.2 with a late-mute bit in CONTROL, made on 2.2's
+final routed database from 2.2's spare cells. No cell is added, removed,
+moved or resized, fill and decap included, so the base masks stay those of
+2.2 and only metal masks are cut again (section `Masks of release 2.3`_).
+Pins, clocks, fences, the grid, the scan chains and the hand-off frame are
+2.2's. The release's patches, scripts and settings are in ``metal_eco/``,
+and the level is ``medaka_pgc-metal`` (section `Sign-off of release 2.3`_).
+
+Late mute
+---------
+
+A pulse that starts late is out of step with the other fifteen channels of
+the chip, and on a qubit that is worse than no pulse. CONTROL bit 1,
+``late_mute``, is read and write and is cleared by ``core_rst`` only, like
+bit 0. While it is 1, the event that sets STATUS.late (a fire whose start the
+clamp moved, registered as ``late_event`` in the fire unit) also sets
+``mute``, at the same edge, exactly as a CONTROL write of 1 taken at that edge
+would. ``mute`` acts at the output registers as one level, so every pair
+launched two edges after the set or later is silent, whichever pulse it
+belongs to. The pulse in play and every queued pulse are cut with the moved
+one, and the channel stays silent until a CONTROL write clears ``mute``. A
+CONTROL write taken at the edge of the set loses to it, as a STATUS set wins
+over its clear, and the ``late_mute`` that decides is the one held before
+that edge. A CONTROL read returns bit 1 through its own two-flop synchronizer
+into ``pclk`` without reset, like bit 0. With ``late_mute`` at 0 the block is
+release 2.2.
+
+Take a fire at count 1000 for start 1100 and a second at 1001 for 1050. The
+second is held back to 1104, which is late, and with ``late_mute`` set the
+first pulse plays silent too, although it is on time. Hold-back needs the
+previous start more than 19 cycles ahead, so the on-time pulse before a moved
+one is always cut (review row L2). The exact edges of this example are given
+with the CONTROL register in the interface document (Medaka-PGC interface,
+section CONTROL).
+
+Software sees one change from 2.2. Bit 1 used to read 0 and ignore writes, so
+software made for 2.2 that writes ones into the unused bits now turns late
+mute on (review row L1). Bits 31:2 still read 0.
+
+The change is hand-written in the units that own it, as a patch to the
+source copy after the mute patch (``metal_eco/rtl.patch``): ``late_mute`` and
+the set of ``mute`` in ``write_port``, the read term and the synchronizer
+behind the ``sync_2ff`` wrapper in ``apb_slave``, and the wiring in the top.
+The model, bench and reset X-check patches stand beside it. The patched
+source is synthesized once, as the reference of ``equiv`` and of the
+mapping below. The ECO builds no cell from that netlist.
+
+Mapping onto the spare kit
+--------------------------
+
+The patched cones differ from 2.2's in three registers and one new one. Each
+is written as a function of nets that 2.2's final netlist already has:
+
+* ``late_mute`` (new, ``core_clk``): next state
+  ``!core_rst & (load ? head_data[1] : late_mute)``;
+* ``mute``: its 2.2 next state OR ``late_mute & late_event & !core_rst``;
+* the synchronizer (new, two ``pclk`` flops) from ``late_mute``;
+* ``read_data_q[1]`` of the APB slave: its 2.2 next state OR the CONTROL read
+  term AND the synchronized ``late_mute``.
+
+In 2.2's netlist the next state of ``mute`` is an ``AO32`` whose A group
+takes ``head_data[0]`` and whose B group holds the register. Its A1 input is
+the load term ``load | core_rst`` (called S below), and its B2 input is S
+inverted. The CONTROL read term of bit 0 is spread over two gates: the
+``OA332`` that takes the stage-2 QN of the mute read-back holds in the same
+OR group the inverted ``paddr[2]`` and a net that is 0 only for the
+CONTROL and CONFIG addresses with ``paddr[3]`` set, and the ``OAI22`` that
+drives ``read_data_q[0]``'s D takes in its B pair a net that is 0 only for
+a register read in the setup phase without APB reset (called R below).
+``head_data[1]`` is the D net of ``u_write_port.commit_data[1]``, which
+loads the head word unchanged.
+
+``SDFHx1`` has only QN, so every spare flop's state is its D and its output
+is inverted. The mapping keeps the state of ``late_mute`` and of the
+synchronizer's second stage at the RTL's polarity and lets the first stage
+hold the complement, so that ``late_mute``'s QN drives the first stage's D
+with no gate between (review row L3) and the second stage's QN is the
+inverted bit that the read term's NOR needs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 38 32
+
+   * - role
+     - kind
+     - function
+     - inputs left on their tie
+   * - ``late_mute``
+     - ``core_clk`` flop
+     - D = next state, QN = ``!late_mute``
+     - none (CLK, SE, SI kept)
+   * - load
+     - ``AND2``
+     - S & ``!core_rst``
+     - none
+   * - hold
+     - ``NOR2``
+     - ``!(S | !late_mute)``
+     - none
+   * - next
+     - ``AO22``
+     - load & ``head_data[1]`` | hold
+     - B2 on tie-high
+   * - late
+     - ``OR2``
+     - ``!late_event | core_rst``
+     - none
+   * - old
+     - ``INV``
+     - 2.2's next state of ``mute``, inverted
+     - none
+   * - set
+     - ``OAI22``
+     - ``!((!late_mute | late) & (old | 0))``, the new D of ``mute``
+     - B2 on tie-low
+   * - stage 1
+     - ``pclk`` flop
+     - D = ``!late_mute``, QN = ``late_mute``
+     - none
+   * - stage 2
+     - ``pclk`` flop
+     - D = stage 1's QN, QN = synchronized ``!late_mute``
+     - none
+   * - read a
+     - ``NOR2``
+     - ``!(CONFIG-or-CONTROL net | stage 2's QN)``
+     - none
+   * - read b
+     - ``NOR2``
+     - ``!(!paddr[2] | R)``
+     - none
+   * - read
+     - ``AO22``
+     - 2.2's next state of ``read_data_q[1]`` & 1 | read a & read b
+     - A2 on tie-high
+
+That is three flops and nine gates (one ``AND2``, three ``NOR2``, two ``AO22``,
+one ``OR2``, one ``INV``, one ``OAI22``), within the plan's eight to twelve.
+Every unused input of a used gate stays on the tie net that 2.2 gave it,
+because the ``AO22`` and ``OAI22`` are used as two-input ORs with the spare
+input at the value that passes the other (review row L5), so no input moves
+to the other tie cell.
+
+The core gates and the ``late_mute`` flop go to the control-strip island
+nearest the ``mute`` register, and the read gates to the island nearest
+``read_data_q[1]``. In 2.2's layout these are island 5 (``mute`` 3.6 um away)
+and island 6 (``read_data_q[1]`` 4.3 um away). Island 5 holds both ``NOR2``
+cells that the core needs, its ``AND2``, ``OR2``, ``AO22``, ``OAI22`` and an
+``INV``, and its ``pclk`` flop takes the first stage. Island 6 holds the
+second stage and the three read gates. The two stages are then 19.4 um apart
+in neighbouring islands, which at the ``pclk`` period of 10 ns leaves
+nearly the whole period for resolution.
+
+The ECO script finds each net and pin by query from register names and
+connectivity: the ``late_event`` register's QN, the D net of
+``commit_data[1]``, the load term from the ``mute`` register's D gate, the
+nearest net of each polarity in the ``core_rst`` tree (the buffers and
+inverters below the reset stage's QN), the ``mute`` register's D net, and the
+read terms from the mute read-back's stage 2. It checks each gate's master
+and pin structure and stops if the netlist differs from the pattern above. It
+takes the nearest free spare of each kind and writes the list of used spares
+with every pin and net as a generated file (``metal_eco/used_spares.tsv``),
+from which the crossing entry and the spare check are made.
+
+Nets that the route touches
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 54
+
+   * - kind
+     - nets
+     - which
+   * - new nets of the spare outputs
+     - 9
+     - the nine gate outputs, three of them now the D nets of ``late_mute``,
+       ``mute`` and ``read_data_q[1]``
+   * - existing nets with pins added or moved
+     - 13
+     - S, ``head_data[1]``, a ``core_rst`` and a ``!core_rst`` leaf,
+       ``late_event``'s QN, 2.2's D nets of ``mute`` and ``read_data_q[1]``,
+       the three spare flops' QN nets, and the three read-term nets
+   * - tie nets
+     - 4
+     - the tie-high and tie-low nets of islands 5 and 6
+   * - total
+     - 26
+     -
+
+The estimate is 26 nets, so the goal is at most 52 rerouted nets, and
+neighbours that the router moves count against it. Clock nets, nets inside
+the DDR fences and the M8/M9 mesh must not change.
+
+The ECO stage
+-------------
+
+The stage (``metal_eco/metal_eco.tcl``) runs on 2.2's final database after
+make has rebuilt it. It clears dont_touch only on the spares that it takes
+and the tie nets that it edits (review row L4), lifts each used input off its
+tie net, joins it and the output to their nets, and sets dont_touch again.
+Fill and decap stay in place. The touched nets lose their wires, and an
+incremental global route and a detailed route reroute them on M1 to M5 where
+they fit, so that M6 and M7 and their vias stay 2.2's if they can. The stage
+writes the used-spare list, the list of rerouted nets and the final database.
+
+The first edited netlist is tried against ``structure``, ``equiv`` and
+``rtl`` before routing, to see how the proofs take spare flops that now hold
+RTL registers (``late_mute`` and the synchronizer, named ``spare_NN_flop_*``
+in the netlist). ``equiv`` compares with the patched source's synthesis and
+``rtl`` with the patched source.
+
+Timing of release 2.3
+---------------------
+
+The whole block is signed off again in ``func`` (800 ps), ``func_base`` and
+``shift``, at SS and FF with new extraction. The new ``core_clk`` paths run
+from the load term and ``late_event`` through two or three spare gates to
+``late_mute`` and ``mute``, and the ``mute`` register's D gets one inverter and
+one ``OAI22`` more than in 2.2. A path that misses is mended with another
+spare (a nearer one, a spare ``BUFx4`` or an inverter pair) or another route,
+and nothing else on the die is resized. The crossing from ``late_mute`` into
+``pclk`` is bounded by the grade's 800 ps on every ``core_clk`` to ``pclk``
+path, so no constraint file is added (review row L3). The DAC window, the
+duty cycle and the tree should not move. 2.3's per-lane table
+(``doc/lane_offsets_2_3.rst``) is compared with 2.2's lane by lane.
+
+Masks of release 2.3
+--------------------
+
+The project compares the 2.3 GDS with 2.2's layer by layer
+(``metal_eco/mask_compare.py``). Every layer below M1 (wells, fins, active,
+gate and gate cut, implant and threshold layers, local interconnect and V0)
+must be identical, and so must V7, M8, V8 and M9, which carry power only.
+The layers that differ are the masks to re-cut, and the integration notes
+list them.
+
+Sign-off of release 2.3
+-----------------------
+
+``signoff/medaka_pgc_metal.toml`` (name ``medaka_pgc-metal``, build folder
+``build/medaka_pgc_metal``) includes the locked
+``signoff/medaka_pgc_fast.limits.toml`` as it stands, with the grade's design
+file as the bench patch changes it and the modes ``func``, ``func_base`` and
+``shift``. The frozen table starts from 2.2's final DEF and keeps
+``base_layers``, ``clock_tree``, ``ports``, ``pins``, ``pin_order`` and
+``outline``, with ``layers`` on V7, M8, V8 and M9 and no ``except`` entry.
+Its goals are no cell added, removed, moved or resized and at most 52
+rerouted nets. The crossings check reads the final netlist, where
+``late_mute`` is a spare flop, so a synchroniser entry names that flop. It
+is generated from the used-spare list (``metal_eco/crossing_entry.py``).
+
+The own checks of 2.2 run on the 2.3 database: the reset X-check on the final
+ECO netlist (only it holds the used spares), scan shift through every chain
+at 2.2's chain lengths, lanes and window, the duty cycle at both periods, the
+clock tree, floorplan and SLVT, stated-case IR, the per-lane table and the
+fence structure. Two checks are the release's own: the mask comparison and
+the spare check with the used-spare list (each used spare wired as listed,
+every other spare as in 2.2, and the spares left by kind with their reach,
+reported and not held to 20 um).
+
 Verification
 ============
 
