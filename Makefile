@@ -148,6 +148,7 @@ include eco/eco.mk
 include compact/compact.mk
 include fast/fast.mk
 include spares/spares.mk
+include metal_eco/metal.mk
 
 # Small pictures of the placed and routed layout, committed
 readme-picture: $(B)/place/$(DESIGN).odb $(B)/final/$(DESIGN).odb flow/picture.tcl flow/routed_picture.tcl

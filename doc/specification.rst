@@ -2349,8 +2349,8 @@ mapping below. The ECO builds no cell from that netlist.
 Mapping onto the spare kit
 --------------------------
 
-The patched cones differ from 2.2's in three registers and one new one. Each
-is written as a function of nets that 2.2's final netlist already has:
+The patched cones change two of 2.2's registers and add three. Each is
+written as a function of nets that 2.2's final netlist already has:
 
 * ``late_mute`` (new, ``core_clk``): next state
   ``!core_rst & (load ? head_data[1] : late_mute)``;
@@ -2402,9 +2402,13 @@ inverted bit that the read term's NOR needs.
      - ``AO22``
      - load & ``head_data[1]`` | hold
      - B2 on tie-high
+   * - event
+     - ``NOR2``
+     - ``!(!late_mute | !late_event)``
+     - none
    * - late
-     - ``OR2``
-     - ``!late_event | core_rst``
+     - ``NAND2``
+     - ``!(event & !core_rst)``
      - none
    * - old
      - ``INV``
@@ -2412,8 +2416,8 @@ inverted bit that the read term's NOR needs.
      - none
    * - set
      - ``OAI22``
-     - ``!((!late_mute | late) & (old | 0))``, the new D of ``mute``
-     - B2 on tie-low
+     - ``!((late | 0) & (old | 0))``, the new D of ``mute``
+     - A2 and B2 on tie-low
    * - stage 1
      - ``pclk`` flop
      - D = ``!late_mute``, QN = ``late_mute``
@@ -2435,22 +2439,29 @@ inverted bit that the read term's NOR needs.
      - 2.2's next state of ``read_data_q[1]`` & 1 | read a & read b
      - A2 on tie-high
 
-That is three flops and nine gates (one ``AND2``, three ``NOR2``, two ``AO22``,
-one ``OR2``, one ``INV``, one ``OAI22``), within the plan's eight to twelve.
+That is three flops and ten gates (one ``AND2``, four ``NOR2``, one ``NAND2``,
+two ``AO22``, one ``INV``, one ``OAI22``), within the plan's eight to twelve.
 Every unused input of a used gate stays on the tie net that 2.2 gave it,
-because the ``AO22`` and ``OAI22`` are used as two-input ORs with the spare
-input at the value that passes the other (review row L5), so no input moves
-to the other tie cell.
+because the ``AO22`` and ``OAI22`` serve as two-input ORs or as a NAND with
+each spare input at the value that passes the other (review row L5), so no
+input moves to the other tie cell. Both gates that need the reset take
+``!core_rst`` from the reset stage's own QN net, which is 12 um long and runs
+on M1 and M2 only. The longer nets of the reset tree carry M6 and M7 wiring,
+and a net that the ECO joins is rerouted whole (review row M2).
 
-The core gates and the ``late_mute`` flop go to the control-strip island
-nearest the ``mute`` register, and the read gates to the island nearest
-``read_data_q[1]``. In 2.2's layout these are island 5 (``mute`` 3.6 um away)
-and island 6 (``read_data_q[1]`` 4.3 um away). Island 5 holds both ``NOR2``
-cells that the core needs, its ``AND2``, ``OR2``, ``AO22``, ``OAI22`` and an
-``INV``, and its ``pclk`` flop takes the first stage. Island 6 holds the
-second stage and the three read gates. The two stages are then 19.4 um apart
-in neighbouring islands, which at the ``pclk`` period of 10 ns leaves
-nearly the whole period for resolution.
+Each role takes the free spare of its kind whose centre is nearest to an
+anchor: the ``mute`` register for ``late_mute`` and the core gates, the
+``late_mute`` flop for the first stage, and ``read_data_q[1]`` for the
+second stage and the read gates. In 2.2's layout that gives island 5 for
+the core (the ``late_mute`` flop 5.2 um from ``mute``, centre to centre) and
+island 6 for the read side (the second stage 6.3 um from
+``read_data_q[1]``). Island 5 gives its ``AND2``, both ``NOR2``, a ``NAND2``,
+its ``AO22``, an ``INV`` and its ``OAI22``, its ``core_clk`` flop holds
+``late_mute`` and its ``pclk`` flop the first stage. Island 6 gives the
+second stage, both ``NOR2`` and its ``AO22``. The two stages are then 19.4 um
+apart in neighbouring islands, which at the ``pclk`` period of 10 ns leaves
+nearly the whole period for resolution. The stage stops if they are not in
+neighbouring islands.
 
 The ECO script finds each net and pin by query from register names and
 connectivity: the ``late_event`` register's QN, the D net of
@@ -2474,14 +2485,14 @@ Nets that the route touches
      - nets
      - which
    * - new nets of the spare outputs
-     - 9
-     - the nine gate outputs, three of them now the D nets of ``late_mute``,
+     - 10
+     - the ten gate outputs, three of them now the D nets of ``late_mute``,
        ``mute`` and ``read_data_q[1]``
    * - existing nets with pins added or moved
-     - 13
-     - S, ``head_data[1]``, a ``core_rst`` and a ``!core_rst`` leaf,
-       ``late_event``'s QN, 2.2's D nets of ``mute`` and ``read_data_q[1]``,
-       the three spare flops' QN nets, and the three read-term nets
+     - 12
+     - S, ``head_data[1]``, the reset stage's QN, ``late_event``'s QN, 2.2's
+       D nets of ``mute`` and ``read_data_q[1]``, the three spare flops' QN
+       nets, and the three read-term nets
    * - tie nets
      - 4
      - the tie-high and tie-low nets of islands 5 and 6
@@ -2491,7 +2502,11 @@ Nets that the route touches
 
 The estimate is 26 nets, so the goal is at most 52 rerouted nets, and
 neighbours that the router moves count against it. Clock nets, nets inside
-the DDR fences and the M8/M9 mesh must not change.
+the DDR fences and the M8/M9 mesh must not change. The router can move
+neighbours whatever their status, and the frozen check holds the clock
+tree's cells and the power layers only, so the ECO's own check compares
+every net's pins and wiring with 2.2's final DEF and fails on a changed
+clock net, fence net or special net (review row M1).
 
 The ECO stage
 -------------
@@ -2510,6 +2525,30 @@ The first edited netlist is tried against ``structure``, ``equiv`` and
 RTL registers (``late_mute`` and the synchronizer, named ``spare_NN_flop_*``
 in the netlist). ``equiv`` compares with the patched source's synthesis and
 ``rtl`` with the patched source.
+
+Tests of release 2.3
+--------------------
+
+The bench keeps its twelve runs. The late-mute case is played in the mute
+run after the mute case, and the new bit's reset cases join the mute reset
+run:
+
+* a late fire with ``late_mute`` set, with an on-time pulse in play, a queued
+  on-time pulse and a held-back pulse, checked pair by pair against the
+  model;
+* a late fire with ``late_mute`` clear, which mutes nothing;
+* a CONTROL write taken at the same edge as a late event;
+* ``core_rst`` alone (clears the bit), ``presetn`` alone (keeps it) and both
+  together, each in mid-traffic, with a CONTROL read in the first cycle
+  after each reset ends;
+* the reads after writes of 0xFFFFFFFE and 0xFFFFFFFF, with bits 31:2
+  checked at 0.
+
+The 1.1 checks of CONTROL move to bits 31:2, and the expected reads carry
+bit 1 as written. The mute case's expected pins stay unless a late event
+falls while it leaves bit 1 set, and are otherwise regenerated from the
+model. The reset X-check holds CONTROL bit 1 known after reset on the final
+ECO netlist.
 
 Timing of release 2.3
 ---------------------
@@ -2539,6 +2578,11 @@ list them.
 Sign-off of release 2.3
 -----------------------
 
+The release sits in ``metal_eco/``, not in ``eco/`` where the project keeps
+its ECO patches, because release 1.1's provenance header names the whole
+``eco`` folder, which must not change.
+
+
 ``signoff/medaka_pgc_metal.toml`` (name ``medaka_pgc-metal``, build folder
 ``build/medaka_pgc_metal``) includes the locked
 ``signoff/medaka_pgc_fast.limits.toml`` as it stands, with the grade's design
@@ -2559,6 +2603,17 @@ fence structure. Two checks are the release's own: the mask comparison and
 the spare check with the used-spare list (each used spare wired as listed,
 every other spare as in 2.2, and the spares left by kind with their reach,
 reported and not held to 20 um).
+
+Hand-off of release 2.3
+-----------------------
+
+The hand-off views are 2.2's, written again from the ECO's database:
+abstract, SS and FF timing models, netlist, SPEF, the constraints of
+``func``, ``func_base`` and ``shift``, and GDS. The abstract's pins must
+equal 2.2's. The timing models change where the new logic lies, for
+example the setup from ``paddr`` into ``read_data_q[1]``, which now passes a
+``NOR2`` and an ``AO22`` more. The netlist names the used spares as before,
+so chip LVS sees the same cells with new connections.
 
 Verification
 ============

@@ -1,0 +1,89 @@
+# Release 2.3: release 2.2 with the late-mute bit of CONTROL, built from
+# its spare cells as a metal-only ECO on its final routed database, and
+# signed off at 800 ps (mode func) and 1,000 ps (mode func_base) under
+# release 2.1's limits. The frozen table, the ECO's goals and the crossing
+# of the late-mute bit are in the files included after the limits.
+include = ["signoff/medaka_pgc_fast.limits.toml", "signoff/medaka_pgc_metal.frozen.toml",
+  "signoff/medaka_pgc_metal.crossing.toml"]
+name = "medaka_pgc-metal"
+design = "$metal/design.json"
+
+[vars]
+metal = "build/medaka_pgc_metal"
+
+[files]
+synth = "$metal/synth/medaka_pgc.v"
+def = "$metal/final/medaka_pgc.def"
+gds = "$metal/final/medaka_pgc.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["fast/func.sdc"]
+
+[[mode]]
+name = "func_base"
+sdc = ["fast/func_base.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["fast/shift.sdc"]
+
+# Clock domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_write_fifo.write_gray*"]
+reason = "Gray write pointer of the APB write FIFO, into core_clk through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_write_fifo.read_gray*"]
+reason = "Gray read pointer of the APB write FIFO, into pclk through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_write_fifo.gen_entry*"]
+reason = "FIFO entries are written on pclk and read on core_clk only once the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_write_port.late*", "u_write_port.sync_jump*", "u_write_port.sync_same*"]
+reason = "sticky status bits of the core domain, levels read by APB through one two-flop synchronizer each"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "presetn"]
+modes = ["func", "func_base"]
+reason = "asynchronous reset pins, each into a reset synchronizer in both clock domains"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "presetn"]
+modes = ["shift"]
+reason = "in shift mode scan_mode routes the reset pins past the synchronizers, so the tester drives both resets directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_write_port.mute*"]
+reason = "the core's mute bit, a level read back by APB through a two-flop synchronizer without reset"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after placement; the RTL leaves scan_in unread and ties scan_out low"
+
+# DAC flops
+[[timing.offset]]
+name = ["u_ddr_i.rise_q*", "u_ddr_i.fall_q*", "u_ddr_i.clock_*", "u_ddr_q.rise_q*", "u_ddr_q.fall_q*", "u_ddr_q.clock_*"]
+reason = "the DAC lanes are timed against their forwarded clock at the pins, so these flops follow their own clock lane and not the mean arrival of core_clk"
+
+
