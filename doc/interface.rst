@@ -349,8 +349,11 @@ CONFIG (0xC008) holds the build parameters. The other bits read 0.
 
 CONFIG reads 0x0413_0910.
 
-CONTROL (0xC00C, from release 1.1) holds the channel mute. Bits 31:1 read 0,
-and writing them has no effect.
+CONTROL
+-------
+
+CONTROL (0xC00C, from release 1.1) holds the channel mute and, from release
+2.3, the late mute. Bits 31:2 read 0, and writing them has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -364,6 +367,10 @@ and writing them has no effect.
      - ``mute``
      - 1 silences every lane and marker of both groups, 0 lets pulses through
      - ``core_rst`` (reads 0 after reset)
+   * - 1
+     - ``late_mute``
+     - 1 lets a late event set ``mute`` (from release 2.3)
+     - ``core_rst`` (reads 0 after reset)
 
 A CONTROL write goes through the FIFO like a STATUS write, in APB order with
 the memory writes, and takes effect in the core when ``write_port`` takes the
@@ -374,13 +381,51 @@ outside a pulse, and the forwarded clocks keep running. Fires, queues, the
 time counter, STATUS and every latency are as without the mute. A pulse that
 plays while muted is consumed as usual and ends at its own last pair.
 
-A CONTROL read returns the core's ``mute`` through a two-flop synchronizer
-into ``pclk``. A read whose setup phase ends at the fourth ``pclk`` edge after
-T or later shows the write, one that ends at the third may, and one that ends
-at the second or earlier does not. The read that
-first shows ``write_idle`` = 1 after the write may still show the old value,
-and every read after it shows the new one. The synchronizer has no reset, so a
-read right after ``presetn`` alone returns the value that the core holds.
+While ``late_mute`` is 1 in the core, the event that sets STATUS.late also
+sets ``mute``, at the same edge and exactly as a CONTROL write of 1 taken at
+that edge would. The event is a fire whose start the clamp moved, either
+because it was too close or passed or because it was held back behind the
+previous start. A fire accepted at edge a with a moved start sets both bits at
+edge a+4, so the pairs launched from edge a+6 on are silent, whichever pulse
+they belong to. The pulse in play and every queued pulse are cut with the
+moved one, although they are on time, and the channel stays silent until a
+CONTROL write clears ``mute``. ``late_mute`` itself stays 1, so a later late
+fire mutes the channel again. With ``late_mute`` at 0 a late fire plays as in
+release 2.2.
+
+For example, take count(e) = e, a pulse of 120 pairs playing from edge 980,
+a fire accepted at edge 1000 for start 1100 and a second at edge 1001 for
+1050. The second is held back to 1104 (section `Where requests meet`_), so it
+is late, and STATUS.late and ``mute`` are set at edge 1005. The playing pulse
+sends its pairs up to the one launched at edge 1006 and is silent from edge
+1007. The first fire, although on time, and the held-back one play silent
+from 1100 and 1104, and so does every pulse after them until software clears
+``mute``. With ``late_mute`` at 0 the same fires play pairs 0 to 3 of the first
+pulse at 1100 to 1103 and the second pulse from 1104.
+
+A CONTROL write taken at the edge at which a late event sets ``mute`` loses
+to the set for bit 0, as a STATUS set wins over its clear, and still loads
+bit 1. The ``late_mute`` that decides is the value held before that edge. So
+with ``late_mute`` at 1, a write of 0 taken at that edge leaves CONTROL at 1
+(muted, late mute off), and with ``late_mute`` at 0, a write of 2 taken there
+leaves CONTROL at 2 and mutes nothing until the next late event. For example,
+with ``late_mute`` at 1 and a pulse playing, a late fire accepted at edge 1596
+sets ``mute`` at edge 1600. A write of 0 taken at edge 1600 then leaves the
+pair of edge 1601 audible and every pair from edge 1602 on silent.
+
+A CONTROL read returns ``mute`` and ``late_mute`` through one two-flop
+synchronizer each into ``pclk``. For a write taken at edge T, or a late event
+that sets ``mute`` at edge T, a read whose setup phase ends at the fourth
+``pclk`` edge after T or later shows the change, one that ends at the third
+may, and one that ends at the second or earlier does not. The read that first
+shows ``write_idle`` = 1 after a write may still show the old value, and every
+read after it shows the new one. The synchronizers have no reset, so a read
+right after ``presetn`` alone returns the values that the core holds.
+
+Releases 1.1 to 2.2 read bit 1 as 0 and ignore writes to it. Software made for
+them that writes ones into the unused bits (0xFFFFFFFF or 0xFFFFFFFE, for
+example) turns late mute on in release 2.3, and its next late fire then mutes
+the channel. Such software must write bit 1 as 0.
 
 Memory windows
 ==============
@@ -443,10 +488,10 @@ depth).
 The accepted fire reads the pulse table in cycle a+1, is clamped in cycle a+2
 and pushed into the three queues at edge a+4. Its start s is fixed by the clamp
 (specification, section Fire, clamp and due times). The start is registered at
-edge a+3, and a moved start sets STATUS.late then. If no count-changing sync
-intervenes, pair 0 leaves the pins at edge a + (s - now). For example, a fire
-accepted at edge 100 with count(100) = 5000 and ``fire_time`` = 5040 plays its
-first pair from edge 140.
+edge a+3, and a moved start sets STATUS.late in the core at edge a+4. If no
+count-changing sync intervenes, pair 0 leaves the pins at edge a + (s - now).
+For example, a fire accepted at edge 100 with count(100) = 5000 and
+``fire_time`` = 5040 plays its first pair from edge 140.
 
 Sync
 ====
@@ -500,10 +545,10 @@ the 14-bit two's complement I value of each sample, the Q lanes the Q value.
 Outside a pulse, every lane and marker is 0. ``dac_x_mark`` is 1 for the whole
 pair while a pulse with ``mark_x`` = 1 plays, whatever ``enable_x`` is.
 While CONTROL.mute is 1 in the core, every lane and marker is 0 as well. A
-CONTROL write taken by ``write_port`` at edge T sets both samples of the pair
-launched at edge T+2 and of every pair after it, until the next CONTROL write
-takes effect the same way. A backward sync or the wrap of the counter does
-not change that. For a pulse in play with start s and count(T) = t, the
+CONTROL write taken by ``write_port`` at edge T, or a late event that sets
+``mute`` at edge T, sets both samples of the pair launched at edge T+2 and of
+every pair after it, until the next CONTROL write takes effect the same way.
+A backward sync or the wrap of the counter does not change that. For a pulse in play with start s and count(T) = t, the
 change applies from its pair t + 2 - s on.
 
 The forwarded clock of each group is high after the rising edge of ``core_clk``
@@ -554,11 +599,11 @@ the FIFO when either reset comes are lost, and STATUS.lost records a loss caused
 by ``core_rst_n``. ``presetn`` alone leaves the core running, so pulses and
 fires go on and only the write path is emptied.
 
-CONTROL.mute is cleared by ``core_rst`` only, at edge A. ``presetn`` alone
-keeps it, so a muted channel stays muted through it, and the first CONTROL
-read after it returns 1. A CONTROL write still in the FIFO when either reset
-comes is lost like any posted write. The specification's section Channel
-mute gives each case.
+CONTROL.mute and CONTROL.late_mute are cleared by ``core_rst`` only, at edge
+A. ``presetn`` alone keeps them, so a muted channel stays muted through it,
+and the first CONTROL read after it returns the values held before it. A
+CONTROL write still in the FIFO when either reset comes is lost like any
+posted write. The specification's section Channel mute gives each case.
 
 Where requests meet
 ===================
@@ -637,4 +682,11 @@ Where requests meet
        after the reload's last word is applied
    * - a CONTROL write and a STATUS write
      - Independent. A CONTROL write clears no STATUS bit and a STATUS write
-       leaves ``mute`` as it is
+       leaves ``mute`` and ``late_mute`` as they are
+   * - a late fire with ``late_mute`` at 1
+     - The late event sets ``mute`` with STATUS.late, and every pair from two
+       edges later on is silent, the pulse in play and the queued ones
+       included (section `CONTROL`_)
+   * - a CONTROL write and a late event at the same edge
+     - The set of ``mute`` wins, the write still loads ``late_mute``, and the
+       ``late_mute`` held before the edge decides
