@@ -26,7 +26,7 @@ FLOW_COMMON := flow/common.tcl flow/config.mk tools/tools.mk
 .PHONY: all synth floorplan pdn scan global-place place ci-flow check-placed picture FORCE
 .DELETE_ON_ERROR:
 
-all: layout picture eco compact fast spares
+all: layout picture eco compact fast spares metal
 
 # Content stamps
 # A stage depends on the hash of its inputs, and the hash file is rewritten
@@ -216,13 +216,14 @@ RUN_NAME ?= release_1_0
 export RUN_NAME
 LANE_TABLE ?= doc/lane_offsets.rst
 
-signoff: layout picture eco compact fast spares
+signoff: layout picture eco compact fast spares metal
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-1-0 || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory compact-signoff || status=1; \
 	$(MAKE) --no-print-directory fast-signoff || status=1; \
 	$(MAKE) --no-print-directory spares-signoff || status=1; \
+	$(MAKE) --no-print-directory metal-signoff || status=1; \
 	exit $$status
 
 signoff-1-0:

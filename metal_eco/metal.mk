@@ -234,9 +234,12 @@ metal-congestion-picture: $(M)/final/$(DESIGN).odb checks/congestion_map.tcl che
 	@$(MAKE) --no-print-directory congestion-map CONGESTION_DB=$(M)/final/$(DESIGN).odb \
 	  CONGESTION_OUT=$(M)/congestion CONGESTION_PNG=doc/images/congestion_2_3.png
 
-# Landing checks of the release: equivalence of the final netlist with the
-# patched RTL, and the lock, design and bench of its configuration
-.PHONY: metal-bench metal-ci-equiv
+# Landing checks of the release: the patched model's self-test, and the
+# lock, design and bench of its configuration
+.PHONY: metal-model-test metal-bench
+metal-model-test: $(METAL_SOURCE)/design.json
+	python3 $(METAL_SOURCE)/model/test_model.py
+
 metal-bench: $(METAL_DESIGN)
 	signoff run $(METAL_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/metal_bench
 
