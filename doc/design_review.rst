@@ -23,7 +23,14 @@ to K7 come from the plan's own review of release 2.2 (spare cells and
 decap), and rows H1 to H8 from one review of 2.2's specification section
 and its first scripts, held before the first 2.2 layout (``spares_1``).
 It read the island plan, the spare stage and stitching, and the decap and
-spare checks as far as they existed, and ran no flow. The last column names the bench run or check that covers the
+spare checks as far as they existed, and ran no flow. Rows L1 to L5 come
+from the plan's own review of release 2.3 (late mute as a metal-only ECO),
+and rows N1 to N9 from one review of 2.3's specification section, which
+read the 2.2 netlist and layout and ran timing of its own but no flow. That
+review was started before the ECO script was written, but its report came
+after the script's first version had run (``metal_1``), so the script was
+changed after it (rows N2 and N8) and the signed-off layout is ``metal_2``.
+The last column names the bench run or check that covers the
 fix and gives its outcome where it has run. Bench runs are named by their
 plusarg and the project's own checks by their make target (Own sign-off
 checks). The bench outcomes are from the latest run of the ten runs on the
@@ -801,3 +808,154 @@ RTL, which all pass.
      - The SLVT share of the functional cells alone had no figure.
      - The floorplan check gives it beside the share with spares.
      - 18.4% of 34,689 cells on ``spares_1``.
+   * - L1
+     - high
+     - The 1.1 mute run writes CONTROL = 0xFFFFFFFE and 0xFFFFFFFF and
+       expects reads of 0 and 1, its read check fails on any of bits 31:1,
+       and the mute case writes 0xFFFFFFFE at edges 170 and 730. With bit 1
+       live each of these reads bit 1 set, and software made for 2.2 that
+       writes ones into the unused bits turns late mute on.
+     - The interface document and the integration notes state the change of
+       bit 1 from 2.2. The 2.3 bench patch moves the 1.1 checks to bits 31:2
+       and expects reads with bit 1 as written, and the model tracks
+       ``late_mute`` through the mute case. No late event falls in the mute
+       case, so its expected pins stay.
+     - ``+test=mute`` at 800 ps on the patched RTL reads 0x2 and 0x3 after
+       those writes with bits 31:2 at 0, and the model's self-test (24
+       tests) passes. Pass. The gate-level runs of the 2.3 sign-off repeat
+       it on the final netlist.
+   * - L2
+     - high
+     - A fire at count 1000 for start 1100 and a second at 1001 for 1050:
+       the second is held back to 1104 and is late, and the first, on time,
+       plays silent too, so "the moved pulse and every pulse after it" was
+       wrong. Muting from the moved pulse's first pair would need state per
+       queue entry.
+     - ``mute`` rises at the edge at which STATUS.late sets, as a CONTROL
+       write of 1 taken there would, and every pair launched two edges later
+       or after is silent. The interface document gives the example's edges
+       (set at 1005, silent from 1007), and the model follows it.
+     - The ``late_mute`` case of ``+test=mute`` (a pulse in play, a queued
+       on-time pulse and a held-back one) against the model pair by pair.
+       Pass. A copy without the late set failed it (171 of 2,150 edges
+       differ from the model).
+   * - L3
+     - medium
+     - The crossings check reads the final netlist, where ``late_mute`` is a
+       spare flop that no ``from`` pattern names, so the new crossing would
+       be unlisted. An extra constraint file adds nothing, because the
+       grade's constraints bound every ``core_clk`` to ``pclk`` path to
+       800 ps.
+     - A synchroniser entry names the spare flop, generated from the ECO's
+       used-spare list by ``metal_eco/crossing_entry.py`` and held to the
+       build by ``make metal-generated-check``. ``late_mute``'s QN drives
+       the first stage's D with no gate between. No constraint file is
+       added.
+     - The crossings check of the 2.3 sign-off: 12 of 12 items. Pass.
+   * - L4
+     - low
+     - 2.2 marks every spare gate, tie cell, tie net and spare flop
+       dont_touch, so the ECO's first disconnect stops with an error.
+     - The ECO clears the mark only on the spares that it takes and the tie
+       nets that it edits, and sets it again. The spare check holds that
+       every spare and tie net keeps the mark.
+     - A probe session on 2.2's database stopped with ODB-0370 on the first
+       disconnect of a spare's pin. The ECO stage runs clean, and the spare
+       check on the 2.3 database passes ("13 used spares as listed, 797 of
+       810 spares left").
+   * - L5
+     - low
+     - ``AOI22`` and ``AO22`` are tied high and ``OAI22`` low, so a half-used
+       gate with its spare inputs left on their ties is constant, and the
+       estimate of eight to twelve gates would rest on two-input gates.
+     - An unused input may move to the island's other tie cell where the
+       function needs it, and the spare check accepts either tie net. The
+       mapping uses the two ``AO22`` as ORs with one input on tie-high and
+       the ``OAI22`` as a NAND with A2 and B2 on tie-low, so no input moves.
+     - The equivalence proofs of the edited and the final netlist pass, and
+       the spare check passes with every unused input on the tie net that
+       2.2 gave it.
+   * - N1
+     - high
+     - The router moves neighbours whatever their status, and nothing
+       checked that clock nets and fence nets stay: the frozen check holds
+       the tree's cells and the power layers, and the mask comparison only
+       the layers below M1 and V7 to M9.
+     - ``metal_eco/rerouted_nets.py`` compares every net's pins and wiring
+       with 2.2's final DEF, lists the changed nets as ECO nets or
+       neighbours, and fails on a clock net, a fence net or a special net.
+       The splice route from special nets was kept in reserve, because the
+       plain route moved one neighbour.
+     - ``make metal-rerouted`` on ``metal_2``: 27 nets changed (26 ECO nets
+       and the neighbour ``net3510``), none a clock, fence or special net.
+       Pass. A copy of the 2.3 DEF with one point of
+       ``clknet_leaf_65_core_clk`` moved by 36 nm failed it ("1 clock or
+       fence nets changed").
+   * - N2
+     - medium
+     - The nearest reset nets were trunk nets of the core reset tree
+       (``net3181``, 9 pins, with M6 and M7 wiring, and ``net3367``, with
+       M6), and a joined net is rerouted whole, so M6, M7, V5 and V6 would
+       change and the worst ``core_rst`` path (+117 ps at SS) would move.
+     - Both gates take ``!core_rst`` from the reset stage's own QN net
+       (12 um, M1 and M2 only). The late term becomes ``NAND2(NOR2(late_mute
+       QN, late_event QN), !core_rst)`` on the ``OAI22``'s A1, with A2 on
+       tie-low. The stage takes the shortest net of the tree within 20 um.
+     - ``metal_1`` (the first mapping) changed M2 to M7 and V1 to V6.
+       ``metal_2`` changes M2 to M5 and V1 to V4 only.
+   * - N3
+     - low
+     - The goal ``nets_rerouted`` was 60, not twice the specification's
+       estimate of 26.
+     - 52.
+     - The goals check of the 2.3 sign-off: 27 rerouted nets. Pass.
+   * - N4
+     - medium
+     - The first stage holds the complement of the RTL's register. The
+       proofs promise matching start states only, so an unreset register of
+       the other polarity might not be matched.
+     - Kept, because ``late_mute``'s QN must drive the first stage's D with
+       no gate between (row L3). The edited netlist was tried against the
+       proofs before routing, with an inverter pair in reserve on the second
+       stage's side.
+     - ``structure``, ``equiv`` and ``rtl`` on the edited netlist of
+       ``metal_2``, before routing: 6, 6 and 7 items passed, equiv with 7,099
+       of 7,099 registers' clocks and resets (2.2: 7,096), so the three spare
+       flops were matched to the RTL's registers. Pass.
+   * - N5
+     - medium
+     - The section deferred the example's exact edges to the interface
+       document, whose CONTROL section still said that bits 31:1 read 0.
+     - The interface document has a CONTROL subsection with bit 1, the
+       example's edges, the write at a late edge and the change from 2.2,
+       and the integration notes state the change.
+     - Read against the model's edges. The ``late_mute`` case holds them.
+   * - N6
+     - medium
+     - The section named no test of late mute.
+     - A subsection lists the cases and the runs that hold them.
+     - ``+test=mute`` and ``+test=mute_reset`` pass on the RTL, and the
+       gate-level runs of the 2.3 sign-off repeat them on the final netlist.
+   * - N7
+     - low
+     - Distances and counts in the section were wrong (3.6 and 4.3 um, both
+       ``NOR2`` of island 5 for the core, "three registers and one new").
+     - Restated from the stage's own measure (5.2 and 6.3 um, centre to
+       centre) and as two changed and three new registers. The run record
+       gives every rerouted net's wire length.
+     - ``metal_eco/metal_eco.tcl``'s report.
+   * - N8
+     - low
+     - "The nearest free spare" had no anchor. Measured from the first
+       stage, the nearest free ``pclk`` flop is island 4's, not island 6's.
+     - Each role's anchor is stated, and the stage stops unless the two
+       stages are in neighbouring islands.
+     - The report of ``metal_2``: stage 1 in island 5, stage 2 in island 6.
+   * - N9
+     - low
+     - No hand-off for 2.3 was described, and the release sits in
+       ``metal_eco/`` although the project keeps ECO patches in ``eco/``.
+     - A hand-off subsection, and the reason for ``metal_eco/`` (release
+       1.1's provenance header names the whole ``eco`` folder).
+     - ``make handoff``: 2.3's read-back and its abstract's pins against
+       2.2's.

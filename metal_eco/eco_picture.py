@@ -79,7 +79,7 @@ def main():
 
     die = layout["die"]
     scale, zoom_scale = 3.0, 12.0
-    margin, legend = 16, 40
+    margin, legend = 16, 64
     die_width = round((die[2] - die[0]) * scale)
     die_height = round((die[3] - die[1]) * scale)
     zoom_width = round((zoom[2] - zoom[0]) * zoom_scale)
@@ -114,8 +114,10 @@ def main():
         for x1, y1, x2, y2, rgb in cells:
             if rgb is not USED:
                 box(x1, y1, x2, y2, rgb)
+        # A wire is drawn at least a pixel wide, since its centre line has no width
+        half = 0.5 / factor
         for (ax, ay), (bx, by) in segments:
-            box(min(ax, bx), min(ay, by), max(ax, bx), max(ay, by), WIRE, extra=0 if factor < 8 else 1)
+            box(min(ax, bx) - half, min(ay, by) - half, max(ax, bx) + half, max(ay, by) + half, WIRE)
         for x1, y1, x2, y2, rgb in used_boxes:
             box(x1, y1, x2, y2, USED, extra=grow)
 
@@ -126,6 +128,9 @@ def main():
     row = height - legend + 8
     for rgb, label in ((CELL, "CELLS"), (SPARE, "SPARES LEFT"), (USED, "USED SPARES %d" % len(used_boxes)),
                        (WIRE, "ECO NETS %d" % len(eco_nets)), (MACRO, "SRAM"), (FENCE, "FENCES")):
+        if left + 20 + len(label) * 12 > width - margin:
+            left = margin
+            row += 22
         canvas.fill(left, row, 14, 14, rgb)
         canvas.text(left + 20, row + 1, label)
         left += 20 + len(label) * 12 + 16
