@@ -197,6 +197,56 @@ The hand-off views of 2.2 come from its own database
 netlist holds the spares and the decap cells, which chip LVS sees, and
 leaves out fill and taps. The abstract's pins equal 2.1's.
 
+Release 2.3
+===========
+
+Release 2.3 is the metal-only revision of release 2.2. It adds the late
+mute, CONTROL bit 1 (specification, section Release 2.3, late mute as a
+metal-only ECO), built from 2.2's spare cells on 2.2's final layout, with
+no cell added, removed, moved or resized. The chip takes it in 2.2's place,
+with the same base masks.
+
+* Masks to re-cut. M2, M3, M4 and M5, and the vias V1, V2, V3 and V4. Every
+  layer below M1 (wells, fins, active, gate and gate cut, implant and
+  threshold layers, local interconnect, V0), M1 itself, V5, M6, V6, M7 and
+  the power layers V7 to M9 are identical to 2.2's, layer by layer, in the
+  merged GDS (``make metal-masks``).
+* CONTROL. Bit 1, ``late_mute``, is read and write and cleared by
+  ``core_rst`` only. While it is 1, a fire whose start the clamp moves sets
+  ``mute`` at the edge at which it sets STATUS.late, and the channel is
+  silent from two edges later until software clears ``mute``. The pulse in
+  play and the queued pulses are cut too (interface specification, section
+  CONTROL). In 2.2 bit 1 read 0 and writes to it did nothing, so software
+  that writes ones into the unused bits of CONTROL (0xFFFFFFFE or
+  0xFFFFFFFF, for example) turns late mute on in 2.3. Such software must
+  write bit 1 as 0. Bits 31:2 still read 0.
+* Spares used and left. 13 spares in two control-strip islands: in island
+  5 the ``core_clk`` flop (``late_mute``), the ``pclk`` flop (the read-back
+  synchronizer's first stage), the ``AND2``, both ``NOR2``, a ``NAND2``, the
+  ``AO22``, an ``INV`` and the ``OAI22``; in island 6 the ``pclk`` flop
+  (second stage), both ``NOR2`` and the ``AO22``. The list with every pin is
+  ``metal_eco/used_spares.tsv``. Left: 797 of 810, among them 79 ``core_clk``
+  and 8 ``pclk`` flops, 89 ``INV``, 89 ``NAND2``, 86 ``NOR2``, 44 ``AND2``,
+  44 ``OAI22`` and 43 ``AO22``, and every ``BUFx4``, ``OR2``, ``AOI22``,
+  ``XOR2``, ``XNOR2`` and tie cell. Near islands 5 and 6 the nearest free
+  ``AO22`` is now up to 36 um away and the nearest free ``pclk`` flop up
+  to 35 um, so a later ECO there reaches further.
+* What stays. Pins and the abstract (equal to 2.2's), outline, clocks and
+  their trees, fences and lanes, the grid, fill and decap, constraints, and
+  the scan chains with their lengths (258 and 988 or 989) and order: the
+  used flops keep their SI and QN links, so a tester program made for 2.2
+  runs on 2.3. Power is 68.69 mW at TT on the 800 ps workload, and the
+  stated IR case 16.3 mV on VDD and 19.2 mV on VSS, both as in 2.2.
+* Timing views. Setup at SS is +3.2 ps in ``func`` and +56.3 ps in
+  ``func_base``, and the DAC window +1.64 / +1.55 ps, as in 2.2. At SS the
+  ``prdata`` outputs have 2.7 ps less setup and hold slack at their pins
+  than in 2.2 (5.41 ns and 150 ps left), and the timing models carry the new
+  paths into ``read_data_q[1]``, which pass two more gates.
+
+The hand-off views of 2.3 come from its own database
+(``build/medaka_pgc_metal/handoff/``), written by 2.2's scripts, and the
+abstract's pins equal 2.2's.
+
 Hand-off views
 ==============
 

@@ -201,6 +201,34 @@ spare flop loads its tied-low D. The scan shift check flushes all eight
 chains of the final netlist, spare flops included, and the spare check holds
 their wiring. No test drives a spare into use.
 
+Release 2.3 adds CONTROL bit 1, ``late_mute``, and its patches
+(``metal_eco/model.patch``, ``bench.patch`` and ``xcheck.patch``) apply after
+the mute patches, with 2.1's bench patch on top. The model sets ``mute`` from
+the ``late_event`` register, so STATUS.late and the late set fall at edge
+a+4 of a fire accepted at edge a. The older model set its own STATUS.late at
+a+3, which no run could see because STATUS is read through a window of
+edges, and all nine earlier cases came out unchanged when regenerated. The
+new case ``late_mute``, played in the mute run after case ``mute``, holds the
+plan's example (a pulse in play, a queued on-time pulse and a held-back one)
+pair by pair against the model, late fires with the bit clear, and CONTROL
+writes of 0 and 2 taken at a late edge. The mute reset run adds
+``core_rst`` alone, ``presetn`` alone and both with ``late_mute`` set in
+mid-traffic, with CONTROL reads from the first ``pclk`` cycle after each
+reset. Every CONTROL read checks bits 31:2 at 0, and the reads after
+0xFFFFFFFE and 0xFFFFFFFF expect 0x2 and 0x3. The mute case writes
+0xFFFFFFFE with no late fire while bit 1 is set, so its expected pins are
+unchanged. The generator refuses a case in which CONTROL changes inside a
+read's window, so no read that falls across a late set is checked. The
+twelve runs pass at 0.8 ns on the patched RTL and, as gate-level runs, on
+the reference synthesis and on 2.3's final netlist, where three spare flops
+and ten spare gates carry the new logic (run ``metal_2``). Coverage is 417
+of 418 lines and 169 of 171 branches, and mutants 26 of 30 and 18 of 20. The
+default draw put no mutant on the new logic. A draw with another seed put
+one on ``late_mute``'s load, and the bench caught it. Each new check was seen
+to fail on a copy of the RTL or model with the set losing to the write,
+without the late set, with ``late_mute`` not reset or cleared by
+``presetn``, and with read bit 1 tied to 0.
+
 Results
 =======
 

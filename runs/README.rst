@@ -238,6 +238,31 @@ area.
        final DEF byte for byte equal
      - 0
      - 24,744 (5,641.8)
+   * - ``metal_1`` (release 2.3, first mapping)
+     - working tree before 941ba62
+     - the ECO stage on 2.2's final database with an ``OR2`` on the
+       nearest reset nets; ``--only structure,equiv,rtl`` on the edited
+       netlist (all passing), routed (28 nets changed, 2 neighbours), mask
+       comparison (M2 to M7 and V1 to V6 changed)
+     - not signed off
+     - not signed off
+     - not signed off
+     - 0
+     - 0 router violations, not judged
+     - 24,744 (5,641.8)
+   * - ``metal_2`` (release 2.3, late mute from 13 spares)
+     - working tree at f6c69d8 (sign-off), ECO stage at 941ba62
+     - the ECO stage, ``--only structure,equiv,rtl`` on the edited netlist,
+       then the whole sign-off of ``medaka_pgc-metal`` (every check but
+       ``record`` passed) and a second run with ``--record``; own checks,
+       spare check with the used-spare list, masks (M2 to M5 and V1 to V4
+       changed), rerouted nets (27, 1 neighbour), hand-off
+     - +1.64 DAC lanes, +3.2 sync inputs at 800 ps; +56.3 at 1,000 ps
+     - 0
+     - as ``spares_1``
+     - 0
+     - 0
+     - 24,744 (5,641.8, no cell added, removed, moved or resized)
 
 Sizing
 ======
@@ -273,3 +298,4 @@ Records
 - ``fast.rst``: the release 2.1 speed grade, its trial paths, regions, scan enable, sync-input ECO, bench at 12.5 pclk periods, IR derivation, congestion and the before-and-after table against 2.0
 - ``spares.rst``: release 2.2, its island plan against the placed islands, the decap measurement and per-region figures, the layout and the before-and-after table against 2.1
 - ``release_2_2_signoff.txt``: the verdict lines of release 2.2 (``make signoff`` of all five releases, ``signoff run --release``, ``make handoff``)
+- ``metal_eco.rst``: release 2.3, the late mute as a metal-only ECO: the mapping onto the spares, the proofs before routing, the two mappings, the rerouted nets, the masks and the before-and-after table against 2.2

@@ -7,28 +7,57 @@ CORDIC carrier into its I/Q DAC pair, two complex samples per core cycle (1 ns, 
 in releases 2.1 and 2.2), as 14-bit double-data-rate lanes with a forwarded clock per group. The
 block is flat, in ASAP7, with sixteen envelope banks and two pulse-table macros.
 
-![Spare islands and decap of release 2.2](doc/images/islands_2_2.png)
+![Used spares and ECO nets of release 2.3](doc/images/eco_2_3.png)
 
-The picture is release 2.2's final layout (run `spares_1`), drawn by
-`make spares-readme-picture` from its DEF: standard cells grey, decap blue, the 45 spare
-islands red (drawn a pixel larger than they are, so that each shows), SRAM macros green and
-the DDR fences orange. The bank block stands against the north edge with the pulse table
-under its west end, control fills the west strip and channel A, the carrier and mixer fill
-channel B, the east region and the area east of the tables, and the DDR fences sit at the
-east pins. The routed layout with its wires is `doc/images/layout_2_2.png` (same make
-target). Release 2.1's pictures are `doc/images/layout_2_1.png` and `placed_2_1.png`,
-release 2.0's `layout_2_0.png` and `placed_2_0.png`, and release 1.0's `layout.png` and
-`placed.png`.
+The picture is release 2.3's final layout (run `metal_2`), drawn by `make
+metal-readme-picture METAL_RUN_NAME=metal_2` from its DEF: the whole die on the left and
+the control strip around the used islands on the right, standard cells grey, the spares
+left blue, the 13 used spares red and the 26 ECO nets black, SRAM macros green and the DDR
+fences orange. The bank block stands against the north edge with the pulse table under its
+west end, control fills the west strip and channel A, the carrier and mixer fill channel B,
+the east region and the area east of the tables, and the DDR fences sit at the east pins.
+The routed layout with its wires is `doc/images/layout_2_3.png` (same make target).
+Release 2.2's pictures are `doc/images/islands_2_2.png` (its spare islands and decap) and
+`layout_2_2.png`, release 2.1's `layout_2_1.png` and `placed_2_1.png`, release 2.0's
+`layout_2_0.png` and `placed_2_0.png`, and release 1.0's `layout.png` and `placed.png`.
 
-![Routed track use per gcell of release 2.2, M2 to M7](doc/images/congestion_2_2.png)
+![Routed track use per gcell of release 2.3, M2 to M7](doc/images/congestion_2_3.png)
 
 The congestion map is routed track use against track capacity per router gcell on M2 to M7
-of release 2.2's final layout (run `spares_1`), drawn by `make spares-congestion-picture`.
-`make congestion-pictures` draws those of releases 2.0 and 2.1 (`doc/images/congestion_2_0.png`,
-run `compact_2`, and `congestion_2_1.png`, run `fast_2`). The router writes no map of its
-own once no overflow is left.
+of release 2.3's final layout (run `metal_2`), drawn by `make metal-congestion-picture`.
+Release 2.2's is `doc/images/congestion_2_2.png` (`make spares-congestion-picture`, run
+`spares_1`), and `make congestion-pictures` draws those of releases 2.0 and 2.1
+(`doc/images/congestion_2_0.png`, run `compact_2`, and `congestion_2_1.png`, run `fast_2`).
+The router writes no map of its own once no overflow is left.
 
-## Status: release 2.2 (and 2.1, 2.0, 1.1, 1.0)
+## Status: release 2.3 (and 2.2, 2.1, 2.0, 1.1, 1.0)
+
+Release 2.3 is release 2.2 with CONTROL bit 1, `late_mute`, built from 2.2's spare cells on
+2.2's final routed database as a metal-only ECO: no cell added, removed, moved or resized
+(specification, section Release 2.3, late mute as a metal-only ECO; run record
+`runs/metal_eco.rst`). While `late_mute` is 1, the late event that sets STATUS.late also
+sets `mute`, so the channel goes silent two edges later, the pulse in play and the queued
+pulses included. Bit 1 used to read 0 with writes ignored, so software that writes ones into
+the unused bits of CONTROL now turns late mute on (integration notes, section Release 2.3).
+The logic is three spare flops (`late_mute` and the two stages of its read-back
+synchronizer) and ten spare gates in control-strip islands 5 and 6, found and wired by
+`metal_eco/metal_eco.tcl`, which writes the list of used spares
+(`metal_eco/used_spares.tsv`) and reroutes the 26 touched nets. The router moved one
+neighbour and no clock or fence net, and the masks to re-cut are M2 to M5 and V1 to V4:
+every base layer, M1, M6, M7 and the power layers V7 to M9 are 2.2's. The layout is run
+`metal_2`, the second mapping, after the review had found that the first (`metal_1`)
+rerouted two long reset nets with M6 and M7 wiring. Its whole sign-off passed every check
+but `record`, which had no row yet, and a second run with `--record` wrote the row. Every
+own check passed on it, the spare check with the used-spare list ("13 used spares as
+listed, 797 of 810 spares left"), the mask comparison and the rerouted-net check among them.
+Pins, clocks, chains, power, IR and the DAC window are 2.2's, and the abstract's pins equal
+2.2's.
+
+No clean-checkout release run of 2.3 has been made yet, so the figures below are those of run
+`metal_2` in the working tree.
+
+### Release 2.2
+
 
 Release 2.2 is release 2.1 with spare cells and decap designed in, laid out afresh on 2.1's
 frame and signed off at 800 ps (`func`) and 1,000 ps (`func_base`), as the base for later
@@ -138,30 +167,32 @@ Every figure below is from run `release_1_0` (commit bdd0804), `release_1_1` (co
 `release_2_0` (commit 9cb9753), `fast_2` (layout inputs at commit 1b3c7c7, sign-off of the
 working tree at commit 32efe91) and `spares_1` (sign-off of the working tree at commit
 55d5452, recorded at dcbdf4c; run `release_2_2` rebuilt its final DEF byte for byte from
-commit 3fae4a8). A 1.1 entry "as 1.0" means the ECO left it
-unchanged. The 2.1 and 2.2 figures are for mode `func` (800 ps) unless the entry names
+commit 3fae4a8) and `metal_2` (sign-off of the working tree at commit f6c69d8, ECO stage at
+941ba62). A 1.1 entry "as 1.0" means the ECO left it
+unchanged. The 2.1 to 2.3 figures are for mode `func` (800 ps) unless the entry names
 `func_base` (1,000 ps).
 
-| target | limit | 1.0 | 1.1 | 2.0 | 2.1 | 2.2 |
-|---|---|---|---|---|---|---|
-| die area | 30,228 um2 (1.0, 1.1); 26,200 um2 (2.0 to 2.2) | 30,228 um2 | as 1.0 | 26,151 um2 | 26,151 um2 | 26,151 um2 |
-| outline | 1.5:1 die, long edges east and west; 56% (1.0) or 65% (2.0) at the start, 2.0's coordinates (2.1) | core 137.754 x 208.440 um, 56.1% | as 1.0 | core 127.818 x 193.590 um, 65.05% | as 2.0, 65.9% at the start | as 2.1, 65.9% at the start |
-| core_clk setup, SS | met at 1.0 ns (1.0 to 2.0); at 0.8 and 1.0 ns (2.1, 2.2) | +30.6 ps | +30.5 ps | +30.2 ps | +4.1 ps at 800 ps (func), +73.0 ps at 1,000 ps (func_base) | +3.2 ps at 800 ps (func), +56.3 ps at 1,000 ps (func_base) |
-| hold, SS and FF (register paths) | met | +42.0 / +11.8 ps | +40.6 / +11.7 ps | +39.2 / +10.6 ps | +32.8 / +10.2 ps (both modes) | +27.5 / +10.5 ps (both modes) |
-| DAC window, timed (±30 ps less 10 ps uncertainty), setup / hold | met at SS, TT and FF | SS +1.5 / +1.7, TT +6.6 / +6.0, FF +8.4 / +8.3 ps | as 1.0 | SS +1.64 / +1.41, TT +6.60 / +5.74, FF +8.05 / +7.99 ps | SS +1.83 / +1.64, TT +6.73 / +5.95, FF +8.26 / +8.26 ps (both modes) | SS +1.64 / +1.55, TT +6.69 / +5.98, FF +8.22 / +8.27 ps (both modes) |
-| DAC lane offset, raw, both edges | ±30 ps at SS and FF | worst 3.9 ps | worst 3.9 ps | worst 4.1 ps | worst 3.9 ps | worst 4.0 ps |
-| forwarded-clock duty cycle | 47 to 53% | 50.7 to 51.2% SS, 50.4 to 50.8% FF | 50.8 to 51.2% SS, 50.4 to 50.8% FF | 50.7 to 51.5% SS, 50.2 to 50.5% FF | 51.1 to 51.6% SS, 50.3 to 50.9% FF at 800 ps; 50.9 to 51.3% SS, 50.3 to 50.7% FF at 1,000 ps | 50.8 to 51.4% SS, 50.4 to 50.7% FF at 800 ps; 50.7 to 51.1% SS, 50.3 to 50.6% FF at 1,000 ps |
-| core_clk skew / insertion, SS | 80 / 350 ps | 32 / 217 ps (sign-off); 66 / 239 ps over every sink (own check) | 32 / 218 ps; 66 / 239 ps | 31 / 214 ps (sign-off); 58.5 / 238.8 ps (own check) | 29 / 218 ps (sign-off); 44.9 / 242.7 ps (own check) | 32 / 223 ps (sign-off); 45.6 / 247.8 ps over every sink, spare flops in (own check) |
-| samples per cycle | at least 2.0 | 2.00 (2.0 GS/s at 1.0 GHz) | 2.00 (2.0 GS/s) | 2.00 (2.0 GS/s) | 2.00 (2.5 GS/s at 1.25 GHz) | 2.00 (2.5 GS/s at 1.25 GHz) |
-| envelope latency | at most 9 cycles | 8 | 8 | 8 | 8 | 8 |
-| routing | signals on M1 to M7, M8 and M9 supply | 0 router violations, 0 DRC markers judged | as 1.0 | 0 router violations, 0 DRC markers judged | 0 router violations, 0 DRC markers judged | 0 router violations, 0 DRC markers judged |
-| SLVT share | at most 32% of cells (2.2: spares in, and of the functional cells alone) | 11.6% | 11.5% | 9.4% | 18.2% | 18.0% with spares, 18.4% of the functional cells |
-| static IR drop | 3% per rail | 0.83% (sign-off); 1.78% / 1.86% stated case (own check) | as 1.0 | 0.85% (sign-off); 1.88% / 2.35% stated case (own check) | 1.07% (sign-off); 2.30% / 2.72% stated case at 1.25 GHz (own check) | 0.97% (sign-off); 2.32% / 2.74% stated case at 1.25 GHz (own check) |
-| coverage | 90% of lines and branches | 99.8% / 98.8% | 99.8% / 98.8% | 99.8% / 98.8% | 99.8% / 98.8% at 800 ps | 99.8% / 98.8% at 800 ps (2.1's RTL and bench) |
-| mutants | 85% of all, 70% of control | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 at 800 ps | 26 of 30, 18 of 20 at 800 ps |
-| cells | 60,000 synthesized cells planned in the limits (about 50,000 placed estimated) | 25,166 synthesized, 31,529 placed | 25,182 / 31,688 | 25,182 / 31,450 | 27,446 / 34,666 | 27,446 / 35,499 with 810 spares (34,689 without), 48,597 with 13,098 decap |
-| release 1.1 ECO | cells moved 0; added and removed within twice the estimates (280, 384); lanes unchanged; each lane's window within 0.5 ps of 1.0 | | 0 moved, 281 added, 122 removed; largest lane change 0.0 ps | |  | |
-| release 2.0 to 2.2 fences | 1.0's lane cells at 1.0's offsets from their pins, one leaf per clock edge | | | 256 lane cells equal, 4 leaves (own check) | 256 lane cells equal, 4 leaves (own check) | 256 lane cells equal, 4 leaves (own check) |
+| target | limit | 1.0 | 1.1 | 2.0 | 2.1 | 2.2 | 2.3 |
+|---|---|---|---|---|---|---| --- |
+| die area | 30,228 um2 (1.0, 1.1); 26,200 um2 (2.0 to 2.3) | 30,228 um2 | as 1.0 | 26,151 um2 | 26,151 um2 | 26,151 um2 | 26,151 um2 |
+| outline | 1.5:1 die, long edges east and west; 56% (1.0) or 65% (2.0) at the start, 2.0's coordinates (2.1) | core 137.754 x 208.440 um, 56.1% | as 1.0 | core 127.818 x 193.590 um, 65.05% | as 2.0, 65.9% at the start | as 2.1, 65.9% at the start | as 2.2 |
+| core_clk setup, SS | met at 1.0 ns (1.0 to 2.0); at 0.8 and 1.0 ns (2.1, 2.2) | +30.6 ps | +30.5 ps | +30.2 ps | +4.1 ps at 800 ps (func), +73.0 ps at 1,000 ps (func_base) | +3.2 ps at 800 ps (func), +56.3 ps at 1,000 ps (func_base) | +3.2 ps at 800 ps (func), +56.3 ps at 1,000 ps (func_base) |
+| hold, SS and FF (register paths) | met | +42.0 / +11.8 ps | +40.6 / +11.7 ps | +39.2 / +10.6 ps | +32.8 / +10.2 ps (both modes) | +27.5 / +10.5 ps (both modes) | +27.5 / +10.5 ps (both modes) |
+| DAC window, timed (±30 ps less 10 ps uncertainty), setup / hold | met at SS, TT and FF | SS +1.5 / +1.7, TT +6.6 / +6.0, FF +8.4 / +8.3 ps | as 1.0 | SS +1.64 / +1.41, TT +6.60 / +5.74, FF +8.05 / +7.99 ps | SS +1.83 / +1.64, TT +6.73 / +5.95, FF +8.26 / +8.26 ps (both modes) | SS +1.64 / +1.55, TT +6.69 / +5.98, FF +8.22 / +8.27 ps (both modes) | as 2.2, every lane within 0.001 ps of 2.2's |
+| DAC lane offset, raw, both edges | ±30 ps at SS and FF | worst 3.9 ps | worst 3.9 ps | worst 4.1 ps | worst 3.9 ps | worst 4.0 ps | worst 4.0 ps |
+| forwarded-clock duty cycle | 47 to 53% | 50.7 to 51.2% SS, 50.4 to 50.8% FF | 50.8 to 51.2% SS, 50.4 to 50.8% FF | 50.7 to 51.5% SS, 50.2 to 50.5% FF | 51.1 to 51.6% SS, 50.3 to 50.9% FF at 800 ps; 50.9 to 51.3% SS, 50.3 to 50.7% FF at 1,000 ps | 50.8 to 51.4% SS, 50.4 to 50.7% FF at 800 ps; 50.7 to 51.1% SS, 50.3 to 50.6% FF at 1,000 ps | 50.8 to 51.4% SS, 50.4 to 50.7% FF at 800 ps; 50.7 to 51.1% SS, 50.3 to 50.6% FF at 1,000 ps |
+| core_clk skew / insertion, SS | 80 / 350 ps | 32 / 217 ps (sign-off); 66 / 239 ps over every sink (own check) | 32 / 218 ps; 66 / 239 ps | 31 / 214 ps (sign-off); 58.5 / 238.8 ps (own check) | 29 / 218 ps (sign-off); 44.9 / 242.7 ps (own check) | 32 / 223 ps (sign-off); 45.6 / 247.8 ps over every sink, spare flops in (own check) | 32 / 223 ps (sign-off); 45.6 / 247.8 ps (own check) |
+| samples per cycle | at least 2.0 | 2.00 (2.0 GS/s at 1.0 GHz) | 2.00 (2.0 GS/s) | 2.00 (2.0 GS/s) | 2.00 (2.5 GS/s at 1.25 GHz) | 2.00 (2.5 GS/s at 1.25 GHz) | 2.00 (2.5 GS/s at 1.25 GHz) |
+| envelope latency | at most 9 cycles | 8 | 8 | 8 | 8 | 8 | 8 |
+| routing | signals on M1 to M7, M8 and M9 supply | 0 router violations, 0 DRC markers judged | as 1.0 | 0 router violations, 0 DRC markers judged | 0 router violations, 0 DRC markers judged | 0 router violations, 0 DRC markers judged | 0 router violations, 0 DRC markers judged |
+| SLVT share | at most 32% of cells (2.2: spares in, and of the functional cells alone) | 11.6% | 11.5% | 9.4% | 18.2% | 18.0% with spares, 18.4% of the functional cells | 18.0% with spares, 18.4% of the functional cells |
+| static IR drop | 3% per rail | 0.83% (sign-off); 1.78% / 1.86% stated case (own check) | as 1.0 | 0.85% (sign-off); 1.88% / 2.35% stated case (own check) | 1.07% (sign-off); 2.30% / 2.72% stated case at 1.25 GHz (own check) | 0.97% (sign-off); 2.32% / 2.74% stated case at 1.25 GHz (own check) | 0.97% (sign-off); 2.32% / 2.74% stated case at 1.25 GHz (own check) |
+| coverage | 90% of lines and branches | 99.8% / 98.8% | 99.8% / 98.8% | 99.8% / 98.8% | 99.8% / 98.8% at 800 ps | 99.8% / 98.8% at 800 ps (2.1's RTL and bench) | 99.8% / 98.8% at 800 ps (patched RTL and bench) |
+| mutants | 85% of all, 70% of control | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 at 800 ps | 26 of 30, 18 of 20 at 800 ps | 26 of 30, 18 of 20 at 800 ps |
+| cells | 60,000 synthesized cells planned in the limits (about 50,000 placed estimated) | 25,166 synthesized, 31,529 placed | 25,182 / 31,688 | 25,182 / 31,450 | 27,446 / 34,666 | 27,446 / 35,499 with 810 spares (34,689 without), 48,597 with 13,098 decap | 2.2's 35,499 placed and 48,597 with decap, none added, removed, moved or resized; reference synthesis of the patched RTL 26,803 |
+| release 1.1 ECO | cells moved 0; added and removed within twice the estimates (280, 384); lanes unchanged; each lane's window within 0.5 ps of 1.0 | | 0 moved, 281 added, 122 removed; largest lane change 0.0 ps | |  | |  |
+| release 2.0 to 2.3 fences | 1.0's lane cells at 1.0's offsets from their pins, one leaf per clock edge | | | 256 lane cells equal, 4 leaves (own check) | 256 lane cells equal, 4 leaves (own check) | 256 lane cells equal, 4 leaves (own check) | 256 lane cells equal, 4 leaves (own check) |
+| release 2.3 metal-only ECO | cells added, removed, moved and resized 0; nets rerouted at most 52; every layer below M1 and V7 to M9 unchanged; no clock or fence net rerouted | | | | | | 0 / 0 / 0 / 0; 27 nets rerouted (26 ECO nets, 1 neighbour); masks to re-cut M2 to M5 and V1 to V4 |
 
 The DRC deck judges random windows of the die (66 of 330 for 1.0, 56 of 280 for 2.0), and
 the kit has no LVS deck, so the metal is traced to the cells' pins. The window's margin at SS
