@@ -116,7 +116,7 @@ $(M)/final/routed.png: $(M)/final/$(DESIGN).odb flow/routed_picture.tcl
 	PICTURE_DEF=$(M)/final/$(DESIGN).def PICTURE_FILE=$@ \
 	  $(VIEW_CMD) $(VIEW_LOG) $(M)/final/picture.log flow/routed_picture.tcl
 
-metal: metal-design metal-gds metal-picture
+metal: metal-design metal-synth metal-gds metal-picture
 
 # Netlist of the final database, for the reset X-check
 $(M)/final/$(DESIGN).v: $(M)/final/$(DESIGN).odb flow/write_netlist.tcl
