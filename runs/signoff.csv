@@ -47,6 +47,22 @@ medaka_pgc-fast,setup_slack_ns,0.001833
 medaka_pgc-fast,synth_cells,27446
 medaka_pgc-fast,timed_endpoints,61243
 medaka_pgc-fast,wire_length_um,278277
+medaka_pgc-metal,bench_envelope_latency_cycles,8
+medaka_pgc-metal,bench_samples_per_cycle,2
+medaka_pgc-metal,cell_area_um2,5641.82
+medaka_pgc-metal,core_area_um2,24744.3
+medaka_pgc-metal,die_area_um2,26151.4
+medaka_pgc-metal,excepted_endpoints,2582
+medaka_pgc-metal,exceptions,13
+medaka_pgc-metal,hold_slack_ns,0.00155
+medaka_pgc-metal,max_delays_ns,0.8
+medaka_pgc-metal,multicycles,-1
+medaka_pgc-metal,period_ns,0.8
+medaka_pgc-metal,power_mw,68.6881
+medaka_pgc-metal,setup_slack_ns,0.001638
+medaka_pgc-metal,synth_cells,26803
+medaka_pgc-metal,timed_endpoints,61702
+medaka_pgc-metal,wire_length_um,283782
 medaka_pgc-mute,bench_envelope_latency_cycles,8
 medaka_pgc-mute,bench_samples_per_cycle,2
 medaka_pgc-mute,cell_area_um2,5265.48
