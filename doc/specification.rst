@@ -2526,6 +2526,16 @@ RTL registers (``late_mute`` and the synchronizer, named ``spare_NN_flop_*``
 in the netlist). ``equiv`` compares with the patched source's synthesis and
 ``rtl`` with the patched source.
 
+On the edited netlist of the signed-off layout (run ``metal_2``), before its
+route, all three passed with no new entry in the configuration: structure 6
+of 6 items, equiv 6 of 6 and rtl 7 of 7. equiv proved the clocks and resets
+of 7,099 registers, three more than on 2.2's layout, so it matched the three
+spare flops to ``late_mute`` and the synchronizer's stages, the first stage
+with its complement included. rtl rests 493 compare points on random cycles,
+all of them CORDIC pipeline bits as in 2.2. Both counted 7,170 registers'
+next states, as on 2.2, for 7,186 flops in the netlist. The final netlist
+passed the same way in the sign-off run.
+
 Tests of release 2.3
 --------------------
 
