@@ -216,11 +216,11 @@ the project's sign-off.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the landing checks (the test command), about 20 minutes: for release 1.0 the model self-test, bench with coverage and mutants, the bench at queue depths 5, 6 and 7, flow through global placement with the floorplan and scan check, equivalence of the placed netlist and early sign-off; for release 1.1 the lock, design and bench of its configuration; for release 2.2 its flow through global placement with its floorplan checks and the spare check before the tree, equivalence with the patched RTL, early sign-off and the lock, design and bench of its configuration at 800 ps. Releases 2.0 and 2.1 run the same floorplan and stage scripts through global placement as 2.2, with the same RTL, and 2.1 the same bench at 800 ps, so their steps gave way to 2.2's |
+| `bash .ci/run` | the landing checks (the test command), about 20 minutes: for release 1.0 the model self-test, bench with coverage and mutants, the bench at queue depths 5, 6 and 7, flow through global placement with the floorplan and scan check, equivalence of the placed netlist and early sign-off; for release 1.1 the lock, design and bench of its configuration; for release 2.2 its flow through global placement with its floorplan checks and the spare check before the tree, equivalence with the patched RTL and early sign-off; for release 2.3 its model self-test and the lock, design and bench of its configuration at 800 ps. Releases 2.0 and 2.1 run the same floorplan and stage scripts through global placement as 2.2, with the same RTL, and 2.3's bench holds 2.1's and 2.2's runs with the late-mute cases added, so their steps gave way to 2.2's and 2.3's. 2.3 places nothing of its own, so it has no flow step |
 | `make bench` | the ten bench runs of the 1.0 RTL under the sign-off command |
 | `make place` | synthesis through detailed placement |
 | `make layout` | through clock trees, routing, the ECO, fill and GDS |
-| `make signoff` | for release 1.0, the 1.1 ECO, the 2.0 derivative, the 2.1 grade and 2.2 with spares and decap: the whole sign-off on each final layout, the project's own checks (Own sign-off checks, in `checks/`) and each committed per-lane table against the one just built; for the ECO also the lane cells and wires, each lane's window and the frozen table against 1.0, for 2.0 to 2.2 the fence structure against 1.0, for 2.1 and 2.2 the duty cycle at 1,000 ps too, and for 2.2 the spare and decap checks |
+| `make signoff` | for release 1.0, the 1.1 ECO, the 2.0 derivative, the 2.1 grade, 2.2 with spares and decap and the 2.3 metal-only ECO: the whole sign-off on each final layout, the project's own checks (Own sign-off checks, in `checks/`) and each committed per-lane table against the one just built; for the 1.1 ECO also the lane cells and wires, each lane's window and the frozen table against 1.0, for 2.0 to 2.3 the fence structure against 1.0, for 2.1 to 2.3 the duty cycle at 1,000 ps too, for 2.2 the spare and decap checks, and for 2.3 the spare check with its used-spare list, the mask comparison, the rerouted nets and the generated files |
 | `make eco` | the 1.1 ECO: patched sources, synthesis, cone copy and proof, layout change and GDS under `build/medaka_pgc_mute/` |
 | `make eco-timing` | the ECO's own timing at SS and FF, on the ECO and on the 1.0 database |
 | `make compact` | release 2.0: synthesis of the patched sources through GDS and pictures under `build/medaka_pgc_compact/` |
@@ -234,9 +234,14 @@ the project's sign-off.
 | `make spares-paths`, `spares-window` | release 2.2's worst paths by class and its per-lane window, as for 2.1 |
 | `make spares-spare-check`, `spares-decap-check` | the spare check (pin by pin, and the 20 um reach) and the decap check (per region, with the droop bound) |
 | `make spares-decap-cap` | measures each decap master's capacitance in the circuit simulator and rewrites `spares/decap_cap.tsv` and its deck |
+| `make metal` | release 2.3: the patched source and design file, the reference synthesis, the ECO stage on 2.2's final database (edited database, used-spare list, route), GDS and picture under `build/medaka_pgc_metal/` |
+| `make metal-edit-proofs` | structure, equivalence and RTL proofs of 2.3's edited netlist before its route |
+| `make metal-spare-check`, `metal-masks`, `metal-rerouted` | the spare check with the used-spare list, the mask comparison with 2.2's GDS, and the rerouted nets by kind against 2.2's DEF |
+| `make metal-generated` | copies the used-spare list and the crossing entry made from it into `metal_eco/` and `signoff/` (`metal-generated-check` compares them) |
+| `make metal-spare-check-test` | the spare check's own cases on scratch copies of 2.2's database (`metal_eco/mask_compare_test.sh` for the mask comparison) |
 | `make congestion-pictures` | the congestion maps of releases 2.0 and 2.1 (`make congestion-map` for any routed database) |
-| `make lane-table` | rebuilds the committed per-lane offset table from the final layout (`eco-lane-table`, `compact-lane-table`, `fast-lane-table` and `spares-lane-table` for 1.1, 2.0, 2.1 and 2.2) |
-| `make handoff` | the hand-off views of all five releases: abstract LEF, SS and FF timing models, netlist, SPEF, SDC (for 2.1 and 2.2 one per mode) and GDS; 2.1's abstract pins are held to 2.0's and 2.2's to 2.1's |
+| `make lane-table` | rebuilds the committed per-lane offset table from the final layout (`eco-lane-table`, `compact-lane-table`, `fast-lane-table`, `spares-lane-table` and `metal-lane-table` for 1.1, 2.0, 2.1, 2.2 and 2.3) |
+| `make handoff` | the hand-off views of all six releases: abstract LEF, SS and FF timing models, netlist, SPEF, SDC (for 2.1 to 2.3 one per mode) and GDS; 2.1's abstract pins are held to 2.0's, 2.2's to 2.1's and 2.3's to 2.2's |
 | `make depth-check` | the bench at queue depths 5, 6 and 7, outside the sign-off bench |
 | `make lane-model` | the DAC lane model against sign-off (`LANE_MODEL_SET` picks a candidate search) |
 | `make cases` | regenerates the bench's expected streams from the reference model |
