@@ -263,6 +263,17 @@ area.
      - 0
      - 0
      - 24,744 (5,641.8, no cell added, removed, moved or resized)
+   * - ``release_2_3``
+     - 3b1813d
+     - clean checkout, make signoff of all six releases, signoff run
+       --release of 2.3 and make handoff
+     - as ``metal_2``
+     - 0
+     - as ``metal_2``
+     - the layouts of ``release_2_2`` (1.0 to 2.2) and ``metal_2``, each
+       final DEF byte for byte equal
+     - 0
+     - 24,744 (5,641.8)
 
 Sizing
 ======
@@ -299,3 +310,4 @@ Records
 - ``spares.rst``: release 2.2, its island plan against the placed islands, the decap measurement and per-region figures, the layout and the before-and-after table against 2.1
 - ``release_2_2_signoff.txt``: the verdict lines of release 2.2 (``make signoff`` of all five releases, ``signoff run --release``, ``make handoff``)
 - ``metal_eco.rst``: release 2.3, the late mute as a metal-only ECO: the mapping onto the spares, the proofs before routing, the two mappings, the rerouted nets, the masks and the before-and-after table against 2.2
+- ``release_2_3_signoff.txt``: the verdict lines of release 2.3 (``make signoff`` of all six releases, ``signoff run --release``, ``make handoff``)

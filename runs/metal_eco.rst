@@ -15,6 +15,11 @@ runs:
   stage's own QN. Proved before routing, routed, and signed off whole: every
   check passed but ``record``, which had no row yet, and a second run with
   ``--record`` wrote it. Every own check passed. This layout is release 2.3.
+* ``release_2_3``, a clean checkout of commit 3b1813d: ``make signoff`` of
+  all six releases, ``signoff run --release`` of 2.3 and ``make handoff``
+  (``release_2_3_signoff.txt``). Every verdict is SIGNOFF PASS and every own
+  check passes. The six final DEFs equal those of ``release_2_2`` and
+  ``metal_2``.
 * ``metal_2`` with the touched nets' top layer at M4 in place of M5, as a
   trial of fewer masks. The same layers changed, so M5 stays.
 
@@ -215,6 +220,9 @@ Unchecked and left open
 * The crossing pattern ``u_write_port.late*`` of the status bits would also
   match an RTL register named ``late_mute``. The crossings check reads the
   final netlist, where the bit is the spare flop that its own entry names.
+* The floorplan check reads the starting utilization from the reference
+  synthesis, so it gives 65.7% for 2.3 against 65.9% for 2.2, although the
+  layout is 2.2's.
 * The spare check's place rule works from the island plan and the kit
   widths, so an island shifted by whole sites within 0.5 um would pass it.
   The frozen check holds every cell to 2.2's place.

@@ -53,8 +53,23 @@ listed, 797 of 810 spares left"), the mask comparison and the rerouted-net check
 Pins, clocks, chains, power, IR and the DAC window are 2.2's, and the abstract's pins equal
 2.2's.
 
-No clean-checkout release run of 2.3 has been made yet, so the figures below are those of run
-`metal_2` in the working tree.
+Release 2.3 is commit 3b1813d. From a clean checkout with an empty build folder and the lock
+beside it, `make signoff` on that commit (run `release_2_3`, 147 minutes beside the release
+run) rebuilds all six releases and gives SIGNOFF PASS for `medaka_pgc` (29 checks),
+`medaka_pgc-mute` (30), `medaka_pgc-compact` (29), `medaka_pgc-fast` (29),
+`medaka_pgc-spares` (29) and `medaka_pgc-metal` (30, its frozen check and goals among them:
+0 cells added, removed, moved or resized, 27 nets rerouted of at most 52). The final DEFs of
+1.0 to 2.2 are byte for byte those of run `release_2_2`, and 2.3's is that of run `metal_2`.
+Every own check passes on all six databases, and each committed per-lane table equals the one
+built for its release. `signoff run --release` on 2.3's configuration gives SIGNOFF PASS (30
+checks), and `make handoff` builds the views of all six releases, whose read-backs pass; 2.3's
+abstract has 2.2's 215 pins exactly. The verdict lines are in `runs/release_2_3_signoff.txt`.
+Nothing is pending, and no pending list is kept.
+
+Release 2.3 leaves the spares near the control strip thinner: with islands 5 and 6 partly
+used, 1,363 cells are more than 20 um from a free `AO22` and 361 of the 558 `pclk` cells more
+than 20 um from a free `pclk` flop, so a later ECO there reaches further. The reach is
+reported and not held for 2.3.
 
 ### Release 2.2
 
