@@ -73,7 +73,6 @@ reported and not held for 2.3.
 
 ### Release 2.2
 
-
 Release 2.2 is release 2.1 with spare cells and decap designed in, laid out afresh on 2.1's
 frame and signed off at 800 ps (`func`) and 1,000 ps (`func_base`), as the base for later
 metal-only ECOs (specification, section Release 2.2, spare cells and decap; run record
