@@ -149,6 +149,7 @@ include compact/compact.mk
 include fast/fast.mk
 include spares/spares.mk
 include metal_eco/metal.mk
+include gated/gated.mk
 
 # Small pictures of the placed and routed layout, committed
 readme-picture: $(B)/place/$(DESIGN).odb $(B)/final/$(DESIGN).odb flow/picture.tcl flow/routed_picture.tcl
