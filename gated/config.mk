@@ -4,4 +4,4 @@
 # added.
 
 # Power grid
-GATED_PDN_SCRIPT = fast/pdn.tcl
+GATED_PDN_SCRIPT = gated/pdn.tcl
