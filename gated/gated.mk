@@ -191,3 +191,115 @@ gated-gate-check: $(G)/final/$(DESIGN).v gated/gate_check.py
 
 gated-gate-check-test: $(G)/final/$(DESIGN).v gated/gate_check.py gated/gate_check_test.sh
 	@gated/gate_check_test.sh $< $(GATED_OWN_CHECK_OUT)/gate_check_test
+
+# Spare and decap checks of the release, with release 2.2's scripts
+.PHONY: gated-spare-check gated-decap-check gated-fences
+gated-spare-check: $(G)/final/$(DESIGN).odb
+	@mkdir -p $(GATED_OWN_CHECK_OUT)/spares
+	@$(GATED_ENV) CHECK_DB=$< SPARE_CHAINS=$(G)/global_place/scan_chains.tsv \
+	  SPARE_CHECK_BEFORE_TREE=0 CHECK_SCRATCH=$(GATED_OWN_CHECK_OUT) \
+	  $(PNR_CMD) $(PNR_LOG) $(GATED_OWN_CHECK_OUT)/spares/spares.log spares/spare_check.tcl \
+	  > $(GATED_OWN_CHECK_OUT)/spares/stdout.txt 2>&1; \
+	  status=$$?; \
+	  grep -E '^(CHECK|fail:|  )' $(GATED_OWN_CHECK_OUT)/spares/stdout.txt; \
+	  grep -q '^CHECK spares ' $(GATED_OWN_CHECK_OUT)/spares/stdout.txt || \
+	    echo "CHECK spares FAIL did not run (exit $$status, see $(GATED_OWN_CHECK_OUT)/spares/spares.log)"; \
+	  grep -q '^CHECK spares PASS' $(GATED_OWN_CHECK_OUT)/spares/stdout.txt && test $$status -eq 0
+
+gated-decap-check: $(G)/final/$(DESIGN).odb spares/decap_cap.tsv
+	@mkdir -p $(GATED_OWN_CHECK_OUT)/decap
+	@python3 spares/decap_check.py --def $(G)/final/$(DESIGN).def \
+	  --floorplan-def $(G)/floorplan/$(DESIGN).def --caps spares/decap_cap.tsv \
+	  --power $(GATED_SIGNOFF_OUT)/power/instances.tsv --vdd 0.7 --clock-ghz 1.25 \
+	  --out $(GATED_OWN_CHECK_OUT)/decap/decap.rpt
+
+# Fence structure against release 1.0's final layout
+gated-fences: $(G)/final/$(DESIGN).odb $(B)/final/$(DESIGN).odb
+	@python3 checks/fence_structure.py $(B)/final/$(DESIGN).def $(G)/final/$(DESIGN).def
+
+# Sign-off of the release
+# The sign-off run of its configuration, then release 2.2's own checks on
+# its database (the reset X-check on the final netlist), the duty cycle in
+# mode func_base, its per-lane table, the fence structure, the spare and
+# decap checks, and the gate structure.
+GATED_RUN_NAME ?= release_2_4
+GATED_LANE_TABLE := doc/lane_offsets_2_4.rst
+GATED_LANE_INPUTS := $(SPARES_LANE_INPUTS) metal_eco/rtl.patch $(GATED_LAYOUT_INPUTS)
+GATED_CHECK_SETTINGS = $(SPARES_CHECK_SETTINGS) BUILD_DIR=$(G) SIGNOFF_OUT=$(GATED_SIGNOFF_OUT) \
+  OWN_CHECK_OUT=$(GATED_OWN_CHECK_OUT) SYNTH_NETLIST=$(GATED_SYNTH) RUN_NAME=$(GATED_RUN_NAME) \
+  LANE_TABLE=$(GATED_LANE_TABLE) LANE_INPUTS="$(GATED_LANE_INPUTS)" \
+  RESET_XCHECK_ARGS="--design $(GATED_DESIGN) --bench $(GATED_SOURCE)/tb/reset_xcheck_tb.sv --netlist $(G)/final/$(DESIGN).v" \
+  SCAN_SHIFT_ARGS="--chains $(G)/global_place/scan_chains.tsv"
+
+.PHONY: gated-signoff gated-own-checks gated-lane-table gated-duty-base
+
+gated-signoff: gated
+	@status=0; \
+	signoff run $(GATED_CONFIG) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory gated-own-checks || status=1; \
+	exit $$status
+
+gated-own-checks: $(G)/final/$(DESIGN).v
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks $(GATED_CHECK_SETTINGS) || status=1; \
+	$(MAKE) --no-print-directory gated-duty-base || status=1; \
+	$(MAKE) --no-print-directory lane-table-check $(GATED_CHECK_SETTINGS) || status=1; \
+	$(MAKE) --no-print-directory gated-fences || status=1; \
+	$(MAKE) --no-print-directory gated-spare-check || status=1; \
+	$(MAKE) --no-print-directory gated-decap-check || status=1; \
+	$(MAKE) --no-print-directory gated-gate-check || status=1; \
+	exit $$status
+
+# Duty cycle of the forwarded clocks at 1,000 ps
+gated-duty-base:
+	@$(MAKE) --no-print-directory clock-duty $(GATED_CHECK_SETTINGS) FUNC_SDC=fast/func_base.sdc \
+	  OWN_CHECK_OUT=$(GATED_OWN_CHECK_OUT)/func_base
+
+gated-lane-table:
+	$(MAKE) --no-print-directory lane-table $(GATED_CHECK_SETTINGS)
+
+# Small pictures of the release's layout and its congestion map, committed
+.PHONY: gated-readme-picture gated-congestion-picture
+gated-readme-picture: $(G)/final/$(DESIGN).odb flow/routed_picture.tcl
+	@mkdir -p doc/images
+	PICTURE_DEF=$(G)/final/$(DESIGN).def PICTURE_FILE=doc/images/layout_2_4.png PICTURE_RESOLUTION=0.4 \
+	  $(VIEW_CMD) $(VIEW_LOG) $(G)/final/readme_picture.log flow/routed_picture.tcl
+
+gated-congestion-picture: $(G)/final/$(DESIGN).odb checks/congestion_map.tcl checks/congestion_map.py
+	@mkdir -p doc/images
+	@$(MAKE) --no-print-directory congestion-map CONGESTION_DB=$(G)/final/$(DESIGN).odb \
+	  CONGESTION_OUT=$(G)/congestion CONGESTION_PNG=doc/images/congestion_2_4.png
+
+# Landing checks of the release
+# Its bench, its flow through global placement with the floorplan checks
+# and the spare check before the tree, its netlist's equivalence with the
+# patched RTL, and the early sign-off.
+.PHONY: gated-bench gated-ci-check gated-ci-equiv gated-ci-early
+gated-bench: $(GATED_DESIGN)
+	signoff run $(GATED_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/gated_bench
+
+gated-ci-check: $(G)/global_place/$(DESIGN).odb
+	@$(GATED_ENV) CHECK_UTILIZATION_ABOVE=65 CHECK_DB=$< CHECK_REPORT=$(G)/global_place/check_placed.rpt \
+	  $(PNR_CMD) $(PNR_LOG) $(G)/global_place/check_placed.log fast/check_placed.tcl > /dev/null; \
+	  status=$$?; cat $(G)/global_place/check_placed.rpt; test $$status -eq 0
+	@$(MAKE) --no-print-directory floorplan-check $(GATED_CHECK_SETTINGS) CHECK_DB=$<
+	@mkdir -p $(GATED_OWN_CHECK_OUT)/spares_placed
+	@$(GATED_ENV) CHECK_DB=$< SPARE_CHAINS=$(G)/global_place/scan_chains.tsv SPARE_CHECK_BEFORE_TREE=1 \
+	  CHECK_SCRATCH=$(GATED_OWN_CHECK_OUT)/spares_placed \
+	  $(PNR_CMD) $(PNR_LOG) $(GATED_OWN_CHECK_OUT)/spares_placed/spares.log spares/spare_check.tcl \
+	  > $(GATED_OWN_CHECK_OUT)/spares_placed/stdout.txt 2>&1; \
+	  status=$$?; \
+	  grep -E '^(CHECK|fail:)' $(GATED_OWN_CHECK_OUT)/spares_placed/stdout.txt; \
+	  grep -q '^CHECK spares PASS' $(GATED_OWN_CHECK_OUT)/spares_placed/stdout.txt && test $$status -eq 0
+
+$(G)/global_place/$(DESIGN).v: $(G)/global_place/$(DESIGN).odb flow/write_netlist.tcl
+	$(GATED_ENV) NETLIST_STAGE=global_place $(PNR_CMD) $(PNR_LOG) $(G)/global_place/netlist.log \
+	  flow/write_netlist.tcl > /dev/null 2>&1 || { tail -20 $(G)/global_place/netlist.log; exit 1; }
+
+gated-ci-equiv: $(G)/global_place/$(DESIGN).v
+	THREADS=$(THREADS) $(DESIGN_EQUIV_CMD) $(GATED_SOURCE)/design.json $< $(G)/equiv_global_place $(G)/synth/stages
+
+gated-ci-early: $(G)/global_place/$(DESIGN).odb $(GATED_DESIGN)
+	signoff run $(GATED_CONFIG) --early $(G)/global_place/$(DESIGN).def --out build/signoff/gated_early
+
+include gated/handoff.mk

@@ -1,0 +1,113 @@
+# Release 2.4: release 2.3's function with late_mute in the RTL and a clock
+# gate on every macro, laid out afresh on release 2.2's frame and signed
+# off at 800 ps (mode func) and 1,000 ps (mode func_base) under release
+# 2.1's limits. Power and IR drop are taken over the workload's pulse
+# train. The spares enter at layout and need no entry here: with scan_en
+# held at 0 each spare flop is a register of constant next state that
+# reaches no compared output.
+include = "signoff/medaka_pgc_fast.limits.toml"
+name = "medaka_pgc-gated"
+design = "$gated/design.json"
+
+[vars]
+gated = "build/medaka_pgc_gated"
+
+[files]
+synth = "$gated/synth/medaka_pgc.v"
+def = "$gated/final/medaka_pgc.def"
+gds = "$gated/final/medaka_pgc.gds"
+
+# Pulse train of the workload run at 800 ps: from core_clk edge 4368, the
+# edge before the first fire is taken, to edge 4888, where the last
+# marker falls
+[power]
+from_ns = 3494.0
+to_ns = 3910.0
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["fast/func.sdc"]
+
+[[mode]]
+name = "func_base"
+sdc = ["fast/func_base.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["fast/shift.sdc"]
+
+# Power in the pulse train
+# The macros, with one bank read a cycle and the tables at each fire
+[[goal]]
+figure = "macro_power_mw"
+max = 8.0
+
+# The cells, at most release 2.2's 21.00 mW in the same window
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 21.0
+
+# Clock domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_write_fifo.write_gray*"]
+reason = "Gray write pointer of the APB write FIFO, into core_clk through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_write_fifo.read_gray*"]
+reason = "Gray read pointer of the APB write FIFO, into pclk through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_write_fifo.gen_entry*"]
+reason = "FIFO entries are written on pclk and read on core_clk only once the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_write_port.late$*", "u_write_port.sync_jump*", "u_write_port.sync_same*"]
+reason = "sticky status bits of the core domain, levels read by APB through one two-flop synchronizer each; the pattern of late stops at the register's own name, so that it leaves late_mute out"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "presetn"]
+modes = ["func", "func_base"]
+reason = "asynchronous reset pins, each into a reset synchronizer in both clock domains"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "presetn"]
+modes = ["shift"]
+reason = "in shift mode scan_mode routes the reset pins past the synchronizers, so the tester drives both resets directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_write_port.mute*"]
+reason = "the core's mute bit, a level read back by APB through a two-flop synchronizer without reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_write_port.late_mute*"]
+reason = "the core's late-mute bit, a level read back by APB through a two-flop synchronizer without reset"
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after placement; the RTL leaves scan_in unread and ties scan_out low"
+
+# DAC flops
+[[timing.offset]]
+name = ["u_ddr_i.rise_q*", "u_ddr_i.fall_q*", "u_ddr_i.clock_*", "u_ddr_q.rise_q*", "u_ddr_q.fall_q*", "u_ddr_q.clock_*"]
+reason = "the DAC lanes are timed against their forwarded clock at the pins, so these flops follow their own clock lane and not the mean arrival of core_clk"
+
+
