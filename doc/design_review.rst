@@ -30,6 +30,8 @@ read the 2.2 netlist and layout and ran timing of its own but no flow. That
 review was started before the ECO script was written, but its report came
 after the script's first version had run (``metal_1``), so the script was
 changed after it (rows N2 and N8) and the signed-off layout is ``metal_2``.
+Rows T1 to T3 come from the plan's own review of release 2.4 (gated macro
+clocks).
 The last column names the bench run or check that covers the
 fix and gives its outcome where it has run. Bench runs are named by their
 plusarg and the project's own checks by their make target (Own sign-off
@@ -959,3 +961,41 @@ RTL, which all pass.
        1.1's provenance header names the whole ``eco`` folder).
      - ``make handoff``: 2.3's read-back and its abstract's pins against
        2.2's.
+   * - T1
+     - high
+     - The power window moves to the workload's pulse train, and the own
+       stated IR case takes the cells' power per instance from the sign-off
+       run, so it takes the playing power. 2.2's 19.2 mV on VSS rested on
+       5.84 mW of cells averaged over a run that is mostly APB loading with
+       the datapath gated, and at about 1.05 mV per mW the 1.8 mV left under
+       21 mV would be used up. The stated case would fail on 2.2's grid.
+     - The pulse train stays the basis. 2.2 is measured on it first (power
+       and stated case, by a configuration of its own), and the work follows
+       the drop map: the cells' playing power, the grid below M8, then the
+       mesh, with the M9 straps kept under the bumps. The figures of 1.0 to
+       2.3 stay as signed off, with their basis stated.
+     - ``signoff/medaka_pgc_spares_playing.toml`` on 2.2: cells 21.00 mW,
+       stated case 23.7 / 29.2 mV (3.39 / 4.18%), a miss as foreseen. The
+       ``ir-drop`` check of 2.4 in ``make signoff``.
+   * - T2
+     - medium
+     - An enable taken from the release mux for the gate misses. ``ICGx5``
+       takes about 70 ps at SS and its enable setup is 62 to 70 ps, so the
+       enable is due 90 to 115 ps before ``ce_in`` was, and the paths into
+       the banks had +56 ps in 2.1's trial. The flow does not resize
+       ``ICG`` cells, so an ``ICGx1`` wrapper would need a buffer behind it.
+     - Registered enables: the next cycle's one-hot read enable beside the
+       release, ORed with the next cycle's write decode, one register per
+       macro driving both ``ce_in`` and the gate. The wrapper instantiates
+       ``ICGx5``, and the DC variants are not used.
+     - ``make gated-enable-paths`` from the placed database on, the clock
+       slew at the macro pins in ``electrical``, and ``gated-gate-check`` on
+       the final netlist.
+   * - T3
+     - low
+     - The locked 2.3 bench patch points every run's ``+cases`` at 2.3's
+       source copy, which a build of 2.4 alone does not make, so 2.4's bench
+       would fail to open its cases in CI.
+     - 2.4's design file points ``+cases`` at 2.4's own source copy
+       (``gated/design_file.py``).
+     - ``make gated-bench`` on a clean clone in CI.

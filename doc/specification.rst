@@ -2625,6 +2625,316 @@ example the setup from ``paddr`` into ``read_data_q[1]``, which now passes a
 ``NOR2`` and an ``AO22`` more. The netlist names the used spares as before,
 so chip LVS sees the same cells with new connections.
 
+Release 2.4, gated macro clocks
+===============================
+
+Release 2.2 signs off at 68.69 mW at TT on the 800 ps workload, and 62.85 mW
+of that goes to the clock pins of the 18 macros. The kit's macro model
+charges 1.345 pJ on every rising and every falling clock edge whatever
+``ce_in`` holds, and no macro clock of 2.2 or 2.3 is gated, so every macro
+burns its full energy in every cycle while at most one bank is read. Release
+2.4 gives each macro a clock gate that opens exactly in the cycles in which
+the macro is enabled. Its function is release 2.3's, with ``late_mute`` as
+an RTL register, and it is laid out afresh on 2.2's frame: outline, signal
+pins, regions, DDR fences, both clock settings, island plan and decap plan.
+It signs off under the locked 2.1 limits. The release's patch, scripts and
+settings are in ``gated/``, and the level is ``medaka_pgc-gated`` (section
+`Sign-off of release 2.4`_).
+
+Function of release 2.4
+-----------------------
+
+Every port and every register behaves as in 2.3, cycle for cycle. The
+source is the 1.0 RTL with 1.1's patches, 2.3's patches and
+``gated/rtl.patch``, applied to a copy. A macro whose enable is low sees no
+clock edge, and the macro models that the sign-off configurations name do
+nothing on an edge with ``ce_in`` low and hold ``rd_out``, so the gate is
+invisible in simulation. The bench, model, bench data and reset X-check are
+2.3's and are not changed.
+
+Clock gates and their drive
+---------------------------
+
+Each macro has its own ``clock_gate`` instance, sixteen in
+``envelope_reader`` (one per bank) and two in ``pulse_table``, with SE on
+``scan_en``, so that every macro is clocked in scan shift as in 2.2. The
+wrapper takes a drive parameter, and the macro gates instantiate
+``ICGx5_ASAP7_75t_R``, because the flow never resizes an ``ICG`` cell. The
+other gates of the design stay ``ICGx1``.
+
+The drive follows from the sign-off's clock slew bar of 60 ps at TT at every
+clock pin. A macro's ``clk`` pin is 25 fF, and the gate stands within a few
+um of it, so the gated net is about 26 to 28 fF. From the kit's TT tables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - GCLK slew at 28 fF, TT (ps)
+     - CLK to GCLK at 28 fF, SS (ps)
+     - load at a 60 ps slew, TT (fF)
+   * - ``ICGx3``
+     - 85.5
+     - 86
+     - about 18
+   * - ``ICGx4``
+     - 65.7
+     - 75
+     - about 25
+   * - ``ICGx5``
+     - 55.2
+     - 69
+     - about 31
+
+``ICGx4`` reaches the bar at the bare pin, so ``ICGx5`` is the smallest drive
+that meets it, with about 5 fF (some 25 um of wire) to spare. The ``DC``
+variants, whose enable setup is longer, are not used.
+
+Registered enables
+------------------
+
+In 2.2 a bank's ``ce`` is combinational: the bank is read when the read
+count is not zero and the read word's low nibble selects it, and both come
+through the release mux from the queue head in the same cycle
+(``rel_valid ? rel_start : next_word``). A bank write takes its bank when the
+read does not. The gate is a latch, and its enable must settle before the
+rising edge at its own ``CLK`` pin, which comes one gate delay before the
+macro's ``clk``. With ``ICGx5`` at SS that is about 70 ps of gate delay and
+62 to 70 ps of enable setup, against 55 ps of setup for ``ce_in``, so the
+gate's enable is due 90 to 115 ps earlier than ``ce_in`` was. The paths into
+the banks had +56 ps in 2.1's trial, so an enable taken from the release mux
+would miss by 35 to 60 ps (review row T2).
+
+The enables are therefore registered. Each macro has one flop whose output
+drives both ``ce_in`` and its gate's enable. For bank ``b`` the flop's D is
+the bank's ``ce`` of the next cycle, built from the next-state values of the
+release, the queue head, ``remaining`` and ``next_word`` (the one-hot read
+enable) ORed with the next cycle's write decode from the write port's
+next-state pending flag, reset and address. The release is itself
+registered from the due compare of the cycle before, so this adds no
+latency. The table's flop takes the next cycle's ``rd_en || wr_valid``.
+An assertion in each unit compares the registered enable with 2.2's
+expression at every edge after reset, and the bench fails on it (section
+`Checks of release 2.4`_).
+
+The enable path then has a whole cycle: at SS, about 60 ps of clock to Q,
+the wire to the gate and the macro, and 70 ps of setup at the gate against
+800 ps, less 30 ps of uncertainty. The next-cycle logic moves in front of
+the enable flops, where it has the same cycle that the release compare had.
+These paths are judged at SS in ``func`` from the first placed run on.
+
+Clock tree of release 2.4
+-------------------------
+
+A stage after the spare islands (``gated/gates.tcl``) fixes each gate on the
+legal site nearest to its macro's ``clk`` pin before global placement. It
+searches four rows either way and 20 um along them, and in the first layout
+every gate landed within 0.9 um of its pin. Release 2.1's tree script then
+runs unchanged (``fast/cts.tcl``). Each gate's ``CLK`` is a leaf of the
+register tree, and the tree builder puts one buffer under each gate, beside
+the macro, to drive its ``clk`` pin, so a macro is balanced as part of its
+own branch. The gate and that buffer are the only cells on the gated net.
+
+The 1.0 tree script has a step that was meant to put a buffer beside each
+SRAM's clock pin. It selects its SRAMs with ``get_cells -filter is_macro``,
+which keeps nothing (``STA-3486`` in the tree log of every release), so in
+1.0 to 2.3 each macro hangs on a leaf buffer that the tree builder gives it.
+The step stays as it is, because the earlier releases' scripts must not
+change.
+
+The tree's targets stay: 300 ps of insertion and 60 ps of skew aimed, 350
+and 80 ps limits, at SS over every sink with the 18 macro pins behind their
+gates. The own tree check traces through the gates. Hold at the macro inputs
+is closed again at FF against the gated clock.
+
+Power basis
+-----------
+
+The bench's workload run spends about nine tenths of its length loading the
+memories over APB and plays its pulse train at the end. Every earlier
+release took power over the whole run, so its figure, and the cells' power
+in its stated IR case, is mostly the idle channel with the datapath gated
+off. The requirements' workload is the sustained one, and the stated IR case
+has a bank being read, which is the playing channel. From 2.4 on, the power
+window is therefore the pulse train, from its first fire to its last marker
+at the pins, and the sign-off's IR drop and the stated case both take that
+window's power.
+
+The window follows from the bench's fixed schedule at 800 ps. ``core_clk``
+rises first at 0.4 ns, so edge n is at 0.8n - 0.4 ns, and ``pclk`` edges
+fall at 3.37 + 10m ns. Both resets are released at 100.13 ns. Five APB reads
+(two STATUS polls, ID, CONFIG and STATUS) take 30 ns each, and the 152 setup
+writes follow back to back at 20 ns each, from 253.37 to 3,293.37 ns. Two
+STATUS polls, the STATUS clear and two more polls end at the ``pclk`` edge at
+3,443.37 ns. The next core edge (4308, 3,446.0 ns) drives the sync, so case
+edge 0 is core edge 4309 at 3,446.8 ns. The first fire is taken at case
+edge 60 (core edge 4369, 3,494.8 ns), and the last marker pair is case
+edge 578, whose marker falls at case edge 579 (core edge 4888, 3,910.0 ns).
+Rounded out to whole edges, the window runs from 3,494.0 ns (edge 4368) to
+3,910.0 ns, 520 cycles or 416 ns. The workload's cases and schedule are the
+same in the benches of 2.2, 2.3 and 2.4, and an instrumented copy of the
+bench printed the first fire at 3,494.800 ns and the last marker change at
+3,910.000 ns on 2.2's RTL and final netlist. The run ends at 3,988.68 ns with
+STATUS reads only, and no reset falls in the window.
+
+Release 2.2's final database was measured with the same window by a
+configuration of its own (``signoff/medaka_pgc_spares_playing.toml``, which
+``make signoff`` does not run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - release 2.2, TT, mode ``func``
+     - whole run (signed off)
+     - pulse train
+   * - ``power_mw``
+     - 68.69
+     - 83.92
+   * - ``macro_power_mw``
+     - 62.85
+     - 62.92
+   * - cells (``power_mw`` less ``macro_power_mw``)
+     - 5.84
+     - 21.00
+   * - ``clock_power_mw``
+     - 2.04
+     - 3.39
+   * - ``sequential_power_mw``
+     - 2.49
+     - 7.77
+   * - ``combinational_power_mw``
+     - 1.31
+     - 9.85
+   * - ``leakage_power_mw`` (macros 2.32)
+     - 2.42
+     - 2.40
+   * - ``ir_drop_pct`` (sign-off)
+     - 0.97
+     - 1.38
+
+While pulses play the cells draw 3.6 times their whole-run power, more than
+the plan's factor of two. The datapath's 2,043 registers behind its clock
+gate take 5.12 mW and their tree 1.46 mW, and the CORDIC and the three
+multipliers about 8 mW of combinational power. The figures of 1.0 to 2.3
+stay as signed off, over the whole run, and the README and the integration
+notes say on which basis each release's power and IR figures were taken.
+
+Power estimate
+--------------
+
+While pulses play, one bank is read per cycle and both table macros are
+clocked once per fire. A macro clocked in every cycle at 1.25 GHz takes
+3.36 mW by the kit's model (two edges of 1.345 pJ), so the banks take about
+3.4 mW, the tables about 1.7 mW at a fire every fourth cycle, and the
+macros' Liberty leakage, 2.32 mW over all 18, stays. That is about 7 mW in
+the window against 62.85 mW, and the goal is ``macro_power_mw`` at most 8 mW.
+The cells' share (``power_mw`` less ``macro_power_mw``) must be no more than
+2.2's in the same window. The gates add 18 latches that see every edge, and
+the enables add 18 flops, while the 18 buffers of 2.2 and their nets no
+longer toggle in every cycle, so the cells' share should come out close to
+2.2's. It is then read by group and by instance, and what the report shows
+as waste is recovered, each change with its measured gain. A change that
+gains less than 1% of the block's power is not made.
+
+Every figure rests on the kit's abstract macro model, whose energy is the
+same for a read, a write and an idle edge, so all of them are estimates. By
+the requirements' own figures (2.5 mW for the bank being read, 0.3 mW for an
+idle bank, 1.5 mW per table macro at 1.0 GHz) gating saves at most the idle
+banks' and idle tables' share, a few mW a channel. The integration notes give
+both figures for one channel and for sixteen.
+
+IR drop and the grid
+--------------------
+
+The sign-off's IR drop runs at the window's power. The stated case keeps the
+requirements' macro figures scaled to 1.25 GHz as in 2.1 (3.125 mW for the
+bank being read, 0.375 mW for each idle bank, 1.875 mW for each table
+macro), with no credit for gating, and takes the cells at their power in the
+window, per instance from the sign-off run. Sources are the chip's bump
+sites, 50 um apart, as before. On 2.2's final database and grid the case
+reads 23.7 mV on VDD (3.39%) and 29.2 mV on VSS (4.18%) at the playing
+power, against 16.3 and 19.2 mV over the whole run, so 2.4 must win back
+2.7 mV on VDD and 8.2 mV on VSS (review row T1).
+
+The work follows the drop map in three steps, each measured on 2.2's
+placement with the window's cell power:
+
+1. The cells' playing power. The gated macro clocks take about 0.3 mW of
+   clock buffer power out of the cells, and the recovery below looks for
+   more. The east half draws 17 of the 21 mW, and a saving of 1.5 mW there
+   would buy about 1.5 mV on VSS, which is not enough alone.
+2. The grid below M8. The worst VSS point lies on the cell rail along the
+   bottom edge of bank 15's halo. pdngen keeps the core's M5 straps out of
+   a macro's halo, and the banks' bottom halo ends exactly on that VSS
+   rail, so under banks 11 and 15 it gets no via for about 21 um
+   (``PDN-0257`` in 2.2's grid log), and M1 and M2 took 8.8 of the 29.2 mV.
+   The grid script shrinks the banks' bottom halo by one row while pdngen
+   runs and restores it afterwards, so the M5 straps reach that rail. This
+   gives 26.7 mV on VSS for no track. Three more M5 pairs over the east strip
+   would give another 1.4 to 2.5 mV for 30 M5 tracks, and every M6 strap at
+   0.544 um 1.8 mV for about 256 M6 tracks; neither is taken.
+3. The M8/M9 mesh. Along the worst paths the mesh takes 13 to 14.5 mV,
+   because each bump feeds one point of an M9 strap and the current leaves
+   that strap only where M8 crosses it, once every 21.6 um. M8 gets three
+   VDD/VSS pairs in each 21.6 um pitch (7.2 um apart) at its widest legal
+   strap, 2.0 um with 1.0 um between. The M9 straps stay as they are, under
+   the bump columns, so the abstract's supply pins do not change. Wider or
+   more M9 straps gained 1 to 4 mV and would change the supply pins.
+
+With steps 2 and 3 the case reads 15.5 mV on VDD (2.21%) and 17.3 mV on VSS
+(2.47%) on 2.2's placement, and the worst points move to the DDR fences'
+leaf buffers, where the rails and the M2 to M5 vias take about 5 mV. The
+grid is ``gated/pdn.tcl``. M8 and M9 carry no signal, so the mesh costs no
+routing track, and the M8 straps sit exactly at the layer's maximum width,
+which only the sign-off's DRC of the routed layout judges.
+
+Checks of release 2.4
+---------------------
+
+2.2's own checks run on 2.4's database: the reset X-check on the final
+netlist, scan shift with 2.4's chains, the lane offsets, the duty cycle at
+800 and 1,000 ps, the clock tree, the floorplan and SLVT share, the stated
+IR case, the clock slew, the per-lane table (``doc/lane_offsets_2_4.rst``),
+the fence structure, and the spare and decap checks with 810 free spares.
+
+One check is new. ``gated/gate_check.py`` reads the final netlist and holds,
+for each of the 18 macros, that its ``clk`` pin is driven from its own
+``ICGx5`` gate through clock buffers only, that the gate's enable and the
+macro's ``ce_in`` come from the same register through buffers or inverter
+pairs, that its SE is on ``scan_en``, and that no register, other macro or
+other cell than a clock buffer hangs on the gated net. It fails on 2.2's
+final netlist (no gate), and ``gated/gate_check_test.sh`` shows it failing
+on copies of a passing netlist with one gate bypassed, a register on a
+gated net and an enable from another bank's register.
+
+The registered enables carry assertions that compare them with 2.2's
+combinational ``ce`` at every edge after reset, in the bench's RTL runs. The
+enable paths are reported at SS in ``func`` from the first placed database
+on (``make gated-enable-paths``): into each gate's ENA and SE, into the
+macros' ``ce_in`` and into the enable registers' D.
+
+Sign-off of release 2.4
+-----------------------
+
+``signoff/medaka_pgc_gated.toml`` (name ``medaka_pgc-gated``, build folder
+``build/medaka_pgc_gated``) includes the locked
+``signoff/medaka_pgc_fast.limits.toml`` as it stands, with modes ``func``,
+``func_base`` and ``shift``. No limits file is added. Its design file is the
+grade's (``fast/design_file.py``), with every bench run's ``+cases`` moved to
+2.4's own source copy by ``gated/design_file.py``, because the locked 2.3
+bench patch names 2.3's copy, which a build of 2.4 alone does not make
+(review row T3). The ``[power]`` window is the pulse train (3,494 to
+3,910 ns), and two goals hold the power in it: ``macro_power_mw`` at most
+8 mW, and ``cell_power_mw`` (``power_mw`` less ``macro_power_mw``) at most
+2.2's 21.0 mW. The crossing entry of ``late_mute`` names the RTL register,
+and the status bits' pattern of ``late`` stops at the register's own name
+(``u_write_port.late$*``), so that it no longer covers ``late_mute``.
+
+The earlier releases' inputs are not edited, and their final DEFs rebuild
+byte for byte. ``make signoff`` signs off seven releases, and the hand-off
+views are written again for 2.4, whose abstract's signal pins must equal
+2.2's.
+
 Verification
 ============
 
