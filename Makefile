@@ -26,7 +26,7 @@ FLOW_COMMON := flow/common.tcl flow/config.mk tools/tools.mk
 .PHONY: all synth floorplan pdn scan global-place place ci-flow check-placed picture FORCE
 .DELETE_ON_ERROR:
 
-all: layout picture eco compact fast spares metal
+all: layout picture eco compact fast spares metal gated
 
 # Content stamps
 # A stage depends on the hash of its inputs, and the hash file is rewritten
@@ -210,14 +210,16 @@ ci-early: $(B)/global_place/$(DESIGN).odb
 # committed per-lane table against the one just built. Release 1.0 is the
 # layout that the flow builds, release 1.1 the ECO on it (eco/eco.mk),
 # release 2.0 the compact derivative (compact/compact.mk), release 2.1
-# its 1.25 GHz grade (fast/fast.mk) and release 2.2 that grade with spare
-# cells and decap (spares/spares.mk). All run even if one fails.
+# its 1.25 GHz grade (fast/fast.mk), release 2.2 that grade with spare
+# cells and decap (spares/spares.mk), release 2.3 the late mute as a
+# metal-only ECO on 2.2 (metal_eco/metal.mk) and release 2.4 the gated
+# macro clocks (gated/gated.mk). All run even if one fails.
 .PHONY: signoff signoff-1-0 lane-table lane-table-check
 RUN_NAME ?= release_1_0
 export RUN_NAME
 LANE_TABLE ?= doc/lane_offsets.rst
 
-signoff: layout picture eco compact fast spares metal
+signoff: layout picture eco compact fast spares metal gated
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-1-0 || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
@@ -225,6 +227,7 @@ signoff: layout picture eco compact fast spares metal
 	$(MAKE) --no-print-directory fast-signoff || status=1; \
 	$(MAKE) --no-print-directory spares-signoff || status=1; \
 	$(MAKE) --no-print-directory metal-signoff || status=1; \
+	$(MAKE) --no-print-directory gated-signoff || status=1; \
 	exit $$status
 
 signoff-1-0:

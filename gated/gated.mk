@@ -274,7 +274,10 @@ gated-congestion-picture: $(G)/final/$(DESIGN).odb checks/congestion_map.tcl che
 # Its bench, its flow through global placement with the floorplan checks
 # and the spare check before the tree, its netlist's equivalence with the
 # patched RTL, and the early sign-off.
-.PHONY: gated-bench gated-ci-check gated-ci-equiv gated-ci-early
+.PHONY: gated-model-test gated-bench gated-ci-check gated-ci-equiv gated-ci-early
+gated-model-test: $(GATED_SOURCE)/design.json
+	python3 $(GATED_SOURCE)/model/test_model.py
+
 gated-bench: $(GATED_DESIGN)
 	signoff run $(GATED_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/gated_bench
 
