@@ -31,7 +31,11 @@ review was started before the ECO script was written, but its report came
 after the script's first version had run (``metal_1``), so the script was
 changed after it (rows N2 and N8) and the signed-off layout is ``metal_2``.
 Rows T1 to T3 come from the plan's own review of release 2.4 (gated macro
-clocks).
+clocks), and rows U1 to U12 from one review of 2.4's specification section.
+That review read the section, the patch and scripts, the first 2.4 layout
+(on 2.2's grid) and its sign-off run, and ran one timing session of its own
+but no flow. It came after the first layout and before the layout that was
+signed off.
 The last column names the bench run or check that covers the
 fix and gives its outcome where it has run. Bench runs are named by their
 plusarg and the project's own checks by their make target (Own sign-off
@@ -989,8 +993,8 @@ RTL, which all pass.
        macro driving both ``ce_in`` and the gate. The wrapper instantiates
        ``ICGx5``, and the DC variants are not used.
      - ``make gated-enable-paths`` from the placed database on, the clock
-       slew at the macro pins in ``electrical``, and ``gated-gate-check`` on
-       the final netlist.
+       slew at the macro pins in ``clocks``, and ``gated-gate-check`` on the
+       final netlist.
    * - T3
      - low
      - The locked 2.3 bench patch points every run's ``+cases`` at 2.3's
@@ -999,3 +1003,100 @@ RTL, which all pass.
      - 2.4's design file points ``+cases`` at 2.4's own source copy
        (``gated/design_file.py``).
      - ``make gated-bench`` on a clean clone in CI.
+   * - U1
+     - high
+     - The first sign-off run fails ``mutants``: 25 of 30 caught, against 26
+       (2.3: 26). Two survivors are in the new logic: the carrier queue's
+       ``pop_next`` with ``!flush`` stuck at 1 (a pop in the cycle after a
+       sync's flush) and bank 9's write term stuck at 1 (an idle bank read
+       that no port shows). The enable assertions run in RTL simulation
+       only, not on the mutated design.
+     - The locked bench and the draw stay. A better test is added: a sync
+       case of 2.4's own that lands a sync while a carrier entry is due,
+       played by the locked bench from its own case folder as an extra
+       bench run. Whatever still fails is listed with its figure.
+     - ``mutants`` in the 2.4 sign-off.
+   * - U2
+     - medium
+     - ``rst_next`` is the reset stage's first flop, the first stage of the
+       synchronizer of the reset's asynchronous assertion, and it now feeds
+       the 17 enable flops through up to three gates, where 2.2 used only
+       the second stage (row S3).
+     - Kept, because the enable must equal ``ce`` in the cycle in which the
+       reset rises. The hazard and its small cost in settling time are
+       stated in the section.
+     - Not covered by a test. ``crossings`` passes, as it does not judge
+       this.
+   * - U3
+     - medium
+     - The gate's drive is derived for the macro pin, but the tree builder
+       puts a ``BUFx16f`` under each gate, so the gate drives about 2.4 fF.
+     - The section says so. ``ICGx5`` stays: an ``ICGx1`` would save well
+       under 1% of the block's power.
+     - ``clocks`` in the sign-off (clock slew at the macro pins, 25.5 ps at
+       TT in the first run).
+   * - U4
+     - medium
+     - The enable budget did not match the layout (setup 81.6 ps with a
+       95 ps slew, gate clock 94 ps early), and the tight path, into the
+       enable flops' D at +24.3 ps, was not named.
+     - The section gives the measured budget and names the path, and
+       ``gated-enable-paths`` reports the enable flops' D.
+     - ``make gated-enable-paths`` on the final database.
+   * - U5
+     - medium
+     - The scan chains change (260 and 991 or 992 flops, against 2.2's 258
+       and 988 or 989), so a tester program for 2.2 or 2.3 does not fit.
+     - Stated in the section and in the integration notes.
+     - ``scan-shift`` on the final netlist.
+   * - U6
+     - medium
+     - The section promised a power recovery and gave none.
+     - A subsection with the cells' power by group and each change with its
+       measured gain.
+     - Section Power recovery of release 2.4 and the run record.
+   * - U7
+     - medium
+     - The IR figures on 2.2's placement come from scratch runs, no make
+       target repeats 2.2's stated case at the window's power, 2.4's own
+       figure was missing, and the chip's share was not restated.
+     - ``make spares-playing`` repeats 2.2's measurement, the run record
+       gives the grid variants, and the section and integration notes give
+       2.4's figures and the chip's share.
+     - ``ir-drop`` on 2.4 in ``make signoff``.
+   * - U8
+     - low
+     - The 62.85 mW included 2.32 mW of leakage, there are 17 enable flops,
+       not 18, and the macro estimate adds up to 7.4 mW.
+     - Corrected.
+     - Read.
+   * - U9
+     - low
+     - Row T2 put the macro pins' clock slew in ``electrical``. It is in
+       ``clocks``.
+     - Row T2 corrected.
+     - Read.
+   * - U10
+     - low
+     - The window rests on two hard-coded times that nothing checks.
+     - Left as a stated weakness: the sign-off run's note gives the window
+       it counted, and the derivation is in the section.
+     - The note "activity is counted from 3494 to 3910 ns" of the power
+       check.
+   * - U11
+     - low
+     - The M8 straps stand at the layer's maximum width, and the first run's
+       DRC read the old grid.
+     - The DRC of the signed-off layout is recorded.
+     - ``drc`` in the 2.4 sign-off.
+   * - U12
+     - low
+     - The gate check does not match the enable flop to its own macro or
+       check that flop's clock, and the wrapper builds ``ICGx1`` for any
+       drive but 5, which only a simulation assertion catches.
+     - The check now holds the enable flop to the macro's own unit and to
+       ``core_clk`` through buffers, and fails on a copy with both ENA and
+       ``ce_in`` taken from another bank's flop. The wrapper is left as a
+       stated weakness, because the sign-off's RTL rules allow no
+       elaboration-time system task.
+     - ``make gated-gate-check-test``.

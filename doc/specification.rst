@@ -2629,7 +2629,8 @@ Release 2.4, gated macro clocks
 ===============================
 
 Release 2.2 signs off at 68.69 mW at TT on the 800 ps workload, and 62.85 mW
-of that goes to the clock pins of the 18 macros. The kit's macro model
+of that goes to the 18 macros, 60.53 mW to their clock pins and 2.32 mW to
+their leakage. The kit's macro model
 charges 1.345 pJ on every rising and every falling clock edge whatever
 ``ce_in`` holds, and no macro clock of 2.2 or 2.3 is gated, so every macro
 burns its full energy in every cycle while at most one bank is read. Release
@@ -2690,6 +2691,15 @@ um of it, so the gated net is about 26 to 28 fF. From the kit's TT tables:
 that meets it, with about 5 fF (some 25 um of wire) to spare. The ``DC``
 variants, whose enable setup is longer, are not used.
 
+In the layout the tree builder puts a ``BUFx16f`` under each gate (section
+`Clock tree of release 2.4`_), so the gate drives about 2.4 fF and the
+buffer sets the slew at the macro pin, 25.5 ps at worst at TT in the
+sign-off's clock check. ``ICGx5`` is then stronger than it needs to be.
+Its ``CLK`` pin sees every edge, but an ``ICGx1`` in its place would save
+well under 0.1 mW over all 18 gates, below the 1% that a power change must
+gain, so the drive stays and still holds the bar should the buffer go
+(review row U3).
+
 Registered enables
 ------------------
 
@@ -2705,8 +2715,10 @@ gate's enable is due 90 to 115 ps earlier than ``ce_in`` was. The paths into
 the banks had +56 ps in 2.1's trial, so an enable taken from the release mux
 would miss by 35 to 60 ps (review row T2).
 
-The enables are therefore registered. Each macro has one flop whose output
-drives both ``ce_in`` and its gate's enable. For bank ``b`` the flop's D is
+The enables are therefore registered. Each bank has one flop whose output
+drives both ``ce_in`` and its gate's enable, and the two table macros share
+one, because they always shared one ``ce`` net, which makes 17 enable
+flops. For bank ``b`` the flop's D is
 the bank's ``ce`` of the next cycle, built from the next-state values of the
 release, the queue head, ``remaining`` and ``next_word`` (the one-hot read
 enable) ORed with the next cycle's write decode from the write port's
@@ -2717,11 +2729,30 @@ An assertion in each unit compares the registered enable with 2.2's
 expression at every edge after reset, and the bench fails on it (section
 `Checks of release 2.4`_).
 
-The enable path then has a whole cycle: at SS, about 60 ps of clock to Q,
-the wire to the gate and the macro, and 70 ps of setup at the gate against
-800 ps, less 30 ps of uncertainty. The next-cycle logic moves in front of
-the enable flops, where it has the same cycle that the release compare had.
-These paths are judged at SS in ``func`` from the first placed run on.
+The enable path then has most of a cycle. In the first layout at SS the
+gate's ``CLK`` arrives 94 ps before the enable flop's clock, and the enable
+reaches ENA through a chain of small inverters with a 95 ps slew, which
+makes the setup 81.6 ps, and the path still has +299 ps. The tight path is
+the one into the enable flops: the release's next value comes from the
+queue's due compare (``read_pointer`` through the head's due time, about 25
+cells), then the bank select and the OR with the write term. It has
++24.3 ps at SS in the first layout, where the due compare alone into
+``pop`` was budgeted at about 460 ps, so it is the near-critical path of
+the release. ``make gated-enable-paths`` reports the four classes (ENA,
+SE, ``ce_in`` and the enable flops' D) at SS in ``func`` from the placed
+database on.
+
+The write term needs the next value of the synchronous reset, which is the
+first flop of the reset stage (``rst_next``). That flop is the first stage
+of the synchronizer that resolves the reset's asynchronous assertion, and
+in 2.2 only the second stage's output was used (review row S3). It now
+reaches the 17 enable flops through at most three gates, which takes about
+60 ps from the 730 ps that a settling first stage had. The enable must
+equal ``ce`` in every cycle, the cycle in which the reset rises included,
+so the term stays, and the hazard is stated instead: with the kit's flops
+settling in tens of picoseconds, the lost 60 ps shortens an already very
+long mean time between failures, and the reset is asserted a few times in
+a run of the chip (review row U2).
 
 Clock tree of release 2.4
 -------------------------
@@ -2826,15 +2857,17 @@ While pulses play, one bank is read per cycle and both table macros are
 clocked once per fire. A macro clocked in every cycle at 1.25 GHz takes
 3.36 mW by the kit's model (two edges of 1.345 pJ), so the banks take about
 3.4 mW, the tables about 1.7 mW at a fire every fourth cycle, and the
-macros' Liberty leakage, 2.32 mW over all 18, stays. That is about 7 mW in
-the window against 62.85 mW, and the goal is ``macro_power_mw`` at most 8 mW.
-The cells' share (``power_mw`` less ``macro_power_mw``) must be no more than
-2.2's in the same window. The gates add 18 latches that see every edge, and
-the enables add 18 flops, while the 18 buffers of 2.2 and their nets no
-longer toggle in every cycle, so the cells' share should come out close to
-2.2's. It is then read by group and by instance, and what the report shows
-as waste is recovered, each change with its measured gain. A change that
-gains less than 1% of the block's power is not made.
+macros' Liberty leakage, 2.32 mW over all 18, stays. That is at most 7.4 mW
+in the window against 62.92 mW, less where the pulse train leaves gaps, and
+the goal is ``macro_power_mw`` at most 8 mW. The cells' share
+(``power_mw`` less ``macro_power_mw``) must be no more than 2.2's 21.00 mW
+in the same window. The gates add 18 latches that see every edge, and the
+enables add 17 flops, while the macro pins (25 fF each) and the buffer under
+each gate toggle only when their macro is enabled, so the cells' share
+should come out close to 2.2's. It is then read by group and by instance,
+and what the report shows as waste is recovered, each change with its
+measured gain (section `Power recovery of release 2.4`_). A change that
+gains less than 1% of the block's power (about 0.28 mW) is not made.
 
 Every figure rests on the kit's abstract macro model, whose energy is the
 same for a read, a write and an idle edge, so all of them are estimates. By

@@ -379,6 +379,14 @@ class Check:
                 self.fail(f"{macro}: enable net {enable_net} comes from {self.describe(enable_source)}, not a flop")
             else:
                 row["flop"] = f"{flop} ({self.cells[flop][0]} {pin})"
+                owner = macro.split(".u_bank")[0] if ".u_bank" in macro else macro.split(".")[0]
+                if not flop.startswith(owner + "."):
+                    self.fail(f"{macro}: enable flop {flop} is not in {owner}")
+                flop_clock = self.pin_net(flop, "CLK")
+                flop_source = self.trace(flop_clock)[3] if flop_clock else ("none", f"{flop} pin CLK", None)
+                if flop_source != ("port", CLOCK, None):
+                    self.fail(f"{macro}: enable flop {flop} is clocked from {self.describe(flop_source)},"
+                              f" not from {CLOCK} through buffers")
 
         # Scan enable
         scan = self.pin_net(gate, "SE")

@@ -63,13 +63,19 @@ write("register", rewire(flop, "CLK", pin(gate, "GCLK")))
 # ENA from the enable flop of another macro
 write("enable", rewire(gate, "ENA", pin(other, "ce_in")))
 
+# ENA and ce_in both from the enable flop of another macro
+both = rewire(gate, "ENA", pin(other, "ce_in"))
+start, end = re.search(r"^\s*\S+\s+\\?" + re.escape(macro) + r"\s+\(.*?\);\s*$", both, re.M | re.S).span()
+old_ce = re.search(r"\.ce_in\(([^()]*)\)", both[start:end]).group(0)
+write("owner", both[:start] + both[start:end].replace(old_ce, f".ce_in({pin(other, 'ce_in')})", 1) + both[end:])
+
 # A line that does not parse
 start, _ = block(macro)
 write("unparsed", text[:start] + " (* keep *)\n" + text[start:])
 EOF
 [ $? -eq 0 ] || { echo "error: broken copies not written"; exit 1; }
 
-for case in bypass register enable unparsed; do
+for case in bypass register enable owner unparsed; do
   $check "$work/$case.v" > "$work/$case.log"
   result=$?
   tail -1 "$work/$case.log"

@@ -306,3 +306,15 @@ gated-ci-early: $(G)/global_place/$(DESIGN).odb $(GATED_DESIGN)
 	signoff run $(GATED_CONFIG) --early $(G)/global_place/$(DESIGN).def --out build/signoff/gated_early
 
 include gated/handoff.mk
+
+# Release 2.2 on the playing channel
+# Power and IR drop of 2.2's final database over the pulse train, by a
+# configuration of its own that make signoff does not run, and the stated
+# IR case on that power. That case misses 3% on 2.2's grid, so the target
+# ends on its FAIL line.
+.PHONY: spares-playing
+SPARES_PLAYING_OUT := build/signoff/medaka_pgc-spares-playing
+spares-playing: $(S)/final/$(DESIGN).gds $(SPARES_DESIGN)
+	signoff run signoff/medaka_pgc_spares_playing.toml --only power,ir -j $(THREADS) --out $(SPARES_PLAYING_OUT)
+	@$(MAKE) --no-print-directory ir-drop $(SPARES_CHECK_SETTINGS) SIGNOFF_OUT=$(SPARES_PLAYING_OUT) \
+	  OWN_CHECK_OUT=build/owncheck_spares_playing
