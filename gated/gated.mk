@@ -248,6 +248,7 @@ gated-own-checks: $(G)/final/$(DESIGN).v
 	$(MAKE) --no-print-directory gated-spare-check || status=1; \
 	$(MAKE) --no-print-directory gated-decap-check || status=1; \
 	$(MAKE) --no-print-directory gated-gate-check || status=1; \
+	$(MAKE) --no-print-directory gated-cases-check || status=1; \
 	exit $$status
 
 # Duty cycle of the forwarded clocks at 1,000 ps
@@ -318,3 +319,17 @@ spares-playing: $(S)/final/$(DESIGN).gds $(SPARES_DESIGN)
 	signoff run signoff/medaka_pgc_spares_playing.toml --only power,ir -j $(THREADS) --out $(SPARES_PLAYING_OUT)
 	@$(MAKE) --no-print-directory ir-drop $(SPARES_CHECK_SETTINGS) SIGNOFF_OUT=$(SPARES_PLAYING_OUT) \
 	  OWN_CHECK_OUT=build/owncheck_spares_playing
+
+# Sync case of the extra bench run, generated with the reference model of
+# the release's source copy and committed; the check regenerates it
+.PHONY: gated-cases gated-cases-check
+gated-cases: $(GATED_SOURCE)/design.json gated/case_sync_due.py
+	python3 gated/case_sync_due.py --model $(GATED_SOURCE)/model --out gated/cases
+
+gated-cases-check: $(GATED_SOURCE)/design.json gated/case_sync_due.py
+	@rm -rf $(G)/cases && mkdir -p $(G)/cases
+	@python3 gated/case_sync_due.py --model $(GATED_SOURCE)/model --out $(G)/cases > $(G)/cases/generate.log 2>&1 || \
+	  { cat $(G)/cases/generate.log; echo "CHECK generated FAIL gated/case_sync_due.py did not run"; exit 1; }
+	@if diff -r -q gated/cases $(G)/cases/ -x generate.log > /dev/null; then \
+	  echo "CHECK generated PASS gated/cases equals the case just generated"; \
+	else echo "CHECK generated FAIL gated/cases differs from $(G)/cases (make gated-cases)"; exit 1; fi
