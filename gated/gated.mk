@@ -9,7 +9,7 @@ include gated/config.mk
 GATED := medaka_pgc_gated
 G ?= build/$(GATED)
 GATED_SOURCE := $(G)/source
-GATED_PATCHES ?= gated/rtl.patch
+GATED_PATCHES ?= gated/rtl.patch gated/recovery.patch
 GATED_DESIGN := $(G)/design.json
 GATED_SYNTH := $(G)/synth/$(DESIGN).v
 GATED_CONFIG := signoff/$(GATED).toml
@@ -62,15 +62,19 @@ GATED_COMMON := $(SPARES_COMMON) gated/config.mk
 # Layout stages: stage, script, database before, other inputs
 GATED_PRE_trim := fast/trim_hold.tcl
 
+# The trim takes hold buffers off the sync inputs down to its own hold
+# margin (gated/config.mk).
+GATED_STAGE_ENV_trim = HOLD_MARGIN=$(GATED_TRIM_HOLD_MARGIN)
+
 define gated_stage
 $(G)/$(1)/inputs.sha256: $(3) $(2) $(4) $(GATED_COMMON) FORCE
-	$$(call stamp,$$(GATED_ENV))
+	$$(call stamp,$$(GATED_ENV) $$(GATED_STAGE_ENV_$(1)))
 
 $(G)/$(1)/$(DESIGN).odb: $(G)/$(1)/inputs.sha256
 	@mkdir -p $(G)/$(1)
 	$(if $(GATED_PRE_$(1)),$$(GATED_ENV) $$(PNR_CMD) $$(PNR_LOG) $(G)/$(1)/pre.log $(GATED_PRE_$(1)) > /dev/null 2>&1 || \
 	  { tail -30 $(G)/$(1)/pre.log; exit 1; })
-	$$(GATED_ENV) $$(PNR_CMD) $$(PNR_LOG) $(G)/$(1)/$(1).log $(2) > /dev/null 2>&1 || \
+	$$(GATED_ENV) $$(GATED_STAGE_ENV_$(1)) $$(PNR_CMD) $$(PNR_LOG) $(G)/$(1)/$(1).log $(2) > /dev/null 2>&1 || \
 	  { tail -30 $(G)/$(1)/$(1).log; exit 1; }
 endef
 
@@ -99,7 +103,7 @@ $(G)/decap/regions.tsv: $(G)/floorplan/$(DESIGN).odb spares/decap_regions.py com
 	python3 spares/decap_regions.py --floorplan-def $(G)/floorplan/$(DESIGN).def --out $@
 
 # Inputs of the release's layout, whose last commit the per-lane table names
-GATED_LAYOUT_INPUTS := gated/config.mk gated/rtl.patch gated/gates.tcl gated/global_place.tcl \
+GATED_LAYOUT_INPUTS := gated/config.mk gated/rtl.patch gated/recovery.patch gated/gates.tcl gated/global_place.tcl \
   $(GATED_PDN_SCRIPT)
 
 $(eval $(call gated_stage,floorplan,compact/floorplan.tcl,$(GATED_SYNTH),$(COMPACT_PIN_TABLE)))
