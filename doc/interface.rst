@@ -5,6 +5,9 @@ Medaka-PGC interface
 This page specifies what is seen at the ports and registers of
 ``medaka_pgc``. It is written so that the testbench and the reference model can
 be built from it alone. The design itself is explained in the specification.
+Release 2.4 gates the clocks of the macros and of the carrier's step delay,
+and no port, register or cycle seen here changes from release 2.3. Only its
+scan chains differ (integration notes, section Release 2.4).
 
 We number ``core_clk`` rising edges. count(e) is the value that the time
 counter holds in the cycle that starts at edge e, and "cycle c" is the time

@@ -2876,6 +2876,70 @@ idle bank, 1.5 mW per table macro at 1.0 GHz) gating saves at most the idle
 banks' and idle tables' share, a few mW a channel. The integration notes give
 both figures for one channel and for sixteen.
 
+Power recovery of release 2.4
+-----------------------------
+
+On the first layouts the cells drew 20.7 to 20.9 mW in the window: about
+3.0 mW in the clock tree with its gates, 7.8 mW in the registers, 9.9 mW of
+combinational power and 0.08 mW of cell leakage. The datapath does real
+work while pulses play, and the CORDIC and the three multipliers with their
+registers take about 10 mW of it. The report shows registers that are
+clocked in every cycle but hold (figures of run ``gated_2``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - flops
+     - power in the window (mW)
+     - output changes
+   * - ``u_carrier.step_pipe``, the step phasor's delay beside the CORDIC
+     - 320
+     - 0.52
+     - at 9.5% of edges
+   * - ``u_carrier`` amplitude and phase advance, loaded by a release
+     - 48
+     - 0.08
+     - at each release
+   * - ``u_fire_unit``, on the ungated ``core_clk``
+     - 338
+     - 0.54
+     - at 1.5 to 12% of edges
+
+Each candidate was built as a change to the source copy after
+``gated/rtl.patch`` and measured on a full layout over the window, against
+the same layout without it (27.73 mW, which a second build reproduced
+exactly):
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - block power (mW)
+     - gain (mW)
+     - taken
+   * - step delay: each stage clocked at the edge after the stage before it
+       loaded, marked by a one-bit token that travels with the release
+     - 27.11
+     - 0.61 (2.2%)
+     - yes
+   * - the same, with the amplitude and phase advance clocked only at a
+       release
+     - 27.06
+     - 0.67 (2.4%)
+     - yes
+   * - fire unit: input, read and clamp stages clocked only when their input
+       differs (a 32-bit compare and two registered copies)
+     - 27.53
+     - 0.19 (0.7%)
+     - no, below 1%
+
+The change taken is ``gated/recovery.patch``. Its token has no reset, so it
+is unknown until the datapath clock has shifted a known ``rel_valid`` into
+it, and a stage loaded under an unknown token holds no release's step, as it
+would ungated. The fire unit's gating costs a 32-bit compare in every cycle,
+which ate most of what its gates saved.
+
 IR drop and the grid
 --------------------
 
