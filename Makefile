@@ -213,7 +213,8 @@ ci-early: $(B)/global_place/$(DESIGN).odb
 # its 1.25 GHz grade (fast/fast.mk), release 2.2 that grade with spare
 # cells and decap (spares/spares.mk), release 2.3 the late mute as a
 # metal-only ECO on 2.2 (metal_eco/metal.mk) and release 2.4 the gated
-# macro clocks (gated/gated.mk). All run even if one fails.
+# macro clocks (gated/gated.mk). The newest release runs first, and all run
+# even if one fails.
 .PHONY: signoff signoff-1-0 lane-table lane-table-check
 RUN_NAME ?= release_1_0
 export RUN_NAME
@@ -221,13 +222,13 @@ LANE_TABLE ?= doc/lane_offsets.rst
 
 signoff: layout picture eco compact fast spares metal gated
 	@status=0; \
+	$(MAKE) --no-print-directory gated-signoff || status=1; \
 	$(MAKE) --no-print-directory signoff-1-0 || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory compact-signoff || status=1; \
 	$(MAKE) --no-print-directory fast-signoff || status=1; \
 	$(MAKE) --no-print-directory spares-signoff || status=1; \
 	$(MAKE) --no-print-directory metal-signoff || status=1; \
-	$(MAKE) --no-print-directory gated-signoff || status=1; \
 	exit $$status
 
 signoff-1-0:
