@@ -1045,8 +1045,9 @@ RTL, which all pass.
      - ``make gated-enable-paths`` on the final database.
    * - U5
      - medium
-     - The scan chains change (260 and 991 or 992 flops, against 2.2's 258
-       and 988 or 989), so a tester program for 2.2 or 2.3 does not fit.
+     - The scan chains change (260 and 991 or 992 flops on the first
+       layouts, 260 and 992 or 993 with the recovery, against 2.2's 258 and
+       988 or 989), so a tester program for 2.2 or 2.3 does not fit.
      - Stated in the section and in the integration notes.
      - ``scan-shift`` on the final netlist.
    * - U6

@@ -247,6 +247,85 @@ The hand-off views of 2.3 come from its own database
 (``build/medaka_pgc_metal/handoff/``), written by 2.2's scripts, and the
 abstract's pins equal 2.2's.
 
+Release 2.4
+===========
+
+Release 2.4 is release 2.3's function with a clock gate on every macro and
+a gated step delay in the carrier (specification, section Release 2.4, gated
+macro clocks), laid out afresh on 2.2's frame. The chip takes it in place of
+2.2 or 2.3: outline, signal pins and their shapes, pin order, clocks and
+their constraints, the DDR fences and their lanes, and the M9 supply straps
+are 2.2's, and no port, register or cycle changes from 2.3. What differs:
+
+* Power. Release 2.4's figures are taken over the workload's pulse train
+  (the playing channel), where 1.0 to 2.3 took them over the whole run,
+  which is mostly the idle channel loading its memories. The table gives
+  both states, per channel and for sixteen channels, at TT and 1.25 GHz.
+  Every figure is an estimate: the kit's macro model charges the same
+  energy for a read, a write and an idle edge, and the requirements'
+  figures (2.5 mW for the bank being read, 0.3 mW for an idle bank and
+  1.5 mW for each table macro at 1.0 GHz) are scaled by 1.25, as in 2.1.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - basis
+       - idle (loading), one channel
+       - playing, one channel
+       - idle, sixteen
+       - playing, sixteen
+     * - 2.2 and 2.3, kit's model
+       - 68.69 mW (whole run)
+       - 83.92 mW
+       - 1,099 mW
+       - 1,343 mW
+     * - 2.4, kit's model
+       - 5.88 mW
+       - 27.06 mW
+       - 94 mW
+       - 433 mW
+     * - macros by the requirements' figures, ungated (2.2, 2.3)
+       - 9.75 mW
+       - 12.50 mW
+       - 156 mW
+       - 200 mW
+     * - macros by the requirements' figures, idle macros gated (2.4)
+       - about 0
+       - 4.06 mW
+       - about 0
+       - 65 mW
+
+  The last two rows are the macros alone: add the cells, 3.50 mW while
+  loading and 20.18 mW while playing in 2.4 (21.00 mW playing in 2.2). With
+  the requirements' figures gating saves about 8.4 mW a playing channel and
+  about 9.8 mW an idle one, against about 56 and 60 mW by the kit's model. The
+  macros' Liberty leakage (2.32 mW a channel) is in the kit's rows and stays.
+* IR drop. The stated case takes the cells' playing power (20.18 mW) with
+  the requirements' macro figures and no credit for gating: 15.0 mV on VDD
+  and 17.4 mV on VSS at the 50 um bump grid, 2.14% and 2.49%. 2.2's grid
+  gave 23.3 / 26.9 mV for 2.4's cells and 23.7 / 29.2 mV for 2.2's playing
+  cells. The chip's share under 21 mV is therefore 6.0 mV on VDD and 3.6 mV
+  on VSS for a playing channel. The figures of 1.0 to 2.3 (2.2: 16.3 /
+  19.2 mV) were taken at whole-run cell power.
+* Supply pins. The M9 straps, and with them the abstract's supply pins, are
+  2.2's. M8 has three VDD/VSS pairs in every 21.6 um, at 2.0 um, in place of
+  one at 1.6 um. M8 stays inside the block and carries no signal.
+* Scan chains. Chain 0 has 260 flops and the core chains 992 or 993 (four of
+  992, three of 993), against 258 and 988 or 989 in 2.2 and 2.3: the 17
+  enable flops, the carrier's 9 step tokens and ``late_mute`` with the two
+  stages of its read-back synchronizer are 29 new scan flops, and 2.3's
+  spare flops are free again. A tester program for 2.2 or 2.3 does not fit
+  2.4, and the chain list of the release's netlist must be used.
+* Spares. All 810 spares are free, in 2.2's 45 islands, and 2.3's late-mute
+  mapping does not apply: the late mute is RTL logic in 2.4.
+* Timing views. Setup at SS +10.9 ps in ``func`` at the flow's estimate,
+  hold at FF +7.0 ps (2.2: +10.5 ps at sign-off). The macros' clock pins
+  come from their gates and the buffers under them, which the views carry.
+
+The hand-off views of 2.4 come from its own database
+(``build/medaka_pgc_gated/handoff/``), written by 2.2's scripts, and the
+abstract's signal pins equal 2.2's.
+
 Hand-off views
 ==============
 

@@ -2989,7 +2989,8 @@ Checks of release 2.4
 ---------------------
 
 2.2's own checks run on 2.4's database: the reset X-check on the final
-netlist, scan shift with 2.4's chains, the lane offsets, the duty cycle at
+netlist, scan shift with 2.4's chains (260 and 992 or 993 flops, against
+2.2's 258 and 988 or 989), the lane offsets, the duty cycle at
 800 and 1,000 ps, the clock tree, the floorplan and SLVT share, the stated
 IR case, the clock slew, the per-lane table (``doc/lane_offsets_2_4.rst``),
 the fence structure, and the spare and decap checks with 810 free spares.
