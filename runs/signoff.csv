@@ -47,6 +47,23 @@ medaka_pgc-fast,setup_slack_ns,0.001833
 medaka_pgc-fast,synth_cells,27446
 medaka_pgc-fast,timed_endpoints,61243
 medaka_pgc-fast,wire_length_um,278277
+medaka_pgc-gated,bench_envelope_latency_cycles,8
+medaka_pgc-gated,bench_samples_per_cycle,2
+medaka_pgc-gated,cell_area_um2,5613.78
+medaka_pgc-gated,cell_power_mw,20.1833
+medaka_pgc-gated,core_area_um2,24744.3
+medaka_pgc-gated,die_area_um2,26151.4
+medaka_pgc-gated,excepted_endpoints,2692
+medaka_pgc-gated,exceptions,13
+medaka_pgc-gated,hold_slack_ns,0.001565
+medaka_pgc-gated,max_delays_ns,0.8
+medaka_pgc-gated,multicycles,-1
+medaka_pgc-gated,period_ns,0.8
+medaka_pgc-gated,power_mw,27.0551
+medaka_pgc-gated,setup_slack_ns,0.001811
+medaka_pgc-gated,synth_cells,26870
+medaka_pgc-gated,timed_endpoints,62067
+medaka_pgc-gated,wire_length_um,280473
 medaka_pgc-metal,bench_envelope_latency_cycles,8
 medaka_pgc-metal,bench_samples_per_cycle,2
 medaka_pgc-metal,cell_area_um2,5641.82
