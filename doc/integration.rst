@@ -301,11 +301,11 @@ are 2.2's, and no port, register or cycle changes from 2.3. What differs:
   about 9.8 mW an idle one, against about 56 and 60 mW by the kit's model. The
   macros' Liberty leakage (2.32 mW a channel) is in the kit's rows and stays.
 * IR drop. The stated case takes the cells' playing power (20.18 mW) with
-  the requirements' macro figures and no credit for gating: 15.0 mV on VDD
-  and 17.4 mV on VSS at the 50 um bump grid, 2.14% and 2.49%. 2.2's grid
-  gave 23.3 / 26.9 mV for 2.4's cells and 23.7 / 29.2 mV for 2.2's playing
-  cells. The chip's share under 21 mV is therefore 6.0 mV on VDD and 3.6 mV
-  on VSS for a playing channel. The figures of 1.0 to 2.3 (2.2: 16.3 /
+  the requirements' macro figures and no credit for gating: 15.1 mV on VDD
+  and 17.4 mV on VSS at the 50 um bump grid, 2.16% and 2.48%. 2.2's grid
+  gave 23.3 / 26.9 mV for the first 2.4 layout's cells and 23.7 / 29.2 mV
+  for 2.2's playing cells. The chip's share under 21 mV is therefore 5.9 mV
+  on VDD and 3.6 mV on VSS for a playing channel. The figures of 1.0 to 2.3 (2.2: 16.3 /
   19.2 mV) were taken at whole-run cell power.
 * Supply pins. The M9 straps, and with them the abstract's supply pins, are
   2.2's. M8 has three VDD/VSS pairs in every 21.6 um, at 2.0 um, in place of
@@ -318,9 +318,11 @@ are 2.2's, and no port, register or cycle changes from 2.3. What differs:
   2.4, and the chain list of the release's netlist must be used.
 * Spares. All 810 spares are free, in 2.2's 45 islands, and 2.3's late-mute
   mapping does not apply: the late mute is RTL logic in 2.4.
-* Timing views. Setup at SS +10.9 ps in ``func`` at the flow's estimate,
-  hold at FF +7.0 ps (2.2: +10.5 ps at sign-off). The macros' clock pins
-  come from their gates and the buffers under them, which the views carry.
+* Timing views. The DAC window keeps +1.80 / +1.60 ps at SS (2.2: +1.64 /
+  +1.55). Register paths have +10.9 ps of setup at SS and +7.0 ps of hold
+  at FF at the flow's estimate (2.2: +7.6 and +10.8 ps), the sync inputs
+  being the tightest on both. The macros' clock pins come from their gates
+  and the buffers under them, which the views carry.
 
 The hand-off views of 2.4 come from its own database
 (``build/medaka_pgc_gated/handoff/``), written by 2.2's scripts, and the
