@@ -318,11 +318,12 @@ are 2.2's, and no port, register or cycle changes from 2.3. What differs:
   2.4, and the chain list of the release's netlist must be used.
 * Spares. All 810 spares are free, in 2.2's 45 islands, and 2.3's late-mute
   mapping does not apply: the late mute is RTL logic in 2.4.
-* Timing views. The DAC window keeps +1.80 / +1.60 ps at SS (2.2: +1.64 /
-  +1.55). Register paths have +10.9 ps of setup at SS and +7.0 ps of hold
-  at FF at the flow's estimate (2.2: +7.6 and +10.8 ps), the sync inputs
-  being the tightest on both. The macros' clock pins come from their gates
-  and the buffers under them, which the views carry.
+* Timing views. The DAC window keeps +1.81 / +1.57 ps at SS (2.2: +1.64 /
+  +1.55). ``core_clk`` setup at SS is +14.5 ps in ``func`` and +55.1 ps in
+  ``func_base`` (2.2: +3.2 and +56.3 ps), and hold +36.6 ps at SS and
+  +8.5 ps at FF (2.2: +27.5 and +10.5 ps), the sync inputs being the
+  tightest in setup at 800 ps and in hold at FF. The macros' clock pins
+  come from their gates and the buffers under them, which the views carry.
 
 The hand-off views of 2.4 come from its own database
 (``build/medaka_pgc_gated/handoff/``), written by 2.2's scripts, and the

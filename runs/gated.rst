@@ -171,7 +171,8 @@ keeps its 10 ps margin. The nearest buffer takes 12 to 17 ps at FF, so
 nothing could go. 2.4's trim stage runs with a 5 ps margin
 (``GATED_TRIM_HOLD_MARGIN``): it took 36 buffers off instead of 29, setup at
 SS is +10.9 ps and hold at FF +7.0 ps at the flow's estimate, and the
-sign-off's hold, with its 10 ps of uncertainty, passes.
+sign-off reads +14.5 ps of setup and +8.5 ps of FF hold on the sync inputs,
+with its 10 ps of hold uncertainty included.
 
 Enable paths and the tree
 -------------------------
@@ -259,14 +260,17 @@ synthesized cells                    27,446        26,870
 placed cells (with spares)           35,499        34,752
 cell area                            5,641.8 um2   5,613.8 um2
 wire length                          283,666 um    280,473 um
-DAC window setup / hold at SS        +1.64 / +1.55 +1.80 / +1.60 ps
-core_clk setup at SS (flow)          +7.6 ps       +10.9 ps
-hold at FF (flow)                    +10.8 ps      +7.0 ps
+DAC window setup / hold at SS        +1.64 / +1.55 +1.81 / +1.57 ps
+core_clk setup at SS, func           +3.2 ps       +14.5 ps
+core_clk setup at SS, func_base      +56.3 ps      +55.1 ps
+hold at SS / FF                      +27.5 / +10.5 +36.6 / +8.5 ps
 shift setup / hold at SS             +336.6 / +27.5 +332.1 / +36.6 ps
 tree, own check                      45.6 / 247.8  44.7 / 261.5 ps
 scan chains                          258, 988-989  260, 992-993
 decap                                13,098 cells  13,028 cells, 49.17 pF
-spares                               810, 18.4 um  810, 18.2 um
+spares, worst reach                  810, 18.4 um  810, 18.2 um
+SLVT share (spares in)               18.0%         20.5%
+start utilization                    65.9%         65.8%
 ==================================== ============= =============
 
 The per-lane table
