@@ -311,3 +311,5 @@ Records
 - ``release_2_2_signoff.txt``: the verdict lines of release 2.2 (``make signoff`` of all five releases, ``signoff run --release``, ``make handoff``)
 - ``metal_eco.rst``: release 2.3, the late mute as a metal-only ECO: the mapping onto the spares, the proofs before routing, the two mappings, the rerouted nets, the masks and the before-and-after table against 2.2
 - ``release_2_3_signoff.txt``: the verdict lines of release 2.3 (``make signoff`` of all six releases, ``signoff run --release``, ``make handoff``)
+- ``gated.rst``: release 2.4, gated macro clocks: 2.2 on both power bases, the grid attempts with the drop by layer, the recovery candidates and their gains, the sync-input trim, the enable paths, the tree, the mutants and the extra sync case, power and IR by group, the comparison with 2.2 and the per-lane table
+- ``release_2_4_signoff.txt``: the verdict lines of release 2.4 (``make signoff`` of all seven releases, ``signoff run --release``, ``make handoff``)

@@ -125,9 +125,12 @@ Power recovery
 --------------
 
 Over the window the first layouts spent 20.7 to 20.9 mW in the cells. The
-candidates, each a layout of its own with ``--only power,ir`` (the base
+candidates, each a layout of its own with ``--only power,ir``. The base
 rebuilt in its own folder gave 27.726 mW, ``gated_2``'s figure exactly, so
-the layout adds no noise at a fixed thread count):
+the same inputs give the same layout, but any netlist change moves the
+layout: the step delay and the fire unit's descriptor gating, measured
+alone and on top of each other, fail to add up by 0.234 mW, so a single
+layout's figure carries about 0.12 mW (0.4%) of placement noise:
 
 ======== ============================================================ ========== ========== =====================
 run      change                                                       power (mW) gain (mW)  kept
@@ -136,9 +139,21 @@ rec_base ``gated/rtl.patch`` alone                                    27.726    
 rec_a    step delay clocked stage by stage behind a token             27.114     0.612      yes
 rec_a2   rec_a and the amplitude and phase advance behind a release   27.055     0.671      yes, see below
          gate
+rec_b    fire unit's 124 descriptor registers clocked one cycle after 27.380     0.346      no, 0.112 on top of
+         a table access                                                                     rec_a (0.4%)
 rec_b2   fire unit's input, read and clamp stages clocked when their  27.532     0.194      no (0.7%)
          input differs
 ======== ============================================================ ========== ========== =====================
+
+The step delay gains 0.612 mW alone and 0.378 mW with the descriptor gating
+already in, 0.50 mW (1.8%) on the mean, and it is the one change that holds
+1% either way. The descriptor gating gains 0.346 mW alone and 0.112 mW on
+top of the step delay (1.25% and 0.4%), and with the input stages' gating
+the fire unit's two changes would make 0.50 mW on one layout. They are two
+mechanisms, each under 1% on the mean, so neither is made. Gating
+``u_time_base.sync_time_q`` (0.076 mW, never changes) would need a 32-bit
+compare on the tightest input, and the multiplier and CORDIC pipes change
+at 45 to 51% of edges, so there is nothing there to recover.
 
 By group, ``rec_a2`` against the base: clock 2.79 against 3.14 mW,
 registers 7.34 against 7.82 mW, combinational 10.06 against 9.90 mW. The
