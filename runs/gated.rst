@@ -23,9 +23,14 @@ macro and a gated step delay in the carrier, laid out afresh on 2.2's frame
 * ``gated_loading``: ``gated_3``'s database with power taken over the
   loading part of the workload run (``signoff/medaka_pgc_gated_loading.toml``),
   for the integration notes.
-* ``release_2_4``, a clean checkout of the release commit: ``make signoff``
-  of all seven releases, ``signoff run --release`` of 2.4 and ``make
-  handoff`` (``release_2_4_signoff.txt``).
+* ``release_2_4``, a clean checkout of commit dc219c2 with the lock beside
+  it: ``make signoff`` (2.4 first), ``signoff run --release`` of 2.4,
+  ``make handoff`` once the layouts were built, and ``make spares-signoff``
+  and ``make metal-signoff`` beside ``make signoff`` in the same checkout
+  (``release_2_4_signoff.txt``). ``make signoff`` passed 2.4, 1.0, 1.1 and
+  2.0 and was still signing off 2.1 when the session landed. The seven
+  final DEFs equal those of ``release_2_3`` and of ``gated_3``'s inputs. A
+  first clean run of commit 2ff5f3c stopped when the disk filled.
 
 The layout takes about three minutes from synthesis to GDS on 8 threads.
 
