@@ -27,8 +27,8 @@ macro and a gated step delay in the carrier, laid out afresh on 2.2's frame
   it: ``make signoff`` (2.4 first), ``signoff run --release`` of 2.4,
   ``make handoff`` once the layouts were built, and ``make spares-signoff``
   and ``make metal-signoff`` beside ``make signoff`` in the same checkout
-  (``release_2_4_signoff.txt``). ``make signoff`` passed 2.4, 1.0, 1.1 and
-  2.0 and was still signing off 2.1 when the session landed. The seven
+  (``release_2_4_signoff.txt``). ``make signoff`` passed 2.4, 1.0, 1.1, 2.0
+  and 2.1 and was signing off 2.2 again when the session landed. The seven
   final DEFs equal those of ``release_2_3`` and of ``gated_3``'s inputs. A
   first clean run of commit 2ff5f3c stopped when the disk filled.
 

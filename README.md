@@ -65,13 +65,12 @@ From a clean checkout of commit dc219c2 with an empty build folder and the lock 
 are byte for byte those of run `release_2_3`, and 2.4's is that of `gated_3`'s inputs. It
 signs off the newest release first and gave SIGNOFF PASS for `medaka_pgc-gated` (29 checks,
 every own check passing, the per-lane table equal to the one built) and then for
-`medaka_pgc` (29), `medaka_pgc-mute` (30) and `medaka_pgc-compact` (29), every own check
-passing. It was still signing off 2.1 (`medaka_pgc-fast`) when the session landed, and
-2.2 and 2.3 were not reached in it. In the same checkout, beside it, `make spares-signoff`
-and `make metal-signoff` gave SIGNOFF PASS for `medaka_pgc-spares` (29) and
-`medaka_pgc-metal` (30) with every own check passing. So one `make signoff` of all seven is
-not complete, and 2.1's verdict on this commit is missing (run `release_2_3` signed it off,
-with the same final DEF). `make handoff` built the views of all seven releases, whose
+`medaka_pgc` (29), `medaka_pgc-mute` (30), `medaka_pgc-compact` (29) and `medaka_pgc-fast`
+(29), every own check passing. It was signing off 2.2 again when the session landed. In the
+same checkout, beside it, `make spares-signoff` and `make metal-signoff` gave SIGNOFF PASS
+for `medaka_pgc-spares` (29) and `medaka_pgc-metal` (30) with every own check passing. So
+every release has a SIGNOFF PASS on this commit, but not all from one `make signoff`.
+`make handoff` built the views of all seven releases, whose
 read-backs pass, and 2.4's abstract has 2.2's 213 signal pins exactly, with its supply pins
 unchanged. `signoff run --release` on 2.4's configuration gives SIGNOFF FAIL on `mutants`
 alone (25 of 30, see below). The verdict lines are in `runs/release_2_4_signoff.txt`.
@@ -90,9 +89,10 @@ Open on release 2.4:
   its part of the gain was read.
 - The enable registers take the reset's next value from the reset synchronizer's first stage
   through up to three gates (design review row U2).
-- The clean run `release_2_4` did not finish within the session: 2.4, 1.0, 1.1 and 2.0 passed
-  in `make signoff` and 2.2 and 2.3 in their own targets beside it, and 2.1 was still
-  running. A first clean run on commit 2ff5f3c stopped when the disk filled.
+- The clean run `release_2_4` did not finish within the session: 2.4, 1.0, 1.1, 2.0 and 2.1
+  passed in `make signoff`, 2.2 and 2.3 in their own targets beside it, and `make signoff`
+  was signing off 2.2 again when the session landed. A first clean run on commit 2ff5f3c
+  stopped when the disk filled.
 
 
 ### Release 2.3
