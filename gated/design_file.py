@@ -6,8 +6,12 @@ so release 2.4's design file, written by fast/design_file.py from 2.4's
 copy, would read 2.3's build folder. Every run's +cases is replaced by
 the folder given, which must hold the cases.
 
+The bench of release 2.4 also reads its own case folder, which is listed
+beside the copy's cases with --data.
+
 Usage: design_file.py --design build/medaka_pgc_gated/design.json
                       --cases build/medaka_pgc_gated/source/tests/cases/
+                      --data gated/cases
 """
 import argparse
 import json
@@ -18,6 +22,7 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("--design", required=True)
 parser.add_argument("--cases", required=True)
+parser.add_argument("--data", nargs="*", default=[])
 args = parser.parse_args()
 
 cases = args.cases.rstrip("/") + "/"
@@ -33,6 +38,9 @@ for run in runs:
         sys.exit(f"design_file: run '{run}' has no single +cases")
     moved.append(re.sub(r"\+cases=\S+", f"+cases={cases}", run))
 design["bench"]["plusargs"] = moved
-design["bench"]["data"] = [cases.rstrip("/")]
+for folder in args.data:
+    if not pathlib.Path(folder).is_dir():
+        sys.exit(f"design_file: no data folder {folder}")
+design["bench"]["data"] = [cases.rstrip("/")] + [folder.rstrip("/") for folder in args.data]
 path.write_text(json.dumps(design, indent=2) + "\n")
 print(f"{path}: {len(moved)} runs read their cases from {cases}")

@@ -10,6 +10,8 @@ GATED := medaka_pgc_gated
 G ?= build/$(GATED)
 GATED_SOURCE := $(G)/source
 GATED_PATCHES ?= gated/rtl.patch gated/recovery.patch
+GATED_BENCH_PATCH := gated/bench.patch
+GATED_CASES := gated/cases
 GATED_DESIGN := $(G)/design.json
 GATED_SYNTH := $(G)/synth/$(DESIGN).v
 GATED_CONFIG := signoff/$(GATED).toml
@@ -20,15 +22,16 @@ GATED_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GA
 
 .PHONY: gated-source gated-design gated-synth
 
-# Patched source copy: release 1.1's patches, release 2.3's, then the gates
+# Patched source copy: release 1.1's patches, release 2.3's, the gates, then
+# the bench's own case
 gated-source: $(GATED_SOURCE)/design.json
 
-$(G)/source.sha256: eco/prepare_source.py $(ECO_PATCHES) $(METAL_PATCHES) $(GATED_PATCHES) design.json $(RTL_FILES) \
+$(G)/source.sha256: eco/prepare_source.py $(ECO_PATCHES) $(METAL_PATCHES) $(GATED_PATCHES) $(GATED_BENCH_PATCH) design.json $(RTL_FILES) \
   $(wildcard tb/*.sv) $(wildcard tests/cases/*) $(wildcard model/*.py) FORCE
 	$(call stamp,)
 
 $(GATED_SOURCE)/design.json: $(G)/source.sha256
-	python3 eco/prepare_source.py --out $(GATED_SOURCE) $(ECO_PATCHES) $(METAL_PATCHES) $(GATED_PATCHES)
+	python3 eco/prepare_source.py --out $(GATED_SOURCE) $(ECO_PATCHES) $(METAL_PATCHES) $(GATED_PATCHES) $(GATED_BENCH_PATCH)
 
 # Design file of the release: the grade's, with the bench's case folder
 # moved to the release's own source copy
@@ -37,7 +40,7 @@ gated-design: $(GATED_DESIGN)
 $(GATED_DESIGN): $(GATED_SOURCE)/design.json fast/design_file.py fast/bench.patch gated/design_file.py
 	@mkdir -p $(@D)
 	python3 fast/design_file.py --source $< --bench-patch fast/bench.patch --out $(@D)
-	python3 gated/design_file.py --design $@ --cases $(GATED_SOURCE)/tests/cases/
+	python3 gated/design_file.py --design $@ --cases $(GATED_SOURCE)/tests/cases/ --data $(GATED_CASES)
 
 # Synthesis of the patched source for 800 ps, with the 1.0 script
 gated-synth: $(GATED_SYNTH)
@@ -225,7 +228,7 @@ gated-fences: $(G)/final/$(DESIGN).odb $(B)/final/$(DESIGN).odb
 # The sign-off run of its configuration, then release 2.2's own checks on
 # its database (the reset X-check on the final netlist), the duty cycle in
 # mode func_base, its per-lane table, the fence structure, the spare and
-# decap checks, and the gate structure.
+# decap checks, the gate structure and the bench's own case.
 GATED_RUN_NAME ?= release_2_4
 GATED_LANE_TABLE := doc/lane_offsets_2_4.rst
 GATED_LANE_INPUTS := $(SPARES_LANE_INPUTS) metal_eco/rtl.patch $(GATED_LAYOUT_INPUTS)
