@@ -228,7 +228,8 @@ gated-fences: $(G)/final/$(DESIGN).odb $(B)/final/$(DESIGN).odb
 # The sign-off run of its configuration, then release 2.2's own checks on
 # its database (the reset X-check on the final netlist), the duty cycle in
 # mode func_base, its per-lane table, the fence structure, the spare and
-# decap checks, the gate structure and the bench's own case.
+# decap checks, the gate structure, the bench's own case and the power
+# window.
 GATED_RUN_NAME ?= release_2_4
 GATED_LANE_TABLE := doc/lane_offsets_2_4.rst
 GATED_LANE_INPUTS := $(SPARES_LANE_INPUTS) metal_eco/rtl.patch $(GATED_LAYOUT_INPUTS)
@@ -256,6 +257,8 @@ gated-own-checks: $(G)/final/$(DESIGN).v
 	$(MAKE) --no-print-directory gated-decap-check || status=1; \
 	$(MAKE) --no-print-directory gated-gate-check || status=1; \
 	$(MAKE) --no-print-directory gated-cases-check || status=1; \
+	$(MAKE) --no-print-directory power-window WINDOW_CONFIG=$(GATED_CONFIG) WINDOW_OUT=$(GATED_OWN_CHECK_OUT)/power_window \
+	  || status=1; \
 	exit $$status
 
 # Duty cycle of the forwarded clocks at 1,000 ps

@@ -19,7 +19,8 @@ gds = "$gated/final/medaka_pgc.gds"
 
 # Pulse train of the workload run at 800 ps: from core_clk edge 4368, the
 # edge before the first fire is taken, to edge 4888, where the last
-# marker falls
+# marker falls. Written from playing/power_window.py, which make
+# power-window compares with this window.
 [power]
 from_ns = 3494.0
 to_ns = 3910.0
