@@ -150,6 +150,8 @@ include fast/fast.mk
 include spares/spares.mk
 include metal_eco/metal.mk
 include gated/gated.mk
+include playing/playing.mk
+
 
 # Small pictures of the placed and routed layout, committed
 readme-picture: $(B)/place/$(DESIGN).odb $(B)/final/$(DESIGN).odb flow/picture.tcl flow/routed_picture.tcl
@@ -213,30 +215,56 @@ ci-early: $(B)/global_place/$(DESIGN).odb
 # its 1.25 GHz grade (fast/fast.mk), release 2.2 that grade with spare
 # cells and decap (spares/spares.mk), release 2.3 the late mute as a
 # metal-only ECO on 2.2 (metal_eco/metal.mk) and release 2.4 the gated
-# macro clocks (gated/gated.mk). The newest release runs first, and all run
-# even if one fails.
-.PHONY: signoff signoff-1-0 lane-table lane-table-check
+# macro clocks (gated/gated.mk). All run even if one fails.
+#
+# make signoff builds every layout first. The sign-off runs then go in two
+# lanes side by side, each run at the pinned thread count and the newest
+# release first, and the own checks of each release follow its run one
+# release at a time, beside the lanes. Each target's lines are printed
+# together when it ends, and a failed run or check is listed at the end.
+.PHONY: signoff signoff-1-0 signoff-1-0-checks lane-table lane-table-check
 RUN_NAME ?= release_1_0
 export RUN_NAME
 LANE_TABLE ?= doc/lane_offsets.rst
+SIGNOFF_FAILED := build/signoff/failed.txt
 
 signoff: layout picture eco compact fast spares metal gated
-	@status=0; \
-	$(MAKE) --no-print-directory gated-signoff || status=1; \
-	$(MAKE) --no-print-directory signoff-1-0 || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory compact-signoff || status=1; \
-	$(MAKE) --no-print-directory fast-signoff || status=1; \
-	$(MAKE) --no-print-directory spares-signoff || status=1; \
-	$(MAKE) --no-print-directory metal-signoff || status=1; \
-	exit $$status
+	@mkdir -p $(dir $(SIGNOFF_FAILED)) && rm -f $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory -j 3 --output-sync=target signoff-checks-metal
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed: $$(cat $(SIGNOFF_FAILED) | tr '\n' ' ')"; exit 1; fi
 
 signoff-1-0:
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory signoff-1-0-checks || status=1; \
+	exit $$status
+
+signoff-1-0-checks:
+	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory lane-table-check || status=1; \
 	exit $$status
+
+# One release in the lanes: KEY, configuration, own-check target, the run
+# before it in its lane and the checks before its own
+define signoff_release
+.PHONY: signoff-run-$(1) signoff-checks-$(1)
+signoff-run-$(1): $(4)
+	@signoff run $(2) -j $$(THREADS) || echo "$(1) sign-off" >> $$(SIGNOFF_FAILED)
+
+signoff-checks-$(1): signoff-run-$(1) $(5)
+	@$$(MAKE) --no-print-directory $(3) || echo "$(1) own checks" >> $$(SIGNOFF_FAILED)
+endef
+
+# Lanes
+# A: 2.4, 1.1, 2.1, 2.3. B: 1.0, 2.0, 2.2. Checks: 2.4, 1.0, 1.1, 2.0, 2.1, 2.2, 2.3.
+$(eval $(call signoff_release,gated,$(GATED_CONFIG),gated-own-checks,,))
+$(eval $(call signoff_release,1-0,$(SIGNOFF_CONFIG),signoff-1-0-checks,,signoff-checks-gated))
+$(eval $(call signoff_release,eco,$(ECO_CONFIG),eco-own-checks,signoff-run-gated,signoff-checks-1-0))
+$(eval $(call signoff_release,compact,$(COMPACT_CONFIG),compact-own-checks,signoff-run-1-0,signoff-checks-eco))
+$(eval $(call signoff_release,fast,$(FAST_CONFIG),fast-own-checks,signoff-run-eco,signoff-checks-compact))
+$(eval $(call signoff_release,spares,$(SPARES_CONFIG),spares-own-checks,signoff-run-compact,signoff-checks-fast))
+$(eval $(call signoff_release,metal,$(METAL_CONFIG),metal-own-checks,signoff-run-fast,signoff-checks-spares))
 
 # Per-lane offset table, committed as a generated document
 lane-table: lane-offsets
