@@ -1012,10 +1012,14 @@ RTL, which all pass.
        that no port shows). The enable assertions run in RTL simulation
        only, not on the mutated design.
      - The locked bench and the draw stay. A better test is added: a sync
-       case of 2.4's own that lands a sync while a carrier entry is due,
-       played by the locked bench from its own case folder as an extra
-       bench run. Whatever still fails is listed with its figure.
-     - ``mutants`` in the 2.4 sign-off.
+       case of 2.4's own that lands a sync while a carrier entry is due.
+       It first ran as an extra bench run, which a release does not count.
+       2.4's bench patch (``gated/bench.patch``) now plays it in the
+       design's own sync run, from ``gated/cases/``, after the locked sync
+       case, and the extra run is gone. The survivors left are listed in
+       the verification document.
+     - ``mutants`` in the 2.4 sign-off and in ``signoff run --release``
+       (26 of 30, 18 of 20).
    * - U2
      - medium
      - ``rst_next`` is the reset stage's first flop, the first stage of the
@@ -1080,10 +1084,13 @@ RTL, which all pass.
    * - U10
      - low
      - The window rests on two hard-coded times that nothing checks.
-     - Left as a stated weakness: the sign-off run's note gives the window
-       it counted, and the derivation is in the section.
-     - The note "activity is counted from 3494 to 3910 ns" of the power
-       check.
+     - ``playing/power_window.py`` derives the window from the workload
+       run itself: it plays the run under a probe of the pins, takes the
+       edge before the first fire to the last marker fall, and checks the
+       span against the case files. ``make power-window`` compares the
+       configuration's window with it, and it failed on a copy whose
+       window starts one cycle early (``make power-window-test``).
+     - ``power_window`` in 2.4's own checks and in ``make playing``.
    * - U11
      - low
      - The M8 straps stand at the layer's maximum width, and the first run's

@@ -28,7 +28,7 @@ macro and a gated step delay in the carrier, laid out afresh on 2.2's frame
   ``make handoff`` once the layouts were built, and ``make spares-signoff``
   and ``make metal-signoff`` beside ``make signoff`` in the same checkout
   (``release_2_4_signoff.txt``). ``make signoff`` passed 2.4, 1.0, 1.1, 2.0
-  and 2.1 and was signing off 2.2 again when the session landed. The seven
+  and 2.1 and was signing off 2.2 again when the run was stopped. The seven
   final DEFs equal those of ``release_2_3`` and of ``gated_3``'s inputs. A
   first clean run of commit 2ff5f3c stopped when the disk filled.
 
@@ -84,7 +84,7 @@ point                       rails  vias   M5   M6   M7   M8   V8   M9   total
 =========================== ====== ====== ==== ==== ==== ==== ==== ==== =====
 
 The attempts, each on 2.2's final placement with the window's cell power,
-the grid rebuilt by a scratch session (the 2.2 grid rebuilt this way gave
+the grid rebuilt by a scratch layout run (the 2.2 grid rebuilt this way gave
 23.7 / 29.2 mV exactly):
 
 === ====================================================== ============== ============= =============
@@ -117,7 +117,7 @@ gain most, and wider or more M9 straps little. B6 keeps the M9 straps and
 the abstract's supply pins as they are. Its M8 straps sit at the layer's
 maximum width, 2.0 um.
 
-The scratch sessions and the drop maps are not committed. ``gated/pdn.tcl``
+The scratch layout runs and the drop maps are not committed. ``gated/pdn.tcl``
 is the grid, and ``make ir-drop`` in 2.4's own checks is the figure:
 
 ::
@@ -319,9 +319,11 @@ What failed or went unchecked
 * ``rst_next`` is the reset synchronizer's first stage, which now feeds the
   enable flops through up to three gates (review row U2). No test covers a
   settling first stage.
-* The power window rests on the two times that the specification derives,
-  and no check reads the workload's fire and marker times (review row U10).
-* The IR variants ran on 2.2's placement in scratch sessions, which are not
+* The power window rested on the two times that the specification derives,
+  and no check read the workload's fire and marker times (review row U10).
+  ``playing/power_window.py`` and ``make power-window`` close it since run
+  ``release_2_4b``.
+* The IR variants ran on 2.2's placement in scratch layout runs, which are not
   committed, and the drop maps with them.
 * A rebuild of the working build folder with the recovery patch without its
   release gate ran while ``gated_3``'s own checks did, and the checks that read
