@@ -270,7 +270,11 @@ gated-lane-table:
 	$(MAKE) --no-print-directory lane-table $(GATED_CHECK_SETTINGS)
 
 # Small pictures of the release's layout and its congestion map, committed
-.PHONY: gated-readme-picture gated-congestion-picture
+.PHONY: gated-readme-picture gated-congestion-picture gated-floorplan-picture
+gated-floorplan-picture: $(G)/final/$(DESIGN).def gated/floorplan_picture.py compact/region_plan.py
+	@mkdir -p doc/images
+	python3 gated/floorplan_picture.py --def $< --out doc/images/floorplan_2_4.png
+
 gated-readme-picture: $(G)/final/$(DESIGN).odb flow/routed_picture.tcl
 	@mkdir -p doc/images
 	PICTURE_DEF=$(G)/final/$(DESIGN).def PICTURE_FILE=doc/images/layout_2_4.png PICTURE_RESOLUTION=0.4 \
@@ -291,6 +295,11 @@ gated-model-test: $(GATED_SOURCE)/design.json
 
 gated-bench: $(GATED_DESIGN)
 	signoff run $(GATED_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/gated_bench
+
+# The bench with coverage and mutants, while 2.4's bench patch is not locked
+.PHONY: gated-ci-bench
+gated-ci-bench: $(GATED_DESIGN)
+	signoff run $(GATED_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/gated_ci_bench
 
 gated-ci-check: $(G)/global_place/$(DESIGN).odb
 	@$(GATED_ENV) CHECK_UTILIZATION_ABOVE=65 CHECK_DB=$< CHECK_REPORT=$(G)/global_place/check_placed.rpt \
