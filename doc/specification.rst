@@ -2808,6 +2808,15 @@ bench printed the first fire at 3,494.800 ns and the last marker change at
 3,910.000 ns on 2.2's RTL and final netlist. The run ends at 3,988.68 ns with
 STATUS reads only, and no reset falls in the window.
 
+The window is not typed in from this reading. ``playing/power_window.py``
+plays the release's own workload run, with its plusargs and its first
+clock's period, under a probe of the pins (``playing/window_probe.sv``), and
+takes the ``core_clk`` edge before the first fire taken to the last fall of
+a marker. The span in edges must equal the case files' (case edge 60 to
+579), and ``make power-window`` fails when a configuration's window differs
+from the derived one. At 1.0 ns the same run gives 3,505.5 to 4,025.5 ns,
+also 520 cycles.
+
 Release 2.2's final database was measured with the same window by a
 configuration of its own (``signoff/medaka_pgc_spares_playing.toml``, which
 ``make signoff`` does not run):
