@@ -90,19 +90,22 @@ def cells(pair):
     return pair[0] - pair[1]
 
 
-lines = [f"Run {args.run} gives the playing basis; the whole-run basis of 1.0 to 2.3 is {args.signoff_run}.", ""]
-lines.append("| release | cells whole run (mW) | cells playing (mW) | macros playing (mW) | stated VDD whole / playing (mV) "
-             "| stated VSS whole / playing (mV) | playing within 3% |")
-lines.append("|---|---|---|---|---|---|---|")
+head = ["release", "cells, whole run / playing (mW)", "macros playing (mW)",
+        "stated case VDD, whole run / playing (mV)", "stated case VSS, whole run / playing (mV)", "while playing"]
+lines = [f"Run {args.run} gives the playing basis, and {args.signoff_run} the whole-run basis of 1.0 to 2.3.", "",
+         ".. list-table::", "   :header-rows: 1", ""]
+lines += [("   * - " if k == 0 else "     - ") + cell for k, cell in enumerate(head)]
 misses = []
 for release, whole, whole_case, playing, playing_case, whole_run in rows:
-    held = playing_case[1] <= LIMIT_PCT and playing_case[3] <= LIMIT_PCT
+    worst = max(playing_case[1], playing_case[3])
+    held = worst <= LIMIT_PCT
     if not held:
         misses.append(release)
-    lines.append(f"| {release} | {cells(whole):.2f} | {cells(playing):.2f} | {playing[1]:.2f} "
-                 f"| {whole_case[0]:.1f} / {playing_case[0]:.1f} | {whole_case[2]:.1f} / {playing_case[2]:.1f} "
-                 f"| {'yes' if held else 'no'} ({max(playing_case[1], playing_case[3]):.2f}%) |")
+    cells_row = [release, f"{cells(whole):.2f} / {cells(playing):.2f}", f"{playing[1]:.2f}",
+                 f"{whole_case[0]:.1f} / {playing_case[0]:.1f}", f"{whole_case[2]:.1f} / {playing_case[2]:.1f}",
+                 f"{'within' if held else 'missed'} 3% ({worst:.2f}%)"]
+    lines += [("   * - " if k == 0 else "     - ") + cell for k, cell in enumerate(cells_row)]
 text = "\n".join(lines) + "\n"
-pathlib.Path(args.out, "playing_table.md").write_text(text)
+pathlib.Path(args.out, "playing_table.rst").write_text(text)
 print(text, end="")
 print(f"CHECK playing_table PASS {len(rows)} releases measured; over 3% while playing: {', '.join(misses) or 'none'}")
