@@ -274,6 +274,49 @@ area.
        final DEF byte for byte equal
      - 0
      - 24,744 (5,641.8)
+   * - ``gated_3`` (release 2.4, gated macro clocks)
+     - 742e603
+     - the layout, the whole sign-off of ``medaka_pgc-gated`` with
+       ``--record`` over the pulse train, own checks, gate structure, hand-off
+     - +14.5 sync inputs at 800 ps; +55.1 at 1,000 ps
+     - 0
+     - +36.6 SS, +8.5 FF
+     - 0
+     - 0
+     - 24,744
+   * - ``release_2_4``
+     - dc219c2
+     - clean checkout, make signoff stopped after five releases, 2.2 and 2.3
+       beside it, signoff run --release of 2.4 (mutants 25 of 30), make
+       handoff
+     - as ``gated_3``
+     - 0
+     - as ``gated_3``
+     - the seven final DEFs byte for byte equal to ``release_2_3``'s and
+       ``gated_3``'s
+     - 0
+     - 24,744
+   * - ``release_2_4b``
+     - 58e1d43
+     - clean checkout, one make signoff of all seven releases (155 minutes,
+       two side by side), signoff run --release of 2.4 and make handoff
+     - as ``gated_3``
+     - 0
+     - as ``gated_3``
+     - the seven final DEFs byte for byte equal to ``release_2_3``'s and
+       ``gated_3``'s
+     - 0
+     - 24,744
+   * - ``playing_1``
+     - 736b418
+     - power and stated IR case of every release over its pulse train
+       (``make playing``), no layout
+     - not timed
+     - not timed
+     - not timed
+     - not routed here
+     - not judged
+     - as each release
 
 Sizing
 ======
@@ -312,4 +355,6 @@ Records
 - ``metal_eco.rst``: release 2.3, the late mute as a metal-only ECO: the mapping onto the spares, the proofs before routing, the two mappings, the rerouted nets, the masks and the before-and-after table against 2.2
 - ``release_2_3_signoff.txt``: the verdict lines of release 2.3 (``make signoff`` of all six releases, ``signoff run --release``, ``make handoff``)
 - ``gated.rst``: release 2.4, gated macro clocks: 2.2 on both power bases, the grid attempts with the drop by layer, the recovery candidates and their gains, the sync-input trim, the enable paths, the tree, the mutants and the extra sync case, power and IR by group, the comparison with 2.2 and the per-lane table
-- ``release_2_4_signoff.txt``: the verdict lines of release 2.4 (``make signoff`` of all seven releases, ``signoff run --release``, ``make handoff``)
+- ``release_2_4_signoff.txt``: the lines of the first clean run of release 2.4, ``release_2_4`` (``make signoff`` stopped before it finished, ``signoff run --release`` failing on ``mutants``, ``make handoff``)
+- ``release_2_4b_signoff.txt``: the verdict lines of release 2.4 (run ``release_2_4b``: one ``make signoff`` of all seven releases, ``signoff run --release``, ``make handoff``)
+- ``playing.rst``: every release on the playing basis (run ``playing_1``): the derived windows, power by group, and the stated IR case on both bases

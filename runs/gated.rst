@@ -73,15 +73,15 @@ halo (106.1, 22.7), and the worst VDD point at the DDR Q fence's leaves
 (123.0, 72.1). The drop along the worst path, split by layer from the
 grid's own network:
 
-=========================== ====== ====== ==== ==== ==== ==== ==== ==== =====
-point                       rails  vias   M5   M6   M7   M8   V8   M9   total
-                            M1/M2  M2-M5
-=========================== ====== ====== ==== ==== ==== ==== ==== ==== =====
-2.2 grid, VDD (123.0, 72.1) 3.60   1.57   1.13 2.27 1.89 4.75 0.30 8.06 23.7
-2.2 grid, VSS (106.1, 22.7) 8.84   0.53   0.69 1.88 2.76 4.72 0.41 9.32 29.2
-2.4 grid, VDD (123.0, 72.1) 3.48   1.55   1.00 1.14 1.33 3.82 0.25 2.86 15.5
-2.4 grid, VSS (123.0, 127.4) 3.72  1.62   0.96 1.26 1.50 3.83 0.36 3.94 17.3
-=========================== ====== ====== ==== ==== ==== ==== ==== ==== =====
+============================ ====== ====== ==== ==== ==== ==== ==== ==== =====
+point                        rails  vias   M5   M6   M7   M8   V8   M9   total
+                             M1/M2  M2-M5
+============================ ====== ====== ==== ==== ==== ==== ==== ==== =====
+2.2 grid, VDD (123.0, 72.1)  3.60   1.57   1.13 2.27 1.89 4.75 0.30 8.06 23.7
+2.2 grid, VSS (106.1, 22.7)  8.84   0.53   0.69 1.88 2.76 4.72 0.41 9.32 29.2
+2.4 grid, VDD (123.0, 72.1)  3.48   1.55   1.00 1.14 1.33 3.82 0.25 2.86 15.5
+2.4 grid, VSS (123.0, 127.4) 3.72   1.62   0.96 1.26 1.50 3.83 0.36 3.94 17.3
+============================ ====== ====== ==== ==== ==== ==== ==== ==== =====
 
 The attempts, each on 2.2's final placement with the window's cell power,
 the grid rebuilt by a scratch layout run (the 2.2 grid rebuilt this way gave
@@ -246,24 +246,33 @@ survivors (bank 9's write term, the flush during reset, the datapath gate's
 hold counter and the envelope queue's pop in reset) change no port that a
 reading of the RTL could find, and none was proved.
 
+Since run ``release_2_4b`` the case is in the design's own bench:
+``gated/bench.patch`` plays it in the sync run after the locked sync case,
+and the extra bench run is gone. The release run then reads::
+
+    PASS  mutants      2 of 2 items passed, 1911 s
+      mutants all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent, 2 set aside)
+      mutants control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+    SIGNOFF PASS medaka_pgc-gated: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Power and IR of the release
 ---------------------------
 
-================================ ========= ========== ============
-figure                           2.2       2.2        2.4
-                                 whole run pulse train pulse train
-================================ ========= ========== ============
-``power_mw``                     68.69     83.92      27.06
-``macro_power_mw``               62.85     62.92      6.87
-cells                            5.84      21.00      20.18
-``clock_power_mw``               2.04      3.39       2.79
-``sequential_power_mw``          2.49      7.77       7.34
-``combinational_power_mw``       1.31      9.85       10.06
-``leakage_power_mw``             2.42      2.40       2.41
-``ir_drop_pct`` (sign-off)       0.97      1.38       0.89
-stated case VDD                  16.3 mV   23.7 mV    15.1 mV (2.16%)
-stated case VSS                  19.2 mV   29.2 mV    17.4 mV (2.48%)
-================================ ========= ========== ============
+================================ ========= =========== ============
+figure                           2.2       2.2         2.4
+                                 whole run pulse train  pulse train
+================================ ========= =========== ============
+``power_mw``                     68.69     83.92       27.06
+``macro_power_mw``               62.85     62.92       6.87
+cells                            5.84      21.00       20.18
+``clock_power_mw``               2.04      3.39        2.79
+``sequential_power_mw``          2.49      7.77        7.34
+``combinational_power_mw``       1.31      9.85        10.06
+``leakage_power_mw``             2.42      2.40        2.41
+``ir_drop_pct`` (sign-off)       0.97      1.38        0.89
+stated case VDD                  16.3 mV   23.7 mV     15.1 mV (2.16%)
+stated case VSS                  19.2 mV   29.2 mV     17.4 mV (2.48%)
+================================ ========= =========== ============
 
 While loading (101 to 3,494 ns, run ``gated_loading``) 2.4 draws 5.88 mW,
 2.38 mW of it in the macros (mostly their leakage) and 3.50 mW in the cells.
@@ -273,25 +282,25 @@ While loading (101 to 3,494 ns, run ``gated_loading``) 2.4 draws 5.88 mW,
 
 Figures of ``spares_1`` (2.2, signed off) and ``gated_3`` (2.4):
 
-==================================== ============= =============
-figure                               2.2           2.4
-==================================== ============= =============
-synthesized cells                    27,446        26,870
-placed cells (with spares)           35,499        34,752
-cell area                            5,641.8 um2   5,613.8 um2
-wire length                          283,666 um    280,473 um
-DAC window setup / hold at SS        +1.64 / +1.55 +1.81 / +1.57 ps
-core_clk setup at SS, func           +3.2 ps       +14.5 ps
-core_clk setup at SS, func_base      +56.3 ps      +55.1 ps
-hold at SS / FF                      +27.5 / +10.5 +36.6 / +8.5 ps
-shift setup / hold at SS             +336.6 / +27.5 +332.1 / +36.6 ps
-tree, own check                      45.6 / 247.8  44.7 / 261.5 ps
-scan chains                          258, 988-989  260, 992-993
-decap                                13,098 cells  13,028 cells, 49.17 pF
-spares, worst reach                  810, 18.4 um  810, 18.2 um
-SLVT share (spares in)               18.0%         20.5%
-start utilization                    65.9%         65.8%
-==================================== ============= =============
+==================================== ================ =============
+figure                               2.2              2.4
+==================================== ================ =============
+synthesized cells                    27,446           26,870
+placed cells (with spares)           35,499           34,752
+cell area                            5,641.8 um2      5,613.8 um2
+wire length                          283,666 um       280,473 um
+DAC window setup / hold at SS        +1.64 / +1.55    +1.81 / +1.57 ps
+core_clk setup at SS, func           +3.2 ps          +14.5 ps
+core_clk setup at SS, func_base      +56.3 ps         +55.1 ps
+hold at SS / FF                      +27.5 / +10.5    +36.6 / +8.5 ps
+shift setup / hold at SS             +336.6 / +27.5   +332.1 / +36.6 ps
+tree, own check                      45.6 / 247.8     44.7 / 261.5 ps
+scan chains                          258, 988-989     260, 992-993
+decap                                13,098 cells     13,028 cells, 49.17 pF
+spares, worst reach                  810, 18.4 um     810, 18.2 um
+SLVT share (spares in)               18.0%            20.5%
+start utilization                    65.9%            65.8%
+==================================== ================ =============
 
 The per-lane table
 ------------------
@@ -311,9 +320,10 @@ ps at FF.
 What failed or went unchecked
 -----------------------------
 
-* ``signoff run --release`` of 2.4 fails ``mutants``: the design's own
-  bench catches 25 of 30, and the extra bench run that brings it to 26 does
-  not count at a release. The locked bench has no free run.
+* ``signoff run --release`` of 2.4 failed ``mutants`` in run
+  ``release_2_4``: the design's own bench caught 25 of 30, and the extra
+  bench run that brought it to 26 did not count at a release. 2.4's bench
+  patch closed it in run ``release_2_4b`` (26 of 30, 18 of 20).
 * The release gate of the recovery gains 0.2%, below the 1% rule, and is in
   the release.
 * ``rst_next`` is the reset synchronizer's first stage, which now feeds the
