@@ -122,6 +122,11 @@ The hand-off views of 2.1 come from the grade's database
 netlist, ``func`` constraints, SPEF and timing models, and
 ``fast/handoff.tcl`` the ``func_base`` and ``shift`` constraints.
 
+Known issue, found after release 2.1: while the pulse train plays, its stated IR case
+reads 23.6 / 26.5 mV on VDD and VSS, over the 21 mV of 3% (section Every release
+while playing). Its signed-off figure stands on the whole-run basis. Release 2.4
+holds the case while playing.
+
 Release 2.2
 ===========
 
@@ -197,6 +202,11 @@ The hand-off views of 2.2 come from its own database
 netlist holds the spares and the decap cells, which chip LVS sees, and
 leaves out fill and taps. The abstract's pins equal 2.1's.
 
+Known issue, found after release 2.2: while the pulse train plays, its stated IR case
+reads 23.7 / 29.2 mV on VDD and VSS, over the 21 mV of 3% (section Every release
+while playing). Its signed-off figure stands on the whole-run basis. Release 2.4
+holds the case while playing.
+
 Release 2.3
 ===========
 
@@ -246,6 +256,11 @@ with the same base masks.
 The hand-off views of 2.3 come from its own database
 (``build/medaka_pgc_metal/handoff/``), written by 2.2's scripts, and the
 abstract's pins equal 2.2's.
+
+Known issue, found after release 2.3: while the pulse train plays, its stated IR case
+reads 23.7 / 29.2 mV on VDD and VSS, over the 21 mV of 3% (section Every release
+while playing). Its signed-off figure stands on the whole-run basis. Release 2.4
+holds the case while playing.
 
 Release 2.4
 ===========
@@ -328,6 +343,85 @@ are 2.2's, and no port, register or cycle changes from 2.3. What differs:
 The hand-off views of 2.4 come from its own database
 (``build/medaka_pgc_gated/handoff/``), written by 2.2's scripts, and the
 abstract's signal pins equal 2.2's.
+
+Every release while playing
+===========================
+
+Releases 1.0 to 2.3 were signed off with power and IR drop over the whole
+workload run, which is mostly the idle channel loading its memories. That
+figure stands as each release's signed-off result. The requirements'
+stated IR case has a bank being read, which is the playing channel, so
+every release was measured again over its own pulse train at its own clock
+(``make playing``, run ``playing_1``, record ``runs/playing.rst``). The
+stated case takes the cells' power of that window with the requirements'
+macro figures, scaled by 1.25 at 1.25 GHz as each release's own check
+scales them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - cells, whole run / playing (mW)
+     - macros playing (mW)
+     - stated case VDD, whole run / playing (mV)
+     - stated case VSS, whole run / playing (mV)
+     - while playing
+   * - 1.0
+     - 4.56 / 15.43
+     - 50.80
+     - 12.5 / 17.7
+     - 13.0 / 20.0
+     - within 3% (2.85%)
+   * - 1.1
+     - 4.57 / 15.44
+     - 50.80
+     - 12.5 / 17.8
+     - 13.0 / 20.0
+     - within 3% (2.85%)
+   * - 2.0
+     - 4.63 / 15.59
+     - 50.80
+     - 13.1 / 18.3
+     - 16.4 / 20.7
+     - within 3% (2.96%)
+   * - 2.1
+     - 5.52 / 20.63
+     - 62.92
+     - 16.1 / 23.6
+     - 19.0 / 26.5
+     - missed 3% (3.79%)
+   * - 2.2
+     - 5.84 / 21.00
+     - 62.92
+     - 16.3 / 23.7
+     - 19.2 / 29.2
+     - missed 3% (4.18%)
+   * - 2.3
+     - 5.84 / 21.00
+     - 62.92
+     - 16.3 / 23.7
+     - 19.2 / 29.2
+     - missed 3% (4.18%)
+   * - 2.4
+     - 5.33 / 20.18
+     - 6.87
+     - 10.4 / 15.1
+     - 13.3 / 17.4
+     - within 3% (2.48%)
+
+Releases 2.1, 2.2 and 2.3 miss the stated case while playing. This is a
+known issue, found after their release: at 1.25 GHz their cells draw about
+21 mW while the pulse train plays, and their grid gives 23.6 to 23.7 mV on
+VDD and 26.5 to 29.2 mV on VSS at the 50 um bump grid, over the 21 mV of
+3%. A chip that plays one of these releases at 1.25 GHz must budget that
+drop, or take release 2.4, which holds the case while playing at 15.1 /
+17.4 mV with the same pins and frame. Nothing of 2.1 to 2.3 is changed.
+
+Releases 1.0 and 1.1, on the requirements' outline at 1.0 GHz, hold the
+case while playing at 17.7 to 17.8 mV on VDD and 20.0 mV on VSS (2.85%),
+and 2.0 at 18.3 / 20.7 mV (2.96%), so no release on the 1.0 outline with
+2.4's gating and grid is needed for it. Their margin under 21 mV is small:
+1.0 mV on VSS for 1.0 and 1.1 and 0.3 mV for 2.0.
 
 Hand-off views
 ==============
