@@ -756,7 +756,7 @@ RTL, which all pass.
      - The spare check passes on ``spares_1`` from the tree stage on.
    * - H2
      - high
-     - The landing step ran the spare check on the global placement, where
+     - The CI step ran the spare check on the global placement, where
        every spare CLK still hangs on its clock port's net, so it failed
        every time.
      - Before the tree the check holds each spare flop to its clock port's

@@ -355,7 +355,7 @@ Queue depth check
 =================
 
 The bench runs at the design's depth of 16. ``make depth-check`` builds the
-testbench at other depths through the simulator and runs in the landing checks.
+testbench at other depths through the simulator and runs in the CI checks.
 
 .. list-table::
    :header-rows: 1
@@ -375,7 +375,7 @@ testbench at other depths through the simulator and runs in the landing checks.
      - 7
      - pass, 28 fires taken and all played at their start
 
-These figures are from the landing checks on commit 2c92130, with the DAC
+These figures are from the CI checks on commit 2c92130, with the DAC
 lane twins in. The second depth of ``queue_full`` is 7, not the floor, because the
 ``queue_spacing`` case holds seven entries in its burst of fires two edges
 apart.
@@ -415,7 +415,7 @@ Not covered
   of 7,093 registers' next states. The other 481 compare points, in the
   CORDIC's pipeline, rest on 64 random runs of 20,000 cycles. Every
   equivalence check compares with ``scan_en`` = 0.
-* The landing checks prove the netlist of global placement equal to the RTL,
+* The CI checks prove the netlist of global placement equal to the RTL,
   before the clock stage rebuilds the DAC lanes. The rebuilt NOR2 lanes are
   proven only by the equivalence check of the whole sign-off run.
 * No test pattern generation was run, so the stuck-at coverage of the lane
