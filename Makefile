@@ -150,6 +150,7 @@ include fast/fast.mk
 include spares/spares.mk
 include metal_eco/metal.mk
 include gated/gated.mk
+include wide/wide.mk
 include playing/playing.mk
 
 
