@@ -68,3 +68,6 @@ wide-ci-bench: $(WIDE_DESIGN)
 	signoff run $(WIDE_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/wide_ci_bench
 
 include wide/layout.mk
+include wide/checks.mk
+include wide/cases.mk
+include wide/estimate.mk

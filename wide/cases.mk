@@ -1,0 +1,1 @@
+# Bench case of release 3.0

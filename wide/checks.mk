@@ -1,0 +1,1 @@
+# Own checks of release 3.0

@@ -1,0 +1,1 @@
+# Read count and macro power estimate of release 3.0
