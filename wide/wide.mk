@@ -67,6 +67,20 @@ wide-bench: $(WIDE_DESIGN)
 wide-ci-bench: $(WIDE_DESIGN)
 	signoff run $(WIDE_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/wide_ci_bench
 
+# Bank enable assertion on mutants of one bank's read, merge or write term
+.PHONY: wide-enable-assert-test
+wide-enable-assert-test: $(WIDE_DESIGN) wide/enable_assert_test.py
+	@CHECK_THREADS=$(THREADS) python3 wide/enable_assert_test.py --config $(WIDE_CONFIG) \
+	  --scratch $(WIDE_OWN_CHECK_OUT)/enable_assertion
+
+# The same without the assertion must fail
+.PHONY: wide-enable-assert-test-bad
+wide-enable-assert-test-bad: $(WIDE_DESIGN) wide/enable_assert_test.py
+	@if CHECK_THREADS=$(THREADS) python3 wide/enable_assert_test.py --config $(WIDE_CONFIG) --drop-assertion \
+	  --scratch $(WIDE_OWN_CHECK_OUT)/enable_assertion_bad; then \
+	  echo "CHECK enable_assertion_bad FAIL the test passed without the assertion"; exit 1; \
+	else echo "CHECK enable_assertion_bad PASS the test fails without the assertion"; fi
+
 include wide/layout.mk
 include wide/checks.mk
 include wide/cases.mk
