@@ -36,6 +36,8 @@ That review read the section, the patch and scripts, the first 2.4 layout
 (on 2.2's grid) and its sign-off run, and ran one timing session of its own
 but no flow. It came after the first layout and before the layout that was
 signed off.
+Rows V1 to V6 come from the plan's own review of release 3.0 (eight
+envelope banks).
 The last column names the bench run or check that covers the
 fix and gives its outcome where it has run. Bench runs are named by their
 plusarg and the project's own checks by their make target (Own sign-off
@@ -1108,3 +1110,89 @@ RTL, which all pass.
        stated weakness, because the sign-off's RTL rules allow no
        elaboration-time system task.
      - ``make gated-gate-check-test``.
+   * - V1
+     - high
+     - The stated IR case charged a 256x128 bank being read as one 256x64
+       read (2.5 mW) and one idle bank (0.3 mW), although every read fetches
+       all 128 bits. At 800 ps that puts 3.5 mW over 1,404 um² (2.49 uW/um²)
+       where 2.4's case puts 3.125 mW over 702 um² (4.45 uW/um²), so a grid
+       could pass 3.0's case and fail the one the requirements mean.
+     - The bank being read draws 2 x 2.5 mW, each idle bank 0.6 mW and each
+       table 1.5 mW, all times 1.25 at 800 ps (15.25 mW, 2.75 mW more than
+       2.4's case). The specification states the mapping as a departure from
+       the requirements, whose figures are for 256x64 banks (section Stated
+       IR case of release 3.0).
+     - The stated-case IR check on 3.0's final database at the window's cell
+       power, in ``make signoff``. Not yet run.
+   * - V2
+     - high
+     - The macro power goal of 5.0 mW assumed a bank read every other cycle.
+       A 4-pair pulse that starts on an odd pair reads three words (W, W+1
+       and W+2 in cycles 0, 1 and 3), so a train at the rated spacing reads
+       0.5 to 0.75 words a cycle, 4.65 to 5.49 mW by the same method. The
+       bench is locked, so a correct design could fail the goal on its start
+       parities.
+     - The specification counts the word and table reads of the locked
+       workload's pulse train from its case files (``wide/read_count.py``)
+       and estimates the macro power by the kit's figures. The goal is that
+       estimate plus 5%, and below 5.84 mW (2.4's 6.87 mW less the leakage of
+       the eight macros that 3.0 drops), so that the saving in the reads is
+       shown.
+     - ``make wide-read-count``: 248 word reads and 98 table reads in the 520
+       cycles, 4.160 mW, goal 4.36 mW. ``make wide-read-count-test`` fails the
+       count on a broken case line. The sign-off's ``macro_power_mw`` goal
+       over the pulse train is not yet run.
+   * - V3
+     - high
+     - The plan kept the model and the locked bench and let the commit's
+       wait grow. With pulses released at k+1 and k+5 on odd starts, a pair
+       that reaches ``write_port`` at k is merged at k+3 and written at k+6,
+       so the second pulse, which starts on that pair, plays the old pair
+       where 2.4 plays the new one, and the write-path-idle bit rises up to
+       about five cycles later. A model with a fixed commit time would reject
+       correct RTL or could not predict the pins.
+     - The model has no commit time. The case generator runs every case at
+       write latencies of 12 to 60 core cycles and keeps only checks on which
+       all agree. The specification derives 3.0's latency from the RTL, 30
+       to 46 cycles at 800 ps and 25 to 38 at 1,000 ps (2.4: 28 to 42 and 23
+       to 34), within that range, so every locked case holds. 3.0's own case
+       checks that a commit leaves the other half of its word intact while a
+       train plays it.
+     - The locked bench with 1.1's, 2.3's and 2.4's patches passes on 3.0's
+       RTL (``make wide-bench``, 12 runs). Its runs on 3.0's netlists and
+       3.0's own case come with the sign-off and are not yet run.
+   * - V4
+     - medium
+     - The cells' share may grow by only 0.22 mW over 2.4's 20.18 mW, but
+       128 more word flops and a 128-bit merge register clocked in every
+       cycle take 0.13 to 0.5 mW, and the merge path's 256 taps of the
+       channel muxes about 0.2 mW more.
+     - Each channel's word registers load through a clock gate
+       (``gen_channel[c].u_word_gate``) after a pulse read of its banks, the
+       merge register through ``u_write_port.u_merge_gate`` after a merge
+       read, and the merge path passes the channel mux only while a merge
+       read is registered. The specification's area estimate counts these
+       gates.
+     - The cell power goal (at most 20.4 mW) and the power report by group
+       against 2.4's, on 3.0's layout. Not yet run.
+   * - V5
+     - low
+     - The enable assertion had to catch a mutant like 2.4's survivor on bank
+       9's write term, but 3.0 has banks 0 to 7, and 2.4's bank 9 pairs lie
+       in the upper halves of bank 4, so the case could not be met as
+       written.
+     - The assertion must catch a mutant that adds or drops one bank's read
+       or write term, drawn on 3.0's own RTL.
+     - ``make wide-enable-assert-test``: ``enable_matches_request`` of the
+       changed bank alone fails on bank 5's write term dropped, a read term
+       added to bank 2 and bank 6's merge term dropped.
+       ``make wide-enable-assert-test-bad`` fails without the assertion. The
+       mutant draw at ``signoff run --release`` is not yet run.
+   * - V6
+     - low
+     - Two figures were wrong. 2.4's macro estimate adds up to 7.36 mW, not
+       6.8 mW, and the 256x128 has 267 signal pins on its west edge, with VDD
+       and VSS as M4 stripes across the macro, not 269 pins on the edge.
+     - Both corrected in the plan. The specification gives 267 pins and
+       2.4's estimate as 7.4 mW.
+     - None needed.

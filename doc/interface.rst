@@ -632,7 +632,11 @@ Where requests meet
      - The read wins and the commit waits one cycle or more (at most two). A
        read of word w in cycle c returns w as left by the commits of the cycles
        before c. If both address the same word in the same cycle, the read
-       returns the old word
+       returns the old word. In release 3.0 a commit reads the bank row of
+       words 2v and 2v+1 (v = w >> 1) in a cycle without any envelope read,
+       waiting at most three cycles, and writes the row back with its word in
+       a cycle without a read of that bank, waiting at most one more, so it
+       waits at most four cycles in all
    * - two writes to one word or descriptor
      - Applied in APB order, the last one wins
    * - interleaved writes to words 0 to 2 of two descriptors

@@ -3055,6 +3055,469 @@ byte for byte. ``make signoff`` signs off seven releases, and the hand-off
 views are written again for 2.4, whose abstract's signal pins must equal
 2.2's.
 
+Release 3.0, eight envelope banks
+=================================
+
+Release 3.0 is release 2.4 with the envelope memory in eight
+``fakeram_256x128`` banks in place of sixteen ``fakeram_256x64``. The kit's
+256x128 is two 256x64 stacked: 16.72 x 84 um, the same 128.9 uW of Liberty
+leakage and the same 1.345 pJ on each clock edge, 267 signal pins on its west
+edge on M4 (``rd_out`` in the lowest 37 um, ``wd_in`` above it, and the
+address, ``we_in``, ``ce_in`` and ``clk`` at the top), and VDD and VSS as M4
+stripes across the macro. Like every fakeram of the kit it has no write mask.
+The capacity (8,192 samples) and the macro area stay as they are. What
+changes is that a read fetches two pairs, so a long pulse reads a bank only
+every other cycle, and that the block has ten macros, ten macro clock gates
+and ten macro clock sinks instead of eighteen. The eight macros that go save
+1.03 mW of leakage, and the rest of the saving is in the reads. The release's
+patch, scripts and settings are in ``wide/``, and the level is
+``medaka_pgc-wide`` (section `Sign-off of release 3.0`_).
+
+Function of release 3.0
+-----------------------
+
+3.0 is a drop-in for 2.4. The ports, pins, APB map, descriptor layout, leads,
+``MIN_LEAD``, the envelope latency of 8 cycles, the clocks and the modes are
+2.4's, and every sequence of APB writes and fires that the interface fixes
+gives the same pins and STATUS values. Software sees no change. It still
+writes one 32-bit sample at a time, and the odd sample of a pair still
+commits the pair. Only what the interface leaves free may differ: how long a
+commit waits (section `Commit latency`_) and which bank holds a pair.
+
+The source is 2.4's source copy with ``wide/rtl.patch`` applied after 2.4's
+patches, and ``make wide-source`` writes it to
+``build/medaka_pgc_wide/source``. The patch changes ``envelope_reader``,
+``sram_env_bank``, ``write_port`` and the wiring between them in the top. The
+reference model, the locked bench with 1.1's, 2.3's and 2.4's bench patches,
+and the bench data are not changed, and the bench must pass on 3.0's RTL and
+netlists as it stands.
+
+Memory map of release 3.0
+-------------------------
+
+Pair ``p`` (two samples, 64 bits) lies in word ``W = p >> 1`` (128 bits), with
+pair ``2W`` in bits 63:0 and pair ``2W + 1`` in bits 127:64. Word ``W`` lies in
+bank ``W[2:0]`` at row ``W[10:3]``, so the bank of pair ``p`` is ``p[3:1]`` and
+its row ``p[11:4]``. Channel A holds banks 0 to 3 and channel B banks 4 to 7.
+Consecutive words fall in consecutive banks, so a single pulse reads each bank
+once every 16 cycles, as in 2.4. Bank ``b`` holds exactly the pairs that 2.4
+kept in its banks ``2b`` and ``2b + 1``, in the same rows. For example, pairs
+18 and 19 form word 9, which lies in bank 1 at row 1, where 2.4 kept them in
+banks 2 and 3.
+
+Envelope read
+-------------
+
+The reader reads a word in the cycle of a pulse's first pair and in the cycle
+of every pair that opens a word (``p[0]`` = 0), and no bank otherwise. A pulse
+that starts on an even pair therefore reads at its pairs 0, 2, 4 and so on,
+and one that starts on an odd pair at pair 0 and then at pairs 1, 3, 5 and so
+on. A 4-pair pulse from pair 6 reads words 3 and 4 in its cycles 0 and 2, and
+one from pair 7 reads words 3, 4 and 5 in cycles 0, 1 and 3. A pulse of an
+even length L reads L/2 words from an even start and L/2 + 1 from an odd one.
+
+Each read feeds two pairs, so the pipeline keeps 2.4's three stages and its
+latency (``ENV_READ_STAGES`` = 3). Cycle 0 is the read cycle of pair ``p``,
+named as in section `Pipeline and leads`_.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - cycle
+     - work
+     - registers loaded at the cycle's end
+   * - 0
+     - read address from the release or ``next_word`` at the bank, its
+       registered enable already set a cycle ahead, gate open
+     - the macro (``rd_out``), ``read_bank``, ``channel_read``,
+       ``pair_select``
+   * - 1
+     - first mux level of each channel, four banks of 128 bits
+     - ``channel_word[c]`` of the channel that was read (128 flops, through
+       ``gen_channel[c].u_word_gate``), ``word_select``
+   * - 2
+     - second level, channel and half
+     - ``env_even`` and ``env_odd`` (64 flops)
+
+A channel's word registers load only in the cycle after a pulse read of one
+of its banks. A pair that is neither a first pair nor opens a word takes its
+half from the word registers, which still hold the word read in the cycle
+before, so every pair reaches the mixer at the same latency. A merge read
+leaves both channels' word registers as they are.
+
+The word is held in those registers and never on a macro's output. The kit's
+model of the macro makes ``rd_out`` unknown after any edge with ``ce_in`` low,
+and no document of the kit promises that the output holds between reads. The
+project's macro model (``sim/fakeram_256x128.sv``) holds ``rd_out`` without
+``ce_in``, as the 2.4 models do, and drives the written word onto ``rd_out``
+in a write cycle. The design uses ``rd_out`` only in the cycle after a read of
+that bank, so neither behaviour reaches the pins.
+
+Commits
+-------
+
+A bank has no write mask, so a pair commit is a read-modify-write of its word
+in ``write_port``. The odd sample is first loaded into the commit registers,
+as in 2.4. The word is then read (the merge read) in a cycle in which no pulse
+reads any bank, so that it can pass the channel's first mux level into the
+128-bit merge register ``u_write_port.merge_word``. It never goes into the
+reader's word registers. The pair is merged into its half, and the word is
+written in a later cycle in which no pulse reads that bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 52 32
+
+   * - cycle
+     - step
+     - waits for
+   * - t
+     - FIFO head taken into ``commit_address`` and ``commit_data``,
+       ``env_pending`` set
+     - no commit pending
+   * - m >= t + 1
+     - merge read, bank enabled with ``we_in`` low
+     - a cycle without a pulse read
+   * - m + 1
+     - the word passes the channel mux (``mrg_data``) into ``merge_word``
+       through ``u_write_port.u_merge_gate``
+     -
+   * - w >= m + 2
+     - write of the new pair and the other half from ``merge_word``, FIFO
+       entry popped
+     - a cycle without a pulse read of that bank
+
+An odd ``commit_address`` puts the pair in bits 127:64 and keeps
+``merge_word[63:0]``, and an even one puts it in bits 63:0 and keeps
+``merge_word[127:64]``. The merge path ANDs each channel's mux output with the
+registered merge grant, so ``mrg_data`` is zero except in cycle m + 1 and does
+not follow the pulse reads.
+
+Commits stay serial and in APB order, because the head is taken only while no
+commit is pending, so a commit's merge read sees every earlier commit's
+write. A pulse that reads the word between the merge read and the write gets
+the old word, which the interface already states (a read in cycle c returns
+the word as left by the commits of the cycles before c). The FIFO's read
+pointer advances only in the write cycle, so the write-path-idle bit stays 0
+until the write is done. A reset of either domain between the merge read and
+the write drops the commit like any posted write still in the FIFO. Table
+commits are 2.4's.
+
+The macro enables stay registered a cycle ahead, so the read-modify-write is
+scheduled from next-state terms as well. The merge grant ``merge_read`` is
+registered from the next cycle's merge request (``env_mrg_valid_next``) and
+the next cycle's pulse read (the release term or ``remaining_next`` with
+``next_word_next[0]``). Bank ``b``'s ``gen_bank[b].bank_enable`` is the OR of
+its next-cycle read, merge and write terms, the write term taken from
+``env_wr_valid_next`` and ``env_wr_bank_next``. A write whose bank is read in
+its cycle keeps the bank enabled for that read and waits. Three assertions
+stop the bench on an extra or missing macro cycle:
+
+* ``enable_matches_request`` in each ``gen_bank``: the registered enable
+  equals that cycle's read, merge read or write of the bank at every edge
+  once the request is known.
+* ``merge_matches_request`` in the reader: the registered grant equals a
+  merge request in a cycle without a pulse read.
+* ``one_request`` in ``write_port``: a merge read and a write are never
+  requested in the same cycle.
+
+A mutant that adds or drops one bank's read, merge or write term fails
+``enable_matches_request`` of that bank (section `Checks of release 3.0`_).
+
+Commit latency
+--------------
+
+The model has no commit timing of its own. The case generator runs every
+case at write latencies of 12 to 60 core cycles (``WRITE_LATENCIES`` in
+``model/gen_cases.py``), from the case edge k of the timed write to the
+commit, and keeps only checks on which all of them agree. A latency of L
+means that the model applies the write, once its macro is free, in the cycle
+that ends at edge k + L + 1, the edge at which the macro writes the word. We
+derive 3.0's shortest and longest latency from the RTL and show that both lie
+in that range, so that every locked case still holds for 3.0.
+
+The bench posts a timed write at case edge k, starts its setup phase at the
+first ``pclk`` edge after k and completes it two ``pclk`` edges later, at
+edge P, where the slave pushes it into the FIFO. ``pclk`` runs at 10 ns from
+a phase of 3.37 ns, and ``core_clk`` rises first at half a period, so P lies
+20.17 to 29.77 ns after edge k at 800 ps and 20.87 to 29.87 ns after it at
+1,000 ps. At 800 ps P falls 0.23 or 0.63 ns before the next core edge, and at
+1,000 ps 0.13 ns before it. The first core edge after P is therefore case edge
+k + 26 to k + 38 at 800 ps and k + 21 to k + 30 at 1,000 ps.
+
+From P on, both releases count core edges in the same way. The write
+pointer's Gray copy enters the first synchronizer flop at the first core
+edge after P and the second at the second, so the head is valid in the
+cycle after it. The table counts edges after P with the FIFO empty and
+``write_port`` idle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - step
+     - 2.4, edge after P
+     - 3.0, edge after P
+   * - write pointer in the first, second synchronizer flop
+     - 1st, 2nd
+     - 1st, 2nd
+   * - head taken into the commit registers
+     - 3rd
+     - 3rd
+   * - merge read
+     -
+     - 4th, or up to 3 later
+   * - merge register loaded
+     -
+     - one edge after the merge read
+   * - macro writes the word
+     - 4th, or up to 2 later
+     - two edges after the merge read, or 1 later
+   * - commit, shortest and longest
+     - 4th to 6th
+     - 6th to 10th
+
+2.4 wrote the pair in the cycle after the take, and the write waited only
+while a pulse read its bank, at most two cycles (a read of the bank by the
+playing pulse, then a release that starts in the same bank). 3.0 adds two
+cycles for the merge read and the merge register and at most four cycles of
+waits:
+
+* The merge read waits at most three cycles. Envelope releases are at least
+  4 cycles apart, because the clamp keeps starts 4 apart, and within a pulse
+  at most every other pair opens a word, so there are at most three reads in
+  any four consecutive cycles. Three in a row
+  happen when the playing pulse opens a word in one cycle, a pulse with an
+  odd start is released in the next, and its second pair opens a word in the
+  cycle after. The fourth cycle is free.
+* The write then waits at most one cycle. The merge cycle m has no read, so a
+  pulse playing in it is at a pair that does not open a word, and two cycles
+  later it is again at such a pair. A read in the write's first cycle m + 2
+  needs a release in cycle m + 1 or m + 2, and in cycle m + 3 that pulse
+  either reads the next word, which lies in another bank, or reads nothing.
+  The next release comes 4 cycles after it at the earliest.
+* Both can happen to one commit. When the merge read waits three cycles as
+  in the first point, the next release can come 4 cycles after the one there,
+  in the write's first cycle, and start in the commit's bank. That gives the
+  longest wait, four cycles.
+
+A random draw of release times, starts, lengths and banks through the
+reader's and ``write_port``'s terms found no wait longer than three cycles for
+the merge read and one for the write. An instrumented copy of the bench's
+``apb`` run, whose collide case lands pair commits on reads of every bank,
+saw all 284 commits posted into an empty FIFO write at the 6th to 8th edge
+after P.
+
+With the case-edge offsets above, the latency L in the generator's terms is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - ``core_clk``
+     - 2.4
+     - 3.0, shortest
+     - 3.0, longest
+   * - 800 ps
+     - 28 to 42
+     - 30
+     - 46
+   * - 1,000 ps
+     - 23 to 34
+     - 25
+     - 38
+
+Both lie within 12 to 60 cycles at both clock settings, with 14 cycles to
+spare at 800 ps. A first synchronizer flop that resolves late adds one edge in
+silicon (47 and 39), and the simulator never shows it. The bench's timed
+writes are at least 40 edges apart. Each is written within 48 edges of its
+own edge, and the next one reaches the first synchronizer flop 66 edges after
+that edge at the earliest, so every timed write finds the FIFO empty and
+``write_port`` idle. The bench plays at 800 ps only (section
+`Sign-off of release 2.1`_), and the 1,000 ps figures cover mode
+``func_base``. The interface's row for an envelope read and a bank commit
+gives the wait bound (interface specification, section Where requests meet).
+
+Power estimate of release 3.0
+-----------------------------
+
+The configuration keeps 2.4's pulse-train window, 3,494.0 to 3,910.0 ns of
+the workload run, 520 cycles at 800 ps, which ``make power-window`` checks
+for 3.0 with ``WINDOW_CONFIG=signoff/medaka_pgc_wide.toml``. In it the
+macros take energy only in the cycles in which they are clocked. By the kit's
+Liberty every clock edge costs 1.345 pJ whatever ``ce_in`` holds, so a clocked
+cycle costs 2.69 pJ, and every macro leaks 128.9 uW.
+
+``wide/read_count.py`` counts the reads of that window from the locked
+workload's case files (``make wide-read-count``). It takes the descriptors
+from the setup file and the fires from the timed file, clamps each start as
+the fire unit does, cuts each pulse at the next start, and counts a word read
+at each pulse's first pair and at every pair that opens a word. Every fire
+clocks both table macros once. Posted writes that can land in the window
+would add a merge read and a write on one bank, or a cycle on both tables,
+and the workload has none there. The script reads the edge energy and the
+leakage from the kit's ``fakeram_256x128.lib`` and ``fakeram7_128x64.lib``
+and checks that the configuration's window spans the train's 520 cycles. It
+fails on a missing or unparsable file or line, and ``make
+wide-read-count-test`` shows it failing on a copy of the cases with one timed
+line broken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - in the window (520 cycles, 416 ns)
+     - count
+     - power (mW)
+   * - pulses fired (96 of 4 pairs, one of 48, one of 64)
+     - 98
+     -
+   * - word reads (0.477 a cycle)
+     - 248
+     - 1.604
+   * - table reads, both macros
+     - 98 (196 macro cycles)
+     - 1.267
+   * - merge reads and bank writes
+     - 0
+     - 0
+   * - leakage of eight banks and two tables
+     -
+     - 1.289
+   * - macro power estimate
+     -
+     - 4.160
+
+The 4-pair pulses of the workload all start on even pairs (0, 4, 8 and 12),
+so they read two words each, and the long pulses read one word every second
+cycle with no table reads. A sustained train of 4-pair pulses at the rated
+spacing reads 0.5 to 0.75 words a cycle, by its start parities, which would
+take 4.65 to 5.49 mW. Counted the same way, 2.4 read one bank per pair played
+(496 reads) and comes to 6.80 mW against its measured 6.87 mW, so the count
+misses about 1% of what the sign-off's power analysis gives the macros.
+
+The goal is ``macro_power_mw`` at most the estimate plus 5%, 4.36 mW when
+rounded down. It must also lie below 5.84 mW, 2.4's 6.87 mW less the leakage
+of the eight macros that 3.0 drops, so that the saving in the reads is shown
+and not only the leakage. The cells' share (``power_mw`` less
+``macro_power_mw``) must be at most 20.4 mW, 2.4's 20.18 mW and 1% for layout
+noise. That leaves 0.22 mW for 3.0's new logic, 128 more word flops than
+2.4's first level, the 128-bit merge register and its path. Both registers
+therefore load through clock gates, the word registers on a pulse read and
+the merge register on a merge read, and the merge path takes the channel's
+mux output only while a merge read is registered. Every figure rests on the
+kit's abstract macro model, whose energy is the same for a read, a write and
+an idle edge, so all of them are estimates.
+
+Stated IR case of release 3.0
+-----------------------------
+
+The requirements give the stated IR case for 256x64 banks (2.5 mW for the
+bank being read, 0.3 mW for each idle bank and 1.5 mW for each pulse-table
+macro). Release 3.0 departs from them with a mapping of its own, because its
+banks are 256x128. Each 256x128 bank counts as two 256x64 banks. The bank
+being read draws 2 x 2.5 mW, since a read fetches all 128 bits, each idle bank
+0.6 mW and each table 1.5 mW, all times 1.25 at 800 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - stated case at 800 ps
+     - 2.4 (mW)
+     - 3.0 (mW)
+     - 3.0 per um² (uW)
+   * - bank being read
+     - 3.125
+     - 6.25
+     - 4.45
+   * - idle banks
+     - 15 x 0.375
+     - 7 x 0.75
+     - 0.53
+   * - tables
+     - 2 x 1.875
+     - 2 x 1.875
+     -
+   * - macros in all
+     - 12.5
+     - 15.25
+     -
+
+The case draws 2.75 mW more than 2.4's, and the bank being read keeps 2.4's
+power density. Charging it as one read and one idle 256x64 (3.5 mW) would
+spread it over twice 2.4's area at 2.49 uW/um², so a grid could pass that case
+and fail the one the requirements mean. The cells draw their power in the
+window, per instance from the sign-off run, as in 2.4, and the case must hold
+3% on both rails. The sign-off's own IR drop runs at the window's power.
+
+Floorplan of release 3.0
+------------------------
+
+3.0 keeps 2.4's outline, signal pins, regions, DDR fences, M8/M9 mesh and
+clock settings. The eight banks stand in 2.4's four bank columns at 2.4's x
+places, two banks to a column, in R0 or MY so that the pins of a column pair
+face their shared channel. The bottom row starts at 21.6 um over the tables,
+and the upper row lies one bank pitch above it on the bank grid, with its top
+at or below 193.2 um. Each bank takes the column of the two 2.4 banks whose
+pairs it holds, so channel A's banks 0 to 3 fill the west pair of columns and
+channel B's banks 4 to 7 the east pair. The table macros keep 2.4's places.
+
+Each channel keeps its address and enable registers, first mux level, word
+registers and the banks' clock gates beside its banks, each gate within a few
+um of its macro's ``clk`` pin, which now sits at the top corner of an 84 um
+macro. The second level and the merge path lie between the channels and the
+mixer. The cell area should change by about 1 to 2% (128 more word flops, a
+128-bit merge register and their three clock gates in, half of the bank
+decode and eight macro clock gates out), so 2.4's region densities are the
+starting point.
+
+Checks of release 3.0
+---------------------
+
+2.4's own checks run on 3.0's database with its macro list: ten macros and
+ten gates in the gate check, eight bank clock pins in the clock tree check,
+and the eight-bank block in the floorplan check. The stated IR case takes the
+mapping above. The environment variable ``MACROS`` must be
+``fakeram_256x128 fakeram7_128x64`` in every layout and timing session of 3.0,
+because ``flow/config.mk`` exports 2.4's list, which the earlier releases
+still need.
+
+The bank enable assertion is shown to catch one bank's changed term. ``make
+wide-enable-assert-test`` builds three mutants of the source, with bank 5's
+write term dropped, a read term added to bank 2 and bank 6's merge term
+dropped. In a bench run each must fail ``enable_matches_request`` of that bank
+and of no other, while the unchanged source passes the same run. ``make
+wide-enable-assert-test-bad`` takes the assertion out and must see the test
+fail.
+
+3.0's own bench patch adds, in existing runs, one case generated from the
+model in the same way as the locked ones. Pair commits land on reads of their
+word's bank at every read phase of a train while the train keeps playing the
+word's other half, which must stay intact, and the new pair is played only
+once the write path is idle. Two commits go to the two halves of one word back
+to back, and a pulse whose first pair is the upper half of a word follows a
+pulse that ends on a lower half. The patch adds and removes nothing else.
+
+Sign-off of release 3.0
+-----------------------
+
+``signoff/medaka_pgc_wide.toml`` (name ``medaka_pgc-wide``, build folder
+``build/medaka_pgc_wide``) includes the locked
+``signoff/medaka_pgc_fast.limits.toml`` as it stands, with modes ``func``,
+``func_base`` and ``shift``. No limits file is added. The design file is
+2.4's, built from 3.0's source copy, with the two macro names of 3.0
+(``wide/design_file.py``), and the configuration names their models
+(``sim/fakeram_256x128.sv`` and ``sim/fakeram7_128x64.sv``). The ``[power]``
+window is the pulse train, and the goals ``macro_power_mw`` and
+``cell_power_mw`` hold the power in it as section `Power estimate of release
+3.0`_ gives them. The crossing entries are 2.4's.
+
+The earlier releases' inputs are not edited, and their final DEFs rebuild
+byte for byte. ``make signoff`` signs off eight releases, and 3.0's abstract
+must have 2.4's signal pins.
+
 Verification
 ============
 

@@ -47,11 +47,12 @@ sdc = ["fast/shift.sdc"]
 
 # Power in the pulse train
 # The macros: at most the specification's estimate from the word and table
-# reads of the pulse train plus 5%, which is also below release 2.4's
-# 6.87 mW less the leakage of the eight macros that 3.0 drops (5.84 mW)
+# reads of the pulse train (4.160 mW, wide/read_count.py) plus 5%, which is
+# also below release 2.4's 6.87 mW less the leakage of the eight macros
+# that 3.0 drops (5.84 mW)
 [[goal]]
 figure = "macro_power_mw"
-max = 5.8
+max = 4.36
 
 # The cells, at most release 2.4's 20.18 mW and 1% in the same window
 [[goal]]
