@@ -34,7 +34,7 @@ power-window-test:
 .PHONY: playing playing-configs playing-configs-check
 PLAYING_JOBS ?= 4
 PLAYING_OUT := build/owncheck_playing
-PLAYING_KEYS := 1_0 1_1 2_0 2_1 2_2 2_3 2_4 2_4_whole
+PLAYING_KEYS := 1_0 1_1 2_0 2_1 2_2 2_3 2_4 2_4_whole 3_0 3_0_whole
 
 # Configurations, generated and committed
 playing-configs:
@@ -43,8 +43,9 @@ playing-configs:
 playing-configs-check:
 	@python3 playing/playing_configs.py --scratch build/owncheck_window --check
 
-# One release: KEY, configuration, check settings, prerequisites, and the
-# configuration whose window its run takes
+# One release: KEY, configuration, check settings, prerequisites, the
+# configuration whose window its run takes, and its stated-case target if
+# not ir-drop
 define playing_release
 .PHONY: playing-$(1)
 playing-$(1): $(4)
@@ -54,7 +55,7 @@ playing-$(1): $(4)
 	@rm -rf build/signoff/playing_$(1)
 	signoff run $(2) --only power,ir -j $(PLAYING_JOBS) --out build/signoff/playing_$(1) \
 	  > $(PLAYING_OUT)/$(1)/signoff.txt 2>&1; tail -1 $(PLAYING_OUT)/$(1)/signoff.txt
-	@$$(MAKE) --no-print-directory ir-drop $(3) SIGNOFF_OUT=build/signoff/playing_$(1) OWN_CHECK_OUT=$(PLAYING_OUT)/$(1) \
+	@$$(MAKE) --no-print-directory $(or $(6),ir-drop) $(3) SIGNOFF_OUT=build/signoff/playing_$(1) OWN_CHECK_OUT=$(PLAYING_OUT)/$(1) \
 	  > $(PLAYING_OUT)/$(1)/ir_drop.txt 2>&1; grep '^CHECK' $(PLAYING_OUT)/$(1)/ir_drop.txt
 endef
 
@@ -66,6 +67,8 @@ $(eval $(call playing_release,2_2,signoff/medaka_pgc_spares_playing.toml,$(SPARE
 $(eval $(call playing_release,2_3,signoff/medaka_pgc_metal_playing.toml,$(METAL_CHECK_SETTINGS),$(M)/final/$(DESIGN).gds $(METAL_DESIGN),signoff/medaka_pgc_metal_playing.toml))
 $(eval $(call playing_release,2_4,$(GATED_CONFIG),$(GATED_CHECK_SETTINGS),$(G)/final/$(DESIGN).gds $(GATED_DESIGN),$(GATED_CONFIG)))
 $(eval $(call playing_release,2_4_whole,signoff/medaka_pgc_gated_whole.toml,$(GATED_CHECK_SETTINGS),$(G)/final/$(DESIGN).gds $(GATED_DESIGN),$(GATED_CONFIG)))
+$(eval $(call playing_release,3_0,$(WIDE_CONFIG),WIDE_SIGNOFF_OUT=build/signoff/playing_3_0 WIDE_OWN_CHECK_OUT=$(PLAYING_OUT)/3_0,$(W)/final/$(DESIGN).gds $(WIDE_DESIGN),$(WIDE_CONFIG),wide-ir-drop))
+$(eval $(call playing_release,3_0_whole,signoff/medaka_pgc_wide_whole.toml,WIDE_SIGNOFF_OUT=build/signoff/playing_3_0_whole WIDE_OWN_CHECK_OUT=$(PLAYING_OUT)/3_0_whole,$(W)/final/$(DESIGN).gds $(WIDE_DESIGN),$(WIDE_CONFIG),wide-ir-drop))
 
 # The measurements, then the table. A release that misses its stated case
 # is a finding of the table, not a failure of the target.

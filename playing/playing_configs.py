@@ -3,8 +3,8 @@
 
 Each is a copy of a release's configuration under its own name, with the
 power window of its workload run as playing/power_window.py derives it.
-Release 2.4's copy goes the other way and drops the window, for the whole
-run. make signoff runs none of them.
+The copies of releases 2.4 and 3.0 go the other way and drop the window,
+for the whole run. make signoff runs none of them.
 
 Usage: playing_configs.py --scratch build/owncheck_window [--check]
 """
@@ -28,6 +28,7 @@ COPIES = [
     ("medaka_pgc_spares", "medaka_pgc_spares_playing", True),
     ("medaka_pgc_metal", "medaka_pgc_metal_playing", True),
     ("medaka_pgc_gated", "medaka_pgc_gated_whole", False),
+    ("medaka_pgc_wide", "medaka_pgc_wide_whole", False),
 ]
 
 differing = []

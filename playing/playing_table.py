@@ -4,7 +4,8 @@
 The playing basis comes from make playing's runs (build/signoff/playing_KEY
 and its own IR check). The whole-run basis of releases 1.0 to 2.3 comes
 from each release's sign-off run and own checks in the checkout given by
---signoff-root, and that of release 2.4 from its whole-run measurement.
+--signoff-root, and that of releases 2.4 and 3.0 from their whole-run
+measurements.
 A missing report or an unread line fails the table.
 """
 import argparse
@@ -30,6 +31,7 @@ RELEASES = {
     "2_2": ("2.2", "medaka_pgc-spares", "owncheck_spares"),
     "2_3": ("2.3", "medaka_pgc-metal", "owncheck_metal"),
     "2_4": ("2.4", None, None),
+    "3_0": ("3.0", None, None),
 }
 LIMIT_PCT = 3.0
 
