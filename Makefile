@@ -215,8 +215,9 @@ ci-early: $(B)/global_place/$(DESIGN).odb
 # release 2.0 the compact derivative (compact/compact.mk), release 2.1
 # its 1.25 GHz grade (fast/fast.mk), release 2.2 that grade with spare
 # cells and decap (spares/spares.mk), release 2.3 the late mute as a
-# metal-only ECO on 2.2 (metal_eco/metal.mk) and release 2.4 the gated
-# macro clocks (gated/gated.mk). All run even if one fails.
+# metal-only ECO on 2.2 (metal_eco/metal.mk), release 2.4 the gated
+# macro clocks (gated/gated.mk) and release 3.0 the eight envelope banks
+# (wide/wide.mk). All run even if one fails.
 #
 # make signoff builds every layout first. The sign-off runs then go in two
 # lanes side by side, each run at the pinned thread count and the newest
@@ -229,7 +230,7 @@ export RUN_NAME
 LANE_TABLE ?= doc/lane_offsets.rst
 SIGNOFF_FAILED := build/signoff/failed.txt
 
-signoff: layout picture eco compact fast spares metal gated
+signoff: layout picture eco compact fast spares metal gated wide
 	@mkdir -p $(dir $(SIGNOFF_FAILED)) && rm -f $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory -j 3 --output-sync=target signoff-checks-metal
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed: $$(cat $(SIGNOFF_FAILED) | tr '\n' ' ')"; exit 1; fi
@@ -258,9 +259,10 @@ signoff-checks-$(1): signoff-run-$(1) $(5)
 endef
 
 # Lanes
-# A: 2.4, 1.1, 2.1, 2.3. B: 1.0, 2.0, 2.2. Checks: 2.4, 1.0, 1.1, 2.0, 2.1, 2.2, 2.3.
+# A: 2.4, 1.1, 2.1, 2.3. B: 3.0, 1.0, 2.0, 2.2. Checks: 2.4, 3.0, 1.0, 1.1, 2.0, 2.1, 2.2, 2.3.
 $(eval $(call signoff_release,gated,$(GATED_CONFIG),gated-own-checks,,))
-$(eval $(call signoff_release,1-0,$(SIGNOFF_CONFIG),signoff-1-0-checks,,signoff-checks-gated))
+$(eval $(call signoff_release,wide,$(WIDE_CONFIG),wide-own-checks,,signoff-checks-gated))
+$(eval $(call signoff_release,1-0,$(SIGNOFF_CONFIG),signoff-1-0-checks,signoff-run-wide,signoff-checks-wide))
 $(eval $(call signoff_release,eco,$(ECO_CONFIG),eco-own-checks,signoff-run-gated,signoff-checks-1-0))
 $(eval $(call signoff_release,compact,$(COMPACT_CONFIG),compact-own-checks,signoff-run-1-0,signoff-checks-eco))
 $(eval $(call signoff_release,fast,$(FAST_CONFIG),fast-own-checks,signoff-run-eco,signoff-checks-compact))

@@ -85,3 +85,4 @@ include wide/layout.mk
 include wide/checks.mk
 include wide/cases.mk
 include wide/estimate.mk
+include wide/handoff.mk
