@@ -31,7 +31,11 @@ for vt in RVT LVT SLVT; do
   done
   cells+=("$lib/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib")
 done
-macros=("$lib/fakeram_256x64.lib" "$lib/fakeram7_128x64.lib")
+# The session's MACROS names the release's macros, 1.0's by default
+macros=()
+for macro in ${MACROS:-fakeram_256x64 fakeram7_128x64}; do
+  macros+=("$lib/$macro.lib")
+done
 
 # Reference from the RTL, without the scan outputs that the flow rewires.
 # The design file's paths count from the project's root.
