@@ -1,0 +1,23 @@
+# Layout settings of release 3.0, eight envelope banks
+# Included by wide/layout.mk. Release 2.4's settings (gated/config.mk and
+# the settings of 2.2, 2.1 and 2.0 beneath it) stand, with these added.
+
+# Macros
+# The banks keep 2.4's columns, channels and table shift. The upper bank's
+# top edge may reach 2.4's block top (core coordinates, um).
+WIDE_BLOCK_TOP_MAX = 193.2
+
+# Power grid
+WIDE_PDN_SCRIPT = wide/pdn.tcl
+
+# Spare islands and decap
+# 2.2's island plan and decap regions, run on 3.0's region outlines
+WIDE_REGION_RUN = python3 wide/with_regions.py
+
+# Placement
+# 2.4's target density. The cell area is within 1% of 2.4's.
+WIDE_PLACE_DENSITY = 0.62
+
+# Sync-input trim
+# 2.4's margin of 5 ps of FF hold
+WIDE_TRIM_HOLD_MARGIN = $(GATED_TRIM_HOLD_MARGIN)
