@@ -185,3 +185,35 @@ configuration, script, grid or DEF was changed.
 What was not checked: the figures are estimates on zero-delay activity and
 the kit's macro model, as every power figure of the project. The stated
 case's macro figures are the requirements', not the model's.
+
+Release 3.0
+-----------
+
+Run ``playing_2``: ``make playing-3_0`` and ``make playing-3_0_whole`` (4
+sign-off jobs) in the working checkout at commit 695353a, on the final
+layout of run ``wide_1``, whose DEF is that of run ``wide_try``. 3.0 is
+measured over its pulse train by its own configuration and over the whole
+run by ``signoff/medaka_pgc_wide_whole.toml``, and its stated case takes
+3.0's mapping of 256x128 banks (specification, section Stated IR case of
+release 3.0). The table is ``playing/playing_table.py --keys 3_0
+3_0_whole``. The table above keeps run ``playing_1``, whose whole-run basis
+came from the clean run ``release_2_4b``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - cells, whole run / playing (mW)
+     - macros playing (mW)
+     - stated case VDD, whole run / playing (mV)
+     - stated case VSS, whole run / playing (mV)
+     - while playing
+   * - 3.0
+     - 5.19 / 20.23
+     - 4.22
+     - 11.6 / 16.1
+     - 13.9 / 18.3
+     - within 3% (2.62%)
+
+3.0 draws 24.45 mW while playing (4.22 mW in the macros) and 6.88 mW over
+the whole run (1.69 mW in the macros), with 0.90% and 0.70% sign-off IR.
