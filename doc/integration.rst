@@ -344,6 +344,50 @@ The hand-off views of 2.4 come from its own database
 (``build/medaka_pgc_gated/handoff/``), written by 2.2's scripts, and the
 abstract's signal pins equal 2.2's.
 
+Release 3.0
+===========
+
+Release 3.0 is release 2.4 with the envelope memory in eight
+``fakeram_256x128`` banks in place of sixteen ``fakeram_256x64``
+(specification, section Release 3.0, eight envelope banks). It is a drop-in
+for 2.4: ports, pins and their shapes, APB map, descriptor format, leads,
+``MIN_LEAD`` (23), the 8-cycle envelope latency, clocks and modes are 2.4's.
+Software sees no change. It still writes one 32-bit sample at a time, the
+odd sample of a pair still commits the pair, and every sequence of APB
+writes and fires that the interface fixes gives the same pins. A commit may
+wait longer, up to four cycles more than in 2.4 (interface specification,
+section Where requests meet), which the interface leaves free. What differs
+for the chip:
+
+* Macros. Eight ``fakeram_256x128`` banks (16.72 x 84 um) and the two
+  ``fakeram7_128x64`` table macros, ten in all, each with its own clock
+  gate. The capacity (8,192 samples) and the macro area are 2.4's.
+* Power. Over the pulse train at TT and 1.25 GHz the block draws
+  24.45 mW, of which 4.22 mW in the macros and
+  20.23 mW in the cells (2.4: 27.06, 6.87 and 20.18 mW). A read
+  fetches two pairs, so a long pulse reads a bank every other cycle, and the
+  eight macros that go save 1.03 mW of leakage. Over the whole workload run,
+  mostly the idle channel loading its memories, it draws 6.88 mW
+  (1.69 mW in the macros, 5.19 mW in the cells; 2.4: 8.18 mW).
+  Every figure is an estimate on the kit's macro model, which charges a read,
+  a write and an idle edge alike (runs ``wide_1`` and ``playing_2``).
+* IR drop. The requirements give the stated case for 256x64 banks, so 3.0
+  maps it as a departure: each 256x128 bank counts as two 256x64 banks, so
+  the bank being read draws 2 x 2.5 mW, because a read fetches all 128 bits,
+  each idle bank 0.6 mW and each table macro 1.5 mW, all times 1.25 at
+  1.25 GHz (15.25 mW, 2.75 mW more than 2.4's case). At the pulse train's
+  cell power this reads 16.1 mV on VDD and 18.3 mV on VSS at the 50 um bump
+  grid (2.30% and 2.62%), so the chip's share under 21 mV is 4.9 mV on VDD
+  and 2.7 mV on VSS for a playing channel (2.4: 5.9 and 3.6 mV).
+* Scan chains. Chain 0 has 260 flops and the seven core chains 1,029 each,
+  against 2.4's 260 and 992 or 993: the 128 extra word flops and the 128
+  of the merge register come in with a few control flops, and eight bank
+  enable flops go.
+  A tester program made for 2.4 does not fit 3.0, and the chain list of the
+  release's netlist must be used.
+* Spares and supply pins. 2.2's 45 islands and 810 spares, and 2.4's M8/M9
+  mesh and supply pins.
+
 Every release while playing
 ===========================
 
@@ -408,6 +452,12 @@ scales them.
      - 10.4 / 15.1
      - 13.3 / 17.4
      - within 3% (2.48%)
+   * - 3.0 (run ``playing_2``)
+     - 5.19 / 20.23
+     - 4.22
+     - 11.6 / 16.1
+     - 13.9 / 18.3
+     - within 3% (2.62%)
 
 Releases 2.1, 2.2 and 2.3 miss the stated case while playing. This is a
 known issue, found after their release: at 1.25 GHz their cells draw about
@@ -416,6 +466,10 @@ VDD and 26.5 to 29.2 mV on VSS at the 50 um bump grid, over the 21 mV of
 3%. A chip that plays one of these releases at 1.25 GHz must budget that
 drop, or take release 2.4, which holds the case while playing at 15.1 /
 17.4 mV with the same pins and frame. Nothing of 2.1 to 2.3 is changed.
+
+Release 3.0's row takes 3.0's own mapping of the stated case, in which the
+256x128 bank being read draws 2 x 2.5 mW (section Release 3.0), and holds
+it while playing at 16.1 / 18.3 mV.
 
 Releases 1.0 and 1.1, on the requirements' outline at 1.0 GHz, hold the
 case while playing at 17.7 to 17.8 mV on VDD and 20.0 mV on VSS (2.85%),

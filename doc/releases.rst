@@ -1,11 +1,54 @@
 Releases
 ========
 
-Medaka-PGC has seven releases, each signed off on its own final layout and
-rebuilt by every later ``make signoff``. This document records what each
+Medaka-PGC has seven signed-off releases, each on its own final layout and
+rebuilt by every later ``make signoff``, and release 3.0 in work. This document records what each
 release is, how it was signed off and what was noted about it, with the
 figures of every release, the pictures and the make targets. The README
 gives the status and the targets in short.
+
+Release 3.0
+-----------
+
+Release 3.0 is release 2.4 with the envelope memory in eight
+``fakeram_256x128`` banks in place of sixteen ``fakeram_256x64``
+(specification, section Release 3.0, eight envelope banks; run record
+``runs/wide.rst``). Pair ``p`` lies in word ``p >> 1``, in bank ``p[3:1]``,
+so a read fetches two pairs and a long pulse reads a bank every other cycle.
+Each channel's word registers hold the word between reads behind a clock
+gate, and a pair commit is a read-modify-write in ``write_port``: a merge
+read in a cycle without a pulse read into a gated 128-bit merge register,
+then the write in a later cycle in which the pulse does not read the bank.
+It is a drop-in for 2.4. Ports, pins, APB map, leads and the 8-cycle
+envelope latency are 2.4's, and the locked bench with 1.1's, 2.3's and
+2.4's patches passes on its RTL and netlists as it stands. The commit
+latency from an APB write is 30 to 46 core cycles at 800 ps and 25 to 38
+at 1,000 ps, inside the 12 to 60 at which the case generator proves every
+case. 3.0's own case (``wide/cases/``, played after the ``apb`` run's cases
+by ``wide/bench.patch``) lands commits on every read phase of a train that
+plays the other half of their words.
+
+Each bank takes the place of the two 2.4 banks whose pairs it holds, two to
+a column in 2.4's four columns, the bottom row at 21.6 um and the top edge
+at 189.84 um. The layout is run ``wide_1`` (commit 695353a, the layout of
+``wide_try`` byte for byte), whose sign-off with ``--record`` gave "SIGNOFF
+OPEN medaka_pgc-wide (not signed off): 27 passed; open: mutants". Over the
+pulse train it draws 24.45 mW, 4.22 mW in the macros (goal 4.36 mW, from
+the specification's count of 248 word and 98 table reads) and 20.23 mW in
+the cells (goal 20.4 mW), and the stated IR case with 3.0's mapping of
+256x128 banks reads 16.1 / 18.3 mV (2.30% and 2.62%).
+
+Two items are open. The design's own bench catches 25 of 30 mutants, under
+the bar of 26. The five survivors are explained in the verification
+document, none can reach an output, and two of them are for the check's
+rule on unused reads, whose analysis stopped at its CPU limit, so the item
+is listed in ``signoff/pending`` with a reason that starts with "tool:".
+The spare check fails: the write port's merge register sits beside the
+channel muxes in channel A, the commit registers and the write FIFO's pclk
+side follow it, and 161 cells stand beyond 20 um of a pclk spare. Three
+layouts with a placement region in the control strip broke ``core_clk``
+timing and were not kept. The clean run of eight releases, ``signoff run
+--release`` and 3.0's hand-off have not been run.
 
 Release 2.4
 -----------
@@ -444,6 +487,17 @@ Pictures
 The README shows release 2.4's floorplan (``doc/images/floorplan_2_4.png``,
 ``make gated-floorplan-picture``). The routed pictures follow.
 
+.. figure:: images/floorplan_3_0.png
+
+   Floorplan of release 3.0
+
+Release 3.0's floorplan (``make wide-floorplan-picture``, run ``wide_1``):
+eight banks two to a column in 2.4's columns, with the macro clock gates at
+the banks' clock pins at their top corners. Its routed layout is
+``doc/images/layout_3_0.png`` (``make wide-readme-picture``) and its
+congestion map ``doc/images/congestion_3_0.png`` (``make
+wide-congestion-picture``, no gcell over capacity).
+
 .. figure:: images/layout_2_4.png
 
    Routed layout of release 2.4
@@ -489,7 +543,7 @@ Make targets
    * - command
      - what it does
    * - ``bash .ci/run``
-     - the CI checks (the test command), in five groups side by side; the steps and those that gave way are listed in the README
+     - the CI checks (the test command), in three groups side by side; the steps and those that gave way are listed in the README
    * - ``make bench``
      - the ten bench runs of the 1.0 RTL under the sign-off command
    * - ``make place``
@@ -497,7 +551,7 @@ Make targets
    * - ``make layout``
      - through clock trees, routing, the ECO, fill and GDS
    * - ``make signoff``
-     - builds every layout, then signs off all seven releases two side by side (2.4 first) and runs each release's own checks after its run: the whole sign-off on each final layout, the project's own checks (``checks/README.rst``) and each committed per-lane table against the one just built; for the 1.1 ECO also the lane cells and wires, each lane's window and the frozen table against 1.0, for 2.0 to 2.4 the fence structure against 1.0, for 2.1 to 2.4 the duty cycle at 1,000 ps too, for 2.2 and 2.4 the spare and decap checks, for 2.3 the spare check with its used-spare list, the mask comparison, the rerouted nets and the generated files, and for 2.4 the gate structure check, its generated sync case and its power window
+     - builds every layout, then signs off all eight releases two side by side (2.4 and 3.0 first) and runs each release's own checks after its run: the whole sign-off on each final layout, the project's own checks (``checks/README.rst``) and each committed per-lane table against the one just built; for the 1.1 ECO also the lane cells and wires, each lane's window and the frozen table against 1.0, for 2.0 to 2.4 the fence structure against 1.0, for 2.1 to 2.4 the duty cycle at 1,000 ps too, for 2.2 and 2.4 the spare and decap checks, for 2.3 the spare check with its used-spare list, the mask comparison, the rerouted nets and the generated files, and for 2.4 the gate structure check, its generated sync case and its power window
    * - ``make eco``
      - the 1.1 ECO: patched sources, synthesis, cone copy and proof, layout change and GDS under ``build/medaka_pgc_mute/``
    * - ``make eco-timing``
@@ -542,6 +596,14 @@ Make targets
      - the gate structure check of the final netlist, and its own cases on broken copies of it
    * - ``make gated-cases``
      - regenerates 2.4's sync case in ``gated/cases/`` from the reference model (``gated-cases-check`` compares it)
+   * - ``make wide``
+     - release 3.0: the patched source and design file, synthesis with 3.0's macros, the layout through the trim and fill, GDS and pictures under ``build/medaka_pgc_wide/``
+   * - ``make wide-signoff``, ``wide-own-checks``
+     - release 3.0's sign-off run and its own checks (2.4's with ten macros, and the bank block)
+   * - ``make wide-enable-assert-test``, ``wide-enable-assert-test-bad``
+     - the bank enable assertion on three mutants of one bank's enable term, and the test failing without the assertion
+   * - ``make wide-cases``, ``wide-read-count``, ``wide-check-tests``
+     - regenerates 3.0's case (``wide-cases-check`` compares it), counts the pulse train's word and table reads with the macro power estimate (``wide-read-count-test``), and the new checks' failing copies
    * - ``make playing``
      - every release's power and stated IR case over its own pulse train, and 2.4's over the whole run, with each window checked against the workload run, then the table of both bases (``runs/playing.rst``); ``make playing-configs`` writes the measurement configurations and ``playing-configs-check`` compares them
    * - ``make power-window``, ``power-window-test``
@@ -555,7 +617,7 @@ Make targets
    * - ``make lane-table``
      - rebuilds the committed per-lane offset table from the final layout (``eco-lane-table``, ``compact-lane-table``, ``fast-lane-table``, ``spares-lane-table``, ``metal-lane-table`` and ``gated-lane-table`` for 1.1, 2.0, 2.1, 2.2, 2.3 and 2.4)
    * - ``make handoff``
-     - the hand-off views of all seven releases: abstract LEF, SS and FF timing models, netlist, SPEF, SDC (for 2.1 to 2.4 one per mode) and GDS; 2.1's abstract pins are held to 2.0's, 2.2's to 2.1's, 2.3's to 2.2's and 2.4's signal pins to 2.2's, with its supply pins listed
+     - the hand-off views of all eight releases: abstract LEF, SS and FF timing models, netlist, SPEF, SDC (for 2.1 to 2.4 one per mode) and GDS; 2.1's abstract pins are held to 2.0's, 2.2's to 2.1's, 2.3's to 2.2's 2.4's signal pins to 2.2's and 3.0's to 2.4's, with their supply pins listed
    * - ``make depth-check``
      - the bench at queue depths 5, 6 and 7, outside the sign-off bench
    * - ``make lane-model``

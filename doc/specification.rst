@@ -3457,12 +3457,29 @@ Floorplan of release 3.0
 
 3.0 keeps 2.4's outline, signal pins, regions, DDR fences, M8/M9 mesh and
 clock settings. The eight banks stand in 2.4's four bank columns at 2.4's x
-places, two banks to a column, in R0 or MY so that the pins of a column pair
-face their shared channel. The bottom row starts at 21.6 um over the tables,
-and the upper row lies one bank pitch above it on the bank grid, with its top
-at or below 193.2 um. Each bank takes the column of the two 2.4 banks whose
-pairs it holds, so channel A's banks 0 to 3 fill the west pair of columns and
-channel B's banks 4 to 7 the east pair. The table macros keep 2.4's places.
+places, two banks to a column, with the west column of each pair in MY and
+the east one in R0, so that the pins of a column pair face their shared
+channel. Bank ``b`` takes the place of the two 2.4 banks whose pairs it holds
+(``2b`` and ``2b + 1``): column ``2(b / 4) + (b / 2) mod 2``, the upper row
+for even ``b``. Channel A's banks 0 to 3 therefore fill the west pair of
+columns and channel B's banks 4 to 7 the east pair, and the channel logic
+stays on 2.4's side. In core coordinates the bottom row starts at 21.6 um
+over the tables, where 2.4's bottom row stood, and the upper row 84.24 um
+above it (84 um rounded up to the 2.16 um grid), so the block's top edge is
+at 189.84 um, under 2.4's 193.2 um. The table macros keep 2.4's places.
+
+The 3.75 um over the block were cell rows in 2.4, under its top banks'
+halo. A cell placed there would stand far from every channel and spare
+island, and a placement blockage over them failed the placement check on
+the taps under it, so the floorplan cuts those rows back to the control
+strip and the east region before the taps go in. 2.4's grid serves
+unchanged with the bank macro's name. The one-row shrink of the banks'
+bottom halo while the grid is built still reaches the cell rail under the
+bottom banks, which stand where 2.4's bottom row did, and falls inside the
+lower banks' halo for the upper ones, where it changes nothing. The gate
+placement of 2.4 is kept with ten gates in place of eighteen
+(``wide/gates.tcl``), and 2.2's island plan and decap regions run on 3.0's
+region outlines (``wide/with_regions.py``).
 
 Each channel keeps its address and enable registers, first mux level, word
 registers and the banks' clock gates beside its banks, each gate within a few
@@ -3477,8 +3494,13 @@ Checks of release 3.0
 ---------------------
 
 2.4's own checks run on 3.0's database with its macro list: ten macros and
-ten gates in the gate check, eight bank clock pins in the clock tree check,
-and the eight-bank block in the floorplan check. The stated IR case takes the
+ten gates in the gate check (``wide/gate_check.py``, which also counts each
+macro kind), ten macro clock pins in the clock tree check, and the floorplan
+check as it stands. The floorplan check does not count banks, so
+``wide/bank_block.py`` holds the bank block against 2.4's final layout:
+eight ``fakeram_256x128`` banks in 2.4's four columns, two to a column in
+common rows, each column turned as in 2.4, banks 0 to 3 in channel A and the
+top edge at or below 193.2 um. The stated IR case takes the
 mapping above. The environment variable ``MACROS`` must be
 ``fakeram_256x128 fakeram7_128x64`` in every layout and timing session of 3.0,
 because ``flow/config.mk`` exports 2.4's list, which the earlier releases

@@ -317,6 +317,56 @@ area.
      - not routed here
      - not judged
      - as each release
+   * - ``wide_mutants``
+     - 0dfd480
+     - bench, coverage and mutants of release 3.0 with its own case, no
+       layout (25 of 30, 18 of 20)
+     - not timed
+     - not timed
+     - not timed
+     - not routed here
+     - not judged
+     - not placed
+   * - ``wide_try``
+     - 0dfd480 (RTL), 30a1864 (layout files)
+     - release 3.0's first layout and whole sign-off (failed ``mutants``
+       and ``record``)
+     - +7.8 at 800 ps (``scan_en`` into a fence)
+     - 0
+     - +38.1 SS, +7.1 FF
+     - 0
+     - 0
+     - 24,744
+   * - ``wide_strip_1`` to ``wide_strip_3``
+     - working tree after 695353a
+     - three layouts of 3.0 with an inclusive placement region in the
+       control strip, none kept (``wide.rst``)
+     - -39.9, -4.7 and -24.5 at 800 ps (flow report)
+     - not judged
+     - not judged
+     - 0
+     - not judged
+     - 24,744
+   * - ``wide_1`` (release 3.0, eight envelope banks)
+     - 695353a
+     - ``wide_try``'s layout rebuilt byte for byte, the whole sign-off of
+       ``medaka_pgc-wide`` with ``--record`` (SIGNOFF OPEN, mutants open at
+       25 of 30), own checks (spare check failed)
+     - as ``wide_try``
+     - 0
+     - as ``wide_try``
+     - 0
+     - 0
+     - 24,744
+   * - ``playing_2``
+     - 695353a
+     - release 3.0 over its pulse train and over the whole run, no layout
+     - not timed
+     - not timed
+     - not timed
+     - not routed here
+     - not judged
+     - as ``wide_1``
 
 Sizing
 ======
@@ -357,4 +407,5 @@ Records
 - ``gated.rst``: release 2.4, gated macro clocks: 2.2 on both power bases, the grid attempts with the drop by layer, the recovery candidates and their gains, the sync-input trim, the enable paths, the tree, the mutants and the extra sync case, power and IR by group, the comparison with 2.2 and the per-lane table
 - ``release_2_4_signoff.txt``: the lines of the first clean run of release 2.4, ``release_2_4`` (``make signoff`` stopped before it finished, ``signoff run --release`` failing on ``mutants``, ``make handoff``)
 - ``release_2_4b_signoff.txt``: the verdict lines of release 2.4 (run ``release_2_4b``: one ``make signoff`` of all seven releases, ``signoff run --release``, ``make handoff``)
-- ``playing.rst``: every release on the playing basis (run ``playing_1``): the derived windows, power by group, and the stated IR case on both bases
+- ``playing.rst``: every release on the playing basis (run ``playing_1``): the derived windows, power by group, and the stated IR case on both bases, with release 3.0 in run ``playing_2``
+- ``wide.rst``: release 3.0, eight envelope banks: the runs, the sign-off of ``wide_1`` against 2.4, the mutants and the word registers, and the spare reach with the three strip-region layouts
