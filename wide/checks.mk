@@ -136,7 +136,7 @@ wide-spare-check:
 	@mkdir -p $(WIDE_OWN_CHECK_OUT)/spares
 	@$(WIDE_ENV) CHECK_DB=$(WIDE_FINAL).odb SPARE_CHAINS=$(W)/global_place/scan_chains.tsv \
 	  SPARE_CHECK_BEFORE_TREE=0 CHECK_SCRATCH=$(WIDE_OWN_CHECK_OUT) \
-	  $(PNR_CMD) $(PNR_LOG) $(WIDE_OWN_CHECK_OUT)/spares/spares.log spares/spare_check.tcl \
+	  $(PNR_CMD) $(PNR_LOG) $(WIDE_OWN_CHECK_OUT)/spares/spares.log wide/spare_check.tcl \
 	  > $(WIDE_OWN_CHECK_OUT)/spares/stdout.txt 2>&1; \
 	  status=$$?; \
 	  grep -E '^(CHECK|fail:|  )' $(WIDE_OWN_CHECK_OUT)/spares/stdout.txt; \

@@ -21,3 +21,9 @@ WIDE_PLACE_DENSITY = 0.62
 # Sync-input trim
 # 2.4's margin of 5 ps of FF hold
 WIDE_TRIM_HOLD_MARGIN = $(GATED_TRIM_HOLD_MARGIN)
+
+# Setup ECO after routing
+# The repair's margin at SS on extracted parasitics (ps). The flow's margin
+# of 10 ps at the tree stage left one bank enable path 1.9 ps short after
+# routing.
+WIDE_SETUP_ECO_MARGIN = 5

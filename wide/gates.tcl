@@ -140,4 +140,38 @@ if {$placed != 10} {
   error "expected 10 macro clock gates, placed $placed"
 }
 
+# Write FIFO and commit registers in the control strip
+# The pclk spare flops stand only in the strip's islands. Without a region
+# the write port's commit registers follow its merge register to channel
+# A's muxes, and the FIFO's entries and write pointer follow them, out of
+# the spares' reach. The region holds them in the band of the strip where
+# 2.4 placed them, under the gate queue. It is inclusive, so the strip's
+# other logic stays free, and it is made here, after the island plan has
+# read the floorplan's regions.
+set bank_west [ord::microns_to_dbu 1e9]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    set bank_west [expr {min($bank_west, [[$inst getBBox] xMin] - [[$inst getHalo] xMin])}]
+  }
+}
+set core [$block getCoreArea]
+set band [odb::dbRegion_create $block commit_band]
+odb::dbBox_create $band [$core xMin] [ord::microns_to_dbu 60.0] $bank_west [ord::microns_to_dbu 112.0]
+$band setRegionType INCLUSIVE
+set count 0
+foreach inst [$block getInsts] {
+  foreach pattern {u_write_fifo.gen_entry* u_write_fifo.write_* u_write_fifo.u_read_sync* \
+                   u_write_port.commit_* u_write_port.even_sample*} {
+    if {[string match $pattern [$inst getName]]} {
+      $band addInst $inst
+      incr count
+      break
+    }
+  }
+}
+puts [format "Region commit_band to x = %.3f um, y 60 to 112 um: %d cells" [ord::dbu_to_microns $bank_west] $count]
+if {$count == 0} {
+  error "region commit_band holds no cells"
+}
+
 save_stage gates

@@ -19,6 +19,7 @@ WIDE_COMMON := $(GATED_COMMON) wide/config.mk
 # Layout stages: stage, script, database before, other inputs
 WIDE_PRE_trim := fast/trim_hold.tcl
 WIDE_STAGE_ENV_trim = HOLD_MARGIN=$(WIDE_TRIM_HOLD_MARGIN)
+WIDE_STAGE_ENV_setup_eco = WIDE_SETUP_ECO_MARGIN=$(WIDE_SETUP_ECO_MARGIN)
 
 define wide_stage
 $(W)/$(1)/inputs.sha256: $(3) $(2) $(4) $(WIDE_COMMON) FORCE
@@ -58,7 +59,8 @@ $(W)/decap/regions.tsv: $(W)/floorplan/$(DESIGN).odb spares/decap_regions.py wid
 
 # Inputs of the release's layout
 WIDE_LAYOUT_INPUTS := wide/config.mk wide/layout.mk wide/rtl.patch wide/floorplan.tcl wide/gates.tcl \
-  wide/region_plan.py wide/with_regions.py wide/enable_paths.tcl $(WIDE_PDN_SCRIPT)
+  wide/region_plan.py wide/with_regions.py wide/enable_paths.tcl wide/setup_eco.tcl wide/final.tcl \
+  $(WIDE_PDN_SCRIPT)
 
 $(eval $(call wide_stage,floorplan,wide/floorplan.tcl,$(WIDE_SYNTH),$(COMPACT_PIN_TABLE)))
 $(eval $(call wide_stage,pdn,$(WIDE_PDN_SCRIPT),$(W)/floorplan/$(DESIGN).odb,))
@@ -72,7 +74,8 @@ $(eval $(call wide_closure_stage,decap,spares/decap.tcl,$(W)/cts/$(DESIGN).odb,$
 $(eval $(call wide_closure_stage,route,spares/route.tcl,$(W)/decap/$(DESIGN).odb,))
 $(eval $(call wide_closure_stage,eco,flow/eco.tcl,$(W)/route/$(DESIGN).odb,))
 $(eval $(call wide_closure_stage,trim,fast/trim.tcl,$(W)/eco/$(DESIGN).odb,fast/trim_hold.tcl))
-$(eval $(call wide_closure_stage,final,fast/final.tcl,$(W)/trim/$(DESIGN).odb,))
+$(eval $(call wide_closure_stage,setup_eco,wide/setup_eco.tcl,$(W)/trim/$(DESIGN).odb,))
+$(eval $(call wide_closure_stage,final,wide/final.tcl,$(W)/setup_eco/$(DESIGN).odb,))
 
 wide-floorplan: $(W)/floorplan/$(DESIGN).odb
 wide-global-place: $(W)/global_place/$(DESIGN).odb
@@ -174,7 +177,7 @@ wide-ci-check: $(W)/global_place/$(DESIGN).odb
 	@mkdir -p $(WIDE_OWN_CHECK_OUT)/spares_placed
 	@$(WIDE_ENV) CHECK_DB=$< SPARE_CHAINS=$(W)/global_place/scan_chains.tsv SPARE_CHECK_BEFORE_TREE=1 \
 	  CHECK_SCRATCH=$(WIDE_OWN_CHECK_OUT)/spares_placed \
-	  $(PNR_CMD) $(PNR_LOG) $(WIDE_OWN_CHECK_OUT)/spares_placed/spares.log spares/spare_check.tcl \
+	  $(PNR_CMD) $(PNR_LOG) $(WIDE_OWN_CHECK_OUT)/spares_placed/spares.log wide/spare_check.tcl \
 	  > $(WIDE_OWN_CHECK_OUT)/spares_placed/stdout.txt 2>&1; \
 	  status=$$?; \
 	  grep -E '^(CHECK|fail:)' $(WIDE_OWN_CHECK_OUT)/spares_placed/stdout.txt; \

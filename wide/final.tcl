@@ -1,0 +1,11 @@
+# Fill and the database for sign-off, after release 3.0's setup ECO
+
+source [file join [file dirname [info script]] .. flow common.tcl]
+
+load_stage setup_eco
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+save_stage final
