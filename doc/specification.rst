@@ -3481,6 +3481,28 @@ placement of 2.4 is kept with ten gates in place of eighteen
 (``wide/gates.tcl``), and 2.2's island plan and decap regions run on 3.0's
 region outlines (``wide/with_regions.py``).
 
+The write port's merge register takes the data of both channels' muxes, so
+the placer puts it beside channel A's muxes. Left free, the commit
+registers follow it, and the write FIFO's entries and write pointer follow
+them, some 30 um into channel A and out of reach of the pclk spare flops,
+which stand only in the control strip's islands (161 cells beyond 20 um in
+the first layout). The gate stage therefore makes an inclusive region over
+the strip from 60 to 112 um, the band where 2.4's FIFO stood under the gate
+queue, and puts the FIFO's entries, write pointer and read-pointer
+synchronizer and the commit registers in it. It is made after the island
+plan has read the floorplan, and it is no fence, so 3.0's spare check takes
+the two DDR regions alone as fences (``wide/spare_check.tcl``). A region
+over the whole strip, or one for the pclk registers alone, cost 5 to 40 ps
+of ``core_clk`` setup or left cells out of reach (run record, section Spare
+reach and the control strip).
+
+After routing, the tree stage's setup repair on placement parasitics can
+leave a path short at SS: in the layout with the region the release's
+address into bank 5's enable flop missed by 1.9 ps in the sign-off. A
+scripted setup ECO on the routed database (``wide/setup_eco.tcl``, between
+the trim and the fill) repairs setup at SS on extracted parasitics with a
+margin of 5 ps, the DAC lanes untouched, and routes the changes.
+
 Each channel keeps its address and enable registers, first mux level, word
 registers and the banks' clock gates beside its banks, each gate within a few
 um of its macro's ``clk`` pin, which now sits at the top corner of an 84 um
