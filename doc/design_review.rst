@@ -1123,8 +1123,8 @@ RTL, which all pass.
        the requirements, whose figures are for 256x64 banks (section Stated
        IR case of release 3.0).
      - The stated-case IR check on 3.0's final database at the window's cell
-       power, in ``make signoff``: "CHECK ir_drop PASS VDD 16.1 mV (2.30%),
-       VSS 18.3 mV (2.62%)" on run ``wide_1``.
+       power, in ``make signoff``: "CHECK ir_drop PASS VDD 17.2 mV (2.46%),
+       VSS 17.7 mV (2.53%)" on run ``wide_2`` (16.1 / 18.3 mV on ``wide_1``).
    * - V2
      - high
      - The macro power goal of 5.0 mW assumed a bank read every other cycle.
@@ -1142,7 +1142,8 @@ RTL, which all pass.
      - ``make wide-read-count``: 248 word reads and 98 table reads in the 520
        cycles, 4.160 mW, goal 4.36 mW. ``make wide-read-count-test`` fails the
        count on a broken case line. The sign-off's ``macro_power_mw`` goal
-       over the pulse train passes at 4.22 mW on run ``wide_1``.
+       over the pulse train passes at 4.22 mW on runs ``wide_1`` and
+       ``wide_2``.
    * - V3
      - high
      - The plan kept the model and the locked bench and let the commit's
@@ -1162,7 +1163,8 @@ RTL, which all pass.
      - The locked bench with 1.1's, 2.3's and 2.4's patches passes on 3.0's
        RTL (``make wide-bench``, 12 runs), and with 3.0's own case in the
        ``apb`` run on its RTL and on the synthesis and final netlists in the
-       sign-off's bench and gate-level checks of run ``wide_1``.
+       sign-off's bench and gate-level checks of runs ``wide_1`` and
+       ``wide_2``.
    * - V4
      - medium
      - The cells' share may grow by only 0.22 mW over 2.4's 20.18 mW, but
@@ -1175,10 +1177,13 @@ RTL, which all pass.
        read, and the merge path passes the channel mux only while a merge
        read is registered. The specification's area estimate counts these
        gates.
-     - The cell power goal (at most 20.4 mW) passes at 20.23 mW on run
-       ``wide_1``. The sign-off's groups read 2.68 mW of clock, 7.23 mW
-       sequential and 10.32 mW combinational power, against 2.79, 7.34 and
-       10.06 mW on 2.4's run ``gated_3``.
+     - The cell power goal (at most 20.4 mW) passed at 20.23 mW on run
+       ``wide_1``, whose write FIFO stood out of the pclk spares' reach, and
+       misses at 20.535 mW on run ``wide_2``, whose region holds the FIFO
+       and the commit registers in the control strip (listed as pending).
+       ``wide_2``'s groups read 2.86 mW of clock, 7.22 mW sequential and
+       10.46 mW combinational power, against 2.79, 7.34 and 10.06 mW on
+       2.4's run ``gated_3``.
    * - V5
      - low
      - The enable assertion had to catch a mutant like 2.4's survivor on bank
@@ -1192,7 +1197,7 @@ RTL, which all pass.
        added to bank 2 and bank 6's merge term dropped.
        ``make wide-enable-assert-test-bad`` fails without the assertion. The
        sign-off's mutants run without assertions, and its draw catches 25 of
-       30 on run ``wide_1``, under the bar, which is listed as pending
+       30 on runs ``wide_1`` and ``wide_2``, under the bar, which is listed as pending
        (verification, section Bench runs). ``signoff run --release`` is not
        yet run.
    * - V6

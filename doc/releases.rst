@@ -30,25 +30,29 @@ plays the other half of their words.
 
 Each bank takes the place of the two 2.4 banks whose pairs it holds, two to
 a column in 2.4's four columns, the bottom row at 21.6 um and the top edge
-at 189.84 um. The layout is run ``wide_1`` (commit 695353a, the layout of
-``wide_try`` byte for byte), whose sign-off with ``--record`` gave "SIGNOFF
-OPEN medaka_pgc-wide (not signed off): 27 passed; open: mutants". Over the
-pulse train it draws 24.45 mW, 4.22 mW in the macros (goal 4.36 mW, from
-the specification's count of 248 word and 98 table reads) and 20.23 mW in
-the cells (goal 20.4 mW), and the stated IR case with 3.0's mapping of
-256x128 banks reads 16.1 / 18.3 mV (2.30% and 2.62%).
+at 189.84 um. The layout is run ``wide_2`` (commit 259baf3), with an inclusive region
+that holds the write FIFO and the commit registers in the control strip
+and a setup ECO after routing. Its sign-off with ``--record`` gave "SIGNOFF
+FAIL medaka_pgc-wide (not signed off): 26 passed; failed: goals; open:
+mutants", and every own check passes. Over the pulse train it draws 24.76
+mW, 4.22 mW in the macros (goal 4.36 mW, from the specification's count of
+248 word and 98 table reads) and 20.54 mW in the cells, over their goal of
+20.4 mW, and the stated IR case with 3.0's mapping of 256x128 banks reads
+17.2 / 17.7 mV (2.46% and 2.53%).
 
-Two items are open. The design's own bench catches 25 of 30 mutants, under
-the bar of 26. The five survivors are explained in the verification
+Three items are open. The design's own bench catches 25 of 30 mutants,
+under the bar of 26. The five survivors are explained in the verification
 document, none can reach an output, and two of them are for the check's
 rule on unused reads, whose analysis stopped at its CPU limit, so the item
 is listed in ``signoff/pending`` with a reason that starts with "tool:".
-The spare check fails: the write port's merge register sits beside the
+The cells draw 0.135 mW over their goal. Without the region (run
+``wide_1``, 20.23 mW) the write port's merge register sits beside the
 channel muxes in channel A, the commit registers and the write FIFO's pclk
-side follow it, and 161 cells stand beyond 20 um of a pclk spare. Three
-layouts with a placement region in the control strip broke ``core_clk``
-timing and were not kept. The clean run of eight releases, ``signoff run
---release`` and 3.0's hand-off have not been run.
+side follow it, and 161 cells stood beyond 20 um of a pclk spare, which
+fails the spare check. With the region the commit path's wires grow by
+15 mm. Both items are listed in ``signoff/pending``. The clean run of
+eight releases and ``signoff run --release`` have not been run, and ``make
+wide-handoff`` passes with 2.4's 213 signal pins and supply pins.
 
 Release 2.4
 -----------
@@ -491,7 +495,7 @@ The README shows release 2.4's floorplan (``doc/images/floorplan_2_4.png``,
 
    Floorplan of release 3.0
 
-Release 3.0's floorplan (``make wide-floorplan-picture``, run ``wide_1``):
+Release 3.0's floorplan (``make wide-floorplan-picture``, run ``wide_2``):
 eight banks two to a column in 2.4's columns, with the macro clock gates at
 the banks' clock pins at their top corners. Its routed layout is
 ``doc/images/layout_3_0.png`` (``make wide-readme-picture``) and its

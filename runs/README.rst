@@ -340,7 +340,7 @@ area.
    * - ``wide_strip_1`` to ``wide_strip_3``
      - working tree after 695353a
      - three layouts of 3.0 with an inclusive placement region in the
-       control strip, none kept (``wide.rst``)
+       control strip, not kept (``wide.rst``)
      - -39.9, -4.7 and -24.5 at 800 ps (flow report)
      - not judged
      - not judged
@@ -367,6 +367,38 @@ area.
      - not routed here
      - not judged
      - as ``wide_1``
+   * - ``wide_strip_4``
+     - working tree after 695353a (committed in 259baf3)
+     - 3.0 with the FIFO and commit registers in a band of the control
+       strip and the setup ECO after routing, slack-only sign-off
+     - +0.2 at 800 ps (a sync input)
+     - 0
+     - +38.6 SS, +9.6 FF
+     - 0
+     - 0
+     - 24,744
+   * - ``wide_2`` (release 3.0, eight envelope banks)
+     - 259baf3
+     - ``wide_strip_4``'s layout rebuilt byte for byte, the whole sign-off
+       of ``medaka_pgc-wide`` with ``--record`` (failed ``goals`` on cell
+       power, 20.535 of 20.4 mW, mutants open), own checks all passing,
+       ``make wide-handoff``
+     - +0.2 at 800 ps (a sync input)
+     - 0
+     - +38.6 SS, +9.6 FF
+     - 0
+     - 0
+     - 24,744
+   * - ``playing_3``
+     - 259baf3
+     - release 3.0 (``wide_2``) over its pulse train and over the whole
+       run, no layout
+     - not timed
+     - not timed
+     - not timed
+     - not routed here
+     - not judged
+     - as ``wide_2``
 
 Sizing
 ======
@@ -407,5 +439,5 @@ Records
 - ``gated.rst``: release 2.4, gated macro clocks: 2.2 on both power bases, the grid attempts with the drop by layer, the recovery candidates and their gains, the sync-input trim, the enable paths, the tree, the mutants and the extra sync case, power and IR by group, the comparison with 2.2 and the per-lane table
 - ``release_2_4_signoff.txt``: the lines of the first clean run of release 2.4, ``release_2_4`` (``make signoff`` stopped before it finished, ``signoff run --release`` failing on ``mutants``, ``make handoff``)
 - ``release_2_4b_signoff.txt``: the verdict lines of release 2.4 (run ``release_2_4b``: one ``make signoff`` of all seven releases, ``signoff run --release``, ``make handoff``)
-- ``playing.rst``: every release on the playing basis (run ``playing_1``): the derived windows, power by group, and the stated IR case on both bases, with release 3.0 in run ``playing_2``
-- ``wide.rst``: release 3.0, eight envelope banks: the runs, the sign-off of ``wide_1`` against 2.4, the mutants and the word registers, and the spare reach with the three strip-region layouts
+- ``playing.rst``: every release on the playing basis (run ``playing_1``): the derived windows, power by group, and the stated IR case on both bases, with release 3.0 in run ``playing_3``
+- ``wide.rst``: release 3.0, eight envelope banks: the runs, the sign-offs of ``wide_1`` and ``wide_2`` against 2.4, the mutants and the word registers, the spare reach with the four strip-region layouts, and the setup ECO

@@ -189,15 +189,15 @@ case's macro figures are the requirements', not the model's.
 Release 3.0
 -----------
 
-Run ``playing_2``: ``make playing-3_0`` and ``make playing-3_0_whole`` (4
-sign-off jobs) in the working checkout at commit 695353a, on the final
-layout of run ``wide_1``, whose DEF is that of run ``wide_try``. 3.0 is
-measured over its pulse train by its own configuration and over the whole
-run by ``signoff/medaka_pgc_wide_whole.toml``, and its stated case takes
-3.0's mapping of 256x128 banks (specification, section Stated IR case of
-release 3.0). The table is ``playing/playing_table.py --keys 3_0
-3_0_whole``. The table above keeps run ``playing_1``, whose whole-run basis
-came from the clean run ``release_2_4b``.
+Run ``playing_3``: ``make playing-3_0`` and ``make playing-3_0_whole`` (4
+sign-off jobs) in the working checkout at commit 259baf3, on the final
+layout of run ``wide_2``, which is release 3.0's. 3.0 is measured over its
+pulse train by its own configuration and over the whole run by
+``signoff/medaka_pgc_wide_whole.toml``, and its stated case takes 3.0's
+mapping of 256x128 banks (specification, section Stated IR case of release
+3.0). The table is ``playing/playing_table.py --keys 3_0 3_0_whole``. The
+table above keeps run ``playing_1``, whose whole-run basis came from the
+clean run ``release_2_4b``.
 
 .. list-table::
    :header-rows: 1
@@ -209,11 +209,14 @@ came from the clean run ``release_2_4b``.
      - stated case VSS, whole run / playing (mV)
      - while playing
    * - 3.0
-     - 5.19 / 20.23
+     - 5.35 / 20.53
      - 4.22
-     - 11.6 / 16.1
-     - 13.9 / 18.3
-     - within 3% (2.62%)
+     - 11.7 / 17.2
+     - 13.9 / 17.7
+     - within 3% (2.53%)
 
-3.0 draws 24.45 mW while playing (4.22 mW in the macros) and 6.88 mW over
-the whole run (1.69 mW in the macros), with 0.90% and 0.70% sign-off IR.
+3.0 draws 24.76 mW while playing (4.22 mW in the macros) and 7.04 mW over
+the whole run (1.69 mW in the macros), with 0.85% and 0.68% sign-off IR.
+An earlier run, ``playing_2`` at commit 695353a, measured run ``wide_1``'s
+layout, whose write FIFO stood out of the pclk spares' reach: 5.19 / 20.23
+mW of cells, 11.6 / 16.1 mV on VDD and 13.9 / 18.3 mV on VSS.
