@@ -5,22 +5,22 @@ pulse descriptors and complex envelopes over APB, and the channel sequencer fire
 descriptor for an absolute start time. At that time the channel plays the envelope under a
 CORDIC carrier into its I/Q DAC pair, two complex samples per core cycle, as 14-bit
 double-data-rate lanes with a forwarded clock per group. The block is flat, in ASAP7, with
-sixteen envelope banks and two pulse-table macros. Releases 1.0 and 1.1 run at 1.0 GHz on
-the requirements' outline, 2.0 on a 13.5% smaller one, and 2.1 to 2.4 at 1.25 GHz on 2.0's.
+sixteen envelope banks and two pulse-table macros (eight 256x128 banks from 3.0 on). Releases
+1.0 and 1.1 run at 1.0 GHz on the requirements' outline, 2.0 on a 13.5% smaller one, and 2.1
+to 3.0 at 1.25 GHz on 2.0's.
 
 ![Floorplan of release 2.4](doc/images/floorplan_2_4.png)
 
-Release 2.4's floorplan, drawn by `make gated-floorplan-picture` from the final DEF of run
-`release_2_4b`. The banks stand in four columns with the pulse tables under the west two, and
-each macro's clock gate (green) sits at its clock pin. APB, the FIFO, the time base, the
-fire unit and the queues fill the west strip, the envelope reader and mixer channel B, the
-carrier the south-east, and the output stage and the two DDR fences the east edge at the DAC
-pins. Routed pictures and congestion maps of every release are listed in `doc/releases.rst`.
+Release 2.4's floorplan (`make gated-floorplan-picture`, run `release_2_4b`): four bank
+columns over the pulse tables, each macro's clock gate (green) at its clock pin, the control
+logic in the west strip and the output stage and DDR fences at the DAC pins on the east edge.
+3.0's floorplan and every routed picture are listed in `doc/releases.rst`.
 
 ## Status
 
 | release | what it is | commit | clean run | verdict | open items |
 |---|---|---|---|---|---|
+| 3.0 | 2.4 with eight 256x128 envelope banks and read-modify-write commits | 259baf3 | none yet (run `wide_2` in the working checkout) | SIGNOFF OPEN: mutants 25 of 30, cells 20.535 of 20.4 mW | mutants, cell power, clean run, `--release` |
 | 2.4 | 2.3's function with a clock gate on every macro and a new grid, laid out afresh | 58e1d43 | `release_2_4b` | SIGNOFF PASS, `--release` PASS | release gate under the 1% rule, review row U2 |
 | 2.3 | CONTROL bit 1 (`late_mute`) as a metal-only ECO on 2.2 | 3b1813d | `release_2_3`, repeated in `release_2_4b` | SIGNOFF PASS, `--release` PASS | stated IR case missed while playing |
 | 2.2 | 2.1 with 45 spare islands and decap | 3fae4a8 | `release_2_2`, repeated in `release_2_4b` | SIGNOFF PASS, `--release` PASS | stated IR case missed while playing |
@@ -29,18 +29,23 @@ pins. Routed pictures and congestion maps of every release are listed in `doc/re
 | 1.1 | channel mute as a functional ECO on 1.0 | 1500f3b | `release_1_1`, repeated in `release_2_4b` | SIGNOFF PASS, `--release` PASS | none |
 | 1.0 | the channel at 1.0 GHz | bdd0804 | `release_1_0`, repeated in `release_2_4b` | SIGNOFF PASS, `--release` PASS | none |
 
-Every release is signed off. From a clean checkout of commit 58e1d43 with an empty build
-folder and the lock beside it (run `release_2_4b`), one `make signoff` rebuilt all seven
-layouts and gave SIGNOFF PASS for all seven with every own check passing. The final DEFs of
-1.0 to 2.3 are byte for byte those of run `release_2_3`, and 2.4's is that of run `gated_3`.
-In the same checkout `signoff run --release` on 2.4 gives SIGNOFF PASS, its mutants caught at
-26 of 30 and 18 of 20 by the design's own bench, and `make handoff` builds all seven
-releases' views, 2.4's signal pins equal to 2.2's. The lines are in
-`runs/release_2_4b_signoff.txt`, and each release's record is in `doc/releases.rst`. The
-`--release` verdicts of 1.0 to 2.3 are from their own clean runs.
+Releases 1.0 to 2.4 are signed off, and 3.0 is open. From a clean checkout of commit 58e1d43
+with an empty build folder and the lock beside it (run `release_2_4b`), one `make signoff`
+gave SIGNOFF PASS for all seven with every own check passing, the DEFs of 1.0 to 2.3 byte for
+byte those of run `release_2_3` and 2.4's that of `gated_3`. There `--release` on 2.4 passes
+(mutants 26 of 30 and 18 of 20), and `make handoff` builds every view
+(`runs/release_2_4b_signoff.txt`). Each release's record is in `doc/releases.rst`.
 
 Open and noted:
 
+- Release 3.0 (run `wide_2`, record `runs/wide.rst`) passes 26 of the sign-off's checks and
+  every own check, and two items are open in `signoff/pending`. The design's own bench catches
+  25 of 30 mutants (bar 85%). The five survivors are explained in `doc/verification.rst`, no
+  output can see them, and two are for the check's rule on unused reads, whose analysis stops
+  at its CPU limit, so that row starts with "tool:". The cells draw 20.535 mW over the pulse
+  train against their goal of 20.4 mW, because the region that keeps the write FIFO within
+  reach of the pclk spares lengthens the commit path. `make wide-handoff` passes, with 2.4's
+  213 signal pins. The clean run of eight releases and `--release` were not run.
 - Releases 2.1, 2.2 and 2.3 miss the stated IR case while playing at 1.25 GHz (23.6 to 23.7
   mV on VDD, 26.5 to 29.2 mV on VSS, against 21 mV). This is a known issue found after their
   release, by run `playing_1`. Their signed-off figures stand on the whole-run basis, and
@@ -54,32 +59,33 @@ Open and noted:
 ## Targets
 
 Each column's figures are from the sign-off of the run that its head names, for mode `func`
-(1.0 ns for 1.0 to 2.0, 0.8 ns for 2.1 to 2.4). The playing rows are from run `playing_1`
-(`make playing`, `runs/playing.rst`), and the clean run `release_2_4b` rebuilt every final DEF of
-these runs byte for byte. The runs' commits are bdd0804 (`release_1_0`), 1500f3b (`release_1_1`),
+(1.0 ns for 1.0 to 2.0, 0.8 ns for 2.1 to 3.0). The playing rows are from run `playing_1`
+(3.0: `playing_3`; `make playing`, `runs/playing.rst`), and the clean run `release_2_4b` rebuilt
+the final DEFs of 1.0 to 2.4 byte for byte. The runs' commits are bdd0804 (`release_1_0`), 1500f3b (`release_1_1`),
 9cb9753 (`release_2_0`), 32efe91 (`fast_2`), 55d5452 (`spares_1`), f6c69d8 (`metal_2`),
-742e603 (`gated_3`) and 736b418 (`playing_1`). 2.4's whole-run power and stated case are from
-`playing_1` too, since 2.4 is signed off over the pulse train. The whole record, with `func_base` and FF figures, is in
+742e603 (`gated_3`), 736b418 (`playing_1`) and 259baf3 (`wide_2`, `playing_3`). The whole-run
+power and stated case of 2.4 and 3.0 are from their playing runs, since both are signed off
+over the pulse train. The whole record, with `func_base` and FF figures, is in
 `doc/releases.rst`.
 
-| target | limit | 1.0 `release_1_0` | 1.1 `release_1_1` | 2.0 `release_2_0` | 2.1 `fast_2` | 2.2 `spares_1` | 2.3 `metal_2` | 2.4 `gated_3` |
-|---|---|---|---|---|---|---|---|---|
-| die area | 30,228 um2 (1.x), 26,200 um2 (2.x) | 30,228 um2 | 30,228 um2 | 26,151 um2 | 26,151 um2 | 26,151 um2 | 26,151 um2 | 26,151 um2 |
-| `core_clk` setup, SS | met | +30.6 ps | +30.5 ps | +30.2 ps | +4.1 ps | +3.2 ps | +3.2 ps | +14.5 ps |
-| hold, SS / FF | met | +42.0 / +11.8 ps | +40.6 / +11.7 ps | +39.2 / +10.6 ps | +32.8 / +10.2 ps | +27.5 / +10.5 ps | +27.5 / +10.5 ps | +36.6 / +8.5 ps |
-| DAC window at SS, setup / hold | met at SS, TT and FF | +1.5 / +1.7 ps | as 1.0 | +1.64 / +1.41 ps | +1.83 / +1.64 ps | +1.64 / +1.55 ps | +1.64 / +1.55 ps | +1.81 / +1.57 ps |
-| forwarded-clock duty | 47 to 53% | 50.4 to 51.2% | 50.4 to 51.2% | 50.2 to 51.5% | 50.3 to 51.6% | 50.4 to 51.4% | 50.4 to 51.4% | 50.5 to 51.6% |
-| skew / insertion, every sink | 80 / 350 ps | 66 / 239 ps | 66 / 239 ps | 58.5 / 238.8 ps | 44.9 / 242.7 ps | 45.6 / 247.8 ps | 45.6 / 247.8 ps | 44.7 / 261.5 ps |
-| samples per cycle, envelope latency | at least 2.0, at most 9 cycles | 2.00, 8 | 2.00, 8 | 2.00, 8 | 2.00, 8 | 2.00, 8 | 2.00, 8 | 2.00, 8 |
-| SLVT share | at most 32% | 11.6% | 11.5% | 9.4% | 18.2% | 18.0% | 18.0% | 20.5% |
-| cell power, whole run / playing (`playing_1`) | none | 4.56 / 15.43 mW | 4.57 / 15.44 mW | 4.63 / 15.59 mW | 5.52 / 20.63 mW | 5.84 / 21.00 mW | 5.84 / 21.00 mW | 5.33 / 20.18 mW |
-| static IR drop, sign-off | 3% per rail | 0.83% | 0.83% | 0.85% | 1.07% | 0.97% | 0.97% | 0.89% (pulse train) |
-| stated IR case, whole run, VDD / VSS | 21 mV (3%) | 12.5 / 13.0 mV | 12.5 / 13.0 mV | 13.1 / 16.4 mV | 16.1 / 19.0 mV | 16.3 / 19.2 mV | 16.3 / 19.2 mV | 10.4 / 13.3 mV |
-| stated IR case, playing, VDD / VSS (`playing_1`) | 21 mV (3%) | 17.7 / 20.0 mV | 17.8 / 20.0 mV | 18.3 / 20.7 mV | **23.6 / 26.5 mV, missed** | **23.7 / 29.2 mV, missed** | **23.7 / 29.2 mV, missed** | 15.1 / 17.4 mV |
-| coverage, lines / branches | 90% | 99.8 / 98.8% | 99.8 / 98.8% | 99.8 / 98.8% | 99.8 / 98.8% | 99.8 / 98.8% | 99.8 / 98.8% | 99.8 / 98.8% |
-| mutants, all / control | 26 of 30, 14 of 20 | 26, 18 | 26, 18 | 26, 18 | 26, 18 | 26, 18 | 26, 18 | 26, 18 (own bench, `release_2_4b`) |
-| cells, synthesized / placed | about 50,000 placed estimated | 25,166 / 31,529 | 25,182 / 31,688 | 25,182 / 31,450 | 27,446 / 34,666 | 27,446 / 35,499 (48,597 with decap) | as 2.2 | 26,870 / 34,752 (47,780 with decap) |
-| routing | signals M1 to M7 | 0 violations | 0 violations | 0 violations | 0 violations | 0 violations | 0 violations | 0 violations |
+| target | limit | 1.0 `release_1_0` | 1.1 `release_1_1` | 2.0 `release_2_0` | 2.1 `fast_2` | 2.2 `spares_1` | 2.3 `metal_2` | 2.4 `gated_3` | 3.0 `wide_2` |
+|---|---|---|---|---|---|---|---|---|---|
+| die area | 30,228 um2 (1.x), 26,200 um2 (2.x) | 30,228 um2 | 30,228 um2 | 26,151 um2 | 26,151 um2 | 26,151 um2 | 26,151 um2 | 26,151 um2 | 26,151 um2 |
+| `core_clk` setup, SS | met | +30.6 ps | +30.5 ps | +30.2 ps | +4.1 ps | +3.2 ps | +3.2 ps | +14.5 ps | +0.2 ps |
+| hold, SS / FF | met | +42.0 / +11.8 ps | +40.6 / +11.7 ps | +39.2 / +10.6 ps | +32.8 / +10.2 ps | +27.5 / +10.5 ps | +27.5 / +10.5 ps | +36.6 / +8.5 ps | +38.6 / +9.6 ps |
+| DAC window at SS, setup / hold | met at SS, TT and FF | +1.5 / +1.7 ps | as 1.0 | +1.64 / +1.41 ps | +1.83 / +1.64 ps | +1.64 / +1.55 ps | +1.64 / +1.55 ps | +1.81 / +1.57 ps | +1.65 / +1.32 ps |
+| forwarded-clock duty | 47 to 53% | 50.4 to 51.2% | 50.4 to 51.2% | 50.2 to 51.5% | 50.3 to 51.6% | 50.4 to 51.4% | 50.4 to 51.4% | 50.5 to 51.6% | 50.4 to 52.5% |
+| skew / insertion, every sink | 80 / 350 ps | 66 / 239 ps | 66 / 239 ps | 58.5 / 238.8 ps | 44.9 / 242.7 ps | 45.6 / 247.8 ps | 45.6 / 247.8 ps | 44.7 / 261.5 ps | 63.7 / 274.6 ps |
+| samples per cycle, envelope latency | at least 2.0, at most 9 cycles | 2.00, 8 | 2.00, 8 | 2.00, 8 | 2.00, 8 | 2.00, 8 | 2.00, 8 | 2.00, 8 | 2.00, 8 |
+| SLVT share | at most 32% | 11.6% | 11.5% | 9.4% | 18.2% | 18.0% | 18.0% | 20.5% | 21.5% |
+| cell power, whole run / playing (`playing_1`) | none | 4.56 / 15.43 mW | 4.57 / 15.44 mW | 4.63 / 15.59 mW | 5.52 / 20.63 mW | 5.84 / 21.00 mW | 5.84 / 21.00 mW | 5.33 / 20.18 mW | 5.35 / **20.53 mW, goal 20.4 missed** |
+| static IR drop, sign-off | 3% per rail | 0.83% | 0.83% | 0.85% | 1.07% | 0.97% | 0.97% | 0.89% (pulse train) | 0.85% (pulse train) |
+| stated IR case, whole run, VDD / VSS | 21 mV (3%) | 12.5 / 13.0 mV | 12.5 / 13.0 mV | 13.1 / 16.4 mV | 16.1 / 19.0 mV | 16.3 / 19.2 mV | 16.3 / 19.2 mV | 10.4 / 13.3 mV | 11.7 / 13.9 mV (3.0 mapping) |
+| stated IR case, playing, VDD / VSS (`playing_1`) | 21 mV (3%) | 17.7 / 20.0 mV | 17.8 / 20.0 mV | 18.3 / 20.7 mV | **23.6 / 26.5 mV, missed** | **23.7 / 29.2 mV, missed** | **23.7 / 29.2 mV, missed** | 15.1 / 17.4 mV | 17.2 / 17.7 mV (3.0 mapping) |
+| coverage, lines / branches | 90% | 99.8 / 98.8% | 99.8 / 98.8% | 99.8 / 98.8% | 99.8 / 98.8% | 99.8 / 98.8% | 99.8 / 98.8% | 99.8 / 98.8% | 99.8 / 98.8% |
+| mutants, all / control | 26 of 30, 14 of 20 | 26, 18 | 26, 18 | 26, 18 | 26, 18 | 26, 18 | 26, 18 | 26, 18 (own bench, `release_2_4b`) | **25**, 18 (own bench, `wide_2`, open) |
+| cells, synthesized / placed | about 50,000 placed estimated | 25,166 / 31,529 | 25,182 / 31,688 | 25,182 / 31,450 | 27,446 / 34,666 | 27,446 / 35,499 (48,597 with decap) | as 2.2 | 26,870 / 34,752 (47,780 with decap) | 27,323 / 35,482 (46,630 with decap) |
+| routing | signals M1 to M7 | 0 violations | 0 violations | 0 violations | 0 violations | 0 violations | 0 violations | 0 violations | 0 violations |
 
 ## Build and test
 
@@ -88,19 +94,17 @@ named in `tools/README.rst` (synthesis, layout, simulation and equivalence, with
 versions and the step each one runs), Verilator, KLayout and the `signoff` command, which is
 the project's sign-off.
 
-- `bash .ci/run` is the test command: the CI checks, in three groups side by side. 2.4's group (8
-  threads) runs its model self-test and its bench with coverage and mutants, while its bench
-  patch is not locked. 1.0's group (6 threads) runs the model self-test, the bench with
-  coverage and mutants and the bench at queue depths 5, 6 and 7. The third group (2 threads)
-  runs the flows of 1.0 and 2.4 through global placement with their floorplan, scan and spare
-  checks, the equivalence of each placed netlist and each early sign-off, and then 1.1's
-  bench. The steps of 2.0 to 2.3 gave way: 2.4's flow runs the floorplan, spare and stage
-  scripts of 2.0 to 2.2, 2.3 places nothing of its own, and their benches are made of the
-  bench patches that 2.4's bench applies (1.1's, 2.1's and 2.3's). Alone on a clean clone with
-  an empty HOME it passed 13 steps in 14m25s on commit 06168be (21m48s on commit e11dcff,
-  where five groups at fewer threads left 2.4's bench build waiting).
+- `bash .ci/run` is the test command: the CI checks, in three groups side by side. 3.0's group
+  (8 threads) runs its model self-test, its case check, its enable assertion test and its
+  bench with coverage and mutants, while its bench patch is not locked. 1.0's group (6
+  threads) runs the model self-test, the bench with coverage and mutants and the queue depth
+  check. The third (2 threads) runs the flows of 1.0 and 3.0 through global placement with
+  their floorplan, scan and spare checks, each placed netlist's equivalence and early
+  sign-off, and 1.1's bench. The steps of 2.0 to 2.4 gave way: 3.0's flow runs their stage
+  scripts, and 3.0's bench applies their bench patches, 2.4's now locked. Alone
+  on a clean clone with an empty HOME it passed 15 steps in 13m33s on commit 323cf89.
 - `make` builds every release's layout from the committed files into `build/`, and `make
-  signoff` signs all seven off with the project's own checks (`checks/README.rst`).
+  signoff` signs all eight off with the project's own checks (`checks/README.rst`).
 - `make handoff` builds the hand-off views of every release, and `make playing` measures
   every release over its pulse train.
 - The other targets are listed in `doc/releases.rst`, section Make targets.
