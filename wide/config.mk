@@ -27,3 +27,12 @@ WIDE_TRIM_HOLD_MARGIN = $(GATED_TRIM_HOLD_MARGIN)
 # of 10 ps at the tree stage left one bank enable path 1.9 ps short after
 # routing.
 WIDE_SETUP_ECO_MARGIN = 5
+
+# Threshold-voltage recovery after the setup ECO
+# The setup slack at SS that every path through a moved cell keeps (ps):
+# twice the tree stage's margin of 10 ps, plus the 5.3 ps by which the
+# sign-off read the worst core_clk path below the flow on run wide_2's
+# database. And the share of the kit's 320 ps slew limit that a moved
+# cell's output may reach (percent).
+WIDE_VT_RECOVERY_MARGIN = 25
+WIDE_VT_RECOVERY_SLEW = 50

@@ -20,6 +20,8 @@ WIDE_COMMON := $(GATED_COMMON) wide/config.mk
 WIDE_PRE_trim := fast/trim_hold.tcl
 WIDE_STAGE_ENV_trim = HOLD_MARGIN=$(WIDE_TRIM_HOLD_MARGIN)
 WIDE_STAGE_ENV_setup_eco = WIDE_SETUP_ECO_MARGIN=$(WIDE_SETUP_ECO_MARGIN)
+WIDE_STAGE_ENV_vt_recovery = WIDE_VT_RECOVERY_MARGIN=$(WIDE_VT_RECOVERY_MARGIN) \
+  WIDE_VT_RECOVERY_SLEW=$(WIDE_VT_RECOVERY_SLEW)
 
 define wide_stage
 $(W)/$(1)/inputs.sha256: $(3) $(2) $(4) $(WIDE_COMMON) FORCE
@@ -59,7 +61,8 @@ $(W)/decap/regions.tsv: $(W)/floorplan/$(DESIGN).odb spares/decap_regions.py wid
 
 # Inputs of the release's layout
 WIDE_LAYOUT_INPUTS := wide/config.mk wide/layout.mk wide/rtl.patch wide/floorplan.tcl wide/gates.tcl \
-  wide/region_plan.py wide/with_regions.py wide/enable_paths.tcl wide/setup_eco.tcl wide/final.tcl \
+  wide/region_plan.py wide/with_regions.py wide/enable_paths.tcl wide/setup_eco.tcl wide/vt_recovery.tcl \
+  wide/final.tcl \
   $(WIDE_PDN_SCRIPT)
 
 $(eval $(call wide_stage,floorplan,wide/floorplan.tcl,$(WIDE_SYNTH),$(COMPACT_PIN_TABLE)))
@@ -75,7 +78,8 @@ $(eval $(call wide_closure_stage,route,spares/route.tcl,$(W)/decap/$(DESIGN).odb
 $(eval $(call wide_closure_stage,eco,flow/eco.tcl,$(W)/route/$(DESIGN).odb,))
 $(eval $(call wide_closure_stage,trim,fast/trim.tcl,$(W)/eco/$(DESIGN).odb,fast/trim_hold.tcl))
 $(eval $(call wide_closure_stage,setup_eco,wide/setup_eco.tcl,$(W)/trim/$(DESIGN).odb,))
-$(eval $(call wide_closure_stage,final,wide/final.tcl,$(W)/setup_eco/$(DESIGN).odb,))
+$(eval $(call wide_closure_stage,vt_recovery,wide/vt_recovery.tcl,$(W)/setup_eco/$(DESIGN).odb,))
+$(eval $(call wide_closure_stage,final,wide/final.tcl,$(W)/vt_recovery/$(DESIGN).odb,))
 
 wide-floorplan: $(W)/floorplan/$(DESIGN).odb
 wide-global-place: $(W)/global_place/$(DESIGN).odb
