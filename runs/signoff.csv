@@ -115,7 +115,7 @@ medaka_pgc-spares,wire_length_um,283666
 medaka_pgc-wide,bench_envelope_latency_cycles,8
 medaka_pgc-wide,bench_samples_per_cycle,2
 medaka_pgc-wide,cell_area_um2,5748.33
-medaka_pgc-wide,cell_power_mw,20.5348
+medaka_pgc-wide,cell_power_mw,20.3142
 medaka_pgc-wide,core_area_um2,24744.3
 medaka_pgc-wide,die_area_um2,26151.4
 medaka_pgc-wide,excepted_endpoints,2650
@@ -124,7 +124,7 @@ medaka_pgc-wide,hold_slack_ns,0.001322
 medaka_pgc-wide,max_delays_ns,0.8
 medaka_pgc-wide,multicycles,-1
 medaka_pgc-wide,period_ns,0.8
-medaka_pgc-wide,power_mw,24.756
+medaka_pgc-wide,power_mw,24.5354
 medaka_pgc-wide,setup_slack_ns,0.000204
 medaka_pgc-wide,synth_cells,27323
 medaka_pgc-wide,timed_endpoints,63850
