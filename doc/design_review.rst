@@ -1123,8 +1123,9 @@ RTL, which all pass.
        the requirements, whose figures are for 256x64 banks (section Stated
        IR case of release 3.0).
      - The stated-case IR check on 3.0's final database at the window's cell
-       power, in ``make signoff``: "CHECK ir_drop PASS VDD 17.2 mV (2.46%),
-       VSS 17.7 mV (2.53%)" on run ``wide_2`` (16.1 / 18.3 mV on ``wide_1``).
+       power, in ``make signoff``: "CHECK ir_drop PASS VDD 17.1 mV (2.45%,
+       6 sites), VSS 17.6 mV (2.52%, 6 sites)" on run ``wide_3`` (17.2 /
+       17.7 mV on ``wide_2``, 16.1 / 18.3 mV on ``wide_1``).
    * - V2
      - high
      - The macro power goal of 5.0 mW assumed a bank read every other cycle.
@@ -1142,8 +1143,8 @@ RTL, which all pass.
      - ``make wide-read-count``: 248 word reads and 98 table reads in the 520
        cycles, 4.160 mW, goal 4.36 mW. ``make wide-read-count-test`` fails the
        count on a broken case line. The sign-off's ``macro_power_mw`` goal
-       over the pulse train passes at 4.22 mW on runs ``wide_1`` and
-       ``wide_2``.
+       over the pulse train passes at 4.22 mW on runs ``wide_1``,
+       ``wide_2`` and ``wide_3``.
    * - V3
      - high
      - The plan kept the model and the locked bench and let the commit's
@@ -1163,8 +1164,8 @@ RTL, which all pass.
      - The locked bench with 1.1's, 2.3's and 2.4's patches passes on 3.0's
        RTL (``make wide-bench``, 12 runs), and with 3.0's own case in the
        ``apb`` run on its RTL and on the synthesis and final netlists in the
-       sign-off's bench and gate-level checks of runs ``wide_1`` and
-       ``wide_2``.
+       sign-off's bench and gate-level checks of runs ``wide_1``,
+       ``wide_2`` and ``wide_3``.
    * - V4
      - medium
      - The cells' share may grow by only 0.22 mW over 2.4's 20.18 mW, but
@@ -1179,11 +1180,16 @@ RTL, which all pass.
        gates.
      - The cell power goal (at most 20.4 mW) passed at 20.23 mW on run
        ``wide_1``, whose write FIFO stood out of the pclk spares' reach, and
-       misses at 20.535 mW on run ``wide_2``, whose region holds the FIFO
-       and the commit registers in the control strip (listed as pending).
-       ``wide_2``'s groups read 2.86 mW of clock, 7.22 mW sequential and
-       10.46 mW combinational power, against 2.79, 7.34 and 10.06 mW on
-       2.4's run ``gated_3``.
+       missed at 20.535 mW on run ``wide_2``, whose region holds the FIFO
+       and the commit registers in the control strip. ``wide_2``'s groups
+       read 2.86 mW of clock, 7.22 mW sequential and 10.46 mW combinational
+       power, against 2.79, 7.34 and 10.06 mW on 2.4's run ``gated_3``. The
+       threshold-voltage recovery after the setup ECO
+       (``wide/vt_recovery.tcl``) moves 3,385 combinational SLVT cells with
+       25 ps of setup slack to spare to their RVT or LVT twins on the same
+       wires: run ``wide_3`` meets the goal at 20.314 mW (combinational
+       10.24 mW), with the sign-off's slack unchanged at SS and SLVT at
+       12.0% of the cells.
    * - V5
      - low
      - The enable assertion had to catch a mutant like 2.4's survivor on bank
@@ -1197,7 +1203,7 @@ RTL, which all pass.
        added to bank 2 and bank 6's merge term dropped.
        ``make wide-enable-assert-test-bad`` fails without the assertion. The
        sign-off's mutants run without assertions, and its draw catches 25 of
-       30 on runs ``wide_1`` and ``wide_2``, under the bar, which is listed as pending
+       30 on runs ``wide_1``, ``wide_2`` and ``wide_3``, under the bar, which is listed as pending
        (verification, section Bench runs). ``signoff run --release`` is not
        yet run.
    * - V6

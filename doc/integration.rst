@@ -363,23 +363,23 @@ for the chip:
   ``fakeram7_128x64`` table macros, ten in all, each with its own clock
   gate. The capacity (8,192 samples) and the macro area are 2.4's.
 * Power. Over the pulse train at TT and 1.25 GHz the block draws
-  24.76 mW, of which 4.22 mW in the macros and
-  20.54 mW in the cells (2.4: 27.06, 6.87 and 20.18 mW). The cells' share is
-  0.135 mW over the release's goal of 20.4 mW, an open item. A read
+  24.54 mW, of which 4.22 mW in the macros and
+  20.31 mW in the cells (2.4: 27.06, 6.87 and 20.18 mW), within the
+  release's goal of 20.4 mW for the cells. A read
   fetches two pairs, so a long pulse reads a bank every other cycle, and the
   eight macros that go save 1.03 mW of leakage. Over the whole workload run,
-  mostly the idle channel loading its memories, it draws 7.04 mW
-  (1.69 mW in the macros, 5.35 mW in the cells; 2.4: 8.18 mW).
+  mostly the idle channel loading its memories, it draws 6.98 mW
+  (1.69 mW in the macros, 5.29 mW in the cells; 2.4: 8.18 mW).
   Every figure is an estimate on the kit's macro model, which charges a read,
-  a write and an idle edge alike (runs ``wide_2`` and ``playing_3``).
+  a write and an idle edge alike (runs ``wide_3`` and ``playing_4``).
 * IR drop. The requirements give the stated case for 256x64 banks, so 3.0
   maps it as a departure: each 256x128 bank counts as two 256x64 banks, so
   the bank being read draws 2 x 2.5 mW, because a read fetches all 128 bits,
   each idle bank 0.6 mW and each table macro 1.5 mW, all times 1.25 at
   1.25 GHz (15.25 mW, 2.75 mW more than 2.4's case). At the pulse train's
-  cell power this reads 17.2 mV on VDD and 17.7 mV on VSS at the 50 um bump
-  grid (2.46% and 2.53%), so the chip's share under 21 mV is 3.8 mV on VDD
-  and 3.3 mV on VSS for a playing channel (2.4: 5.9 and 3.6 mV).
+  cell power this reads 17.1 mV on VDD and 17.6 mV on VSS at the 50 um bump
+  grid (2.45% and 2.52%), so the chip's share under 21 mV is 3.9 mV on VDD
+  and 3.4 mV on VSS for a playing channel (2.4: 5.9 and 3.6 mV).
 * Scan chains. Chain 0 has 260 flops and the seven core chains 1,029 each,
   against 2.4's 260 and 992 or 993: the 128 extra word flops and the 128
   of the merge register come in with a few control flops, and eight bank
@@ -453,12 +453,12 @@ scales them.
      - 10.4 / 15.1
      - 13.3 / 17.4
      - within 3% (2.48%)
-   * - 3.0 (run ``playing_3``)
-     - 5.35 / 20.53
+   * - 3.0 (run ``playing_4``)
+     - 5.29 / 20.31
      - 4.22
-     - 11.7 / 17.2
-     - 13.9 / 17.7
-     - within 3% (2.53%)
+     - 11.7 / 17.1
+     - 13.8 / 17.6
+     - within 3% (2.52%)
 
 Releases 2.1, 2.2 and 2.3 miss the stated case while playing. This is a
 known issue, found after their release: at 1.25 GHz their cells draw about

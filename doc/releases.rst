@@ -30,29 +30,35 @@ plays the other half of their words.
 
 Each bank takes the place of the two 2.4 banks whose pairs it holds, two to
 a column in 2.4's four columns, the bottom row at 21.6 um and the top edge
-at 189.84 um. The layout is run ``wide_2`` (commit 259baf3), with an inclusive region
-that holds the write FIFO and the commit registers in the control strip
-and a setup ECO after routing. Its sign-off with ``--record`` gave "SIGNOFF
-FAIL medaka_pgc-wide (not signed off): 26 passed; failed: goals; open:
-mutants", and every own check passes. Over the pulse train it draws 24.76
-mW, 4.22 mW in the macros (goal 4.36 mW, from the specification's count of
-248 word and 98 table reads) and 20.54 mW in the cells, over their goal of
-20.4 mW, and the stated IR case with 3.0's mapping of 256x128 banks reads
-17.2 / 17.7 mV (2.46% and 2.53%).
+at 189.84 um. The layout is run ``wide_3`` (commit 3c666b5, layout inputs
+at bfb38f1), with an inclusive region that holds the write FIFO and the
+commit registers in the control strip, a setup ECO after routing and a
+threshold-voltage recovery after it, which moves 3,385 combinational SLVT
+cells with 25 ps of setup slack to spare to their RVT or LVT twins on the
+same wires. Its sign-off with ``--record`` gave "SIGNOFF FAIL
+medaka_pgc-wide (not signed off): 26 passed; failed: goals; open:
+mutants", the goal that failed being the stale pending row of the cell
+power, which was then removed, and every own check passes. Over the pulse
+train it draws 24.54 mW, 4.22 mW in the macros (goal 4.36 mW, from the
+specification's count of 248 word and 98 table reads) and 20.31 mW in the
+cells (goal 20.4 mW), and the stated IR case with 3.0's mapping of 256x128
+banks reads 17.1 / 17.6 mV (2.45% and 2.52%).
 
-Three items are open. The design's own bench catches 25 of 30 mutants,
-under the bar of 26. The five survivors are explained in the verification
+The cell power took two steps. Without the region (run ``wide_1``, 20.23
+mW) the write port's merge register sits beside the channel muxes in
+channel A, the commit registers and the write FIFO's pclk side follow it,
+and 161 cells stood beyond 20 um of a pclk spare, which fails the spare
+check. With the region (run ``wide_2``) the cells drew 20.535 mW, most of
+the rise in the clock tree and the repair buffers, and the recovery takes
+0.22 mW off the same placement and wires.
+
+One item is open. The design's own bench catches 25 of 30 mutants, under
+the bar of 26. The five survivors are explained in the verification
 document, none can reach an output, and two of them are for the check's
 rule on unused reads, whose analysis stopped at its CPU limit, so the item
 is listed in ``signoff/pending`` with a reason that starts with "tool:".
-The cells draw 0.135 mW over their goal. Without the region (run
-``wide_1``, 20.23 mW) the write port's merge register sits beside the
-channel muxes in channel A, the commit registers and the write FIFO's pclk
-side follow it, and 161 cells stood beyond 20 um of a pclk spare, which
-fails the spare check. With the region the commit path's wires grow by
-15 mm. Both items are listed in ``signoff/pending``. The clean run of
-eight releases and ``signoff run --release`` have not been run, and ``make
-wide-handoff`` passes with 2.4's 213 signal pins and supply pins.
+``make wide-handoff`` passes on ``wide_3`` with 2.4's 213 signal pins and
+supply pins.
 
 Release 2.4
 -----------
@@ -495,12 +501,14 @@ The README shows release 2.4's floorplan (``doc/images/floorplan_2_4.png``,
 
    Floorplan of release 3.0
 
-Release 3.0's floorplan (``make wide-floorplan-picture``, run ``wide_2``):
+Release 3.0's floorplan (``make wide-floorplan-picture``, run ``wide_3``):
 eight banks two to a column in 2.4's columns, with the macro clock gates at
 the banks' clock pins at their top corners. Its routed layout is
 ``doc/images/layout_3_0.png`` (``make wide-readme-picture``) and its
 congestion map ``doc/images/congestion_3_0.png`` (``make
-wide-congestion-picture``, no gcell over capacity).
+wide-congestion-picture``, no gcell over capacity). The three pictures of
+run ``wide_3`` equal those of ``wide_2`` byte for byte, because the
+threshold-voltage recovery moves no cell and no wire.
 
 .. figure:: images/layout_2_4.png
 
@@ -601,7 +609,7 @@ Make targets
    * - ``make gated-cases``
      - regenerates 2.4's sync case in ``gated/cases/`` from the reference model (``gated-cases-check`` compares it)
    * - ``make wide``
-     - release 3.0: the patched source and design file, synthesis with 3.0's macros, the layout through the trim and fill, GDS and pictures under ``build/medaka_pgc_wide/``
+     - release 3.0: the patched source and design file, synthesis with 3.0's macros, the layout through the trim, the setup ECO, the threshold-voltage recovery and fill, GDS and pictures under ``build/medaka_pgc_wide/``
    * - ``make wide-signoff``, ``wide-own-checks``
      - release 3.0's sign-off run and its own checks (2.4's with ten macros, and the bank block)
    * - ``make wide-enable-assert-test``, ``wide-enable-assert-test-bad``

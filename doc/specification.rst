@@ -3503,6 +3503,25 @@ scripted setup ECO on the routed database (``wide/setup_eco.tcl``, between
 the trim and the fill) repairs setup at SS on extracted parasitics with a
 margin of 5 ps, the DAC lanes untouched, and routes the changes.
 
+The region costs cell power: with it the cells drew 20.535 mW over the
+pulse train (run ``wide_2``), against 20.23 mW without it, over the goal of
+20.4 mW (row V4), mostly in the clock tree and in the repair buffers. The
+kit's SLVT cells draw 10 to 20% more internal power at TT than their RVT
+twins, with about 6% more input capacitance, and each twin has the same
+outline, pins and obstructions but for its threshold layer. A scripted
+threshold-voltage recovery on the routed database
+(``wide/vt_recovery.tcl``, between the setup ECO and the fill) therefore
+moves each combinational SLVT cell whose worst path at SS has 25 ps of
+slack or more to its RVT twin, or else its LVT twin, taking the swap back
+where any path through the cell would keep less than 25 ps or its output
+slew would pass half the kit's 320 ps limit. The margin is twice the tree
+stage's 10 ps plus the 5.3 ps by which the sign-off read the worst path
+below the flow on ``wide_2``. Flops, clock cells, the DAC lanes and the
+spares keep their cells, so the tree, the lanes and the trim's hold stay as
+they were, and a swap changes no wire. On the release's layout it moves
+2,204 cells to RVT and 1,181 to LVT and keeps 2,614 candidates in SLVT,
+with no slew or capacitance violation added.
+
 Each channel keeps its address and enable registers, first mux level, word
 registers and the banks' clock gates beside its banks, each gate within a few
 um of its macro's ``clk`` pin, which now sits at the top corner of an 84 um

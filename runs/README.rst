@@ -399,6 +399,39 @@ area.
      - not routed here
      - not judged
      - as ``wide_2``
+   * - ``wide_vt``
+     - bfb38f1 in the working tree
+     - ``wide_2``'s layout with the threshold-voltage recovery, in a build
+       folder of its own, ``--only slack,electrical,power``
+     - +0.2 at 800 ps (a sync input)
+     - 0
+     - +38.6 SS, +9.6 FF
+     - not routed here
+     - not judged
+     - 24,744
+   * - ``wide_3`` (release 3.0, eight envelope banks)
+     - 3c666b5
+     - ``wide_vt``'s layout rebuilt byte for byte in the release's build
+       folder, the whole sign-off of ``medaka_pgc-wide`` with ``--record``
+       (failed ``goals`` only on the stale cell-power row, removed after it;
+       cells 20.314 of 20.4 mW; mutants open), own checks all passing,
+       ``make wide-handoff``
+     - +0.2 at 800 ps (a sync input)
+     - 0
+     - +38.6 SS, +9.6 FF
+     - 0
+     - 0
+     - 24,744
+   * - ``playing_4``
+     - bfb38f1
+     - release 3.0 (``wide_3``) over its pulse train and over the whole
+       run, no layout
+     - not timed
+     - not timed
+     - not timed
+     - not routed here
+     - not judged
+     - as ``wide_3``
 
 Sizing
 ======
@@ -439,5 +472,5 @@ Records
 - ``gated.rst``: release 2.4, gated macro clocks: 2.2 on both power bases, the grid attempts with the drop by layer, the recovery candidates and their gains, the sync-input trim, the enable paths, the tree, the mutants and the extra sync case, power and IR by group, the comparison with 2.2 and the per-lane table
 - ``release_2_4_signoff.txt``: the lines of the first clean run of release 2.4, ``release_2_4`` (``make signoff`` stopped before it finished, ``signoff run --release`` failing on ``mutants``, ``make handoff``)
 - ``release_2_4b_signoff.txt``: the verdict lines of release 2.4 (run ``release_2_4b``: one ``make signoff`` of all seven releases, ``signoff run --release``, ``make handoff``)
-- ``playing.rst``: every release on the playing basis (run ``playing_1``): the derived windows, power by group, and the stated IR case on both bases, with release 3.0 in run ``playing_3``
-- ``wide.rst``: release 3.0, eight envelope banks: the runs, the sign-offs of ``wide_1`` and ``wide_2`` against 2.4, the mutants and the word registers, the spare reach with the four strip-region layouts, and the setup ECO
+- ``playing.rst``: every release on the playing basis (run ``playing_1``): the derived windows, power by group, and the stated IR case on both bases, with release 3.0 in run ``playing_4``
+- ``wide.rst``: release 3.0, eight envelope banks: the runs, the sign-offs of ``wide_1``, ``wide_2`` and ``wide_3`` against 2.4, the mutants and the word registers, the spare reach with the four strip-region layouts, the setup ECO and the threshold-voltage recovery

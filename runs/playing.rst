@@ -189,9 +189,9 @@ case's macro figures are the requirements', not the model's.
 Release 3.0
 -----------
 
-Run ``playing_3``: ``make playing-3_0`` and ``make playing-3_0_whole`` (4
-sign-off jobs) in the working checkout at commit 259baf3, on the final
-layout of run ``wide_2``, which is release 3.0's. 3.0 is measured over its
+Run ``playing_4``: ``make playing-3_0`` and ``make playing-3_0_whole`` (4
+sign-off jobs) in the working checkout at commit bfb38f1, on the final
+layout of run ``wide_3``, which is release 3.0's. 3.0 is measured over its
 pulse train by its own configuration and over the whole run by
 ``signoff/medaka_pgc_wide_whole.toml``, and its stated case takes 3.0's
 mapping of 256x128 banks (specification, section Stated IR case of release
@@ -209,14 +209,17 @@ clean run ``release_2_4b``.
      - stated case VSS, whole run / playing (mV)
      - while playing
    * - 3.0
-     - 5.35 / 20.53
+     - 5.29 / 20.31
      - 4.22
-     - 11.7 / 17.2
-     - 13.9 / 17.7
-     - within 3% (2.53%)
+     - 11.7 / 17.1
+     - 13.8 / 17.6
+     - within 3% (2.52%)
 
-3.0 draws 24.76 mW while playing (4.22 mW in the macros) and 7.04 mW over
+3.0 draws 24.54 mW while playing (4.22 mW in the macros) and 6.98 mW over
 the whole run (1.69 mW in the macros), with 0.85% and 0.68% sign-off IR.
-An earlier run, ``playing_2`` at commit 695353a, measured run ``wide_1``'s
-layout, whose write FIFO stood out of the pclk spares' reach: 5.19 / 20.23
-mW of cells, 11.6 / 16.1 mV on VDD and 13.9 / 18.3 mV on VSS.
+Two earlier runs measured earlier layouts. ``playing_2`` (commit 695353a)
+took run ``wide_1``'s, whose write FIFO stood out of the pclk spares'
+reach: 5.19 / 20.23 mW of cells, 11.6 / 16.1 mV on VDD and 13.9 / 18.3 mV
+on VSS. ``playing_3`` (commit 259baf3) took run ``wide_2``'s, the same
+placement and wires before the threshold-voltage recovery: 5.35 / 20.53
+mW of cells, 11.7 / 17.2 mV on VDD and 13.9 / 17.7 mV on VSS.

@@ -28,20 +28,32 @@ eight envelope banks). The runs:
 * ``wide_2``, commit 259baf3: ``wide_strip_4``'s layout rebuilt byte for
   byte in the release's build folder (final DEF sha256 2d505528...), signed
   off with ``--record``, then ``make wide-own-checks``. This layout is
-  release 3.0.
-* ``playing_2`` and ``playing_3``: 3.0 on the playing basis and over the
-  whole run, on the layouts of ``wide_1`` and ``wide_2``
-  (``runs/playing.rst``).
-* ``make wide-handoff`` on ``wide_2``: "handoff PASS 0 failed", "CHECK
-  lef_signal_pins PASS 213 signal pins equal to
+  its cells missed their power goal (below).
+* ``wide_vt``: a trial build of the threshold-voltage recovery after the
+  setup ECO (``wide/vt_recovery.tcl``, margin 25 ps) in a build folder of
+  its own, with ``signoff run --only slack,electrical,power``: both timing
+  checks passed with the slack as on ``wide_2``, and 24.535 mW over the
+  pulse train. A try of the router's own power recovery
+  (``repair_timing -recover_power``) in the setup ECO stage before it
+  changed no cell and was not kept.
+* ``wide_3``, commit 3c666b5 (layout inputs at bfb38f1): the layout with the
+  recovery built in the release's build folder (final DEF sha256
+  25a072d3..., equal to ``wide_vt``'s), signed off with ``--record``, then
+  ``make wide-own-checks``, ``make wide-lane-table`` (only its commit line
+  changed) and ``make wide-handoff``. This layout is release 3.0.
+* ``playing_2``, ``playing_3`` and ``playing_4``: 3.0 on the playing basis
+  and over the whole run, on the layouts of ``wide_1``, ``wide_2`` and
+  ``wide_3`` (``runs/playing.rst``).
+* ``make wide-handoff`` on ``wide_3`` (as on ``wide_2``): "handoff PASS 0
+  failed", "CHECK lef_signal_pins PASS 213 signal pins equal to
   build/medaka_pgc_gated/handoff/medaka_pgc.lef", both supply pins "the
   same", and "CHECK handoff_sdc PASS 27 checks on func func_base shift".
 
 The layout takes about three and a half minutes from synthesis to GDS on 8
 threads, and the sign-off 28 to 34 minutes.
 
-Sign-off of runs ``wide_1`` and ``wide_2``
-------------------------------------------
+Sign-off of runs ``wide_1``, ``wide_2`` and ``wide_3``
+-----------------------------------------------------
 
 ``wide_1``: "SIGNOFF OPEN medaka_pgc-wide (not signed off): 27 passed; open:
 mutants". Its own checks passed except the spare check, "CHECK spares FAIL
@@ -54,70 +66,97 @@ most 20.4)". With that goal listed in ``signoff/pending`` as well, the
 verdict is OPEN. The record check wrote its 17 figures to
 ``runs/signoff.csv``. Every own check passes (spare reach at most 18.4 um for every kind, 15.8 um for pclk flops; lane offsets at most 4.1 ps of 30; duty 50.4 to 52.5%; tree 63.7 / 274.6 ps; stated case 17.2 / 17.7 mV).
 
+``wide_3``: "SIGNOFF FAIL medaka_pgc-wide (not signed off): 26 passed;
+failed: goals; open: mutants", the failed item being "pending/cell_power_mw:
+nothing fails under the pending row medaka_pgc-wide:goals:cell_power_mw:
+remove the row". The goal itself passed at 20.314 mW, and the row was
+removed, which leaves mutants as the only open item. The record check wrote
+its 17 figures to ``runs/signoff.csv``. Every own check passes with the same
+figures as on ``wide_2`` but for SLVT (12.0% of the cells, was 21.5%) and
+the stated case (17.1 / 17.6 mV). The recovery moved 2,204 cells to RVT and
+1,181 to LVT and kept 2,614 candidates in SLVT; 821 combinational SLVT cells
+had under 25 ps of slack and were not tried.
+
 .. list-table::
    :header-rows: 1
 
    * - figure (mode ``func``)
+     - 3.0 ``wide_3``
      - 3.0 ``wide_2``
      - 3.0 ``wide_1``
      - 2.4 ``gated_3``
    * - ``core_clk`` setup, SS
      - +0.2 ps
+     - +0.2 ps
      - +7.8 ps
      - +14.5 ps
    * - hold, SS / FF
+     - +38.6 / +9.6 ps
      - +38.6 / +9.6 ps
      - +38.1 / +7.1 ps
      - +36.6 / +8.5 ps
    * - DAC window at SS, setup / hold
      - +1.65 / +1.32 ps
+     - +1.65 / +1.32 ps
      - +1.71 / +1.49 ps
      - +1.81 / +1.57 ps
    * - DAC window at TT, FF (setup)
+     - +6.62, +8.28 ps
      - +6.62, +8.28 ps
      - +6.66, +8.25 ps
      - +6.7, +8.2 ps
    * - clock skew / insertion (own)
      - 63.7 / 274.6 ps
+     - 63.7 / 274.6 ps
      - 57.1 / 257.6 ps
      - 44.7 / 261.5 ps
    * - ``power_mw``, pulse train
+     - 24.54
      - 24.76
      - 24.45
      - 27.06
    * - ``macro_power_mw``
      - 4.22 (goal 4.36)
+     - 4.22 (goal 4.36)
      - 4.22
      - 6.87
    * - cells
-     - 20.54 (goal 20.4)
+     - 20.31 (goal 20.4)
+     - 20.54, missed
      - 20.23
      - 20.18
    * - clock power
+     - 2.86
      - 2.86
      - 2.68
      - 2.79
    * - sign-off IR
      - 0.85%
+     - 0.85%
      - 0.90%
      - 0.89%
    * - stated case, VDD / VSS
+     - 17.1 / 17.6 mV
      - 17.2 / 17.7 mV
      - 16.1 / 18.3 mV
      - 15.1 / 17.4 mV
    * - wire length
      - 311,958 um
+     - 311,958 um
      - 296,754 um
      - not listed
    * - placed cells
+     - 35,482
      - 35,482
      - 35,662
      - 34,752
    * - spare reach, pclk
      - 15.8 um
+     - 15.8 um
      - 42.7 um, failed
      - within 20 um
    * - scan chains
+     - 260, 7 x 1,029
      - 260, 7 x 1,029
      - as ``wide_2``
      - 260, 992 or 993
@@ -128,6 +167,11 @@ window at the lanes' pins is next. The region moved the write FIFO and
 the commit registers into the strip, 60 um or more from the banks'
 ``wd_in`` pins, so the commit path's wires grew by 15.2 mm and the clock
 tree's power by 0.17 mW, which put the cells 0.135 mW over their goal.
+``wide_3`` keeps ``wide_2``'s placement and wires and moves combinational
+cells with slack to spare from SLVT to RVT or LVT, which takes 0.22 mW off
+the cells (internal power 14.37 mW, was 14.54) and leaves every slack of
+mode ``func`` as it was. Mode ``func_base``'s setup at SS reads +0.52 ps
+(was +1.65 ps) and shift's +165.4 ps (was +221.1 ps).
 
 Mutants
 -------

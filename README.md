@@ -20,7 +20,7 @@ logic in the west strip and the output stage and DDR fences at the DAC pins on t
 
 | release | what it is | commit | clean run | verdict | open items |
 |---|---|---|---|---|---|
-| 3.0 | 2.4 with eight 256x128 envelope banks and read-modify-write commits | 259baf3 | none yet (run `wide_2` in the working checkout) | SIGNOFF OPEN: mutants 25 of 30, cells 20.535 of 20.4 mW | mutants, cell power, clean run, `--release` |
+| 3.0 | 2.4 with eight 256x128 envelope banks and read-modify-write commits | 3c666b5 | none yet (run `wide_3` in the working checkout) | SIGNOFF OPEN: mutants 25 of 30 | mutants, clean run, `--release` |
 | 2.4 | 2.3's function with a clock gate on every macro and a new grid, laid out afresh | 58e1d43 | `release_2_4b` | SIGNOFF PASS, `--release` PASS | release gate under the 1% rule, review row U2 |
 | 2.3 | CONTROL bit 1 (`late_mute`) as a metal-only ECO on 2.2 | 3b1813d | `release_2_3`, repeated in `release_2_4b` | SIGNOFF PASS, `--release` PASS | stated IR case missed while playing |
 | 2.2 | 2.1 with 45 spare islands and decap | 3fae4a8 | `release_2_2`, repeated in `release_2_4b` | SIGNOFF PASS, `--release` PASS | stated IR case missed while playing |
@@ -38,14 +38,14 @@ byte those of run `release_2_3` and 2.4's that of `gated_3`. There `--release` o
 
 Open and noted:
 
-- Release 3.0 (run `wide_2`, record `runs/wide.rst`) passes 26 of the sign-off's checks and
-  every own check, and two items are open in `signoff/pending`. The design's own bench catches
+- Release 3.0 (run `wide_3`, record `runs/wide.rst`) passes every sign-off check but one and
+  every own check, and one item is open in `signoff/pending`. The design's own bench catches
   25 of 30 mutants (bar 85%). The five survivors are explained in `doc/verification.rst`, no
   output can see them, and two are for the check's rule on unused reads, whose analysis stops
-  at its CPU limit, so that row starts with "tool:". The cells draw 20.535 mW over the pulse
-  train against their goal of 20.4 mW, because the region that keeps the write FIFO within
-  reach of the pclk spares lengthens the commit path. `make wide-handoff` passes, with 2.4's
-  213 signal pins. The clean run of eight releases and `--release` were not run.
+  at its CPU limit, so that row starts with "tool:". The cells draw 20.31 mW over the pulse
+  train (goal 20.4 mW) after a threshold-voltage recovery on the routed wires; without it
+  (run `wide_2`) they drew 20.535 mW. `make wide-handoff` passes, with 2.4's 213 signal pins.
+  The clean run of eight releases and `--release` were not run.
 - Releases 2.1, 2.2 and 2.3 miss the stated IR case while playing at 1.25 GHz (23.6 to 23.7
   mV on VDD, 26.5 to 29.2 mV on VSS, against 21 mV). This is a known issue found after their
   release, by run `playing_1`. Their signed-off figures stand on the whole-run basis, and
@@ -60,15 +60,15 @@ Open and noted:
 
 Each column's figures are from the sign-off of the run that its head names, for mode `func`
 (1.0 ns for 1.0 to 2.0, 0.8 ns for 2.1 to 3.0). The playing rows are from run `playing_1`
-(3.0: `playing_3`; `make playing`, `runs/playing.rst`), and the clean run `release_2_4b` rebuilt
+(3.0: `playing_4`; `make playing`, `runs/playing.rst`), and the clean run `release_2_4b` rebuilt
 the final DEFs of 1.0 to 2.4 byte for byte. The runs' commits are bdd0804 (`release_1_0`), 1500f3b (`release_1_1`),
 9cb9753 (`release_2_0`), 32efe91 (`fast_2`), 55d5452 (`spares_1`), f6c69d8 (`metal_2`),
-742e603 (`gated_3`), 736b418 (`playing_1`) and 259baf3 (`wide_2`, `playing_3`). The whole-run
+742e603 (`gated_3`), 736b418 (`playing_1`), 3c666b5 (`wide_3`) and bfb38f1 (`playing_4`). The whole-run
 power and stated case of 2.4 and 3.0 are from their playing runs, since both are signed off
 over the pulse train. The whole record, with `func_base` and FF figures, is in
 `doc/releases.rst`.
 
-| target | limit | 1.0 `release_1_0` | 1.1 `release_1_1` | 2.0 `release_2_0` | 2.1 `fast_2` | 2.2 `spares_1` | 2.3 `metal_2` | 2.4 `gated_3` | 3.0 `wide_2` |
+| target | limit | 1.0 `release_1_0` | 1.1 `release_1_1` | 2.0 `release_2_0` | 2.1 `fast_2` | 2.2 `spares_1` | 2.3 `metal_2` | 2.4 `gated_3` | 3.0 `wide_3` |
 |---|---|---|---|---|---|---|---|---|---|
 | die area | 30,228 um2 (1.x), 26,200 um2 (2.x) | 30,228 um2 | 30,228 um2 | 26,151 um2 | 26,151 um2 | 26,151 um2 | 26,151 um2 | 26,151 um2 | 26,151 um2 |
 | `core_clk` setup, SS | met | +30.6 ps | +30.5 ps | +30.2 ps | +4.1 ps | +3.2 ps | +3.2 ps | +14.5 ps | +0.2 ps |
@@ -77,13 +77,13 @@ over the pulse train. The whole record, with `func_base` and FF figures, is in
 | forwarded-clock duty | 47 to 53% | 50.4 to 51.2% | 50.4 to 51.2% | 50.2 to 51.5% | 50.3 to 51.6% | 50.4 to 51.4% | 50.4 to 51.4% | 50.5 to 51.6% | 50.4 to 52.5% |
 | skew / insertion, every sink | 80 / 350 ps | 66 / 239 ps | 66 / 239 ps | 58.5 / 238.8 ps | 44.9 / 242.7 ps | 45.6 / 247.8 ps | 45.6 / 247.8 ps | 44.7 / 261.5 ps | 63.7 / 274.6 ps |
 | samples per cycle, envelope latency | at least 2.0, at most 9 cycles | 2.00, 8 | 2.00, 8 | 2.00, 8 | 2.00, 8 | 2.00, 8 | 2.00, 8 | 2.00, 8 | 2.00, 8 |
-| SLVT share | at most 32% | 11.6% | 11.5% | 9.4% | 18.2% | 18.0% | 18.0% | 20.5% | 21.5% |
-| cell power, whole run / playing (`playing_1`) | none | 4.56 / 15.43 mW | 4.57 / 15.44 mW | 4.63 / 15.59 mW | 5.52 / 20.63 mW | 5.84 / 21.00 mW | 5.84 / 21.00 mW | 5.33 / 20.18 mW | 5.35 / **20.53 mW, goal 20.4 missed** |
+| SLVT share | at most 32% | 11.6% | 11.5% | 9.4% | 18.2% | 18.0% | 18.0% | 20.5% | 12.0% |
+| cell power, whole run / playing (`playing_1`) | none | 4.56 / 15.43 mW | 4.57 / 15.44 mW | 4.63 / 15.59 mW | 5.52 / 20.63 mW | 5.84 / 21.00 mW | 5.84 / 21.00 mW | 5.33 / 20.18 mW | 5.29 / 20.31 mW (goal 20.4) |
 | static IR drop, sign-off | 3% per rail | 0.83% | 0.83% | 0.85% | 1.07% | 0.97% | 0.97% | 0.89% (pulse train) | 0.85% (pulse train) |
-| stated IR case, whole run, VDD / VSS | 21 mV (3%) | 12.5 / 13.0 mV | 12.5 / 13.0 mV | 13.1 / 16.4 mV | 16.1 / 19.0 mV | 16.3 / 19.2 mV | 16.3 / 19.2 mV | 10.4 / 13.3 mV | 11.7 / 13.9 mV (3.0 mapping) |
-| stated IR case, playing, VDD / VSS (`playing_1`) | 21 mV (3%) | 17.7 / 20.0 mV | 17.8 / 20.0 mV | 18.3 / 20.7 mV | **23.6 / 26.5 mV, missed** | **23.7 / 29.2 mV, missed** | **23.7 / 29.2 mV, missed** | 15.1 / 17.4 mV | 17.2 / 17.7 mV (3.0 mapping) |
+| stated IR case, whole run, VDD / VSS | 21 mV (3%) | 12.5 / 13.0 mV | 12.5 / 13.0 mV | 13.1 / 16.4 mV | 16.1 / 19.0 mV | 16.3 / 19.2 mV | 16.3 / 19.2 mV | 10.4 / 13.3 mV | 11.7 / 13.8 mV (3.0 mapping) |
+| stated IR case, playing, VDD / VSS (`playing_1`) | 21 mV (3%) | 17.7 / 20.0 mV | 17.8 / 20.0 mV | 18.3 / 20.7 mV | **23.6 / 26.5 mV, missed** | **23.7 / 29.2 mV, missed** | **23.7 / 29.2 mV, missed** | 15.1 / 17.4 mV | 17.1 / 17.6 mV (3.0 mapping) |
 | coverage, lines / branches | 90% | 99.8 / 98.8% | 99.8 / 98.8% | 99.8 / 98.8% | 99.8 / 98.8% | 99.8 / 98.8% | 99.8 / 98.8% | 99.8 / 98.8% | 99.8 / 98.8% |
-| mutants, all / control | 26 of 30, 14 of 20 | 26, 18 | 26, 18 | 26, 18 | 26, 18 | 26, 18 | 26, 18 | 26, 18 (own bench, `release_2_4b`) | **25**, 18 (own bench, `wide_2`, open) |
+| mutants, all / control | 26 of 30, 14 of 20 | 26, 18 | 26, 18 | 26, 18 | 26, 18 | 26, 18 | 26, 18 | 26, 18 (own bench, `release_2_4b`) | **25**, 18 (own bench, `wide_3`, open) |
 | cells, synthesized / placed | about 50,000 placed estimated | 25,166 / 31,529 | 25,182 / 31,688 | 25,182 / 31,450 | 27,446 / 34,666 | 27,446 / 35,499 (48,597 with decap) | as 2.2 | 26,870 / 34,752 (47,780 with decap) | 27,323 / 35,482 (46,630 with decap) |
 | routing | signals M1 to M7 | 0 violations | 0 violations | 0 violations | 0 violations | 0 violations | 0 violations | 0 violations | 0 violations |
 
