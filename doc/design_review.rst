@@ -1204,8 +1204,9 @@ RTL, which all pass.
        ``make wide-enable-assert-test-bad`` fails without the assertion. The
        sign-off's mutants run without assertions, and its draw catches 25 of
        30 on runs ``wide_1``, ``wide_2`` and ``wide_3``, under the bar, which is listed as pending
-       (verification, section Bench runs). ``signoff run --release`` is not
-       yet run.
+       (verification, section Bench runs). In the clean run ``release_3_0``
+       ``signoff run --release`` fails on that item alone, with the same
+       25 of 30 and 18 of 20.
    * - V6
      - low
      - Two figures were wrong. 2.4's macro estimate adds up to 7.36 mW, not

@@ -60,6 +60,17 @@ is listed in ``signoff/pending`` with a reason that starts with "tool:".
 ``make wide-handoff`` passes on ``wide_3`` with 2.4's 213 signal pins and
 supply pins.
 
+The clean run ``release_3_0`` (``runs/release_3_0_signoff.txt``) took a
+clean checkout of commit 3c666b5 with an empty build folder and the lock
+beside it. One ``make signoff`` (136 minutes) gave SIGNOFF PASS for 1.0 to
+2.4 and "SIGNOFF OPEN medaka_pgc-wide (not signed off): 28 passed; open:
+mutants" for 3.0, with every own check of all eight passing and every final
+DEF byte for byte that of run ``release_2_4b`` (1.0 to 2.4) and ``wide_3``
+(3.0). In the same checkout ``signoff run signoff/medaka_pgc_wide.toml
+--release`` gave "SIGNOFF FAIL medaka_pgc-wide (not signed off): 28 passed;
+failed: mutants" (25 of 30, record passed), and ``make handoff`` passed for
+all eight, 3.0's abstract with 2.4's 213 signal pins.
+
 Release 2.4
 -----------
 

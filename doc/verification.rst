@@ -317,7 +317,8 @@ but a memory, so it tried no survivor at all (22 of 30 in run
 ``wide_ci_bench``). With the registers declared inside each channel's block,
 the same bench gives 25 of 30 and 18 of 20 (run ``wide_mutants``, with
 3.0's case in, and the same verdict for every mutant in the sign-offs of
-runs ``wide_1``, ``wide_2`` and ``wide_3``). The check proved three mutants equivalent (the merge
+runs ``wide_1``, ``wide_2`` and ``wide_3`` and at ``--release`` in the
+clean run ``release_3_0``). The check proved three mutants equivalent (the merge
 request with ``env_merging`` stuck at 0 or ``!env_merged`` stuck at 1, and the constant
 in the reset branch of ``fire_valid_q``) and set aside two by its own rule
 (a carrier stage gate's SE stuck at 1, and an inverted address bit at a

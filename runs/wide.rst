@@ -44,6 +44,15 @@ eight envelope banks). The runs:
 * ``playing_2``, ``playing_3`` and ``playing_4``: 3.0 on the playing basis
   and over the whole run, on the layouts of ``wide_1``, ``wide_2`` and
   ``wide_3`` (``runs/playing.rst``).
+* ``release_3_0``, the clean run of commit 3c666b5 (a clean checkout, an
+  empty build folder, the lock beside it): ``make signoff`` of all eight
+  releases in 136 minutes, then ``signoff run signoff/medaka_pgc_wide.toml
+  --release`` (27 minutes) and ``make handoff``. 3.0: "SIGNOFF OPEN
+  medaka_pgc-wide (not signed off): 28 passed; open: mutants" and, at
+  ``--release``, "SIGNOFF FAIL ... failed: mutants" with the record check
+  passing. 1.0 to 2.4 passed, every own check passed, and all eight final
+  DEFs equal those of ``release_2_4b`` and ``wide_3`` byte for byte
+  (``runs/release_3_0_signoff.txt``).
 * ``make wide-handoff`` on ``wide_3`` (as on ``wide_2``): "handoff PASS 0
   failed", "CHECK lef_signal_pins PASS 213 signal pins equal to
   build/medaka_pgc_gated/handoff/medaka_pgc.lef", both supply pins "the

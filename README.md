@@ -20,32 +20,33 @@ logic in the west strip and the output stage and DDR fences at the DAC pins on t
 
 | release | what it is | commit | clean run | verdict | open items |
 |---|---|---|---|---|---|
-| 3.0 | 2.4 with eight 256x128 envelope banks and read-modify-write commits | 3c666b5 | none yet (run `wide_3` in the working checkout) | SIGNOFF OPEN: mutants 25 of 30 | mutants, clean run, `--release` |
-| 2.4 | 2.3's function with a clock gate on every macro and a new grid, laid out afresh | 58e1d43 | `release_2_4b` | SIGNOFF PASS, `--release` PASS | release gate under the 1% rule, review row U2 |
-| 2.3 | CONTROL bit 1 (`late_mute`) as a metal-only ECO on 2.2 | 3b1813d | `release_2_3`, repeated in `release_2_4b` | SIGNOFF PASS, `--release` PASS | stated IR case missed while playing |
-| 2.2 | 2.1 with 45 spare islands and decap | 3fae4a8 | `release_2_2`, repeated in `release_2_4b` | SIGNOFF PASS, `--release` PASS | stated IR case missed while playing |
-| 2.1 | 2.0 closed at 1.25 GHz (and at 1.0 GHz) | 32efe91 | `release_2_1`, repeated in `release_2_4b` | SIGNOFF PASS, `--release` PASS | stated IR case missed while playing |
-| 2.0 | 1.1's function on a compact outline | 9cb9753 | `release_2_0`, repeated in `release_2_4b` | SIGNOFF PASS, `--release` PASS | none |
-| 1.1 | channel mute as a functional ECO on 1.0 | 1500f3b | `release_1_1`, repeated in `release_2_4b` | SIGNOFF PASS, `--release` PASS | none |
-| 1.0 | the channel at 1.0 GHz | bdd0804 | `release_1_0`, repeated in `release_2_4b` | SIGNOFF PASS, `--release` PASS | none |
+| 3.0 | 2.4 with eight 256x128 envelope banks and read-modify-write commits | 3c666b5 | `release_3_0` | SIGNOFF OPEN, `--release` FAIL: mutants 25 of 30 | mutants (tool row) |
+| 2.4 | 2.3's function with a clock gate on every macro and a new grid, laid out afresh | 58e1d43 | `release_2_4b`, repeated in `release_3_0` | SIGNOFF PASS, `--release` PASS | release gate under the 1% rule, review row U2 |
+| 2.3 | CONTROL bit 1 (`late_mute`) as a metal-only ECO on 2.2 | 3b1813d | `release_2_3`, repeated in `release_2_4b`, `release_3_0` | SIGNOFF PASS, `--release` PASS | stated IR case missed while playing |
+| 2.2 | 2.1 with 45 spare islands and decap | 3fae4a8 | `release_2_2`, repeated in `release_2_4b`, `release_3_0` | SIGNOFF PASS, `--release` PASS | stated IR case missed while playing |
+| 2.1 | 2.0 closed at 1.25 GHz (and at 1.0 GHz) | 32efe91 | `release_2_1`, repeated in `release_2_4b`, `release_3_0` | SIGNOFF PASS, `--release` PASS | stated IR case missed while playing |
+| 2.0 | 1.1's function on a compact outline | 9cb9753 | `release_2_0`, repeated in `release_2_4b`, `release_3_0` | SIGNOFF PASS, `--release` PASS | none |
+| 1.1 | channel mute as a functional ECO on 1.0 | 1500f3b | `release_1_1`, repeated in `release_2_4b`, `release_3_0` | SIGNOFF PASS, `--release` PASS | none |
+| 1.0 | the channel at 1.0 GHz | bdd0804 | `release_1_0`, repeated in `release_2_4b`, `release_3_0` | SIGNOFF PASS, `--release` PASS | none |
 
-Releases 1.0 to 2.4 are signed off, and 3.0 is open. From a clean checkout of commit 58e1d43
-with an empty build folder and the lock beside it (run `release_2_4b`), one `make signoff`
-gave SIGNOFF PASS for all seven with every own check passing, the DEFs of 1.0 to 2.3 byte for
-byte those of run `release_2_3` and 2.4's that of `gated_3`. There `--release` on 2.4 passes
-(mutants 26 of 30 and 18 of 20), and `make handoff` builds every view
-(`runs/release_2_4b_signoff.txt`). Each release's record is in `doc/releases.rst`.
+Releases 1.0 to 2.4 are signed off, and 3.0 is open. From a clean checkout of commit 3c666b5
+with an empty build folder and the lock beside it (run `release_3_0`), one `make signoff`
+(136 minutes) gave SIGNOFF PASS for 1.0 to 2.4 and SIGNOFF OPEN for 3.0 (28 passed, mutants
+open), every own check passing, with all eight final DEFs byte for byte those of runs
+`release_2_4b` and `wide_3`. There `--release` on 3.0 fails on mutants alone (25 of 30), and
+`make handoff` builds every view, 3.0's with 2.4's 213 signal pins
+(`runs/release_3_0_signoff.txt`; 2.4's own `--release` pass is in
+`runs/release_2_4b_signoff.txt`). Each release's record is in `doc/releases.rst`.
 
 Open and noted:
 
-- Release 3.0 (run `wide_3`, record `runs/wide.rst`) passes every sign-off check but one and
-  every own check, and one item is open in `signoff/pending`. The design's own bench catches
-  25 of 30 mutants (bar 85%). The five survivors are explained in `doc/verification.rst`, no
-  output can see them, and two are for the check's rule on unused reads, whose analysis stops
-  at its CPU limit, so that row starts with "tool:". The cells draw 20.31 mW over the pulse
-  train (goal 20.4 mW) after a threshold-voltage recovery on the routed wires; without it
-  (run `wide_2`) they drew 20.535 mW. `make wide-handoff` passes, with 2.4's 213 signal pins.
-  The clean run of eight releases and `--release` were not run.
+- Release 3.0 (runs `wide_3` and `release_3_0`, record `runs/wide.rst`) passes every
+  sign-off check but mutants, and every own check. The design's own bench catches 25 of 30
+  mutants (bar 85%), which is open in `signoff/pending`. The five survivors are explained in
+  `doc/verification.rst`, no output can see them, and two are for the check's rule on unused
+  reads, whose proof stops at its fixed 12 s CPU limit, so that row starts with "tool:" and
+  `--release` cannot pass. The cells draw 20.31 mW over the pulse train (goal 20.4 mW) after
+  a threshold-voltage recovery on the routed wires; without it (run `wide_2`) 20.535 mW.
 - Releases 2.1, 2.2 and 2.3 miss the stated IR case while playing at 1.25 GHz (23.6 to 23.7
   mV on VDD, 26.5 to 29.2 mV on VSS, against 21 mV). This is a known issue found after their
   release, by run `playing_1`. Their signed-off figures stand on the whole-run basis, and
@@ -60,8 +61,8 @@ Open and noted:
 
 Each column's figures are from the sign-off of the run that its head names, for mode `func`
 (1.0 ns for 1.0 to 2.0, 0.8 ns for 2.1 to 3.0). The playing rows are from run `playing_1`
-(3.0: `playing_4`; `make playing`, `runs/playing.rst`), and the clean run `release_2_4b` rebuilt
-the final DEFs of 1.0 to 2.4 byte for byte. The runs' commits are bdd0804 (`release_1_0`), 1500f3b (`release_1_1`),
+(3.0: `playing_4`; `make playing`, `runs/playing.rst`), and the clean run `release_3_0` rebuilt
+the final DEFs of 1.0 to 3.0 byte for byte. The runs' commits are bdd0804 (`release_1_0`), 1500f3b (`release_1_1`),
 9cb9753 (`release_2_0`), 32efe91 (`fast_2`), 55d5452 (`spares_1`), f6c69d8 (`metal_2`),
 742e603 (`gated_3`), 736b418 (`playing_1`), 3c666b5 (`wide_3`) and bfb38f1 (`playing_4`). The whole-run
 power and stated case of 2.4 and 3.0 are from their playing runs, since both are signed off
@@ -83,7 +84,7 @@ over the pulse train. The whole record, with `func_base` and FF figures, is in
 | stated IR case, whole run, VDD / VSS | 21 mV (3%) | 12.5 / 13.0 mV | 12.5 / 13.0 mV | 13.1 / 16.4 mV | 16.1 / 19.0 mV | 16.3 / 19.2 mV | 16.3 / 19.2 mV | 10.4 / 13.3 mV | 11.7 / 13.8 mV (3.0 mapping) |
 | stated IR case, playing, VDD / VSS (`playing_1`) | 21 mV (3%) | 17.7 / 20.0 mV | 17.8 / 20.0 mV | 18.3 / 20.7 mV | **23.6 / 26.5 mV, missed** | **23.7 / 29.2 mV, missed** | **23.7 / 29.2 mV, missed** | 15.1 / 17.4 mV | 17.1 / 17.6 mV (3.0 mapping) |
 | coverage, lines / branches | 90% | 99.8 / 98.8% | 99.8 / 98.8% | 99.8 / 98.8% | 99.8 / 98.8% | 99.8 / 98.8% | 99.8 / 98.8% | 99.8 / 98.8% | 99.8 / 98.8% |
-| mutants, all / control | 26 of 30, 14 of 20 | 26, 18 | 26, 18 | 26, 18 | 26, 18 | 26, 18 | 26, 18 | 26, 18 (own bench, `release_2_4b`) | **25**, 18 (own bench, `wide_3`, open) |
+| mutants, all / control | 26 of 30, 14 of 20 | 26, 18 | 26, 18 | 26, 18 | 26, 18 | 26, 18 | 26, 18 | 26, 18 (own bench, `release_2_4b`) | **25**, 18 (own bench, `wide_3` and `release_3_0`, open) |
 | cells, synthesized / placed | about 50,000 placed estimated | 25,166 / 31,529 | 25,182 / 31,688 | 25,182 / 31,450 | 27,446 / 34,666 | 27,446 / 35,499 (48,597 with decap) | as 2.2 | 26,870 / 34,752 (47,780 with decap) | 27,323 / 35,482 (46,630 with decap) |
 | routing | signals M1 to M7 | 0 violations | 0 violations | 0 violations | 0 violations | 0 violations | 0 violations | 0 violations | 0 violations |
 
