@@ -103,7 +103,7 @@ the project's sign-off.
   their floorplan, scan and spare checks, each placed netlist's equivalence and early
   sign-off, and 1.1's bench. The steps of 2.0 to 2.4 gave way: 3.0's flow runs their stage
   scripts, and 3.0's bench applies their bench patches, 2.4's now locked. Alone
-  on a clean clone with an empty HOME it passed 15 steps in 13m33s on commit 323cf89.
+  on a clean clone with an empty HOME it passed 15 steps in 12m50s on commit 03ca61c.
 - `make` builds every release's layout from the committed files into `build/`, and `make
   signoff` signs all eight off with the project's own checks (`checks/README.rst`).
 - `make handoff` builds the hand-off views of every release, and `make playing` measures
