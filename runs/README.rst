@@ -484,6 +484,6 @@ Records
 - ``gated.rst``: release 2.4, gated macro clocks: 2.2 on both power bases, the grid attempts with the drop by layer, the recovery candidates and their gains, the sync-input trim, the enable paths, the tree, the mutants and the extra sync case, power and IR by group, the comparison with 2.2 and the per-lane table
 - ``release_2_4_signoff.txt``: the lines of the first clean run of release 2.4, ``release_2_4`` (``make signoff`` stopped before it finished, ``signoff run --release`` failing on ``mutants``, ``make handoff``)
 - ``release_2_4b_signoff.txt``: the verdict lines of release 2.4 (run ``release_2_4b``: one ``make signoff`` of all seven releases, ``signoff run --release``, ``make handoff``)
-- ``release_3_0_signoff.txt``: the verdict lines of the clean run ``release_3_0`` (one ``make signoff`` of all eight releases, ``signoff run --release`` of 3.0, ``make handoff``)
+- ``release_3_0_signoff.txt``: the verdict lines of the clean run ``release_3_0`` (one ``make signoff`` of all eight releases, ``signoff run --release`` of 3.0, ``make handoff``), written by ``clean_run_excerpt.py`` from the run's logs with the eight reference DEFs of runs ``release_2_4b`` and ``wide_3``. The script exits 1 on a missing log, report or DEF and on a DEF that differs; it did so on a copy of the call with a missing ``make signoff`` log, 1.0's DEF against 2.4's and a missing reference. The earlier ``release_*_signoff.txt`` files were written by hand-run scripts that are not kept.
 - ``playing.rst``: every release on the playing basis (run ``playing_1``): the derived windows, power by group, and the stated IR case on both bases, with release 3.0 in run ``playing_4``
 - ``wide.rst``: release 3.0, eight envelope banks: the runs, the sign-offs of ``wide_1``, ``wide_2`` and ``wide_3`` against 2.4, the mutants and the word registers, the spare reach with the four strip-region layouts, the setup ECO and the threshold-voltage recovery
