@@ -44,8 +44,8 @@ Open and noted:
   sign-off check but mutants, and every own check. The design's own bench catches 25 of 30
   mutants (bar 85%), which is open in `signoff/pending`. The five survivors are explained in
   `doc/verification.rst`, no output can see them, and two are for the check's rule on unused
-  reads, whose proof stops at its fixed 12 s CPU limit, so that row starts with "tool:" and
-  `--release` cannot pass. The cells draw 20.31 mW over the pulse train (goal 20.4 mW) after
+  reads, whose proof stops at its fixed 12 s CPU limit, so that row starts with "tool:",
+  `make wide-enable-assert-test` stands in for the enable mutants, and `--release` cannot pass. The cells draw 20.31 mW over the pulse train (goal 20.4 mW) after
   a threshold-voltage recovery on the routed wires; without it (run `wide_2`) 20.535 mW.
 - Releases 2.1, 2.2 and 2.3 miss the stated IR case while playing at 1.25 GHz (23.6 to 23.7
   mV on VDD, 26.5 to 29.2 mV on VSS, against 21 mV). This is a known issue found after their
