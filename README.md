@@ -29,24 +29,23 @@ logic in the west strip and the output stage and DDR fences at the DAC pins on t
 | 1.1 | channel mute as a functional ECO on 1.0 | 1500f3b | `release_1_1`, repeated in `release_2_4b`, `release_3_0` | SIGNOFF PASS, `--release` PASS | none |
 | 1.0 | the channel at 1.0 GHz | bdd0804 | `release_1_0`, repeated in `release_2_4b`, `release_3_0` | SIGNOFF PASS, `--release` PASS | none |
 
-Releases 1.0 to 2.4 are signed off, and 3.0 is open. From a clean checkout of commit 3c666b5
-with an empty build folder and the lock beside it (run `release_3_0`), one `make signoff`
-(136 minutes) gave SIGNOFF PASS for 1.0 to 2.4 and SIGNOFF OPEN for 3.0 (28 passed, mutants
-open), every own check passing, with all eight final DEFs byte for byte those of runs
-`release_2_4b` and `wide_3`. There `--release` on 3.0 fails on mutants alone (25 of 30), and
-`make handoff` builds every view, 3.0's with 2.4's 213 signal pins
-(`runs/release_3_0_signoff.txt`; 2.4's own `--release` pass is in
-`runs/release_2_4b_signoff.txt`). Each release's record is in `doc/releases.rst`.
+Releases 1.0 to 2.4 are signed off, and 3.0 is open. In run `release_3_0` (a clean checkout
+of 3c666b5, an empty build folder, the lock beside it) one `make signoff` gave SIGNOFF PASS
+for 1.0 to 2.4 and OPEN for 3.0 (mutants), every own check passing and all eight final DEFs
+byte for byte those of `release_2_4b` and `wide_3`; `--release` on 3.0 fails on mutants
+alone, and `make handoff` builds every view (`runs/release_3_0_signoff.txt`). Each release's
+record is in `doc/releases.rst`.
 
 Open and noted:
 
-- Release 3.0 (runs `wide_3` and `release_3_0`, record `runs/wide.rst`) passes every
-  sign-off check but mutants, and every own check. The design's own bench catches 25 of 30
-  mutants (bar 85%), which is open in `signoff/pending`. The five survivors are explained in
-  `doc/verification.rst`, no output can see them, and two are for the check's rule on unused
-  reads, whose proof stops at its fixed 12 s CPU limit, so that row starts with "tool:",
-  `make wide-enable-assert-test` stands in for the enable mutants, and `--release` cannot pass. The cells draw 20.31 mW over the pulse train (goal 20.4 mW) after
-  a threshold-voltage recovery on the routed wires; without it (run `wide_2`) 20.535 mW.
+- Release 3.0 (runs `wide_3`, `release_3_0`; `runs/wide.rst`) passes every sign-off check
+  but mutants: its own bench catches 25 of 30 (bar 85%), open in `signoff/pending`. The five
+  survivors are explained in `doc/verification.rst`, no output can see them, and two are for
+  the check's rule on unused reads, whose proof stops at its fixed 12 s CPU limit, so that
+  row starts with "tool:", `make wide-enable-assert-test` stands in for the enable mutants,
+  and `--release` cannot pass. The cells draw 20.31 mW over the pulse train (goal 20.4 mW)
+  after a threshold-voltage recovery on the routed wires; without it (run `wide_2`) 20.535
+  mW.
 - Releases 2.1, 2.2 and 2.3 miss the stated IR case while playing at 1.25 GHz (23.6 to 23.7
   mV on VDD, 26.5 to 29.2 mV on VSS, against 21 mV). This is a known issue found after their
   release, by run `playing_1`. Their signed-off figures stand on the whole-run basis, and
