@@ -9,7 +9,9 @@
 # stays within its share of the kit's limit. Flops, clock cells, the DAC
 # lanes and the spares are left as they are, so the tree, the lanes and
 # hold at FF, which a slower data cell can only improve, stay as the trim
-# and the setup ECO left them.
+# and the setup ECO left them. The buffers and inverters of the scan
+# enable tree are left too: mode func holds scan_en at 0, so they look free
+# there, but mode func_base times scan_en into every SE pin within 800 ps.
 
 source [file join [file dirname [info script]] .. flow common.tcl]
 source [file join [file dirname [info script]] .. flow corners.tcl]
@@ -38,6 +40,28 @@ foreach cell [dac_lane_cells] {
   dict set lanes [[sta::sta_to_db_inst $cell] getName] 1
 }
 
+# Scan enable tree
+set scan_tree [dict create]
+set nets [get_nets -of_objects [get_ports scan_en]]
+while {[llength $nets] > 0} {
+  set next {}
+  foreach net $nets {
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      set inst [sta::sta_to_db_inst $cell]
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [dict exists $scan_tree [$inst getName]]} {
+        continue
+      }
+      dict set scan_tree [$inst getName] 1
+      foreach out [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+        lappend next [get_nets -of_objects $out]
+      }
+    }
+  }
+  set nets $next
+}
+puts "Vt recovery: [dict size $scan_tree] cells in the scan enable tree"
+
 # Candidates with their slack
 set candidates {}
 set left [dict create]
@@ -58,6 +82,10 @@ foreach cell [get_cells *] {
   }
   if {[dict exists $lanes [$inst getName]]} {
     dict incr left lanes
+    continue
+  }
+  if {[dict exists $scan_tree [$inst getName]]} {
+    dict incr left scan_tree
     continue
   }
   set pins [get_pins -quiet -of_objects $cell -filter "direction == output"]
