@@ -150,6 +150,7 @@ include fast/fast.mk
 include spares/spares.mk
 include metal_eco/metal.mk
 include gated/gated.mk
+include status_fix/status.mk
 include wide/wide.mk
 include playing/playing.mk
 
@@ -217,23 +218,32 @@ ci-early: $(B)/global_place/$(DESIGN).odb
 # cells and decap (spares/spares.mk), release 2.3 the late mute as a
 # metal-only ECO on 2.2 (metal_eco/metal.mk), release 2.4 the gated
 # macro clocks (gated/gated.mk) and release 3.0 the eight envelope banks
-# (wide/wide.mk). All run even if one fails.
+# (wide/wide.mk). Releases 1.0.1 to 2.4.1 are the STATUS fix on each of
+# 1.0 to 2.4 (status_fix/status.mk), and 3.0 carries it in its source.
 #
-# make signoff builds every layout first. The sign-off runs then go in two
+# make signoff builds every layout first and signs off the releases that
+# are current: 1.0.1 to 2.4.1 and 3.0. make signoff-superseded signs off
+# 1.0 to 2.4, which the fix replaces, and 3.0. The sign-off runs go in two
 # lanes side by side, each run at the pinned thread count and the newest
 # release first, and the own checks of each release follow its run one
 # release at a time, beside the lanes. Each target's lines are printed
 # together when it ends, and a failed run or check is listed at the end.
-.PHONY: signoff signoff-1-0 signoff-1-0-checks lane-table lane-table-check
+.PHONY: signoff signoff-superseded signoff-1-0 signoff-1-0-checks lane-table lane-table-check
 RUN_NAME ?= release_1_0
 export RUN_NAME
 LANE_TABLE ?= doc/lane_offsets.rst
 SIGNOFF_FAILED := build/signoff/failed.txt
+SIGNOFF_LAYOUTS := layout picture eco compact fast spares metal gated wide status
 
-signoff: layout picture eco compact fast spares metal gated wide
+signoff: $(SIGNOFF_LAYOUTS)
+	@mkdir -p $(dir $(SIGNOFF_FAILED)) && rm -f $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory -j 3 --output-sync=target signoff-checks-status-2_3
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed: $$(cat $(SIGNOFF_FAILED) | tr '\n' ' ')"; exit 1; fi
+
+signoff-superseded: $(SIGNOFF_LAYOUTS)
 	@mkdir -p $(dir $(SIGNOFF_FAILED)) && rm -f $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory -j 3 --output-sync=target signoff-checks-metal
-	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed: $$(cat $(SIGNOFF_FAILED) | tr '\n' ' ')"; exit 1; fi
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff-superseded: failed: $$(cat $(SIGNOFF_FAILED) | tr '\n' ' ')"; exit 1; fi
 
 signoff-1-0:
 	@status=0; \
@@ -248,17 +258,19 @@ signoff-1-0-checks:
 	exit $$status
 
 # One release in the lanes: KEY, configuration, own-check target, the run
-# before it in its lane and the checks before its own
+# before it in its lane and the checks before its own. SIGNOFF_ARGS passes
+# more options to every run, such as --release.
+SIGNOFF_ARGS ?=
 define signoff_release
 .PHONY: signoff-run-$(1) signoff-checks-$(1)
 signoff-run-$(1): $(4)
-	@signoff run $(2) -j $$(THREADS) || echo "$(1) sign-off" >> $$(SIGNOFF_FAILED)
+	@signoff run $(2) -j $$(THREADS) $$(SIGNOFF_ARGS) || echo "$(1) sign-off" >> $$(SIGNOFF_FAILED)
 
 signoff-checks-$(1): signoff-run-$(1) $(5)
 	@$$(MAKE) --no-print-directory $(3) || echo "$(1) own checks" >> $$(SIGNOFF_FAILED)
 endef
 
-# Lanes
+# Lanes of make signoff-superseded
 # A: 2.4, 1.1, 2.1, 2.3. B: 3.0, 1.0, 2.0, 2.2. Checks: 2.4, 3.0, 1.0, 1.1, 2.0, 2.1, 2.2, 2.3.
 $(eval $(call signoff_release,gated,$(GATED_CONFIG),gated-own-checks,,))
 $(eval $(call signoff_release,wide,$(WIDE_CONFIG),wide-own-checks,,signoff-checks-gated))
@@ -268,6 +280,18 @@ $(eval $(call signoff_release,compact,$(COMPACT_CONFIG),compact-own-checks,signo
 $(eval $(call signoff_release,fast,$(FAST_CONFIG),fast-own-checks,signoff-run-eco,signoff-checks-compact))
 $(eval $(call signoff_release,spares,$(SPARES_CONFIG),spares-own-checks,signoff-run-compact,signoff-checks-fast))
 $(eval $(call signoff_release,metal,$(METAL_CONFIG),metal-own-checks,signoff-run-fast,signoff-checks-spares))
+
+# Lanes of make signoff
+# A: 3.0, 1.1.1, 2.1.1, 2.3.1. B: 2.4.1, 1.0.1, 2.0.1, 2.2.1. Checks: 3.0, 2.4.1, 1.1.1, 1.0.1, 2.1.1,
+# 2.0.1, 2.2.1, 2.3.1.
+$(eval $(call signoff_release,wide-current,$(WIDE_CONFIG),wide-own-checks,,))
+$(eval $(call signoff_release,status-2_4,$(2_4_CONFIG),status-2_4-own-checks,,signoff-checks-wide-current))
+$(eval $(call signoff_release,status-1_1,$(1_1_CONFIG),status-1_1-own-checks,signoff-run-wide-current,signoff-checks-status-2_4))
+$(eval $(call signoff_release,status-1_0,$(1_0_CONFIG),status-1_0-own-checks,signoff-run-status-2_4,signoff-checks-status-1_1))
+$(eval $(call signoff_release,status-2_1,$(2_1_CONFIG),status-2_1-own-checks,signoff-run-status-1_1,signoff-checks-status-1_0))
+$(eval $(call signoff_release,status-2_0,$(2_0_CONFIG),status-2_0-own-checks,signoff-run-status-1_0,signoff-checks-status-2_1))
+$(eval $(call signoff_release,status-2_3,$(2_3_CONFIG),status-2_3-own-checks,signoff-run-status-2_1,signoff-checks-status-2_2))
+$(eval $(call signoff_release,status-2_2,$(2_2_CONFIG),status-2_2-own-checks,signoff-run-status-2_0,signoff-checks-status-2_0))
 
 # Per-lane offset table, committed as a generated document
 lane-table: lane-offsets

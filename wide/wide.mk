@@ -20,17 +20,18 @@ WIDE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(WID
 
 .PHONY: wide-source wide-design wide-synth
 
-# Patched source copy: 2.4's patches, then 3.0's RTL patch and bench patch
+# Patched source copy: 2.4's patches, 3.0's RTL patch and bench patch, then
+# the STATUS fix and its test
 wide-source: $(WIDE_SOURCE)/design.json
 
 $(W)/source.sha256: eco/prepare_source.py $(ECO_PATCHES) $(METAL_PATCHES) $(GATED_PATCHES) $(GATED_BENCH_PATCH) \
-  $(WIDE_PATCHES) $(wildcard $(WIDE_BENCH_PATCH)) design.json $(RTL_FILES) \
+  $(WIDE_PATCHES) $(wildcard $(WIDE_BENCH_PATCH)) $(STATUS_PATCHES) design.json $(RTL_FILES) \
   $(wildcard tb/*.sv) $(wildcard tests/cases/*) $(wildcard model/*.py) FORCE
 	$(call stamp,)
 
 $(WIDE_SOURCE)/design.json: $(W)/source.sha256
 	python3 eco/prepare_source.py --out $(WIDE_SOURCE) $(ECO_PATCHES) $(METAL_PATCHES) $(GATED_PATCHES) \
-	  $(GATED_BENCH_PATCH) $(WIDE_PATCHES) $(wildcard $(WIDE_BENCH_PATCH))
+	  $(GATED_BENCH_PATCH) $(WIDE_PATCHES) $(wildcard $(WIDE_BENCH_PATCH)) $(STATUS_PATCHES)
 
 # Design file of the release: 2.4's, from 3.0's copy, with 3.0's macros
 wide-design: $(WIDE_DESIGN)
