@@ -128,8 +128,8 @@ RTL, which all pass.
      - The specification derives the floor from the leads and the credit
        rule, which counts a head due within 3 cycles as free. A credit then
        counts for 17 cycles, and the floor is 6 (specification, section Queue
-       depth). ``QUEUE_DEPTH`` is 16, the legal value nearest the instance
-       estimate.
+       depth). ``QUEUE_DEPTH`` is 16, the top of the accepted range
+       (specification, section Queue depth).
      - Fixed. ``+test=workload`` at depth 16 with each fire at the last
        on-time cycle: 2.00 samples per cycle, STATUS.late clear, pass.
        ``make depth-check``: the workload passes at depth 6 and finds

@@ -62,9 +62,9 @@ changes:
   list gives them, so the tester's chain lengths follow that list.
 * IR drop. The stated case measured 13.1 mV (VDD) and 16.4 mV (VSS), against
   1.0's 12.5 and 13.0 mV, because the same power is drawn from a smaller
-  area. The VSS figure is over the 14 mV aim for the block's share (section
-  IR drop), so with 2.0 the chip's bumps and top metal may drop at most
-  4.6 mV (0.65%) on VSS, not 1%.
+  area. Over the whole run this leaves the chip's bumps and top metal at most
+  7.9 mV on VDD and 4.6 mV (0.65%) on VSS with 2.0, and while playing 2.7 and
+  0.3 mV (section IR drop).
 
 The hand-off views of 2.0 come from the derivative's database
 (``build/medaka_pgc_compact/handoff/``), written and read back by the same
@@ -470,7 +470,7 @@ drop, or take release 2.4, which holds the case while playing at 15.1 /
 
 Release 3.0's row takes 3.0's own mapping of the stated case, in which the
 256x128 bank being read draws 2 x 2.5 mW (section Release 3.0), and holds
-it while playing at 17.2 / 17.7 mV.
+it while playing at 17.1 / 17.6 mV.
 
 Releases 1.0 and 1.1, on the requirements' outline at 1.0 GHz, hold the
 case while playing at 17.7 to 17.8 mV on VDD and 20.0 mV on VSS (2.85%),
@@ -660,14 +660,41 @@ activity comes from a zero-delay simulation, so glitch power is left out.
 IR drop
 =======
 
-The static drop limit of 3% per rail applies to the chip as a whole, and the
-drops of the chip's top metal and of the block add. The block's own grid is
-aimed at 2% (14 mV of the nominal 0.7 V) in the stated case, and the chip
-keeps its part (bumps and top-metal distribution) to 1%. The project's own
-check measured 12.5 mV (VDD) and 13.0 mV (VSS) in the stated case in run
-``release_1_0``, held to the whole 3%. The block's sign-off run checks the block
-alone against 3% with every macro at its Liberty power (0.83%), so the chip's
-analysis must add the block's measured drop to its own.
+The static drop limit of 3% per rail (21 mV of the nominal 0.7 V) applies to
+the chip as a whole, and the drops of the chip's bumps and top metal and of
+the block add. The project's own check holds the block's stated case to the
+whole 3%, and the chip's bumps and top metal may take what the block's
+measured drop leaves of the 21 mV on each rail. The stated case has a bank
+being read, so the block's drop while playing sets that share:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - block while playing, VDD / VSS (mV)
+     - left for the chip, VDD / VSS (mV)
+   * - 1.0
+     - 17.7 / 20.0
+     - 3.3 / 1.0
+   * - 1.1
+     - 17.8 / 20.0
+     - 3.2 / 1.0
+   * - 2.0
+     - 18.3 / 20.7
+     - 2.7 / 0.3
+   * - 2.1 to 2.3
+     - 23.6 to 23.7 / 26.5 to 29.2
+     - none, the block alone is over 3% (section Every release while playing)
+   * - 2.4
+     - 15.1 / 17.4
+     - 5.9 / 3.6
+   * - 3.0
+     - 17.1 / 17.6
+     - 3.9 / 3.4
+
+The block's sign-off run checks the block alone against 3% with every macro
+at its Liberty power (0.83% in run ``release_1_0``), so the chip's analysis
+must add the block's measured drop to its own.
 
 The block is fed only at bump sites on M9, with a 50 um bump pitch and VDD and
 VSS alternating. Its M9 straps run north-south in VDD/VSS pairs every 21.6 um,

@@ -111,7 +111,8 @@ count against their forwarded clock at the pin.
      - out
      - 1
      - pclk
-     - 4 ns output delay, register output
+     - 4 ns output delay, OR of three registers (the transfer's error,
+       ``apb_rst`` and ``apb_core_rst``)
    * - ``scan_en``
      - in
      - 1
@@ -172,17 +173,22 @@ Transfers
 The slave is APB3 without PSTRB and PPROT. A transfer has a setup phase
 (``psel`` = 1, ``penable`` = 0) of one ``pclk`` cycle and an access phase
 (``psel`` = 1, ``penable`` = 1) that lasts until ``pready`` = 1. ``prdata`` and
-``pslverr`` are registers, loaded at the ``pclk`` edge that ends the setup
-phase.
+the transfer's error are registers, loaded at the ``pclk`` edge that ends the
+setup phase. ``pslverr`` is that error, and it is also 1 in every access cycle
+in which ``apb_rst`` or ``apb_core_rst`` is asserted.
 
 * A read completes with ``pready`` = 1 in the first access cycle.
-* A write that completes with PSLVERR does so in the first access cycle and has
-  no effect.
+* A write with an error from its setup phase completes in the first access
+  cycle and has no effect.
 * Any other write is posted into the four-entry write FIFO. ``pready`` is 0 in
   every access cycle in which the FIFO is full, as seen from ``pclk``, and the
   write completes and is posted in the first access cycle with ``pready`` = 1.
-* A write still waiting when ``apb_rst`` or ``apb_core_rst`` is asserted
-  completes with ``pslverr`` = 1 in that access cycle and has no effect.
+* A transfer in an access cycle in which ``apb_rst`` or ``apb_core_rst`` is
+  asserted completes in that cycle with ``pslverr`` = 1 and no effect. This
+  holds for a write still waiting and for a read or a write in its first
+  access cycle. Such a read returns the ``prdata`` loaded at its setup, or 0
+  while ``apb_rst`` is asserted. So a STATUS read whose setup phase ends at the
+  edge before the first one that sees ``apb_core_rst`` shows ``core_reset`` 0.
 
 The FIFO is full from ``pclk``'s view until the core's read pointer has crossed
 back, so after four quick writes the fifth waits for at least the time that the
@@ -275,7 +281,7 @@ that sticky bit, and writing 0, or writing bits 0, 6 and 31:7, has no effect.
      - live
      - the write FIFO is empty as seen from ``pclk``, which means that every
        posted write has been applied
-     - reads 1 after reset
+     - reads 1 after reset, either value while either reset is seen
    * - 1
      - ``late``
      - sticky, core
@@ -314,10 +320,10 @@ cycles (its Gray register and two synchronizer flops). So ``lost`` can also be
 set for a write that the core applied just before its reset, but it is never
 missed for a write that was lost.
 
-The core bits (1 to 3) and ``core_reset`` reach ``pclk`` through two-flop
-synchronizers, one per bit, and ``write_idle`` through the synchronized read
-pointer. A read whose setup phase ends 40 ns or more after the core event shows
-it.
+The core bits (1 to 3) reach ``pclk`` through two-flop synchronizers without
+reset, one per bit, ``write_idle`` through the synchronized read pointer, and
+``core_reset`` is ``apb_core_rst`` itself. A read whose setup phase ends 40 ns
+or more after the core event shows it.
 
 A STATUS write goes through the FIFO like a memory write. Bits 4 and 5 are
 cleared at the ``pclk`` edge at which the write completes. Bits 1 to 3 are
@@ -436,8 +442,9 @@ Memory windows
 Both memory windows are write-only. ``write_port`` applies the writes in the
 core domain, one FIFO entry at a time and in APB order, through staging
 registers, so that every macro write is a whole 64-bit envelope word or a whole
-128-bit descriptor. The staging registers are cleared by a reset of either
-domain.
+128-bit descriptor. A reset of either domain clears the staging registers to
+zero, so an odd sample written alone after a reset commits {odd data, 0}, and a
+word 3 written alone commits {word 3, 0, 0, 0}.
 
 Envelope. Sample s is written at 4 * s with data {Q[31:16], I[15:0]}, both
 signed Q1.15. A write to an even sample is held in the even staging register.
@@ -524,8 +531,9 @@ load edge):
      - already pushed. Its entries are emptied with the queues, and a pulse
        already playing is cut as above
    * - e-3
-     - discarded before its push. Its STATUS.late, if moved, was set at edge e
-       and stays set
+     - discarded before its push. Its STATUS.late, if moved, is set at edge
+       e+1, four edges after its acceptance as for any fire, and stays set.
+       With ``late_mute`` at 1 it sets ``mute`` at that edge too
    * - e-2, e-1
      - discarded. They never set STATUS.late
    * - e

@@ -266,9 +266,8 @@ pass. The verdict lines are in ``runs/release_2_0_signoff.txt``. Nothing is pend
 pending list is kept.
 
 Two weaknesses of release 2.0 are noted, although every check passes. Its grid carries the
-stated case at 16.4 mV on VSS, within the 3% limit but over the 14 mV aim for the block's
-share of the chip's drop, so the chip keeps less of its own budget (integration notes,
-section Release 2.0). With the planned 25 mW of cell power spread by area in place of the
+stated case at 16.4 mV on VSS, within the 3% limit, so the chip keeps less of the 21 mV
+for its own bumps and top metal (integration notes, section IR drop). With the planned 25 mW of cell power spread by area in place of the
 sign-off run's 4.6 mW, the stated case fails 3% on 2.0 (3.76%) and also on 1.0 (3.12%).
 Further items are listed in the run record ``runs/compact.rst``.
 
@@ -498,9 +497,9 @@ buffer above the fence's leaf (run record Release 1.1 mute ECO, section Window r
 ECO's timing step and the window step of releases 2.0 and 2.1 correct for it, and the 1.0
 stages are unchanged.
 
-The cell count is well under the planned size even at the largest legal queue depth. The
-sizing is recorded in the table of runs (section Sizing), and nothing was added to reach a
-count. The design is flat, so flat timing across a hierarchy does not apply.
+The cell count is well under the planned size even at the largest accepted queue depth,
+and the choice of 16 and its cost against 8 are in the specification (section Queue
+depth). The design is flat, so flat timing across a hierarchy does not apply.
 
 Pictures
 --------

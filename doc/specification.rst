@@ -212,13 +212,18 @@ What each reset does
      - 0, clocks low
      - unaffected
      - 0, clocks low
-   * - write FIFO (both sides), ``write_port`` staging and pending commit
+   * - write FIFO (both sides) and ``write_port`` pending commit
      - emptied, posted writes lost, STATUS.lost set
      - emptied, posted writes lost
      - emptied
+   * - ``write_port`` staging (even sample, table words 0 to 2)
+     - cleared to zero
+     - cleared to zero
+     - cleared to zero
    * - pclk registers (STATUS.lost and error)
-     - kept, APB answers PSLVERR while the pclk copy is asserted, and reads
-       of ID, STATUS and CONFIG still return their value
+     - kept. APB answers PSLVERR while the pclk copy is asserted (interface
+       specification, section Transfers), and reads of ID, STATUS, CONFIG
+       and CONTROL return the value loaded at their setup phase
      - cleared, APB answers PSLVERR
      - cleared
    * - envelope and table memories
@@ -738,7 +743,9 @@ pair launched at T+2 is the first one with the new setting, on both edges of
 the forwarded clock. A write posted at ``pclk`` edge P into an empty FIFO, with
 ``write_port`` idle, is taken at the third ``core_clk`` edge after P, or at
 the fourth if the first synchronizer flop of the write pointer resolves late.
-Behind other entries it is taken after them.
+An entry behind others is taken one edge after the edge that finishes the
+entry ahead of it (the edge that takes it, or for a commit the edge of its
+macro write), or at the edge that the rule above gives if that is later.
 
 The setting holds for every later pair until the pair launched two edges
 after the next CONTROL write is taken, whatever the count does in between (a
@@ -843,14 +850,16 @@ for 12 cycles (a to a+11), needs 3 + 2 = 5 entries, and the carrier queue,
 whose entry is free as soon as it is pushed, needs 1 + 2 = 3.
 
 Each unit of depth costs 232 flops (envelope 32 + 24 bits, carrier 32 + 96,
-gate 32 + 16) in every channel. The requirements ask for the legal depth whose
-block comes nearest the estimate of about 50,000 placed instances. The first
-synthesis, at depth 8, gave 21,949 cells and 28,984 placed instances (5,811 of
-them taps and end caps, run ``trial_place``). At depth 16, the largest legal
-value, synthesis gave 25,102 cells and placement 32,833 instances (6,203 taps
-and end caps, run ``trial_place``, frozen RTL column). Every legal depth stays below the estimate, so
-``QUEUE_DEPTH`` is 16, the nearest. The count is reported as it is, and nothing
-was added to the design to reach the estimate. The RTL accepts 6 to 16.
+gate 32 + 16) in every channel. The requirements make each queue 8 entries
+deep, with 4 to 16 accepted once trial synthesis gives the area, and estimate the block at about 50,000
+placed instances. The trial at depth 8 gave 21,949 cells and 28,984 placed
+instances (5,811 of them taps and end caps), and the one at depth 16 gave
+25,102 cells and 32,833 placed instances (6,203 taps and end caps, run
+``trial_place``). Both are well below the estimate, so we took
+``QUEUE_DEPTH`` 16, the top of the accepted range. Against 8 it costs
+8 x 232 = 1,856 flops in every channel, 29,696 on the chip, and in the trial
+3,153 more cells and 3,849 more placed instances. Any depth from the floor of
+6 to 16 is set by the parameter alone.
 
 Clock gating and scan
 =====================
@@ -1068,15 +1077,16 @@ mesh of 1.6 um straps, a pair every 21.6 um, and no signal. The grid is fed only
 at the chip's bump sites on M9, at a 50 um pitch with VDD and VSS alternating,
 so the block sees about six sites per rail.
 
-The static drop limit is 3% per rail, split with the chip because drops in a
-hierarchy add. We aim the block's grid at its share of it, 14 mV (integration
-notes, section IR drop). The project's own check holds the stated case to the
-whole 3% limit, and it measured 13.0 mV (1.86%) on the worse rail in run
-``nor_lanes``, so the 14 mV aim is met but not enforced by a check. The stated case draws 10.0 mW in the
-macros: 2.5 mW for the bank being read, 15 x 0.3 mW = 4.5 mW for the idle banks
-and 2 x 1.5 mW = 3.0 mW for the table macros. The sign-off run takes every
-macro at its Liberty power, 2.82 mW each and 50.7 mW in all, which bounds the
-stated case from above. For
+The static drop limit is 3% per rail (21 mV), split with the chip because
+drops in a hierarchy add. The project's own check holds the block's stated
+case to the whole 3%, and the chip's share is what the block's measured drop
+leaves of it (integration notes, section IR drop). On the worse rail (VSS)
+the check measured 13.0 mV (1.86%) in run ``nor_lanes``, with the cell power
+of the whole run, and 20.0 mV (2.85%) in run ``playing_1``, with that of the
+pulse train. The stated case draws 10.0 mW in the macros: 2.5 mW for the bank
+being read, 15 x 0.3 mW = 4.5 mW for the idle banks and 2 x 1.5 mW = 3.0 mW
+for the table macros. The sign-off run takes every macro at its Liberty power,
+2.82 mW each and 50.7 mW in all, which bounds the stated case from above. For
 the cells we plan with 25 mW, an estimate until the workload's activity is
 available, so each rail carries about 50 mA, about 8 mA a bump site.
 
@@ -1089,7 +1099,7 @@ Two local figures show that the pitches are not the limit:
   M1 and M2 in parallel (27.9 ohm/um) and M5 straps every 5.4 um, the rail drop is
   about 0.1 mV.
 
-The rest of the 14 mV is for the strap stacks, vias and the M8/M9 mesh, and the
+The rest of the drop is in the strap stacks, vias and the M8/M9 mesh, and the
 project's own analysis of the stated case measures the total.
 
 Clock tree
@@ -1649,10 +1659,9 @@ per-instance power of the derivative's sign-off run, as for 1.0. Without that
 run it spreads a planned 25 mW over the cells by area, an estimate that it
 marks as such. In 1.0 the two measured 0.83% and 1.86% (worse rail). Because
 the stated case with 25 mW of cells draws 2.4 times 1.0's measured load, it
-is run on the derivative as well, both ways. The block's 14 mV aim of
-section `Power grid`_ stays an aim here too. The derivative measured 16.4 mV
-on VSS in the stated case, over that aim and within the 3% limit, and the
-integration notes give the chip's remaining share.
+is run on the derivative as well, both ways. The derivative measured 16.4 mV
+on VSS in the stated case, within the 3% limit, and the integration notes
+give the chip's remaining share.
 
 Clock tree of release 2.0
 -------------------------

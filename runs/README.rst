@@ -448,14 +448,13 @@ area.
 Sizing
 ======
 
-The requirements ask for the legal ``QUEUE_DEPTH`` that comes nearest 50,000 placed
-instances. The first synthesis, at a depth of 8, gave 21,949 cells and 28,984 placed
-instances (5,811 of them taps and end caps). At 16, the largest legal depth, synthesis gave
-25,102 cells and placement 32,833 instances (6,203 taps and end caps, record
-``trial_place``, frozen RTL column), so 16 is the value
-nearest the estimate. The design is about 35% smaller than the estimate, and that is
-reported as it is: the queues, the multipliers and the CORDIC are at full size and nothing
-was added to reach a count. After the clock tree, repair and the hold ECO the final layout
+The requirements make each queue 8 entries deep and accept 4 to 16 once trial synthesis
+gives the area, and estimate about 50,000 placed instances. The first synthesis, at a
+depth of 8, gave 21,949 cells and 28,984 placed instances (5,811 of them taps and end
+caps). At 16, synthesis gave 25,102 cells and placement 32,833 instances (6,203 taps and
+end caps, record ``trial_place``, frozen RTL column). Both are well below the estimate, so
+16, the top of the accepted range, was taken, at 1,856 more flops a channel than 8. The
+design is about 35% smaller than the estimate, and that is reported as it is. After the clock tree, repair and the hold ECO the final layout
 of ``first_route`` holds 30,041 placed cells (sign-off figure, without fill and taps), and
 that of ``nor_lanes``, with the twin lane flops, 31,529. The locked limits now give the
 planned size as 60,000 cells, twice the measured size, and the sign-off size check reads
