@@ -3,7 +3,7 @@
 # Only the final netlist is built here. The checks read the layout and the
 # sign-off run as they stand, and a missing file fails its check.
 
-WIDE_RUN_NAME ?= release_3_0
+WIDE_RUN_NAME ?= wide_4
 WIDE_LANE_TABLE := doc/lane_offsets_3_0.rst
 WIDE_LANE_INPUTS = $(GATED_LANE_INPUTS) $(WIDE_LAYOUT_INPUTS)
 WIDE_FINAL := $(W)/final/$(DESIGN)

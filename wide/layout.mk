@@ -62,7 +62,7 @@ $(W)/decap/regions.tsv: $(W)/floorplan/$(DESIGN).odb spares/decap_regions.py wid
 # Inputs of the release's layout
 WIDE_LAYOUT_INPUTS := wide/config.mk wide/layout.mk wide/rtl.patch wide/floorplan.tcl wide/gates.tcl \
   wide/region_plan.py wide/with_regions.py wide/enable_paths.tcl wide/setup_eco.tcl wide/vt_recovery.tcl \
-  wide/final.tcl \
+  wide/final.tcl status_fix/rtl.patch \
   $(WIDE_PDN_SCRIPT)
 
 $(eval $(call wide_stage,floorplan,wide/floorplan.tcl,$(WIDE_SYNTH),$(COMPACT_PIN_TABLE)))
