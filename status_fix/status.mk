@@ -15,7 +15,8 @@ STATUS_PINS := 6
 # Release table
 # key, release, base release, base build folder, base configuration, base
 # patches, design file (src, fast or gated), synthesis constraints, base
-# session settings, base check settings, X-check netlist (synth or final)
+# session settings, base check settings, X-check netlist (synth or final),
+# pin check of the hand-off abstract
 STATUS_1_0 := 1.0.1 1.0 $(B) signoff/$(DESIGN).toml
 STATUS_1_0_PATCHES :=
 STATUS_1_0_DESIGN := src
@@ -23,6 +24,7 @@ STATUS_1_0_SDC := $(FUNC_SDC)
 STATUS_1_0_ENV :=
 STATUS_1_0_CHECKS :=
 STATUS_1_0_XCHECK := synth
+STATUS_1_0_PINS := fast/lef_pins.py
 
 STATUS_1_1 := 1.1.1 1.1 $(ECO_DIR) $(ECO_CONFIG)
 STATUS_1_1_PATCHES := $(ECO_PATCHES)
@@ -31,6 +33,7 @@ STATUS_1_1_SDC := $(FUNC_SDC)
 STATUS_1_1_ENV :=
 STATUS_1_1_CHECKS = $(ECO_CHECK_SETTINGS)
 STATUS_1_1_XCHECK := synth
+STATUS_1_1_PINS := fast/lef_pins.py
 
 STATUS_2_0 := 2.0.1 2.0 $(C) $(COMPACT_CONFIG)
 STATUS_2_0_PATCHES := $(ECO_PATCHES)
@@ -39,6 +42,7 @@ STATUS_2_0_SDC := $(FUNC_SDC)
 STATUS_2_0_ENV = $(COMPACT_ENV)
 STATUS_2_0_CHECKS = $(COMPACT_CHECK_SETTINGS)
 STATUS_2_0_XCHECK := synth
+STATUS_2_0_PINS := fast/lef_pins.py
 
 STATUS_2_1 := 2.1.1 2.1 $(F) $(FAST_CONFIG)
 STATUS_2_1_PATCHES := $(ECO_PATCHES)
@@ -47,6 +51,7 @@ STATUS_2_1_SDC := $(FAST_FUNC_SDC)
 STATUS_2_1_ENV = $(FAST_ENV)
 STATUS_2_1_CHECKS = $(FAST_CHECK_SETTINGS)
 STATUS_2_1_XCHECK := synth
+STATUS_2_1_PINS := fast/lef_pins.py
 
 STATUS_2_2 := 2.2.1 2.2 $(S) $(SPARES_CONFIG)
 STATUS_2_2_PATCHES := $(ECO_PATCHES)
@@ -55,6 +60,7 @@ STATUS_2_2_SDC := $(FAST_FUNC_SDC)
 STATUS_2_2_ENV = $(SPARES_ENV)
 STATUS_2_2_CHECKS = $(SPARES_CHECK_SETTINGS)
 STATUS_2_2_XCHECK := synth
+STATUS_2_2_PINS := fast/lef_pins.py
 
 STATUS_2_3 := 2.3.1 2.3 $(M) $(METAL_CONFIG)
 STATUS_2_3_PATCHES := $(ECO_PATCHES) $(METAL_PATCHES)
@@ -63,6 +69,7 @@ STATUS_2_3_SDC := $(FAST_FUNC_SDC)
 STATUS_2_3_ENV = $(METAL_ENV)
 STATUS_2_3_CHECKS = $(METAL_CHECK_SETTINGS)
 STATUS_2_3_XCHECK := final
+STATUS_2_3_PINS := fast/lef_pins.py
 
 STATUS_2_4 := 2.4.1 2.4 $(G) $(GATED_CONFIG)
 STATUS_2_4_PATCHES := $(ECO_PATCHES) $(METAL_PATCHES) $(GATED_PATCHES) $(GATED_BENCH_PATCH)
@@ -71,6 +78,7 @@ STATUS_2_4_SDC := $(FAST_FUNC_SDC)
 STATUS_2_4_ENV = $(GATED_ENV)
 STATUS_2_4_CHECKS = $(GATED_CHECK_SETTINGS)
 STATUS_2_4_XCHECK := final
+STATUS_2_4_PINS := gated/lef_pins.py
 
 STATUS_KEYS := 1_0 1_1 2_0 2_1 2_2 2_3 2_4
 
@@ -218,7 +226,47 @@ status-$(1)-own-checks: $$($(1)_DIR)/final/$(DESIGN).v
 	exit $$status
 endef
 
+# Hand-off views
+# The base release's scripts on the new database. The abstract's pins and
+# outline must equal the base release's abstract exactly, and a release at
+# 800 ps adds the views of modes func_base and shift.
+define status_handoff
+$(1)_HANDOFF := $$($(1)_DIR)/handoff
+$(1)_FAST := $$(filter fast/%,$$(STATUS_$(1)_SDC))
+$(1)_HANDOFF_ENV = $$(STATUS_$(1)_ENV) BUILD_DIR=$$($(1)_DIR) HANDOFF_DIR=$$($(1)_HANDOFF) \
+  FAST_MODE_SDCS="func $$(FAST_FUNC_SDC) func_base fast/func_base.sdc shift fast/shift.sdc"
+
+.PHONY: status-$(1)-handoff
+handoff: status-$(1)-handoff
+status-$(1)-handoff: $$($(1)_HANDOFF)/check.rpt
+
+$$($(1)_HANDOFF)/check.rpt: $$($(1)_DIR)/final/$(DESIGN).gds $$($(1)_BASE)/handoff/check.rpt $$(FAST_MODE_SDC) \
+  flow/handoff.tcl flow/handoff_readback.tcl flow/check_handoff.py fast/handoff.tcl $$(STATUS_$(1)_PINS) \
+  fast/handoff_sdc.py
+	@mkdir -p $$(@D)
+	@rm -f $$@ $$@.new
+	@for view in layout ss ff; do \
+	  $$($(1)_HANDOFF_ENV) HANDOFF_VIEW=$$$$view $$(PNR_CMD) $$(PNR_LOG) $$(@D)/$$$$view.log flow/handoff.tcl \
+	    > /dev/null 2>&1 || { tail -30 $$(@D)/$$$$view.log; exit 1; }; \
+	done
+	@for view in $$(if $$($(1)_FAST),func_base shift readback_func readback_func_base readback_shift); do \
+	  $$($(1)_HANDOFF_ENV) HANDOFF_VIEW=$$$$view $$(PNR_CMD) $$(PNR_LOG) $$(@D)/$$$$view.log fast/handoff.tcl \
+	    > /dev/null 2>&1 || { tail -30 $$(@D)/$$$$view.log; exit 1; }; \
+	done
+	cp $$($(1)_DIR)/final/$(DESIGN).gds $$(@D)/$(DESIGN).gds
+	$$($(1)_HANDOFF_ENV) HANDOFF_READBACK=$$(@D)/readback.rpt $$(PNR_CMD) $$(PNR_LOG) $$(@D)/readback.log \
+	  flow/handoff_readback.tcl > /dev/null 2>&1 || { tail -30 $$(@D)/readback.log; exit 1; }
+	@status=0; \
+	{ python3 flow/check_handoff.py --views $$(@D) --design $(DESIGN) --def $$($(1)_DIR)/final/$(DESIGN).def \
+	    --readback $$(@D)/readback.rpt || status=1; \
+	  python3 $$(STATUS_$(1)_PINS) $$(@D)/$(DESIGN).lef $$($(1)_BASE)/handoff/$(DESIGN).lef || status=1; \
+	  $$(if $$($(1)_FAST),python3 fast/handoff_sdc.py --views $$(@D) --design $(DESIGN) || status=1;) } > $$@.new 2>&1; \
+	cat $$@.new; test $$$$status -eq 0
+	@mv $$@.new $$@
+endef
+
 $(foreach key,$(STATUS_KEYS),$(eval $(call status_release,$(key))))
+$(foreach key,$(STATUS_KEYS),$(eval $(call status_handoff,$(key))))
 
 .PHONY: status status-configs status-config-checks status-def-compare-test
 status: $(foreach key,$(STATUS_KEYS),status-$(key))
