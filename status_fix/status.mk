@@ -16,7 +16,7 @@ STATUS_PINS := 6
 # key, release, base release, base build folder, base configuration, base
 # patches, design file (src, fast or gated), synthesis constraints, base
 # session settings, base check settings, X-check netlist (synth or final),
-# pin check of the hand-off abstract
+# pin check of the hand-off abstract, lane table
 STATUS_1_0 := 1.0.1 1.0 $(B) signoff/$(DESIGN).toml
 STATUS_1_0_PATCHES :=
 STATUS_1_0_DESIGN := src
@@ -25,6 +25,7 @@ STATUS_1_0_ENV :=
 STATUS_1_0_CHECKS :=
 STATUS_1_0_XCHECK := synth
 STATUS_1_0_PINS := fast/lef_pins.py
+STATUS_1_0_LANES := doc/lane_offsets.rst
 
 STATUS_1_1 := 1.1.1 1.1 $(ECO_DIR) $(ECO_CONFIG)
 STATUS_1_1_PATCHES := $(ECO_PATCHES)
@@ -34,6 +35,7 @@ STATUS_1_1_ENV :=
 STATUS_1_1_CHECKS = $(ECO_CHECK_SETTINGS)
 STATUS_1_1_XCHECK := synth
 STATUS_1_1_PINS := fast/lef_pins.py
+STATUS_1_1_LANES := doc/lane_offsets_1_1.rst
 
 STATUS_2_0 := 2.0.1 2.0 $(C) $(COMPACT_CONFIG)
 STATUS_2_0_PATCHES := $(ECO_PATCHES)
@@ -43,6 +45,7 @@ STATUS_2_0_ENV = $(COMPACT_ENV)
 STATUS_2_0_CHECKS = $(COMPACT_CHECK_SETTINGS)
 STATUS_2_0_XCHECK := synth
 STATUS_2_0_PINS := fast/lef_pins.py
+STATUS_2_0_LANES := doc/lane_offsets_2_0.rst
 
 STATUS_2_1 := 2.1.1 2.1 $(F) $(FAST_CONFIG)
 STATUS_2_1_PATCHES := $(ECO_PATCHES)
@@ -52,6 +55,7 @@ STATUS_2_1_ENV = $(FAST_ENV)
 STATUS_2_1_CHECKS = $(FAST_CHECK_SETTINGS)
 STATUS_2_1_XCHECK := synth
 STATUS_2_1_PINS := fast/lef_pins.py
+STATUS_2_1_LANES := doc/lane_offsets_2_1.rst
 
 STATUS_2_2 := 2.2.1 2.2 $(S) $(SPARES_CONFIG)
 STATUS_2_2_PATCHES := $(ECO_PATCHES)
@@ -61,6 +65,7 @@ STATUS_2_2_ENV = $(SPARES_ENV)
 STATUS_2_2_CHECKS = $(SPARES_CHECK_SETTINGS)
 STATUS_2_2_XCHECK := synth
 STATUS_2_2_PINS := fast/lef_pins.py
+STATUS_2_2_LANES := doc/lane_offsets_2_2.rst
 
 STATUS_2_3 := 2.3.1 2.3 $(M) $(METAL_CONFIG)
 STATUS_2_3_PATCHES := $(ECO_PATCHES) $(METAL_PATCHES)
@@ -70,6 +75,7 @@ STATUS_2_3_ENV = $(METAL_ENV)
 STATUS_2_3_CHECKS = $(METAL_CHECK_SETTINGS)
 STATUS_2_3_XCHECK := final
 STATUS_2_3_PINS := fast/lef_pins.py
+STATUS_2_3_LANES := doc/lane_offsets_2_3.rst
 
 STATUS_2_4 := 2.4.1 2.4 $(G) $(GATED_CONFIG)
 STATUS_2_4_PATCHES := $(ECO_PATCHES) $(METAL_PATCHES) $(GATED_PATCHES) $(GATED_BENCH_PATCH)
@@ -79,6 +85,7 @@ STATUS_2_4_ENV = $(GATED_ENV)
 STATUS_2_4_CHECKS = $(GATED_CHECK_SETTINGS)
 STATUS_2_4_XCHECK := final
 STATUS_2_4_PINS := gated/lef_pins.py
+STATUS_2_4_LANES := doc/lane_offsets_2_4.rst
 
 STATUS_KEYS := 1_0 1_1 2_0 2_1 2_2 2_3 2_4
 
@@ -193,7 +200,8 @@ status-$(1)-masks: $$($(1)_DIR)/final/$(DESIGN).gds $$($(1)_BASE)/final/$(DESIGN
 # Sign-off and own checks
 # The base release's own checks run on the new database, with its design
 # file, bench and synthesized netlist. The lane table is the base
-# release's, since the ECO leaves every lane's cells and wires as they are.
+# release's, since the ECO leaves every lane's cells and wires as they are,
+# and each lane's timed window must also stay within 0.5 ps of it.
 $(1)_CHECK_SETTINGS = $$(STATUS_$(1)_CHECKS) BUILD_DIR=$$($(1)_DIR) SIGNOFF_OUT=$$($(1)_SIGNOFF_OUT) \
   OWN_CHECK_OUT=build/owncheck_status_$(1) SYNTH_NETLIST=$$($(1)_SYNTH) \
   RESET_XCHECK_ARGS="--design $$($(1)_DESIGN) --bench $$($(1)_SRC)/tb/reset_xcheck_tb.sv \
@@ -219,6 +227,8 @@ status-$(1)-own-checks: $$($(1)_DIR)/final/$(DESIGN).v
 	$$(if $$(filter fast,$$(STATUS_$(1)_SDC:fast/%=fast)),$$(MAKE) --no-print-directory clock-duty $$($(1)_CHECK_SETTINGS) \
 	  FUNC_SDC=fast/func_base.sdc OWN_CHECK_OUT=build/owncheck_status_$(1)/func_base || status=1;) \
 	$$(MAKE) --no-print-directory lane-table-check $$($(1)_CHECK_SETTINGS) || status=1; \
+	python3 checks/lane_window.py $$(STATUS_$(1)_LANES) build/owncheck_status_$(1)/lane_offsets/lane_offsets.rst \
+	  || status=1; \
 	python3 checks/eco_lanes.py $$($(1)_BASE)/final/$(DESIGN).def $$($(1)_DIR)/final/$(DESIGN).def || status=1; \
 	$$(MAKE) --no-print-directory status-$(1)-eco-check || status=1; \
 	$$(MAKE) --no-print-directory status-$(1)-masks || status=1; \
