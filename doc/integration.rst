@@ -389,6 +389,34 @@ for the chip:
 * Spares and supply pins. 2.2's 45 islands and 810 spares, and 2.4's M8/M9
   mesh and supply pins.
 
+Releases 1.0.1 to 2.4.1
+=======================
+
+Each of releases 1.0.1, 1.1.1, 2.0.1, 2.1.1, 2.2.1, 2.3.1 and 2.4.1 takes the
+place of the release with the same first two numbers, and 3.0 carries the same
+fix. After ``presetn`` alone every STATUS read that completes OKAY shows the
+late, sync_jump and sync_same bits that the core holds, where the earlier
+releases showed them as 0 in the first such read and again in the next
+(interface specification, section Registers). A driver that reads and clears
+STATUS after an APB reset no longer misses a late fire or counts it twice.
+Nothing else changes for the chip:
+
+* The fix is a metal-only ECO on each release's final layout. Ports, pin
+  shapes, pin order, outline, every cell and its place, the clock tree,
+  the scan chains and the supply layers V7 to M9 are the base release's, as
+  each release's frozen check and DEF comparison show. The masks to re-cut
+  are M2 to M4 or M5 with the vias between them, and M2 to M6 in 2.4.1
+  (``make status-K-masks``).
+* The hand-off views come from the new database with the base release's
+  scripts (``build/medaka_pgc*_status/handoff/``, ``make handoff``). Each
+  abstract has exactly the pins and outline of its base release's abstract,
+  and the netlist and parasitics name the six rewired gates. The timing
+  models are rebuilt from the new database. In 1.0.1, 1.1.1, 2.2.1 and
+  2.3.1 their tables are the base release's to within 0.42 ps at SS and
+  0.20 ps at FF, and in 2.1.1 to within 5.1 and 2.0 ps. In 2.0.1 and 2.4.1
+  some tables have other sizes, so those two were not compared point by
+  point. Take the new release's views.
+
 Every release while playing
 ===========================
 

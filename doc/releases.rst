@@ -1,11 +1,50 @@
 Releases
 ========
 
-Medaka-PGC has seven signed-off releases, each on its own final layout and
-rebuilt by every later ``make signoff``, and release 3.0 in work. This document records what each
-release is, how it was signed off and what was noted about it, with the
-figures of every release, the pictures and the make targets. The README
-gives the status and the targets in short.
+Medaka-PGC has seven current releases on their own final layouts, 1.0.1 to
+2.4.1, and release 3.0 in work. Releases 1.0 to 2.4, whose final layouts
+make rebuilds as the start of 1.0.1 to 2.4.1, are superseded. This document
+records what each release is, how it was signed off and what was noted about
+it, with the figures of every release, the pictures and the make targets.
+The README gives the status and the targets in short.
+
+Releases 1.0.1 to 2.4.1
+-----------------------
+
+Releases 1.0 to 2.4 hid the sticky core bits of STATUS from the first read
+after an APB reset alone, because the synchronizer that carries them into
+``pclk`` took ``apb_rst`` as its reset (specification, section Releases
+1.0.1 to 2.4.1, STATUS after an APB reset; run record ``runs/status.rst``).
+Each of 1.0.1, 1.1.1, 2.0.1, 2.1.1, 2.2.1, 2.3.1 and 2.4.1 is the release
+with the same first two numbers, with that reset removed by a metal-only
+ECO on its final database (``make status``): the six next-state gates of the
+synchronizer keep their place and take their data on both inputs, and the
+seven nets touched are rerouted, globally on M2 to M5, with no router violation. No
+cell is added, removed, moved or resized, every other section of the final
+DEF equals the base release's but in 2.4.1 (``make status-K-eco-check``),
+and the masks
+to re-cut are M2 to M4 in 2.0.1 and 2.1.1, M2 to M5 in 1.0.1, 1.1.1 and
+2.2.1 and M2 to M6 in 2.4.1, with the vias between them. The flow's timing of each database is
+its base release's on ``core_clk``. The run ``reset_apb`` of each new
+release's bench holds the core bits across ``presetn`` alone
+(``status_fix/bench.patch``), and fails on the releases before the fix.
+
+Each new release has its own configuration, generated from its base
+release's with the same limits (``signoff/medaka_pgc*_status.toml``), and
+its own checks are the base release's own checks on the new database, the
+base release's lane table, the lane cells and wires against the base, the
+DEF comparison, the masks and the configuration against its generator.
+
+In run ``status_signoff`` (``make signoff SIGNOFF_ARGS=--release`` in the
+working tree, ``runs/status.rst``) 1.0.1, 1.1.1, 2.0.1, 2.1.1, 2.2.1 and 2.4.1
+gave SIGNOFF PASS with the release bars, each with the figures of its base
+release but the synthesized cell count and, in 2.4.1, setup at SS (+15.0
+against +14.5 ps). The state of 2.3.1 is in the README. Three own checks
+failed and are listed: 2.4.1's DEF comparison finds one net besides the
+seven (the router moved one M2 pin access of ``_26523_`` by 36 nm, so 2.4.1
+re-cuts M2 to M6), and the exact lane tables of 2.0.1 and 2.2.1 differ from
+their bases' by 0.1 ps in some figures, with every lane's timed window
+unchanged. No clean run of the new releases has been made yet.
 
 Release 3.0
 -----------
@@ -43,6 +82,24 @@ train it draws 24.54 mW, 4.22 mW in the macros (goal 4.36 mW, from the
 specification's count of 248 word and 98 table reads) and 20.31 mW in the
 cells (goal 20.4 mW), and the stated IR case with 3.0's mapping of 256x128
 banks reads 17.1 / 17.6 mV (2.45% and 2.52%).
+
+3.0's source now takes the STATUS fix of releases 1.0.1 to 2.4.1, so its
+layout was built again from synthesis (run ``wide_4``, commits c9fdae5 and
+b3f681f; ``runs/status.rst``). On that layout the recovery first moved the
+scan enable tree's buffers, which mode ``func`` does not time, and mode
+``func_base`` missed by 16.9 ps at SS from ``scan_en`` into SE pins, so the
+recovery now leaves the 674 cells of that tree alone. It moves 908 cells to
+RVT and 797 to LVT, the cells draw 20.117 mW over the pulse train and the
+macros 4.219 mW (24.335 mW in all), and slack passes in every mode and
+corner. In run ``status_signoff`` its sign-off with ``--release`` gave "SIGNOFF
+FAIL medaka_pgc-wide (not signed off): 28 passed; failed: mutants", on the
+listed item alone (25 of 30, the same five survivors, and the analysis of
+the unused-read rule again at its 12 s CPU limit), with every own check
+passing: setup at SS +1.1 ps, hold +40.3 ps at SS and +10.2 ps at FF on
+``core_clk``, the DAC window +1.10 / +1.64 ps, skew 68.8 ps and insertion
+273.6 ps, SLVT 12.6% of the cells, and the stated IR case at the pulse
+train's cell power 15.9 / 18.1 mV (2.27% and 2.59%). The whole-run power
+and the stated case while playing were not measured again on ``wide_4``.
 
 The cell power took two steps. Without the region (run ``wide_1``, 20.23
 mW) the write port's merge register sits beside the channel muxes in
@@ -573,7 +630,15 @@ Make targets
    * - ``make layout``
      - through clock trees, routing, the ECO, fill and GDS
    * - ``make signoff``
-     - builds every layout, then signs off all eight releases two side by side (2.4 and 3.0 first) and runs each release's own checks after its run: the whole sign-off on each final layout, the project's own checks (``checks/README.rst``) and each committed per-lane table against the one just built; for the 1.1 ECO also the lane cells and wires, each lane's window and the frozen table against 1.0, for 2.0 to 2.4 the fence structure against 1.0, for 2.1 to 2.4 the duty cycle at 1,000 ps too, for 2.2 and 2.4 the spare and decap checks, for 2.3 the spare check with its used-spare list, the mask comparison, the rerouted nets and the generated files, and for 2.4 the gate structure check, its generated sync case and its power window
+     - builds every layout, then signs off the current releases, 3.0 and 1.0.1 to 2.4.1, two side by side (3.0 and 2.4.1 first), and runs each release's own checks after its run: for 3.0 those of ``make signoff-superseded`` below, and for each of 1.0.1 to 2.4.1 its base release's common own checks on the new database, the base's lane table exactly and each lane's window within 0.5 ps of it, the lane cells and wires, the DEF comparison with the base, the masks and the configuration against its generator; ``SIGNOFF_ARGS=--release`` passes the release bars to every run
+   * - ``make signoff-superseded``
+     - signs off releases 1.0 to 2.4, which 1.0.1 to 2.4.1 replace, and 3.0, in the same two lanes: the whole sign-off on each final layout, the project's own checks (``checks/README.rst``) and each committed per-lane table against the one just built; for the 1.1 ECO also the lane cells and wires, each lane's window and the frozen table against 1.0, for 2.0 to 2.4 the fence structure against 1.0, for 2.1 to 2.4 the duty cycle at 1,000 ps too, for 2.2 and 2.4 the spare and decap checks, for 2.3 the spare check with its used-spare list, the mask comparison, the rerouted nets and the generated files, and for 2.4 the gate structure check, its generated sync case and its power window
+   * - ``make status``
+     - releases 1.0.1 to 2.4.1: each one's patched source, synthesis, ECO on its base release's final database, timing at SS and FF, GDS and netlist under ``build/medaka_pgc*_status/``; ``make status-K-signoff`` (K such as ``2_4``) signs one off with its own checks
+   * - ``make status-configs``
+     - writes the seven configurations ``signoff/medaka_pgc*_status.toml`` from their base releases' (``status_fix/status_config.py``); ``make status-config-checks`` holds them to it
+   * - ``make status-def-compare-test``
+     - shows the DEF comparison of the STATUS ECO failing on a moved cell, an unlisted net and a wrong pin count
    * - ``make eco``
      - the 1.1 ECO: patched sources, synthesis, cone copy and proof, layout change and GDS under ``build/medaka_pgc_mute/``
    * - ``make eco-timing``

@@ -3586,9 +3586,46 @@ window is the pulse train, and the goals ``macro_power_mw`` and
 ``cell_power_mw`` hold the power in it as section `Power estimate of release
 3.0`_ gives them. The crossing entries are 2.4's.
 
-The earlier releases' inputs are not edited, and their final DEFs rebuild
-byte for byte. ``make signoff`` signs off eight releases, and 3.0's abstract
-must have 2.4's signal pins.
+3.0's source copy takes the STATUS fix of section `Releases 1.0.1 to 2.4.1,
+STATUS after an APB reset`_ after its own patches, and the layout is built
+from that source. The earlier releases' inputs are not edited, and their
+final DEFs rebuild byte for byte. 3.0's abstract must have 2.4's signal pins.
+
+Releases 1.0.1 to 2.4.1, STATUS after an APB reset
+==================================================
+
+In releases 1.0 to 2.4 the synchronizer that brings the three sticky core
+bits of STATUS into ``pclk`` (``u_status_sync`` in ``apb_slave``) is reset by
+``apb_rst``. After ``presetn`` alone the first STATUS read that completes
+without PSLVERR then shows late, sync_jump and sync_same as 0 for two
+``pclk`` edges, although the core still holds them, and the next read shows
+them again. The reset table above and the interface specification's STATUS
+section ask for the core's values. The fix ties the synchronizer's reset to
+0, as for the mute read-backs, so an APB reset leaves the core bits' copy as
+it is. It is the patch ``status_fix/rtl.patch`` on each release's source,
+and it changes nothing else.
+
+Each laid-out release takes the fix as a metal-only ECO on its final
+database, and the result is release 1.0.1, 1.1.1, 2.0.1, 2.1.1, 2.2.1, 2.3.1
+or 2.4.1 with the function, outline, clocks and limits of the release it
+comes from. In every one of them synthesis maps each stage's reset as a
+``NOR2`` of the data (inverted) and ``apb_rst`` ahead of the flop's D.
+Because apb_rst is 0 out of reset, moving the gate's ``apb_rst`` input onto
+its data input gives the same next state out of reset and no reset, so the
+six gates stay where they are and only seven nets change: the six data nets
+and the ``apb_rst`` net that they leave. ``status_fix/status_eco.tcl`` finds
+each gate from its flop, checks that it is a two-input AND or OR gate with
+``apb_rst`` at its controlling level on one input, makes the six moves and
+reroutes the seven nets, with the global route on M2 to M5.
+
+Each new release's configuration is generated from its base release's
+(``status_fix/status_config.py``): the same limits, modes, macros, crossings
+and release goals, the source copy with the fix, the synthesis of that copy
+with the base release's settings, and a frozen table that keeps every cell,
+the clock tree, the pins and the outline of the base release's final DEF.
+Its goals allow no cell added, removed, moved or resized and at most 14
+rerouted nets, twice the seven planned. 3.0 takes the same patch in its
+source and is laid out afresh (section `Sign-off of release 3.0`_).
 
 Verification
 ============

@@ -444,6 +444,47 @@ area.
      - not routed here
      - not judged
      - as ``wide_3``
+   * - ``status_eco`` (releases 1.0.1 to 2.4.1)
+     - b3f681f
+     - metal-only ECO on the final database of each of 1.0 to 2.4, seven
+       nets rerouted in each, run twice with the same DEFs
+     - as each base in the flow's view (1.0.1 +23.1)
+     - 0
+     - as each base
+     - 0
+     - 0 router violations
+     - as each base
+   * - ``wide_4`` (release 3.0 with the STATUS fix)
+     - c9fdae5, b3f681f
+     - whole layout again from synthesis; first sign-off timing failed
+       func_base at SS by 16.9 ps (scan_en into SE pins), then the recovery
+       left the scan enable tree alone
+     - +1.1 at 800 ps (sign-off)
+     - 0
+     - +36.2 SS, +10.2 FF
+     - 0
+     - 0
+     - 24,744
+   * - ``status_record``
+     - b95011c
+     - partial sign-off runs with --record that wrote the rows of the new
+       configurations, no layout
+     - not judged
+     - not judged
+     - not judged
+     - not routed here
+     - not judged
+     - as each release
+   * - ``status_signoff``
+     - b95011c
+     - make signoff SIGNOFF_ARGS=--release of 1.0.1 to 2.4.1 and 3.0 in the
+       working tree, 2.4.1 and 2.3.1 run again alone (``status.rst``)
+     - as ``status_eco`` and ``wide_4``
+     - 0
+     - as above
+     - 0
+     - 0
+     - as each release
 
 Sizing
 ======
@@ -484,5 +525,6 @@ Records
 - ``release_2_4_signoff.txt``: the lines of the first clean run of release 2.4, ``release_2_4`` (``make signoff`` stopped before it finished, ``signoff run --release`` failing on ``mutants``, ``make handoff``)
 - ``release_2_4b_signoff.txt``: the verdict lines of release 2.4 (run ``release_2_4b``: one ``make signoff`` of all seven releases, ``signoff run --release``, ``make handoff``)
 - ``release_3_0_signoff.txt``: the verdict lines of the clean run ``release_3_0`` (one ``make signoff`` of all eight releases, ``signoff run --release`` of 3.0, ``make handoff``), written by ``clean_run_excerpt.py`` from the run's logs with the eight reference DEFs of runs ``release_2_4b`` and ``wide_3``. The script exits 1 on a missing log, report or DEF and on a DEF that differs; it did so on a copy of the call with a missing ``make signoff`` log, 1.0's DEF against 2.4's and a missing reference. The earlier ``release_*_signoff.txt`` files were written by hand-run scripts that are not kept.
+- ``status.rst``: releases 1.0.1 to 2.4.1, the STATUS fix as a metal-only ECO on each laid-out release, and 3.0 laid out again with it (runs ``status_eco``, ``wide_4``, ``status_record``, ``status_signoff``)
 - ``playing.rst``: every release on the playing basis (run ``playing_1``): the derived windows, power by group, and the stated IR case on both bases, with release 3.0 in run ``playing_4``
 - ``wide.rst``: release 3.0, eight envelope banks: the runs, the sign-offs of ``wide_1``, ``wide_2`` and ``wide_3`` against 2.4, the mutants and the word registers, the spare reach with the four strip-region layouts, the setup ECO and the threshold-voltage recovery

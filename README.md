@@ -18,47 +18,89 @@ logic in the west strip and the output stage and DDR fences at the DAC pins on t
 
 ## Status
 
-| release | what it is | commit | clean run | verdict | open items |
+| release | what it is | commit | run | verdict | open items |
 |---|---|---|---|---|---|
-| 3.0 | 2.4 with eight 256x128 envelope banks and read-modify-write commits | 3c666b5 | `release_3_0` | SIGNOFF OPEN, `--release` FAIL: mutants 25 of 30 | mutants (tool row) |
-| 2.4 | 2.3's function with a clock gate on every macro and a new grid, laid out afresh | 58e1d43 | `release_2_4b`, repeated in `release_3_0` | SIGNOFF PASS, `--release` PASS | release gate under the 1% rule, review row U2 |
-| 2.3 | CONTROL bit 1 (`late_mute`) as a metal-only ECO on 2.2 | 3b1813d | `release_2_3`, repeated in `release_2_4b`, `release_3_0` | SIGNOFF PASS, `--release` PASS | stated IR case missed while playing |
-| 2.2 | 2.1 with 45 spare islands and decap | 3fae4a8 | `release_2_2`, repeated in `release_2_4b`, `release_3_0` | SIGNOFF PASS, `--release` PASS | stated IR case missed while playing |
-| 2.1 | 2.0 closed at 1.25 GHz (and at 1.0 GHz) | 32efe91 | `release_2_1`, repeated in `release_2_4b`, `release_3_0` | SIGNOFF PASS, `--release` PASS | stated IR case missed while playing |
-| 2.0 | 1.1's function on a compact outline | 9cb9753 | `release_2_0`, repeated in `release_2_4b`, `release_3_0` | SIGNOFF PASS, `--release` PASS | none |
-| 1.1 | channel mute as a functional ECO on 1.0 | 1500f3b | `release_1_1`, repeated in `release_2_4b`, `release_3_0` | SIGNOFF PASS, `--release` PASS | none |
-| 1.0 | the channel at 1.0 GHz | bdd0804 | `release_1_0`, repeated in `release_2_4b`, `release_3_0` | SIGNOFF PASS, `--release` PASS | none |
+| 3.0 | 2.4 with eight 256x128 envelope banks and read-modify-write commits, with the STATUS fix, laid out again | f157294 | `wide_4`, `status_signoff` | SIGNOFF FAIL with `--release` on the open item alone, own checks pass | mutants (tool row) |
+| 2.4.1 | 2.4 with the STATUS fix as a metal-only ECO | b3f681f | `status_signoff` | SIGNOFF PASS with `--release` (run again alone), own checks pass but one | DEF comparison finds one more net (listed), release gate under the 1% rule, review row U2 |
+| 2.3.1 | 2.3 with the STATUS fix as a metal-only ECO | b3f681f | `status_signoff` | not signed off: its `--release` run did not finish in the session | stated IR case missed while playing |
+| 2.2.1 | 2.2 with the STATUS fix as a metal-only ECO | b3f681f | `status_signoff` | SIGNOFF PASS with `--release`, own checks pass but one | exact lane table 0.1 ps off 2.2's (listed), stated IR case missed while playing |
+| 2.1.1 | 2.1 with the STATUS fix as a metal-only ECO | b3f681f | `status_signoff` | SIGNOFF PASS with `--release`, own checks pass | stated IR case missed while playing |
+| 2.0.1 | 2.0 with the STATUS fix as a metal-only ECO | b3f681f | `status_signoff` | SIGNOFF PASS with `--release`, own checks pass but one | exact lane table 0.1 ps off 2.0's (listed) |
+| 1.1.1 | 1.1 with the STATUS fix as a metal-only ECO | b3f681f | `status_signoff` | SIGNOFF PASS with `--release`, own checks pass | none |
+| 1.0.1 | 1.0 with the STATUS fix as a metal-only ECO | b3f681f | `status_signoff` | SIGNOFF PASS with `--release`, own checks pass | none |
+| 1.0 to 2.4 | superseded by 1.0.1 to 2.4.1; make rebuilds their layouts as the ECOs' start | as before | `release_3_0` | SIGNOFF PASS, `--release` PASS in `release_3_0` | STATUS hides the core bits after an APB reset alone |
 
-Releases 1.0 to 2.4 are signed off, and 3.0 is open. In run `release_3_0` (a clean checkout
-of 3c666b5, an empty build folder, the lock beside it) one `make signoff` gave SIGNOFF PASS
-for 1.0 to 2.4 and OPEN for 3.0 (mutants), every own check passing and all eight final DEFs
-byte for byte those of `release_2_4b` and `wide_3`; `--release` on 3.0 fails on mutants
-alone, and `make handoff` builds every view (`runs/release_3_0_signoff.txt`). Each release's
-record is in `doc/releases.rst`.
+Releases 1.0.1 to 2.4.1 replace 1.0 to 2.4, which hid the sticky core bits of STATUS from
+the first read after an APB reset alone; each is its base release with the synchronizer's
+reset removed by a metal-only ECO (`status_fix/`, `runs/status.rst`), and 3.0 takes the same
+fix in its source and is laid out again. Run `status_signoff` is `make signoff
+SIGNOFF_ARGS=--release` in the working tree at commit b95011c, with every configuration's
+rows of `runs/signoff.csv` written first by partial runs with `--record` (run
+`status_record`). It gave SIGNOFF PASS with the release bars for 1.0.1, 1.1.1, 2.0.1, 2.1.1, 2.2.1 and
+2.4.1 (2.4.1 run again alone after memory ran out and the first was killed), and FAIL for 3.0
+on its listed mutant row alone. 2.3.1's run in the lanes was stopped for a run of its own,
+which did not finish within the session. The own checks pass but for three listed misses. No clean run of the new releases has been made yet. 1.0 to 2.4
+were last signed off in the clean run `release_3_0` (`runs/release_3_0_signoff.txt`), and
+`make signoff-superseded` signs them off again. Each release's record is in
+`doc/releases.rst`.
+
 
 Open and noted:
 
-- Release 3.0 (runs `wide_3`, `release_3_0`; `runs/wide.rst`) passes every sign-off check
-  but mutants: its own bench catches 25 of 30 (bar 85%), open in `signoff/pending`. The five
-  survivors are explained in `doc/verification.rst`, no output can see them, and two are for
-  the check's rule on unused reads, whose proof stops at its fixed 12 s CPU limit, so that
-  row starts with "tool:", `make wide-enable-assert-test` stands in for the enable mutants,
-  and `--release` cannot pass. The cells draw 20.31 mW over the pulse train (goal 20.4 mW)
-  after a threshold-voltage recovery on the routed wires; without it (run `wide_2`) 20.535
-  mW.
-- Releases 2.1, 2.2 and 2.3 miss the stated IR case while playing at 1.25 GHz (23.6 to 23.7
-  mV on VDD, 26.5 to 29.2 mV on VSS, against 21 mV). This is a known issue found after their
-  release, by run `playing_1`. Their signed-off figures stand on the whole-run basis, and
-  release 2.4 holds the case while playing (15.1 / 17.4 mV). 1.0, 1.1 and 2.0 hold it at
-  2.85% and 2.96% (integration notes, section Every release while playing).
+- Release 3.0 (runs `wide_4`, `status_signoff`; `runs/wide.rst`, `runs/status.rst`) passes
+  every sign-off check but mutants: with `--release` its own bench catches 25 of 30 (bar 85%),
+  the same five survivors as before the fix, open in `signoff/pending`. They are explained in
+  `doc/verification.rst`, no output can see them, and two are for the check's rule on unused
+  reads, whose proof stopped again at its fixed 12 s CPU limit, so that row starts with
+  "tool:", `make wide-enable-assert-test` stands in for the enable mutants, and `--release`
+  cannot pass. On the new layout the cells draw 20.12 mW over the pulse train (goal 20.4 mW).
+- Releases 2.1.1, 2.2.1 and 2.3.1, like 2.1, 2.2 and 2.3, miss the stated IR case while
+  playing at 1.25 GHz (23.6 to 23.7 mV on VDD, 26.5 to 29.2 mV on VSS, against 21 mV, run
+  `playing_1` on the base layouts). Their signed-off figures stand on the whole-run basis, and
+  2.4.1 holds the case while playing (15.1 / 17.4 mV on 2.4). 1.0, 1.1 and 2.0 hold it at
+  2.85% and 2.96% (integration notes, section Every release while playing). The playing runs
+  were not repeated on 1.0.1 to 2.4.1, whose cells and wires differ from their bases' only in
+  seven nets.
 - 2.4's release gate in the carrier gains 0.2% of the block, under the 1% that a change must
   gain, and stays because the layout was built with it. The enable registers take the reset's
-  next value from the reset synchronizer's first stage (review row U2).
+  next value from the reset synchronizer's first stage (review row U2). Both hold for 2.4.1.
+- Own-check misses, listed in `signoff/pending`: 2.4.1's DEF comparison finds one net besides
+  the seven that its ECO reroutes (the router moved one M2 pin access of `_26523_` by 36 nm),
+  so 2.4.1 re-cuts M2 to M6; and the exact lane tables of 2.0.1 and 2.2.1 differ from their
+  bases' by 0.1 ps in some figures, while every lane's timed window slack is unchanged.
+- 2.3.1's sign-off with the release bars did not finish within the session, so 2.3.1 is not signed off.
+- No clean run of 1.0.1 to 2.4.1 and the new 3.0 has been made; run `status_signoff` was in
+  the working tree, and CI was not run alone on the current commit.
+- In 1.0.1, 1.1.1, 2.2.1 and 2.3.1 the gate that drove the synchronizer's reset is left with
+  no load, since the ECO adds and removes no cell.
 - Every power figure is an estimate from zero-delay activity and the kit's macro model.
 
 ## Targets
 
-Each column's figures are from the sign-off of the run that its head names, for mode `func`
+The current releases in run `status_signoff`, mode `func` (1.0 ns for 1.0.1 to 2.0.1, 0.8 ns
+for 2.1.1 to 3.0): setup is the worst `core_clk` path at SS, hold the worst of `core_clk` and
+`pclk` at SS and FF, and the DAC window the sign-off's setup and hold figures. Power is over
+the whole workload run for 1.0.1 to 2.3.1 and over the pulse train for 2.4.1 and 3.0, at TT.
+
+| figure | 1.0.1 | 1.1.1 | 2.0.1 | 2.1.1 | 2.2.1 | 2.3.1 | 2.4.1 | 3.0 |
+|---|---|---|---|---|---|---|---|---|
+| verdict, `--release` | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | not finished | SIGNOFF PASS | FAIL: mutants |
+| `core_clk` setup, SS | +30.6 ps | +30.5 ps | +30.2 ps | +4.1 ps | +3.2 ps | not finished | +15.0 ps | +1.1 ps |
+| hold, SS / FF | +42.0 ps / +11.8 ps | +40.6 ps / +11.7 ps | +39.2 ps / +10.6 ps | +32.8 ps / +10.2 ps | +27.5 ps / +10.5 ps | not finished | +36.6 ps / +8.5 ps | +36.2 ps / +10.2 ps |
+| DAC window, setup / hold | +1.54 / +1.68 ps | +1.54 / +1.68 ps | +1.64 / +1.41 ps | +1.83 / +1.64 ps | +1.64 / +1.55 ps | not finished | +1.81 / +1.56 ps | +1.10 / +1.64 ps |
+| mutants, all / control | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | not finished | 26 of 30, 18 of 20 | 25 of 30, 18 of 20 |
+| cells, synthesized / placed | 24,934 / 31,529 | 25,050 / 31,688 | 25,050 / 31,450 | 27,179 / 34,666 | 27,179 / 35,499 | not finished | 27,071 / 34,752 | 27,466 / 35,681 |
+| static IR drop, sign-off | 0.83% | 0.83% | 0.85% | 1.07% | 0.97% | not finished | 0.89% | 0.89% |
+| power, sign-off workload | 55.31 mW | 55.31 mW | 55.38 mW | 68.37 mW | 68.69 mW | not finished | 27.06 mW, cells 20.18 | 24.34 mW, cells 20.12 |
+
+The other rows were not tabulated again for 1.0.1 to 2.4.1, whose ECO moves no cell and
+changes seven nets. Against the base releases' figures in the table below, the synthesized
+cell count differs, because it comes from a new synthesis of the fixed source, and so do
+2.4.1's setup and DAC-window hold (+15.0 and +1.56 ps against 2.4's +14.5 and +1.57 ps);
+every other figure above equals its base's.
+
+The table below is that of the base releases, each column from the sign-off of the run that its
+head names, for mode `func`
 (1.0 ns for 1.0 to 2.0, 0.8 ns for 2.1 to 3.0). The playing rows are from run `playing_1`
 (3.0: `playing_4`; `make playing`, `runs/playing.rst`), and the clean run `release_3_0` rebuilt
 the final DEFs of 1.0 to 3.0 byte for byte. The runs' commits are bdd0804 (`release_1_0`), 1500f3b (`release_1_1`),
@@ -96,17 +138,20 @@ the project's sign-off.
 
 - `bash .ci/run` is the test command: the CI checks, in three groups side by side. 3.0's group
   (8 threads) runs its model self-test, its case check, its enable assertion test and its
-  bench with coverage and mutants, while its bench patch is not locked. 1.0's group (6
-  threads) runs the model self-test, the bench with coverage and mutants and the queue depth
-  check. The third (2 threads) runs the flows of 1.0 and 3.0 through global placement with
-  their floorplan, scan and spare checks, each placed netlist's equivalence and early
-  sign-off, and 1.1's bench. The steps of 2.0 to 2.4 gave way: 3.0's flow runs their stage
-  scripts, and 3.0's bench applies their bench patches, 2.4's now locked. Alone
-  on a clean clone with an empty HOME it passed 15 steps in 12m50s on commit 03ca61c.
+  bench with coverage and mutants, while its bench patch is not locked. 1.0.1's group (6
+  threads) runs the model self-test, 1.0.1's bench with coverage and mutants, the queue depth
+  check and the seven configurations of 1.0.1 to 2.4.1 against their generator. The third (2
+  threads) runs the flows of 1.0 and 3.0 through global placement with their floorplan, scan
+  and spare checks, each placed netlist's equivalence and early sign-off, and 1.1.1's bench.
+  The steps of 2.0 to 2.4 gave way: 3.0's flow runs their stage scripts, and 3.0's bench
+  applies their bench patches, 2.4's now locked. The last run of it alone on a clean clone
+  with an empty HOME (15 steps in 12m50s on commit 03ca61c) was before the STATUS fix, and
+  it was not run alone again on the current commit.
 - `make` builds every release's layout from the committed files into `build/`, and `make
-  signoff` signs all eight off with the project's own checks (`checks/README.rst`).
-- `make handoff` builds the hand-off views of every release, and `make playing` measures
-  every release over its pulse train.
+  signoff` signs the current releases off with the project's own checks (`checks/README.rst`);
+  `make signoff-superseded` signs off 1.0 to 2.4.
+- `make handoff` builds the hand-off views of every release, 1.0.1 to 2.4.1 included, and
+  `make playing` measures 1.0 to 3.0 over their pulse trains.
 - The other targets are listed in `doc/releases.rst`, section Make targets.
 
 ## Documents
