@@ -23,8 +23,8 @@ seven nets touched are rerouted, globally on M2 to M5, with no router violation.
 cell is added, removed, moved or resized, every other section of the final
 DEF equals the base release's but in 2.4.1 (``make status-K-eco-check``),
 and the masks
-to re-cut are M2 to M4 in 2.0.1 and 2.1.1, M2 to M5 in 1.0.1, 1.1.1 and
-2.2.1 and M2 to M6 in 2.4.1, with the vias between them. The flow's timing of each database is
+to re-cut are M2 to M4 in 2.0.1 and 2.1.1, M2 to M5 in 1.0.1, 1.1.1,
+2.2.1 and 2.3.1 and M2 to M6 in 2.4.1, with the vias between them. The flow's timing of each database is
 its base release's on ``core_clk``. The run ``reset_apb`` of each new
 release's bench holds the core bits across ``presetn`` alone
 (``status_fix/bench.patch``), and fails on the releases before the fix.
@@ -39,10 +39,10 @@ In run ``status_signoff`` (``make signoff SIGNOFF_ARGS=--release`` in the
 working tree, ``runs/status.rst``) 1.0.1, 1.1.1, 2.0.1, 2.1.1, 2.2.1 and 2.4.1
 gave SIGNOFF PASS with the release bars, each with the figures of its base
 release but the synthesized cell count and, in 2.4.1, setup at SS (+15.0
-against +14.5 ps). The state of 2.3.1 is in the README. Three own checks
+against +14.5 ps). The state of 2.3.1 is in the README. Four own checks
 failed and are listed: 2.4.1's DEF comparison finds one net besides the
 seven (the router moved one M2 pin access of ``_26523_`` by 36 nm, so 2.4.1
-re-cuts M2 to M6), and the exact lane tables of 2.0.1 and 2.2.1 differ from
+re-cuts M2 to M6), and the exact lane tables of 2.0.1, 2.2.1 and 2.3.1 differ from
 their bases' by 0.1 ps in some figures, with every lane's timed window
 unchanged. No clean run of the new releases has been made yet.
 

@@ -60,7 +60,7 @@ Where the ``apb_rst`` net keeps no load, its driving inverter or buffer
 stays in place with an unloaded output, since the ECO adds and removes no
 cell. The masks to re-cut (``make status-K-masks``, the mask comparison of
 release 2.3's ECO) are M2 to M4 and V1 to V3 in 2.0.1 and 2.1.1, M2 to M5
-and V1 to V4 in 1.0.1, 1.1.1 and 2.2.1, and M2 to M6 and V1 to V5 in 2.4.1,
+and V1 to V4 in 1.0.1, 1.1.1, 2.2.1 and 2.3.1, and M2 to M6 and V1 to V5 in 2.4.1,
 and M1, the base layers and the power-only layers V7 to M9 are unchanged.
 
 The flow's own timing of each final database (one corner a session) equals
@@ -140,18 +140,18 @@ the kernel killed 2.4.1's first run in the lanes. It was run again alone at
 Own checks. Every own check of 3.0 passed (17 lines). Each of 1.0.1 and
 1.1.1 passed its 13 check lines, but the make targets ended with "exit:
 Illegal number" on a quoting fault of the template (fixed in commit
-26b3c1f), and they were run again after it. Three checks failed and stay
+26b3c1f), and they were run again after it. Four checks failed and stay
 listed in ``signoff/pending``:
 
 * ``status-2_4-eco-check``: "CHECK status_eco FAIL 1 nets differ that the
   ECO does not list, such as ['_26523_']". The detailed router moved one M2
   pin access of that net by 36 nm while it routed the ECO's nets, and 2.4.1
   re-cuts M2 to M6 and V1 to V5, where the others re-cut M2 to M4 or M5.
-* The exact lane tables of 2.0.1 and 2.2.1: 76 and 37 of their 136 lines
+* The exact lane tables of 2.0.1, 2.2.1 and 2.3.1: 76, 37 and 6 of their 136 lines
   differ from the base release's committed table, each figure by 0.1 ps at
   most (2.0.1's ``dac_i_data[0]`` fall at SS, -3.1 against -3.2 ps), with
   the lane cells and wires unchanged. The window check added beside it
   (``checks/lane_window.py``) finds a largest change of 0.0 ps in the timed
   window slack over 120 lane edges in each.
 
-Every other own check passed: 1.1.1's 14 lines and 1.0.1's after the fix, 2.1.1's 15, and the 14 lines of 2.2.1 and 2.4.1 but the misses above. 2.3.1's own checks were not run.
+Every other own check passed: 1.1.1's 14 lines and 1.0.1's after the fix, 2.1.1's 15, and the 14 lines of 2.2.1 and 2.4.1 but the misses above. 2.3.1's own checks, run on the output of its run alone once its timing and power were written, passed but the exact lane table.

@@ -22,7 +22,7 @@ logic in the west strip and the output stage and DDR fences at the DAC pins on t
 |---|---|---|---|---|---|
 | 3.0 | 2.4 with eight 256x128 envelope banks and read-modify-write commits, with the STATUS fix, laid out again | f157294 | `wide_4`, `status_signoff` | SIGNOFF FAIL with `--release` on the open item alone, own checks pass | mutants (tool row) |
 | 2.4.1 | 2.4 with the STATUS fix as a metal-only ECO | b3f681f | `status_signoff` | SIGNOFF PASS with `--release` (run again alone), own checks pass but one | DEF comparison finds one more net (listed), release gate under the 1% rule, review row U2 |
-| 2.3.1 | 2.3 with the STATUS fix as a metal-only ECO | b3f681f | `status_signoff` | not signed off: its `--release` run did not finish in the session | stated IR case missed while playing |
+| 2.3.1 | 2.3 with the STATUS fix as a metal-only ECO | b3f681f | `status_signoff` | not signed off: its `--release` run did not finish in the session, own checks pass but one | exact lane table 0.1 ps off 2.3's (listed), stated IR case missed while playing |
 | 2.2.1 | 2.2 with the STATUS fix as a metal-only ECO | b3f681f | `status_signoff` | SIGNOFF PASS with `--release`, own checks pass but one | exact lane table 0.1 ps off 2.2's (listed), stated IR case missed while playing |
 | 2.1.1 | 2.1 with the STATUS fix as a metal-only ECO | b3f681f | `status_signoff` | SIGNOFF PASS with `--release`, own checks pass | stated IR case missed while playing |
 | 2.0.1 | 2.0 with the STATUS fix as a metal-only ECO | b3f681f | `status_signoff` | SIGNOFF PASS with `--release`, own checks pass but one | exact lane table 0.1 ps off 2.0's (listed) |
@@ -39,7 +39,7 @@ rows of `runs/signoff.csv` written first by partial runs with `--record` (run
 `status_record`). It gave SIGNOFF PASS with the release bars for 1.0.1, 1.1.1, 2.0.1, 2.1.1, 2.2.1 and
 2.4.1 (2.4.1 run again alone after memory ran out and the first was killed), and FAIL for 3.0
 on its listed mutant row alone. 2.3.1's run in the lanes was stopped for a run of its own,
-which did not finish within the session. The own checks pass but for three listed misses. No clean run of the new releases has been made yet. 1.0 to 2.4
+which did not finish within the session. The own checks pass but for four listed misses. No clean run of the new releases has been made yet. 1.0 to 2.4
 were last signed off in the clean run `release_3_0` (`runs/release_3_0_signoff.txt`), and
 `make signoff-superseded` signs them off again. Each release's record is in
 `doc/releases.rst`.
@@ -66,7 +66,7 @@ Open and noted:
   next value from the reset synchronizer's first stage (review row U2). Both hold for 2.4.1.
 - Own-check misses, listed in `signoff/pending`: 2.4.1's DEF comparison finds one net besides
   the seven that its ECO reroutes (the router moved one M2 pin access of `_26523_` by 36 nm),
-  so 2.4.1 re-cuts M2 to M6; and the exact lane tables of 2.0.1 and 2.2.1 differ from their
+  so 2.4.1 re-cuts M2 to M6; and the exact lane tables of 2.0.1, 2.2.1 and 2.3.1 differ from their
   bases' by 0.1 ps in some figures, while every lane's timed window slack is unchanged.
 - 2.3.1's sign-off with the release bars did not finish within the session, so 2.3.1 is not signed off.
 - No clean run of 1.0.1 to 2.4.1 and the new 3.0 has been made; run `status_signoff` was in
