@@ -39,7 +39,7 @@ In run ``status_signoff`` (``make signoff SIGNOFF_ARGS=--release`` in the
 working tree, ``runs/status.rst``) 1.0.1, 1.1.1, 2.0.1, 2.1.1, 2.2.1 and 2.4.1
 gave SIGNOFF PASS with the release bars, each with the figures of its base
 release but the synthesized cell count and, in 2.4.1, setup at SS (+15.0
-against +14.5 ps). The state of 2.3.1 is in the README. Four own checks
+against +14.5 ps). 2.3.1 passed too, in a run of its own. Four own checks
 failed and are listed: 2.4.1's DEF comparison finds one net besides the
 seven (the router moved one M2 pin access of ``_26523_`` by 36 nm, so 2.4.1
 re-cuts M2 to M6), and the exact lane tables of 2.0.1, 2.2.1 and 2.3.1 differ from

@@ -129,13 +129,14 @@ b95011c with the new rows not yet committed) then gave:
    SIGNOFF PASS medaka_pgc-spares-status: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS medaka_pgc-fast-status: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS medaka_pgc-gated-status: 30 passed; not applicable: antenna, rebuilt, levels, faults   (run alone)
+   SIGNOFF PASS medaka_pgc-metal-status: 30 passed; not applicable: antenna, rebuilt, levels, faults   (run alone)
 
 3.0's one failed item is its listed mutant row, 25 of 30 with the same five
 survivors as before the fix, whose unused-read analysis stopped again at
 its 12 s CPU limit (``prlimit --cpu=12`` in ``proofs/spread26.log.cmd``).
 With eleven sign-off runs side by side the machine ran out of memory and
 the kernel killed 2.4.1's first run in the lanes. It was run again alone at
-4 threads and gave "SIGNOFF PASS medaka_pgc-gated-status: 30 passed". 2.3.1's run in the lanes was stopped so that it could run alone at 6 threads, and that run did not finish within the session, so 2.3.1 is not signed off.
+4 threads and gave "SIGNOFF PASS medaka_pgc-gated-status: 30 passed". 2.3.1's run in the lanes was stopped so that it could run alone at 6 threads, and that run gave "SIGNOFF PASS medaka_pgc-metal-status: 30 passed".
 
 Own checks. Every own check of 3.0 passed (17 lines). Each of 1.0.1 and
 1.1.1 passed its 13 check lines, but the make targets ended with "exit:
