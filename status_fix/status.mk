@@ -285,7 +285,7 @@ status-configs: $(foreach key,$(STATUS_KEYS),status-$(key)-config)
 status-config-checks:
 	@status=0; \
 	for key in $(STATUS_KEYS); do $(MAKE) --no-print-directory status-$$key-config-check || status=1; done; \
-	exit $$$$status
+	exit $$status
 
 # The DEF comparison fails on a moved cell and on an unlisted net
 status-def-compare-test: $(1_0_DIR)/final/$(DESIGN).odb
