@@ -354,21 +354,24 @@ applied last to each release's bench). The task fires a descriptor for the
 count plus 3, so that the clamp moves it and sets late, then loads the count
 with its own value, which sets sync_same, waits 200 core cycles and for
 ``write_idle``, and requires STATUS to read 0x0000000B. It then holds
-``presetn`` low for 51 ns, with ``core_rst_n`` high and both clocks running,
-and posts eight STATUS reads back to back from the release. Every read that
+``presetn`` low, with ``core_rst_n`` high and both clocks running, and posts
+eight STATUS reads back to back from the release. Every read that
 completes with PSLVERR must return 0, at least one must, at least four must
 complete OKAY, and every OKAY read, the first one named in the message, must
-return 0x0000000B. The task runs twice, with the reads one ``pclk`` cycle
-apart between the two calls, so that the first OKAY read has its setup
-phase at the fifth and at the sixth ``pclk`` edge after the release, the
-first two at which a read can complete OKAY. STATUS is cleared afterwards.
+return 0x0000000B. The task runs four times: with ``presetn`` low for
+40 ns, the shortest reset that the specification allows (section Resets),
+and for 51 ns, each with the reads starting at two times one ``pclk`` cycle
+apart, so that the first OKAY read has its setup phase at the fifth and at
+the sixth ``pclk`` edge after the release, the first two at which a read can
+complete OKAY. STATUS is cleared afterwards.
 
-On the unfixed source copies of 1.0, 1.1, 2.3, 2.4 and 3.0 the run fails
-with "first OKAY STATUS read after an APB reset reads 00000001, expected
-0000000B", through the sign-off command's bench in Verilator and in the
-simulator, and on the 2.1 copy in the simulator alone. It passes on each
-fixed copy, and every run of the bench passes on the fixed copies of 1.0 and
-3.0. The task tries one reset length and one phase of ``presetn`` against
+On the unfixed source copies of 1.0, 1.1, 2.1, 2.3, 2.4 and 3.0 each of
+the four calls fails in the simulator with "first OKAY STATUS read after an
+APB reset reads 00000001, expected 0000000B", and run ``reset_apb`` fails
+with the same message through the sign-off command's bench in Verilator on
+the copies of 1.0 and 3.0. The run passes on each fixed copy in the
+simulator, and through the sign-off command's bench on the fixed copies of
+1.0 and 3.0. The task tries two reset lengths and one phase of ``presetn`` against
 ``pclk``, sets sync_jump in no call, and assumes ``write_idle`` 1 and
 STATUS.error 0 right after the reset, as the interface specification gives
 them.
