@@ -416,6 +416,13 @@ Nothing else changes for the chip:
   0.20 ps at FF, and in 2.1.1 to within 5.1 and 2.0 ps. In 2.0.1 and 2.4.1
   some tables have other sizes, so those two were not compared point by
   point. Take the new release's views.
+* Each release has its own per-lane DAC table, ``doc/lane_offsets_1_0_1.rst``
+  to ``doc/lane_offsets_2_4_1.rst``. Those of 1.0.1, 1.1.1, 2.1.1 and 2.4.1
+  give the base release's offsets exactly. Those of 2.0.1, 2.2.1 and 2.3.1
+  differ from their bases' in 76, 37 and 6 of the 120 lane entries, by
+  0.1 ps at most, and every lane's timed window slack is its base's to
+  0.0 ps. In 2.0.1 the cause was traced to the coupling of the rerouted
+  nets to clock nets, the root net ``core_clk`` among them.
 
 Every release while playing
 ===========================

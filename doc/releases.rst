@@ -32,8 +32,10 @@ release's bench holds the core bits across ``presetn`` alone
 Each new release has its own configuration, generated from its base
 release's with the same limits (``signoff/medaka_pgc*_status.toml``), and
 its own checks are the base release's own checks on the new database, the
-base release's lane table, the lane cells and wires against the base, the
-DEF comparison, the masks and the configuration against its generator.
+base release's lane table, exactly and lane by lane within 0.5 ps, the
+release's own lane table (``doc/lane_offsets_1_0_1.rst`` to
+``doc/lane_offsets_2_4_1.rst``), the lane cells and wires against the base,
+the DEF comparison, the masks and the configuration against its generator.
 
 In run ``status_signoff`` (``make signoff SIGNOFF_ARGS=--release`` in the
 working tree, ``runs/status.rst``) 1.0.1, 1.1.1, 2.0.1, 2.1.1, 2.2.1 and 2.4.1
@@ -630,7 +632,7 @@ Make targets
    * - ``make layout``
      - through clock trees, routing, the ECO, fill and GDS
    * - ``make signoff``
-     - builds every layout, then signs off the current releases, 3.0 and 1.0.1 to 2.4.1, two side by side (3.0 and 2.4.1 first), and runs each release's own checks after its run: for 3.0 those of ``make signoff-superseded`` below, and for each of 1.0.1 to 2.4.1 its base release's common own checks on the new database, the base's lane table exactly and each lane's window within 0.5 ps of it, the lane cells and wires, the DEF comparison with the base, the masks and the configuration against its generator; ``SIGNOFF_ARGS=--release`` passes the release bars to every run
+     - builds every layout, then signs off the current releases, 3.0 and 1.0.1 to 2.4.1, two side by side (3.0 and 2.4.1 first), and runs each release's own checks after its run: for 3.0 those of ``make signoff-superseded`` below, and for each of 1.0.1 to 2.4.1 its base release's common own checks on the new database, the base's lane table exactly and each lane's window within 0.5 ps of it, the release's own lane table, the lane cells and wires, the DEF comparison with the base, the masks and the configuration against its generator; ``SIGNOFF_ARGS=--release`` passes the release bars to every run
    * - ``make signoff-superseded``
      - signs off releases 1.0 to 2.4, which 1.0.1 to 2.4.1 replace, and 3.0, in the same two lanes: the whole sign-off on each final layout, the project's own checks (``checks/README.rst``) and each committed per-lane table against the one just built; for the 1.1 ECO also the lane cells and wires, each lane's window and the frozen table against 1.0, for 2.0 to 2.4 the fence structure against 1.0, for 2.1 to 2.4 the duty cycle at 1,000 ps too, for 2.2 and 2.4 the spare and decap checks, for 2.3 the spare check with its used-spare list, the mask comparison, the rerouted nets and the generated files, and for 2.4 the gate structure check, its generated sync case and its power window
    * - ``make status``
@@ -702,7 +704,7 @@ Make targets
    * - ``make congestion-pictures``
      - the congestion maps of releases 2.0 and 2.1 (``make congestion-map`` for any routed database)
    * - ``make lane-table``
-     - rebuilds the committed per-lane offset table from the final layout (``eco-lane-table``, ``compact-lane-table``, ``fast-lane-table``, ``spares-lane-table``, ``metal-lane-table`` and ``gated-lane-table`` for 1.1, 2.0, 2.1, 2.2, 2.3 and 2.4)
+     - rebuilds the committed per-lane offset table from the final layout (``eco-lane-table``, ``compact-lane-table``, ``fast-lane-table``, ``spares-lane-table``, ``metal-lane-table`` and ``gated-lane-table`` for 1.1, 2.0, 2.1, 2.2, 2.3 and 2.4, and ``status-K-lane-table`` for 1.0.1 to 2.4.1 from their sign-off runs)
    * - ``make handoff``
      - the hand-off views of all eight releases: abstract LEF, SS and FF timing models, netlist, SPEF, SDC (for 2.1 to 2.4 one per mode) and GDS; 2.1's abstract pins are held to 2.0's, 2.2's to 2.1's, 2.3's to 2.2's 2.4's signal pins to 2.2's and 3.0's to 2.4's, with their supply pins listed
    * - ``make depth-check``

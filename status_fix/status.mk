@@ -89,6 +89,18 @@ STATUS_2_4_LANES := doc/lane_offsets_2_4.rst
 
 STATUS_KEYS := 1_0 1_1 2_0 2_1 2_2 2_3 2_4
 
+# Each release's own per-lane table, generated from its sign-off run, and
+# the layout inputs that its header names: the base release's and the ECO's
+STATUS_RUN_NAME := status_signoff
+STATUS_LAYOUT_INPUTS := status_fix/rtl.patch status_fix/status_eco.tcl
+STATUS_1_0_LANE_INPUTS = rtl constraints flow design.json tools/synth.tcl tools/tools.mk tools/gds.mk
+STATUS_1_1_LANE_INPUTS = $(ECO_LANE_INPUTS)
+STATUS_2_0_LANE_INPUTS = $(COMPACT_LANE_INPUTS)
+STATUS_2_1_LANE_INPUTS = $(FAST_LANE_INPUTS)
+STATUS_2_2_LANE_INPUTS = $(SPARES_LANE_INPUTS)
+STATUS_2_3_LANE_INPUTS = $(METAL_LANE_INPUTS)
+STATUS_2_4_LANE_INPUTS = $(GATED_LANE_INPUTS)
+
 # One release: build folder, source, design file, synthesis, ECO, GDS,
 # netlist, configuration and checks
 define status_release
@@ -102,10 +114,11 @@ $(1)_RTL = $$(shell python3 -c 'import json; print(" ".join(json.load(open("$$($
 $(1)_SYNTH := $$($(1)_DIR)/synth/$(DESIGN).v
 $(1)_DESIGN := $$(if $$(filter src,$$(STATUS_$(1)_DESIGN)),$$($(1)_SRC)/design.json,$$($(1)_DIR)/design.json)
 $(1)_SIGNOFF_OUT := build/signoff/$$($(1)_NAME)
+$(1)_LANE_TABLE := doc/lane_offsets_$$(subst .,_,$$(word 1,$$(STATUS_$(1)))).rst
 
 .PHONY: status-$(1)-bench status-$(1)-ci-bench status-$(1) status-$(1)-source status-$(1)-synth status-$(1)-eco status-$(1)-signoff \
   status-$(1)-own-checks status-$(1)-config status-$(1)-config-check status-$(1)-eco-check \
-  status-$(1)-masks
+  status-$(1)-masks status-$(1)-lane-offsets status-$(1)-lane-table status-$(1)-lane-table-check
 
 # Patched source
 status-$(1)-source: $$($(1)_DESIGN)
@@ -199,13 +212,33 @@ status-$(1)-masks: $$($(1)_DIR)/final/$(DESIGN).gds $$($(1)_BASE)/final/$(DESIGN
 
 # Sign-off and own checks
 # The base release's own checks run on the new database, with its design
-# file, bench and synthesized netlist. The lane table is the base
-# release's, since the ECO leaves every lane's cells and wires as they are,
-# and each lane's timed window must also stay within 0.5 ps of it.
+# file, bench and synthesized netlist. The ECO leaves every lane's cells
+# and wires as they are, so the lane table is held to the base release's,
+# exactly and within 0.5 ps of each lane's timed window; the release's own
+# table, under its own run name, is held to its committed copy.
 $(1)_CHECK_SETTINGS = $$(STATUS_$(1)_CHECKS) BUILD_DIR=$$($(1)_DIR) SIGNOFF_OUT=$$($(1)_SIGNOFF_OUT) \
   OWN_CHECK_OUT=build/owncheck_status_$(1) SYNTH_NETLIST=$$($(1)_SYNTH) \
   RESET_XCHECK_ARGS="--design $$($(1)_DESIGN) --bench $$($(1)_SRC)/tb/reset_xcheck_tb.sv \
   --netlist $$(if $$(filter final,$$(STATUS_$(1)_XCHECK)),$$($(1)_DIR)/final/$(DESIGN).v,$$($(1)_SYNTH))"
+
+# The release's own per-lane table, under its own run name and inputs
+$(1)_OWN_TABLE := build/owncheck_status_$(1)/own_table/lane_offsets/lane_offsets.rst
+
+status-$(1)-lane-offsets:
+	@$$(MAKE) --no-print-directory lane-offsets $$($(1)_CHECK_SETTINGS) OWN_CHECK_OUT=build/owncheck_status_$(1)/own_table \
+	  RUN_NAME=$$(STATUS_RUN_NAME) LANE_INPUTS="$$(STATUS_$(1)_LANE_INPUTS) $$(STATUS_LAYOUT_INPUTS)"
+
+status-$(1)-lane-table: status-$(1)-lane-offsets
+	cp $$($(1)_OWN_TABLE) $$($(1)_LANE_TABLE)
+
+status-$(1)-lane-table-check: status-$(1)-lane-offsets
+	@if cmp -s $$($(1)_LANE_TABLE) $$($(1)_OWN_TABLE); then \
+	  echo "CHECK lane_table PASS $$($(1)_LANE_TABLE) equals the table just built"; \
+	else \
+	  diff $$($(1)_LANE_TABLE) $$($(1)_OWN_TABLE) | head -20; \
+	  echo "CHECK lane_table FAIL $$($(1)_LANE_TABLE) differs from the table just built (make status-$(1)-lane-table)"; \
+	  exit 1; \
+	fi
 
 status-$(1)-signoff: status-$(1)
 	@status=0; \
@@ -230,6 +263,7 @@ status-$(1)-own-checks: $$($(1)_DIR)/final/$(DESIGN).v
 	python3 checks/lane_window.py $$(STATUS_$(1)_LANES) build/owncheck_status_$(1)/lane_offsets/lane_offsets.rst \
 	  || status=1; \
 	python3 checks/eco_lanes.py $$($(1)_BASE)/final/$(DESIGN).def $$($(1)_DIR)/final/$(DESIGN).def || status=1; \
+	$$(MAKE) --no-print-directory status-$(1)-lane-table-check || status=1; \
 	$$(MAKE) --no-print-directory status-$(1)-eco-check || status=1; \
 	$$(MAKE) --no-print-directory status-$(1)-masks || status=1; \
 	$$(MAKE) --no-print-directory status-$(1)-config-check || status=1; \
