@@ -359,11 +359,11 @@ eight STATUS reads back to back from the release. Every read that
 completes with PSLVERR must return 0, at least one must, at least four must
 complete OKAY, and every OKAY read, the first one named in the message, must
 return 0x0000000B. The task runs four times: with ``presetn`` low for
-40 ns, the shortest reset that the specification allows (section Resets),
-and for 51 ns, each with the reads starting at two times one ``pclk`` cycle
-apart, so that the first OKAY read has its setup phase at the fifth and at
-the sixth ``pclk`` edge after the release, the first two at which a read can
-complete OKAY. STATUS is cleared afterwards.
+40 ns, the shortest reset that the specification allows (section Minimum
+length), and for 51 ns, each with the reads starting at two times one
+``pclk`` cycle apart, so that the first OKAY read has its setup phase at the
+fifth and at the sixth ``pclk`` edge after the release, the first two at
+which a read can complete OKAY. STATUS is cleared afterwards.
 
 On the unfixed source copies of 1.0, 1.1, 2.1, 2.3, 2.4 and 3.0 each of
 the four calls fails in the simulator with "first OKAY STATUS read after an
