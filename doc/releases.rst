@@ -37,16 +37,17 @@ release's own lane table (``doc/lane_offsets_1_0_1.rst`` to
 ``doc/lane_offsets_2_4_1.rst``), the lane cells and wires against the base,
 the DEF comparison, the masks and the configuration against its generator.
 
-In run ``status_signoff`` (``make signoff SIGNOFF_ARGS=--release`` in the
-working tree, ``runs/status.rst``) 1.0.1, 1.1.1, 2.0.1, 2.1.1, 2.2.1 and 2.4.1
-gave SIGNOFF PASS with the release bars, each with the figures of its base
+In the clean run ``status_clean`` (a clean checkout of commit 9739fb6, ``make
+signoff SIGNOFF_ARGS=--release``, ``runs/status.rst``) 1.0.1 to 2.4.1 gave
+SIGNOFF PASS with the release bars, each with the figures of its base
 release but the synthesized cell count and, in 2.4.1, setup at SS (+15.0
-against +14.5 ps). 2.3.1 passed too, in a run of its own. Four own checks
-failed and are listed: 2.4.1's DEF comparison finds one net besides the
-seven (the router moved one M2 pin access of ``_26523_`` by 36 nm, so 2.4.1
-re-cuts M2 to M6), and the exact lane tables of 2.0.1, 2.2.1 and 2.3.1 differ from
-their bases' by 0.1 ps in some figures, with every lane's timed window
-unchanged. No clean run of the new releases has been made yet.
+against +14.5 ps), and every final DEF equalled run ``status_eco``'s byte for
+byte. Four own checks failed and are listed: 2.4.1's DEF comparison finds one
+net besides the seven (the router moved one M2 pin access of ``_26523_`` by
+36 nm; 2.4.1 re-cuts M2 to M6 for its own nets anyway), and the lane tables of
+2.0.1, 2.2.1 and 2.3.1 differ from their bases' by 0.1 ps in 76, 37 and 6 of
+120 entries, with every lane's timed window unchanged and each release's own
+table holding exactly.
 
 Release 3.0
 -----------
@@ -93,9 +94,9 @@ scan enable tree's buffers, which mode ``func`` does not time, and mode
 recovery now leaves the 674 cells of that tree alone. It moves 908 cells to
 RVT and 797 to LVT, the cells draw 20.117 mW over the pulse train and the
 macros 4.219 mW (24.335 mW in all), and slack passes in every mode and
-corner. In run ``status_signoff`` its sign-off with ``--release`` gave "SIGNOFF
-FAIL medaka_pgc-wide (not signed off): 28 passed; failed: mutants", on the
-listed item alone (25 of 30, the same five survivors, and the analysis of
+corner. In runs ``status_signoff`` and ``status_clean`` its sign-off with
+``--release`` gave "SIGNOFF FAIL medaka_pgc-wide (not signed off): 28 passed;
+failed: mutants", on the listed item alone (25 of 30, the same five survivors, and the analysis of
 the unused-read rule again at its 12 s CPU limit), with every own check
 passing: setup at SS +1.1 ps, hold +40.3 ps at SS and +10.2 ps at FF on
 ``core_clk``, the DAC window +1.10 / +1.64 ps, skew 68.8 ps and insertion

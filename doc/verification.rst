@@ -376,10 +376,10 @@ simulator, and through the sign-off command's bench on the fixed copies of
 STATUS.error 0 right after the reset, as the interface specification gives
 them.
 
-With the release bars in run ``status_signoff`` the bench of 1.0.1,
-1.1.1 and 2.0.1 caught 26 of 30 in the whole draw and 18 of 20 in control,
-as their bases' did, and 3.0's caught 25 of 30 and 18 of 20, with the same
-five survivors as before the fix. The bench of 2.1.1, 2.2.1 and 2.4.1 caught 26 of 30 and 18 of 20 as well, and so did 2.3.1's.
+With the release bars in the clean run ``status_clean``, with the four
+calls, the benches of 1.0.1 to 2.4.1 each caught 26 of 30 in the whole draw
+and 18 of 20 in control, as their bases' did, and 3.0's caught 25 of 30 and
+18 of 20, with the same five survivors as before the fix.
 
 Results
 =======

@@ -485,6 +485,17 @@ area.
      - 0
      - 0
      - as each release
+   * - ``status_clean``
+     - 9739fb6
+     - clean checkout, one make signoff SIGNOFF_ARGS=--release of 1.0.1 to
+       2.4.1 and 3.0, two side by side, and make handoff (``status.rst``)
+     - as ``status_signoff``
+     - 0
+     - as above
+     - the fifteen final DEFs byte for byte equal to ``status_eco``'s,
+       ``wide_4``'s and their bases'
+     - 0
+     - as each release
 
 Sizing
 ======
@@ -525,6 +536,6 @@ Records
 - ``release_2_4_signoff.txt``: the lines of the first clean run of release 2.4, ``release_2_4`` (``make signoff`` stopped before it finished, ``signoff run --release`` failing on ``mutants``, ``make handoff``)
 - ``release_2_4b_signoff.txt``: the verdict lines of release 2.4 (run ``release_2_4b``: one ``make signoff`` of all seven releases, ``signoff run --release``, ``make handoff``)
 - ``release_3_0_signoff.txt``: the verdict lines of the clean run ``release_3_0`` (one ``make signoff`` of all eight releases, ``signoff run --release`` of 3.0, ``make handoff``), written by ``clean_run_excerpt.py`` from the run's logs with the eight reference DEFs of runs ``release_2_4b`` and ``wide_3``. The script exits 1 on a missing log, report or DEF and on a DEF that differs; it did so on a copy of the call with a missing ``make signoff`` log, 1.0's DEF against 2.4's and a missing reference. The earlier ``release_*_signoff.txt`` files were written by hand-run scripts that are not kept.
-- ``status.rst``: releases 1.0.1 to 2.4.1, the STATUS fix as a metal-only ECO on each laid-out release, and 3.0 laid out again with it (runs ``status_eco``, ``wide_4``, ``status_record``, ``status_signoff``)
+- ``status.rst``: releases 1.0.1 to 2.4.1, the STATUS fix as a metal-only ECO on each laid-out release, and 3.0 laid out again with it (runs ``status_eco``, ``wide_4``, ``status_record``, ``status_signoff``, ``status_clean``)
 - ``playing.rst``: every release on the playing basis (run ``playing_1``): the derived windows, power by group, and the stated IR case on both bases, with release 3.0 in run ``playing_4``
 - ``wide.rst``: release 3.0, eight envelope banks: the runs, the sign-offs of ``wide_1``, ``wide_2`` and ``wide_3`` against 2.4, the mutants and the word registers, the spare reach with the four strip-region layouts, the setup ECO and the threshold-voltage recovery

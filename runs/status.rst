@@ -156,3 +156,70 @@ listed in ``signoff/pending``:
   window slack over 120 lane edges in each.
 
 Every other own check passed: 1.1.1's 14 lines and 1.0.1's after the fix, 2.1.1's 15, and the 14 lines of 2.2.1 and 2.4.1 but the misses above. 2.3.1's own checks, run on the output of its run alone once its timing and power were written, passed but the exact lane table.
+
+Clean run status_clean
+----------------------
+
+Three changes came after run ``status_signoff``, none of them to a layout
+input:
+
+* The test holds ``presetn`` low for 40 ns, the specification's shortest
+  reset, as well as for 51 ns (``status_fix/bench.patch``, commit eac64e5).
+  Each of its four calls failed in the simulator on the unfixed source
+  copies of 1.0, 1.1, 2.1, 2.3, 2.4 and 3.0, and run ``reset_apb`` failed
+  through the sign-off command's bench on those of 1.0 and 3.0, with the
+  message above; it passed on each fixed copy.
+* Each of 1.0.1 to 2.4.1 has its own per-lane table,
+  ``doc/lane_offsets_1_0_1.rst`` to ``doc/lane_offsets_2_4_1.rst``, generated
+  from its output of run ``status_signoff`` (``make status-K-lane-table``)
+  and held exactly by its own checks, beside the comparison with the base
+  release's table (commit 9739fb6). Given 2.0's table in place of 2.0.1's,
+  the new check failed ("CHECK lane_table FAIL doc/lane_offsets_2_0.rst
+  differs from the table just built"), and it passed on 2.0.1's own.
+* The three lane tables that differ from their bases' were traced for
+  2.0.1: 2.0's sign-off parasitics at SS, extracted again from its own
+  final layout (``--only parasitics``), gave 2.0's committed offsets in all
+  120 lane entries, while 2.0.1's differ from them in 160 nets, the root
+  net ``core_clk`` and leaf nets of both clock trees among them. The seven
+  rerouted nets are the only wires that changed, so the others differ by
+  their coupling to them. 2.1's gave its table exactly too,
+  and 2.1.1's parasitics differ from 2.1's in 133 nets, but its offsets
+  round to the same figures.
+
+Run ``status_clean`` is a clean checkout of commit 9739fb6 with ``build/``
+empty and the lock beside it: ``make signoff SIGNOFF_ARGS=--release``, then
+``make handoff`` (``runs/status_clean_signoff.txt``, written by
+``runs/clean_run_excerpt.py``).
+
+``make signoff`` took 193 minutes, with the fifteen layouts built first
+(3.0's in a ``make wide`` of its own beside the chain, 6 minutes), and
+exited 2 on the expected items alone: "make signoff: failed: wide-current
+sign-off status-2_4 own checks status-2_0 own checks status-2_2 own checks
+status-2_3 own checks". The verdicts:
+
+.. code-block:: text
+
+   SIGNOFF PASS medaka_pgc-gated-status: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF FAIL medaka_pgc-wide (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS medaka_pgc-status: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS medaka_pgc-mute-status: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS medaka_pgc-compact-status: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS medaka_pgc-fast-status: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS medaka_pgc-spares-status: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS medaka_pgc-metal-status: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every figure of the eight reports equals run ``status_signoff``'s but the
+simulation times. 3.0's failed item is again its listed mutant row: 25 of
+30 with the same five survivors, the unused-read analysis of survivor 26
+again stopped by its CPU limit (``prlimit --cpu=12``, last progress line at
+10.81 s). The
+benches of 1.0.1 to 2.4.1 each caught 26 of 30 and 18 of 20. 129 own-check
+lines passed and four failed, the listed misses: 2.4.1's DEF comparison
+(``_26523_``) and the comparison of the lane tables of 2.0.1, 2.2.1 and
+2.3.1 with their bases'. Every release's own lane table held exactly.
+
+``make handoff`` then built and checked the views of all fifteen layouts in
+9 minutes (exit 0, 15 times "handoff PASS 0 failed"). The fifteen final
+DEFs of the clean checkout equal byte for byte those of the working tree
+that runs ``status_eco`` (the seven ECOs and their starts) and ``wide_4``
+made. The lines are in ``runs/status_clean_signoff.txt``.

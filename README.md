@@ -20,34 +20,33 @@ logic in the west strip and the output stage and DDR fences at the DAC pins on t
 
 | release | what it is | commit | run | verdict | open items |
 |---|---|---|---|---|---|
-| 3.0 | 2.4 with eight 256x128 envelope banks and read-modify-write commits, with the STATUS fix, laid out again | f157294 | `wide_4`, `status_signoff` | SIGNOFF FAIL with `--release` on the open item alone, own checks pass | mutants (tool row) |
-| 2.4.1 | 2.4 with the STATUS fix as a metal-only ECO | b3f681f | `status_signoff` | SIGNOFF PASS with `--release` (run again alone), own checks pass but one | DEF comparison finds one more net (listed), release gate under the 1% rule, review row U2 |
-| 2.3.1 | 2.3 with the STATUS fix as a metal-only ECO | b3f681f | `status_signoff` | SIGNOFF PASS with `--release` (run alone), own checks pass but one | exact lane table 0.1 ps off 2.3's (listed), stated IR case missed while playing |
-| 2.2.1 | 2.2 with the STATUS fix as a metal-only ECO | b3f681f | `status_signoff` | SIGNOFF PASS with `--release`, own checks pass but one | exact lane table 0.1 ps off 2.2's (listed), stated IR case missed while playing |
-| 2.1.1 | 2.1 with the STATUS fix as a metal-only ECO | b3f681f | `status_signoff` | SIGNOFF PASS with `--release`, own checks pass | stated IR case missed while playing |
-| 2.0.1 | 2.0 with the STATUS fix as a metal-only ECO | b3f681f | `status_signoff` | SIGNOFF PASS with `--release`, own checks pass but one | exact lane table 0.1 ps off 2.0's (listed) |
-| 1.1.1 | 1.1 with the STATUS fix as a metal-only ECO | b3f681f | `status_signoff` | SIGNOFF PASS with `--release`, own checks pass | none |
-| 1.0.1 | 1.0 with the STATUS fix as a metal-only ECO | b3f681f | `status_signoff` | SIGNOFF PASS with `--release`, own checks pass | none |
+| 3.0 | 2.4 with eight 256x128 envelope banks and read-modify-write commits, with the STATUS fix, laid out again | f157294 | `wide_4`, `status_clean` | SIGNOFF FAIL with `--release` on the open item alone, own checks pass | mutants (tool row) |
+| 2.4.1 | 2.4 with the STATUS fix as a metal-only ECO | b3f681f | `status_clean` | SIGNOFF PASS with `--release`, own checks pass but one | DEF comparison finds one more net (listed), release gate under the 1% rule, review row U2 |
+| 2.3.1 | 2.3 with the STATUS fix as a metal-only ECO | b3f681f | `status_clean` | SIGNOFF PASS with `--release`, own checks pass but one | lane table 0.1 ps off 2.3's (listed), stated IR case missed while playing |
+| 2.2.1 | 2.2 with the STATUS fix as a metal-only ECO | b3f681f | `status_clean` | SIGNOFF PASS with `--release`, own checks pass but one | lane table 0.1 ps off 2.2's (listed), stated IR case missed while playing |
+| 2.1.1 | 2.1 with the STATUS fix as a metal-only ECO | b3f681f | `status_clean` | SIGNOFF PASS with `--release`, own checks pass | stated IR case missed while playing |
+| 2.0.1 | 2.0 with the STATUS fix as a metal-only ECO | b3f681f | `status_clean` | SIGNOFF PASS with `--release`, own checks pass but one | lane table 0.1 ps off 2.0's (listed) |
+| 1.1.1 | 1.1 with the STATUS fix as a metal-only ECO | b3f681f | `status_clean` | SIGNOFF PASS with `--release`, own checks pass | none |
+| 1.0.1 | 1.0 with the STATUS fix as a metal-only ECO | b3f681f | `status_clean` | SIGNOFF PASS with `--release`, own checks pass | none |
 | 1.0 to 2.4 | superseded by 1.0.1 to 2.4.1; make rebuilds their layouts as the ECOs' start | as before | `release_3_0` | SIGNOFF PASS, `--release` PASS in `release_3_0` | STATUS hides the core bits after an APB reset alone |
 
 Releases 1.0.1 to 2.4.1 replace 1.0 to 2.4, which hid the sticky core bits of STATUS from
 the first read after an APB reset alone; each is its base release with the synchronizer's
 reset removed by a metal-only ECO (`status_fix/`, `runs/status.rst`), and 3.0 takes the same
-fix in its source and is laid out again. Run `status_signoff` is `make signoff
-SIGNOFF_ARGS=--release` in the working tree at commit b95011c, with every configuration's
-rows of `runs/signoff.csv` written first by partial runs with `--record` (run
-`status_record`). It gave SIGNOFF PASS with the release bars for 1.0.1, 1.1.1, 2.0.1, 2.1.1, 2.2.1 and
-2.4.1 (2.4.1 run again alone after memory ran out and the first was killed), and FAIL for 3.0
-on its listed mutant row alone. 2.3.1's run in the lanes was stopped for a run of its own,
-which gave SIGNOFF PASS with the release bars too. The own checks pass but for four listed misses. No clean run of the new releases has been made yet. 1.0 to 2.4
-were last signed off in the clean run `release_3_0` (`runs/release_3_0_signoff.txt`), and
-`make signoff-superseded` signs them off again. Each release's record is in
-`doc/releases.rst`.
+fix in its source and is laid out again. The clean run `status_clean` is a clean checkout of
+commit 9739fb6 with `build/` empty, in which `make signoff SIGNOFF_ARGS=--release` signed off
+all eight current releases with the release bars, then `make handoff` built every release's
+views (`runs/status_clean_signoff.txt`). It gave SIGNOFF PASS for 1.0.1 to 2.4.1 and FAIL for
+3.0 on its listed mutant row alone, and its fifteen final DEFs equal those of runs
+`status_eco` and `wide_4` byte for byte. The own checks pass but for four listed misses.
+1.0 to 2.4 were last signed off in the clean run `release_3_0`
+(`runs/release_3_0_signoff.txt`), and `make signoff-superseded` signs them off again. Each
+release's record is in `doc/releases.rst`.
 
 
 Open and noted:
 
-- Release 3.0 (runs `wide_4`, `status_signoff`; `runs/wide.rst`, `runs/status.rst`) passes
+- Release 3.0 (runs `wide_4`, `status_clean`; `runs/wide.rst`, `runs/status.rst`) passes
   every sign-off check but mutants: with `--release` its own bench catches 25 of 30 (bar 85%),
   the same five survivors as before the fix, open in `signoff/pending`. They are explained in
   `doc/verification.rst`, no output can see them, and two are for the check's rule on unused
@@ -65,18 +64,19 @@ Open and noted:
   gain, and stays because the layout was built with it. The enable registers take the reset's
   next value from the reset synchronizer's first stage (review row U2). Both hold for 2.4.1.
 - Own-check misses, listed in `signoff/pending`: 2.4.1's DEF comparison finds one net besides
-  the seven that its ECO reroutes (the router moved one M2 pin access of `_26523_` by 36 nm),
-  so 2.4.1 re-cuts M2 to M6; and the exact lane tables of 2.0.1, 2.2.1 and 2.3.1 differ from their
-  bases' by 0.1 ps in some figures, while every lane's timed window slack is unchanged.
-- No clean run of 1.0.1 to 2.4.1 and the new 3.0 has been made; run `status_signoff` was in
-  the working tree, and CI was not run alone on the current commit.
+  the seven that its ECO reroutes (the router moved one M2 pin access of `_26523_` by 36 nm;
+  2.4.1 re-cuts M2 to M6 for its own nets anyway); and the lane tables of 2.0.1, 2.2.1 and
+  2.3.1 differ from their bases' by 0.1 ps in 76, 37 and 6 of 120 entries, with every lane's
+  timed window slack unchanged. In 2.0.1 that comes from the rerouted nets' coupling to the
+  clock nets. Each release's own table (`doc/lane_offsets_1_0_1.rst` to
+  `doc/lane_offsets_2_4_1.rst`) holds exactly.
 - In 1.0.1, 1.1.1, 2.2.1 and 2.3.1 the gate that drove the synchronizer's reset is left with
   no load, since the ECO adds and removes no cell.
 - Every power figure is an estimate from zero-delay activity and the kit's macro model.
 
 ## Targets
 
-The current releases in run `status_signoff`, mode `func` (1.0 ns for 1.0.1 to 2.0.1, 0.8 ns
+The current releases in the clean run `status_clean`, whose figures equal run `status_signoff`'s but the simulation times, mode `func` (1.0 ns for 1.0.1 to 2.0.1, 0.8 ns
 for 2.1.1 to 3.0): setup is the worst `core_clk` path at SS, hold the worst of `core_clk` and
 `pclk` at SS and FF, and the DAC window the sign-off's setup and hold figures. Power is over
 the whole workload run for 1.0.1 to 2.3.1 and over the pulse train for 2.4.1 and 3.0, at TT.
@@ -143,9 +143,9 @@ the project's sign-off.
   threads) runs the flows of 1.0 and 3.0 through global placement with their floorplan, scan
   and spare checks, each placed netlist's equivalence and early sign-off, and 1.1.1's bench.
   The steps of 2.0 to 2.4 gave way: 3.0's flow runs their stage scripts, and 3.0's bench
-  applies their bench patches, 2.4's now locked. The last run of it alone on a clean clone
-  with an empty HOME (15 steps in 12m50s on commit 03ca61c) was before the STATUS fix, and
-  it was not run alone again on the current commit.
+  applies their bench patches, 2.4's now locked. On a clean clone with an empty HOME it
+  passed 16 steps in 17m02s on commit a3daeb3, beside the sign-off runs of `status_clean`,
+  not alone; the commits after it change documents only.
 - `make` builds every release's layout from the committed files into `build/`, and `make
   signoff` signs the current releases off with the project's own checks (`checks/README.rst`);
   `make signoff-superseded` signs off 1.0 to 2.4.
