@@ -143,9 +143,9 @@ the project's sign-off.
   threads) runs the flows of 1.0 and 3.0 through global placement with their floorplan, scan
   and spare checks, each placed netlist's equivalence and early sign-off, and 1.1.1's bench.
   The steps of 2.0 to 2.4 gave way: 3.0's flow runs their stage scripts, and 3.0's bench
-  applies their bench patches, 2.4's now locked. On a clean clone with an empty HOME it
-  passed 16 steps in 17m02s on commit a3daeb3, beside the sign-off runs of `status_clean`,
-  not alone; the commits after it change documents only.
+  applies their bench patches, 2.4's now locked. Alone on a clean clone with an empty HOME
+  it passed 16 steps in 17m15s on commit 6ac2fcc; the commits after it change documents
+  only.
 - `make` builds every release's layout from the committed files into `build/`, and `make
   signoff` signs the current releases off with the project's own checks (`checks/README.rst`);
   `make signoff-superseded` signs off 1.0 to 2.4.
